@@ -24,9 +24,11 @@ Port           Dir    Description
                       synchronized inside.
 =============  =====  =============================================================
 
-``rst_n`` takes two ``clk`` cycles to reach the logic and is then held inside
-for at least 8 cycles, however short the pin pulse. ``cfg_rst_n`` takes two
-``cfg_clk`` cycles.
+``rst_n`` must stay low for at least two ``clk`` cycles and ``cfg_rst_n`` for
+at least two ``cfg_clk`` cycles, since a shorter pulse can be missed by the
+synchronizer. ``rst_n`` takes two ``clk`` cycles to reach the logic and is then
+held inside for at least 8 cycles. ``cfg_rst_n`` takes two ``cfg_clk``
+cycles.
 
 Reset of ``clk`` alone (``rst_n``):
 

@@ -60,7 +60,8 @@ Signal                 Dir  Width  Description
 =====================  ===  =====  ==================================================
 ``srs_start``          in   1      drops the group in progress, restarts at group 0
 ``group_full``         in   35
-``hrd_*``, ``hload_done``          see ``srs_store``
+``hrd_*``                           see ``srs_store``
+``hload_done``                      see ``srs_store``
 ``write_ok``           in   1      from ``swap_ctrl``: a new set may be written
 ``wrow_valid``         out  1      weight row to ``wgt_tx``
 ``wrow_ready``         in   1

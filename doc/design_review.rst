@@ -1,0 +1,120 @@
+Design review
+=============
+
+The plan in :doc:`spec` was reviewed once before design work, against the
+requirements alone, in three passes: ordinary operation, limits and mode
+changes, and budgets. Each finding was shown with a concrete failing case, and
+the plan was fixed before the RTL was started. DR-1 to DR-3 were found in more
+than one pass. A later change to the architecture is reviewed in the same way
+and added to this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 28 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The root gate opened only for ``busy`` or a waiting ingress beat. At
+       line rate with 4 lanes a partition is shut about 925 of every 4,608
+       cycles, so a weight row meets a shut gate about one time in five, and
+       with the carrier idle every row is lost. A whole set of 35 groups would
+       get through about once in 2,500 tries. A credit returned into a gated
+       ingress FIFO deadlocks the next burst, and a gated ``srs_store`` can
+       accept a beat that it never stores.
+     - serious
+     - Everything sent into a partition (beats, weight rows, swap marks,
+       ``ctl_`` changes) raises a wake request and waits until the gate has
+       been open for two cycles. The ingress input slice and FIFO, the credit
+       counters, the merge's receivers and ``srs_ready`` run on the free
+       clock.
+     - ``test=workload``, in which part of an SRS set is processed in the
+       idle stretch and the swapped weights are checked bit-exactly
+   * - DR-2
+     - Every gate has shut after 32 idle cycles, then ``rst_n`` pulses. A
+       synchronous reset needs clock edges, so the partitions keep their bank
+       state and old weights, and ``gs_unit`` waits for a bank acknowledge
+       that never comes. In a reset during traffic the gate would shut two
+       cycles into the reset.
+     - serious
+     - The synchronized reset forces all root and unit gates open and is
+       held for at least 8 cycles. ``bfc_part`` registers its ``rst_n``.
+     - ``test=reset_clk`` (a reset with every gate shut), and the four-state
+       reset simulation, which is not written yet
+   * - DR-3
+     - The last products of a symbol finish while ``m_axis_lyr_tready`` is low
+       for 200 cycles. The gate shuts about 34 cycles later with packets still
+       in ``out_fifo``, the merge's credit returns are lost, and the ingress
+       blocks for good. The ECO's early close would do this on every muted
+       symbol, with the partition frozen.
+     - serious
+     - ``busy`` covers the windows, the MAC, ``out_fmt``, ``out_fifo``,
+       packets not yet accepted by the merge and weight writes in flight, in
+       the base revision. A pop or write towards a partition restarts its
+       32-cycle count.
+     - ``test=egress_hold``. The ECO revision's own muted-symbol run is not
+       written yet.
+   * - DR-4
+     - With 5 lanes a window is 1,228.8 cycles of products, so its last cycle
+       waited for products of the next window. That window belongs to the
+       next group, about 3,450 cycles later, or after group 34 to a muted
+       symbol. Layer 7 of the last subcarrier stays unsummed and ``busy``
+       stays high.
+     - serious at ``LANES`` 5
+     - Products never span two windows. The last cycle of a window runs with
+       idle lanes, so a window takes ceil(6,144 / ``LANES``) cycles.
+     - ``test=short_group_muted``, in which every layer must appear and
+       ``busy`` must fall
+   * - DR-5
+     - ``rst_n`` arrives after beat 1,000 of a 2,240-beat SRS set and clears
+       the beat count. The source's beat 1,001 is stored as group 0, layer 0,
+       port pair 0, and every later set is off by 1,001 beats with nothing to
+       show it.
+     - serious
+     - After ``rst_n``, ``srs_ready`` stays low until software writes
+       ``SRS_CTRL.START``, and the next beat accepted is beat 0 of a set.
+     - ``test=srs_reset``, followed by a full set checked against the model
+   * - DR-6
+     - With the partition taken from PRB bits [4:3], partition 0 receives
+       group 32 and the next symbol's group 0 only 864 beats apart, and it
+       holds one group. The ingress stalls at every symbol boundary, for 1,655
+       cycles at 3 lanes, 631 at 4 and 17 at 5. A throughput check on one
+       symbol from an empty block cannot see this, and its limit of 39,285
+       cycles was the average symbol, while a normal-CP symbol is 39,245.
+     - serious at ``LANES`` 3, minor at 4
+     - ``LANES`` is 4 or 5. :doc:`interface` states the stall and the
+       buffering it needs upstream. ``symbol_cycles`` is measured over at
+       least three back-to-back symbols against 39,245, and ``ready_low_max``
+       is reported at line rate.
+     - The ``symbol_cycles`` and ``ready_low_max`` figures of
+       ``test=workload``, and the specification's goal on ``symbol_cycles``
+   * - DR-7
+     - A swap is armed and the strobe comes while group 5 of symbol 0 is
+       streaming. Marking the next symbol-0 beat sent to each partition would
+       give groups 0 to 4 the old set and the rest of the slot the new one.
+     - minor
+     - Only a symbol 0 that starts after the strobe is marked. Otherwise the
+       swap waits for the next slot.
+     - ``test=strobe_cases``, with a late, an early and a doubled strobe
+   * - DR-8
+     - The root-gate enable flops are clocked near the root (about 20 ps at
+       FF) and the leaves at about 170 ps. Wherever a scan chain passes from
+       one to a leaf, shift hold is about 130 ps short.
+     - minor
+     - The enable flops sit at the end of a top chain, behind a lock-up latch.
+     - Shift-mode hold at FF in the sign-off run, and the scan shift
+       simulation. Neither has run yet.
+   * - DR-9
+     - With the port flops in the spine and every top leaf balanced to the
+       partitions' insertion delay, the egress output path would need about
+       325 ps of launch latency against about 300 ps available.
+     - not a fault as stated
+     - None needed, because port budgets count from the mean clock arrival at
+       the level's registers. The real condition is that the port registers
+       stay within 45 ps of that mean at every corner, and the plan states it
+       with the port budgets.
+     - The port skew and sdc items of the sign-off run at every corner, which
+       has not run yet

@@ -1,0 +1,158 @@
+Integration notes
+=================
+
+``bfc_top`` combines one carrier, so the gateway places one copy per carrier.
+Each copy is a hard macro of about 246 x 384 um with a single supply, its ports
+on three edges and its own clock tree. The ports and registers are specified
+in :doc:`interface`, and the design behind them in :doc:`spec`. The figures of
+size and timing below are planned ones until the run records give measured
+values.
+
+Placement and supply
+--------------------
+
+=========  =======================================================================
+Edge       Ports
+=========  =======================================================================
+west       antenna ingress (``s_axis_ant_*``), at the mouth of a 12 um channel
+east       layer egress (``m_axis_lyr_*``), at the mouth of a 12 um channel
+south      SRS port, ``slot_strobe``, register port, clocks, resets, scan ports
+north      none
+=========  =======================================================================
+
+The block routes on M1 to M7. Its supply pins are the M7 straps that run over
+the whole block, and the chip's grid must land on them from M8. The block's
+static IR drop is held to 3% of the supply at its M7 pins, so the chip's own
+grid adds to that.
+
+Clocks
+------
+
+``clk`` runs at 1.1 GHz and ``cfg_clk`` at 100 MHz. They are asynchronous to
+each other and need no fixed phase. All ports except the register port are
+timed in ``clk``, and the register port is timed in ``cfg_clk`` only. The
+block is constrained with the budgets outside its ports given in the timing
+plan of :doc:`spec`, with a ``BUFx2_ASAP7_75t_R`` driving each input and 10 fF on
+each output. The Liberty model gives the resulting arcs from the clock pins.
+
+In shift mode both clocks run at 200 MHz. The block gates its own partitions
+and units, so the chip never needs to stop ``clk`` to save power. With the
+carrier idle, keep ``clk`` and the slot strobe running and the block drops to
+its idle power by itself.
+
+Resets and sequencing
+---------------------
+
+``rst_n`` (in ``clk``) and ``cfg_rst_n`` (in ``cfg_clk``) are active low and
+synchronized inside, and either may be asserted alone at any time. Each must
+stay low for at least two cycles of its running clock, because it is sampled
+by a two-flop synchronizer and a shorter pulse can be missed. The block then
+holds its own reset for at least 8 more ``clk`` cycles. A port that accepts
+transfers stays closed until the reset behind it has ended, so the chip does
+not need to count cycles after release.
+
+At power-up:
+
+1. Start ``clk`` and ``cfg_clk``, with ``test_mode`` and ``scan_en`` at 0.
+2. Hold ``rst_n`` and ``cfg_rst_n`` low for at least two cycles of each clock,
+   then release them in any order.
+3. Start the register sequence below. ``s_axis_ant_tready`` rises once the
+   internal reset has ended, and the antenna stream may start at any time.
+   Until the first weight swap the output samples are zero, although packets
+   leave for all subcarriers received.
+
+A ``rst_n`` alone clears the weights and the register file, so software must
+repeat the whole register sequence after it. A ``cfg_rst_n`` alone leaves the
+data path and the registers untouched. The requester must lower ``reg_req``
+while ``cfg_rst_n`` is low.
+
+Register sequence
+-----------------
+
+1. Read ``ID`` (0x4246_4301) to check the register port.
+2. Write ``CTRL.OUT_SHIFT`` while the carrier is idle, because a window being
+   combined may use either the old or the new value.
+3. Write 1 to ``SRS_CTRL.START``. ``srs_ready`` then rises, and the next beat
+   accepted is beat 0 of a set. Later sets follow without another write.
+   Writing ``START`` again restarts the set at beat 0, which is how software
+   puts the SRS source and the block back in step.
+4. Send the set of 2,240 beats. ``GS_STATUS`` counts the groups written and
+   sets ``SET_READY`` after the last one, at most 77,000 ``clk`` cycles (70 us,
+   two symbols) after the last beat if the previous set has already swapped.
+5. The next ``slot_strobe`` sets ``SWAP_ARMED``. The new weights take effect
+   from the first symbol 0 that starts after that strobe, normally symbol 0
+   of the slot that the strobe begins, in all four partitions from the same
+   symbol. ``WEIGHTS_VALID`` then rises, ``SWAP_COUNT`` counts up, and
+   ``GS_STATUS`` [19:16] shows the new bank of each partition.
+6. ``REFRESH_MAX`` holds the worst cycles of any group since it was last
+   written, against the specification's 2,200.
+
+For example, if the last SRS beat of a set arrives in symbol 3 of a slot, the
+set is ready within two symbols, the strobe of the next slot arms the swap, and
+its symbol 0 is the first on the new weights. If that strobe comes late,
+after symbol 0 has started, the slot keeps the old weights and the swap takes
+place at symbol 0 of the slot after.
+
+Stream interfaces
+-----------------
+
+The antenna source must keep the beat order of :doc:`interface` and must be
+able to buffer the stall at each symbol boundary. With the planned 4 lanes per
+partition, ``s_axis_ant_tready`` is low for up to 631 cycles once per symbol,
+and a source at line rate builds up about 420 beats (about 30 kbit of
+``tdata`` and ``tuser``) in that time. We recommend a 512-beat buffer. With 5
+lanes the stall is about 17 cycles. The lane count is fixed after the first
+synthesis, and the testbench's ``ready_low_max`` figure in the run records
+gives the measured stall. The block accepts a beat every cycle when it is not
+stalled, so the backlog drains within about 1,300 cycles.
+
+The egress sink takes 13,104 beats a symbol, a third of the cycles on average,
+and up to one beat in two while all four partitions combine (0.625 beats a
+cycle with 5 lanes). It may hold ``m_axis_lyr_tready`` low at any time. A
+long hold stalls the partitions and then the ingress, and loses no data.
+
+``slot_strobe`` is a one-cycle pulse in ``clk`` every 0.5 ms, timed like the
+other ``clk`` inputs.
+
+Scan
+----
+
+=================  =====  ================================================================
+Port               Width  Use
+=================  =====  ================================================================
+``scan_en``        1      shift enable, 0 in function
+``test_mode``      1      1 in every test mode, bypasses the reset synchronizers
+``scan_in``        21     chains 0 to 15 the partitions (partition p on 4p to 4p+3), 16 to
+                          19 the top's ``clk`` flops, 20 its ``cfg_clk`` flops
+``scan_out``       21     numbered alike
+=================  =====  ================================================================
+
+In shift, ``scan_en`` and ``test_mode`` are 1, both clocks run at 200 MHz and
+all clock gates in the block are open. Chains 0 to 19 shift on ``clk`` and
+chain 20 on ``cfg_clk``. The scan flops have an inverted output only, so a
+chain may invert its pattern. With ``test_mode`` at 1 the reset pins act
+without synchronizers, so the tester controls them like other inputs. Hold
+them high while shifting. The block leaves the tester 1 ns of the 5 ns shift
+period outside each scan port. Chain lengths are in the run records.
+
+Hand-off views
+--------------
+
+Both revisions are handed over, the base revision and the ECO revision that
+reads ``s_axis_ant_tuser[20]``. They have the same ports and outline.
+
+=============  ===================================================  ===================
+View           Content                                              Status
+=============  ===================================================  ===================
+GDS            layout of ``bfc_top`` with the four partitions       not produced yet
+LEF            abstract with the outline, pins and obstructions     not produced yet
+Liberty        timing model of the ports at SS and FF               not produced yet
+netlist        Verilog of the top and of ``bfc_part``               not produced yet
+SPEF           parasitics of both levels at the sign-off corners    not produced yet
+SDC            the block's constraints for ``func`` and ``shift``   not produced yet
+=============  ===================================================  ===================
+
+No run has reached the end of the flow yet, so none of these exists. The views
+are built by ``make`` from a clean checkout once it does. The SRAM macros have
+typical timing views only, derated by 10%, so timing figures through a macro
+are estimates, and so is the Liberty model where it covers such a path.

@@ -1,0 +1,217 @@
+Verification
+============
+
+Stimulus and vector files
+-------------------------
+
+The testbench and the Python model (``model/``) make the same antenna
+samples from one seed, so a run needs no sample file and the model can
+predict every egress beat. The weights, by contrast, come from files that
+the model writes, because the testbench feeds the block SRS estimates and
+checks the weights the block computes from them.
+
+Sample generator
+~~~~~~~~~~~~~~~~
+
+The generator is a 32-bit xorshift. Its state is loaded with the run's seed,
+which must be nonzero. Each draw updates the state as below, all on 32 bits
+with the bits shifted out of the word dropped, and returns the new state::
+
+  x = x ^ (x << 13)
+  x = x ^ (x >> 17)
+  x = x ^ (x << 5)
+
+Every ingress beat takes two draws, in stream order, over the whole run. The
+state is never reloaded between symbols, and a muted symbol, which sends no
+beats, takes no draws. The first draw of a beat gives the sample of
+subcarrier 2k and the second that of subcarrier 2k+1. A draw d becomes the
+sample I = d[11:0] and Q = d[27:16], both read as 12-bit two's complement, so
+the 24-bit sample is {d[27:16], d[11:0]} and the beat is::
+
+  tdata = {sample(2k+1), sample(2k)}
+
+With seed 1 the first draws are 0x00042021, 0x04080601, 0x9DCCA8C5 and
+0x1255994F, so the first two beats (PRB 0, port 0, pairs 0 and 1) are
+0x408601004021 and 0x25594FDCC8C5. The first sample is I = 33, Q = 4.
+
+Expected egress
+~~~~~~~~~~~~~~~
+
+From a seed, the symbols sent and the weight sets, the model gives the beats
+that each partition sends, in its own subcarrier order (``run_egress`` in
+``model/stream.py``). The order between partitions depends on timing, so the
+testbench checks each partition's subsequence, which it can pick out by
+``tuser`` bits [4:3].
+
+The model places a slot strobe, and the moment a weight set becomes ready,
+by the number of ingress beats accepted before it, and a symbol 0 that
+starts at or after an armed strobe carries the swap. The ports do not fix
+the cycle at which a strobe takes effect against beats still held in the
+ingress FIFO. A testbench that predicts a swap therefore keeps each strobe at
+least 100 cycles away from the first beat of a symbol 0.
+
+Case sets
+~~~~~~~~~
+
+Each case set is one SRS set of channel estimates H[g][p][l] for 35 groups,
+16 ports and 8 layers, with the weights and exponents that the model
+computes from it. Every set is made from a fixed seed.
+
+=============  ======================================================================
+Set            Channel estimates
+=============  ======================================================================
+``typical``    Complex Gaussian, components of about 1,000 rms, scaled per group
+               between 0.5 and 1.5, clipped to 12 bits
+``tiny``       Components of about 0.6 rms, mostly -1, 0 and 1. Every group would need
+               an exponent below 0, so E saturates at 0 and some mantissas saturate
+``fullscale``  Complex Gaussian, components of about 2,000 rms clipped to 12 bits, so
+               about 30% of them sit at -2,048 or 2,047
+``illcond``    As ``typical``, except group 2, whose layers 6 and 7 differ only by a
+               few LSBs
+=============  ======================================================================
+
+File formats
+~~~~~~~~~~~~
+
+The files are in ``tests/cases/``. Each starts with a ``//`` comment line that
+says it is generated and by which command, which ``$readmemh`` skips. Every
+other line holds one word in hexadecimal, without a prefix, in upper case.
+
+========================  ======  ============  ===============================================
+File                      Lines   Digits        Word
+========================  ======  ============  ===============================================
+``srs_<set>.hex``         2,240   12            One SRS beat, in arrival order (group, layer,
+                                                port pair m). Bits [23:0] hold port 2m and
+                                                [47:24] port 2m+1, each {Q, I} with I in the
+                                                low 12 bits.
+``weights_<set>.hex``     4,480   5             Weight mantissa {Q[9:0], I[9:0]} of line
+                                                128g + 16l + p (group g, layer l, port p).
+``exponents_<set>.hex``   35      2             Exponent E of group g on line g.
+``comb_<set>.hex``        1,536   22            One egress beat {tuser[23:0], tdata[63:0]}.
+========================  ======  ============  ===============================================
+
+A ``comb_<set>.hex`` file is a short bit-exact check of the combiner alone.
+Its comment line gives the seed and the ``OUT_SHIFT`` value. It holds the
+egress beats of symbol 0, with the generator loaded with that seed at the
+first beat of the symbol and the weights of the set active. Only PRBs 0 to 31
+are listed, which are the first two windows of every partition (groups 0 to
+3). They are in PRB order, then subcarrier, then layer pair, which is the
+order in which each partition sends them. The merge may interleave the four
+partitions in any order of whole packets, so a check against this file
+compares each partition's own sequence, or looks beats up by ``tuser``.
+
+The files are regenerated with ``python3 model/gen_cases.py`` from the
+repository root (``make cases``), and the output must be identical to the
+committed files. ``python3 model/gen_cases.py --check`` compares without
+writing, and the model tests (``python3 -m pytest tests/model``) run it and
+recompute every ``comb_<set>.hex`` from the weight files.
+
+Testbench runs
+--------------
+
+The top-level testbench (``tb/bfc_tb.sv`` with its runs in
+``tb/bfc_tb_tests.svh``) sees ``bfc_top`` only at its ports and predicts every
+egress beat itself. Its source draws the samples with the generator above
+(seed 1, or ``+seed=N``) and the bench keeps the 16 ports of each PRB. When a
+PRB is complete, the bench forms its 12 packets with the combiner formula of
+the interface specification and the weights of the case set that the block was
+given, and queues them for partition PRB[4:3]. Before it touches the block,
+every run checks this reference against all four ``comb_<set>.hex`` files, so
+the bench and the model agree on the arithmetic. The seed and ``OUT_SHIFT`` of
+each set are read from the comment line of its ``comb`` file.
+
+The egress monitor takes each packet from the queue of its partition. That
+one comparison checks the tags, the order within the partition, the packet
+structure (4 beats, layer pairs 0 to 3, ``tlast`` on the fourth) and every data
+bit, and it finds lost or repeated packets. The monitor also holds the AXI
+rule that ``tvalid`` stays high and the beat stays stable until it is taken.
+At the end of each run every queue must be empty.
+
+The bench models the bank swap from what it has seen at the ports. A strobe
+arms the swap only when the bench has read ``SET_READY`` from ``GS_STATUS``,
+and the first beat of the next symbol 0 then moves the whole symbol to the
+new set. Because a register read lags the block by about 90 cycles, strobes
+are placed only where the outcome is certain: at least two groups before the
+end of a set, well before the first beat of symbol 0, or at least 5 groups
+into it. The bench numbers its symbols to suit each case (the block looks
+only for symbol 0), and a muted symbol is a symbol that is not sent.
+
+Two source modes are used. A source that is never idle keeps ``tvalid`` high
+for a whole symbol. A source at line rate receives two beats in every three
+cycles into an unbounded buffer and offers a beat whenever the buffer holds
+one, so a stall of the block builds a backlog that is then drained at one
+beat per cycle.
+
+======================  ===============================================================  =============
+Run                     What it does and checks                                          Finding
+======================  ===============================================================  =============
+``workload``            Three symbols with the source never idle, then two at line       DR-1, DR-6
+                        rate. The ``typical`` set arrives with the second of these and
+                        is processed partly under load and partly in the idle stretch
+                        that follows, with the strobe running. The swap is armed by a
+                        strobe in the idle window and takes effect at the next symbol
+                        0, which is sent at line rate and checked bit for bit. The set
+                        must be ready within 78,490 cycles of its last estimate, and
+                        ``REFRESH_MAX`` at most 2,200 and consistent with the time the
+                        whole set took.
+``reset_clk``           ``rst_n`` alone at beat 10,000 of a symbol on valid weights,     DR-2
+                        with a register read waiting across it. After 2,000 idle
+                        cycles on a second set (every gate closed), ``rst_n`` again,
+                        with a write and an offered beat in the first cycle after it.
+                        ``s_axis_ant_tready`` and ``m_axis_lyr_tvalid`` stay low
+                        during the reset although a beat is offered, every register
+                        returns to its reset value, and the outputs are zero.
+``reset_cfg``           ``cfg_rst_n`` alone during a read in mid-traffic, then a read    none
+                        in the first ``cfg_clk`` cycle after it. Again during a write
+                        with the carrier idle, where the write may land once or not
+                        at all. ``reg_ack`` stays low during the reset, and the data
+                        path, ``CTRL`` and the SRS state are undisturbed.
+``srs_reset``           ``rst_n`` after beat 1,000 of a set. The source then offers      DR-5
+                        beat 0 of ``fullscale``, which must wait for ``START``. That
+                        set is checked through the outputs after its swap.
+``regs``                Reset values, read and write, address bits [1:0] ignored,        none
+                        read-only registers and unused addresses, ``SRS_CTRL`` written
+                        0 and 1, the beat count, ``SLOT_CYCLES`` with a five-cycle
+                        strobe, strobes with an incomplete set, ``REFRESH_LAST`` and
+                        the clearing of ``REFRESH_MAX``.
+``egress_hold``         ``m_axis_lyr_tready`` held low for 6,000 cycles in mid-traffic   DR-3
+                        (the ingress must have stopped), and again for 3,640 cycles
+                        right after the last beat of a symbol, far beyond the 32-cycle
+                        hang time. Nothing is lost or repeated, and the next symbol
+                        goes through.
+``short_group_muted``   A symbol whose beats carry the next-symbol-muted bit, then       DR-4
+                        no beats. Every packet, PRB 272 included, must leave within
+                        12,000 cycles of the last beat. A symbol 0 follows.
+``strobe_cases``        A strobe with the set incomplete arms nothing. A late strobe     DR-7
+                        (5 groups into symbol 0) leaves that symbol on the old
+                        weights, and the swap comes at the next symbol 0. A second set
+                        (``illcond``) then meets an early strobe, a second strobe of
+                        three cycles, and a strobe while the swap is marked, and
+                        swaps exactly once.
+``srs_overlap``         ``illcond`` follows ``fullscale`` at once and is held back       none
+                        group by group, without spoiling ``fullscale``. ``START`` after
+                        1,000 of its beats restarts the count and keeps the finished
+                        set, and the ``tiny`` set sent next is checked after the
+                        second swap.
+======================  ===============================================================  =============
+
+DR-8 (scan-shift hold) and DR-9 (port budgets) are not covered by these runs.
+They are judged by the sign-off timing run and the scan shift simulation.
+
+The runs print these figures:
+
+======================  =======================================================  ================
+Figure                  Meaning                                                  Bound
+======================  =======================================================  ================
+``symbol_cycles``       cycles from the first to the last accepted beat of a     39,245
+                        symbol, worst of the back-to-back symbols after the
+                        first
+``ready_low_max``       longest stretch of ``s_axis_ant_tready`` low while a     none (631 in the
+                        beat was offered at line rate                            plan's model)
+``source_backlog_max``  largest backlog of the line-rate source, in beats        none
+``refresh_cycles``      ``REFRESH_MAX`` after the workload's set                 2,200
+``idle_start_ns``,      the idle power window: carrier idle, strobe running,
+``idle_end_ns``         Gram-Schmidt finished
+``load_start_ns``,      the load power window: line rate on the new weights
+``load_end_ns``
+======================  =======================================================  ================
