@@ -131,10 +131,10 @@ The bench models the bank swap from what it has seen at the ports. A strobe
 arms the swap only when the bench has read ``SET_READY`` from ``GS_STATUS``,
 and the first beat of the next symbol 0 then moves the whole symbol to the
 new set. Because a register read lags the block by about 90 cycles, strobes
-are placed only where the outcome is certain: at least two groups before the
-end of a set, well before the first beat of symbol 0, or at least 5 groups
-into it. The bench numbers its symbols to suit each case (the block looks
-only for symbol 0), and a muted symbol is a symbol that is not sent.
+are placed only where the outcome is certain: at least three groups before
+the end of a set, well before the first beat of symbol 0, or at least five
+groups into it. The bench numbers its symbols to suit each case (the block
+looks only for symbol 0), and a muted symbol is a symbol that is not sent.
 
 Two source modes are used. A source that is never idle keeps ``tvalid`` high
 for a whole symbol. A source at line rate receives two beats in every three
@@ -153,7 +153,9 @@ Run                     What it does and checks                                 
                         0, which is sent at line rate and checked bit for bit. The set
                         must be ready within 78,490 cycles of its last estimate, and
                         ``REFRESH_MAX`` at most 2,200 and consistent with the time the
-                        whole set took.
+                        whole set took. Every ``REFRESH_LAST`` read while a set is
+                        processed (in every run) lies between the spacing of finished
+                        groups and 2,200.
 ``reset_clk``           ``rst_n`` alone at beat 10,000 of a symbol on valid weights,     DR-2
                         with a register read waiting across it. After 2,000 idle
                         cycles on a second set (every gate closed), ``rst_n`` again,
@@ -183,11 +185,11 @@ Run                     What it does and checks                                 
                         no beats. Every packet, PRB 272 included, must leave within
                         12,000 cycles of the last beat. A symbol 0 follows.
 ``strobe_cases``        A strobe with the set incomplete arms nothing. A late strobe     DR-7
-                        (5 groups into symbol 0) leaves that symbol on the old
-                        weights, and the swap comes at the next symbol 0. A second set
-                        (``illcond``) then meets an early strobe, a second strobe of
-                        three cycles, and a strobe while the swap is marked, and
-                        swaps exactly once.
+                        (five groups into symbol 0) leaves that symbol and the
+                        next one on the old weights, and the swap comes with the
+                        following symbol 0. A second set (``illcond``) then meets an
+                        early strobe, a second strobe of three cycles, and a strobe
+                        while the swap is marked, and swaps exactly once.
 ``srs_overlap``         ``illcond`` follows ``fullscale`` at once and is held back       none
                         group by group, without spoiling ``fullscale``. ``START`` after
                         1,000 of its beats restarts the count and keeps the finished
@@ -207,8 +209,10 @@ Figure                  Meaning                                                 
                         symbol, worst of the back-to-back symbols after the
                         first
 ``ready_low_max``       longest stretch of ``s_axis_ant_tready`` low while a     none (631 in the
-                        beat was offered at line rate                            plan's model)
-``source_backlog_max``  largest backlog of the line-rate source, in beats        none
+                        beat was offered at line rate, from the middle of the    plan's model)
+                        first line-rate symbol to the end of the second
+``source_backlog_max``  largest backlog of the line-rate source over the same    none (about 420
+                        stretch, in beats                                        in the plan)
 ``refresh_cycles``      ``REFRESH_MAX`` after the workload's set                 2,200
 ``idle_start_ns``,      the idle power window: carrier idle, strobe running,
 ``idle_end_ns``         Gram-Schmidt finished

@@ -1,0 +1,254 @@
+Gram-Schmidt unit
+=================
+
+The Gram-Schmidt unit (``gs_unit``) turns the SRS estimates of one group, H
+(16 ports x 8 layers), into the group's zero-forcing weights W = R^-1 Q^H. It
+runs a modified Gram-Schmidt QR and a back substitution on one complex MAC, one
+reciprocal square root and one 64 x 256 working memory. ``srs_store`` feeds it
+and ``wgt_tx`` carries its rows to the partitions. ``model/gs.py`` is the
+bit-exact reference, and this page gives the rules it follows.
+
+Every step of the computation is a vector op over one column of 16 complex
+words, that is two memory rows of 8 words. The unit starts one op every 16
+cycles in a fixed program, so each op reads its operand rows and writes its
+result rows at fixed cycles of its 16-cycle slot. No interlocks are needed.
+Where a result is not back in time, the program holds an empty slot.
+
+Number formats
+--------------
+
+A working word is 32 bits, with I in [15:0] and Q in [31:16], both two's
+complement.
+
+=================  ==========  ===================================================
+Quantity           Bits (I/Q)  Meaning of the integer x
+=================  ==========  ===================================================
+H (estimate)       12          as received
+V (working H)      16          H x 2^(s+1), s the group's block shift
+Q                  16          q x 2^14, so a unit vector has norm 2^14
+R[i][j], i < j     16          in the units of V
+norm n[k]          36, real    sum of \|v\|^2 over the column, exact
+y[k] = 1/r[k][k]   15 + 5      mantissa m (15 fraction bits) and t, 1/sqrt(n) = m x 2^-(15+t)
+Z = conj(W)        16          W x 2^(13 + t_min) for the scaled H
+accumulator        40          exact dot product
+W mantissa         10          real weight = x x 2^-(E+12)
+E                  5, 0..31    one per group
+=================  ==========  ===================================================
+
+Block scaling
+~~~~~~~~~~~~~
+
+The load finds s, the number of redundant sign bits that every I and Q value
+of the group has in 12 bits (0 to 11). The ops of column 0 shift each raw value
+left by s + 1 as they read it, so the largest value of every group lies between
+2^11 and 2^12 in magnitude. A column norm is then at most sqrt(32) x 2^12 =
+23,170, and every R entry fits in 16 bits. For example, a group whose largest
+estimate is 90 has s = 4, and its values are used times 32.
+
+Operations and rounding
+-----------------------
+
+Every right shift by h rounds half up, (x + 2^(h-1)) >> h with an arithmetic
+shift, and uses no rounding term for h = 0. Every 16-bit result saturates to
+-32,768 and 32,767. A dot product is exact in the accumulator and rounded once.
+
+============  ========================================  ==================
+Op            Result                                    Shift h
+============  ========================================  ==================
+NORM(k)       n[k] = sum \|v[k]\|^2                     none
+SCALE(k)      q[k] = v[k] x m[k] >> h                   t[k] + 1
+PROJ(k, j)    R[k][j] = (sum conj(q[k]) v[j]) >> h      14
+UPDATE(k, j)  v[j] = v[j] - (R[k][j] q[k] >> h)         14
+SOLVE(k)      Z[k] = Y[k] x m[k] >> h                   t[k] - t_min + 16
+AXPY(k, i)    Y[i] = Y[i] - (conj(R[i][k]) Z[k] >> h)   t_min - 1
+============  ========================================  ==================
+
+The back substitution solves conj(R) Z = Q^T, column by column from k = 7 down
+to 0, with Y = Q in place. t_min is the smallest t[k] of the group, but at
+least 1. The largest Z then stays near 2^13, a factor of 4 below saturation,
+and Y, which starts as a unit vector at 2^14, has a factor of 2.
+
+Reciprocal square root
+~~~~~~~~~~~~~~~~~~~~~~
+
+``gs_rsqrt`` takes n and gives m and t in 8 register stages:
+
+1. t = (bit length of n - 1) div 2, and u = n shifted by 14 - 2t, so that
+   2^14 <= u < 2^16. For n = 0 the result is m = 0, t = 0.
+2. The top 7 bits of u (32 to 127) select a seed c = round(512 / sqrt((i + 0.5)
+   / 32)) and its square from a 96-entry table.
+3. One Newton step: a = (u x c^2) >> 16, then m = (c x (3 x 2^16 - a) +
+   2^10) >> 11, clipped to 32,767.
+
+The relative error of m x 2^-(15+t) against 1/sqrt(n) is below 2^-12 for
+every n up to 2^36.
+
+Exponent and row format
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Let z be the number of redundant sign bits that every I and Q value of Z has
+in 16 bits. Then
+
+  E = t_min - s - 6 + z, clipped to 0..31, and d = t_min - s - E.
+
+Each weight is W_I = sat10(Z_I >> d) and W_Q = sat10(-Z_Q >> d), rounded as
+above when d > 0. For d < 0 the value is shifted left by min(-d, 16) instead.
+sat10 clips to -512 and 511. For an ordinary group E is chosen so that the
+largest mantissa uses 9 or 10 bits. A group of very small estimates needs
+weights beyond 511 x 2^-12, gets E = 0, and its large mantissas saturate.
+
+The 22 rows of a group are as the partition expects them: weight k = layer x
+16 + port is slot k mod 6 of row k div 6, in bits [20i+19:20i] with I in the
+low 10 bits, row 21 holds weights 126 and 127 and four zero weights, and bits
+[124:120] of every row hold E.
+
+Schedule
+--------
+
+An op slot is 16 cycles. Word w of the current op enters the MAC in cycle w,
+and its result reaches the result row 7 cycles later. The MAC stages are the
+operands, the partial products (op_b split into bytes), the four real products,
+the complex sum with the rounding bias, the rounding shift, the accumulate or
+subtract, and the saturation. The operand rows of the next op are fetched
+during the current one.
+
+=====  =====================================================
+Cycle  Working memory access
+=====  =====================================================
+0      read second Y row of the current op
+6      read second X row of the current op
+7      write second result row of the previous op
+8      read first Y row of the next op
+10     read the R entry of the next op (AXPY only)
+14     read first X row of the next op
+15     write first result row of the current op
+=====  =====================================================
+
+X is the column that enters the multiplier (v or q), Y is the second column (v
+of a projection, or the column being updated). The other 9 cycles of a slot are
+free for the R row writes, the pack reads and the load writes, in that order of
+priority. A dot product is complete in cycle 5 of the next slot. Consecutive
+ops may chain through X, as when NORM(k+1) follows UPDATE(k, k+1) or an AXPY
+follows its SOLVE. The X row is then read a cycle before the previous op writes
+it, so it is taken from the result row register instead. Consecutive ops never
+chain through Y.
+
+Step k of the QR runs PROJ(k, k+1), PROJ(k, k+2), UPDATE(k, k+1), NORM(k+1),
+then PROJ(k, j) and UPDATE(k, j-1) for j = k+3 to 7, then UPDATE(k, 7) and
+SCALE(k+1). The norm of the next column is thus taken as soon as that column is
+final, and its reciprocal square root is ready one slot later. Three empty
+slots remain: after NORM(0) and after NORM(7), where SCALE needs y at once, and
+between PROJ(6, 7) and UPDATE(6, 7). The back substitution runs SOLVE(k) and
+then AXPY(k, i) for i = k-1 down to 0.
+
+=======================================================  =====  ======
+Step                                                     Slots  Cycles
+=======================================================  =====  ======
+8 norms and 8 scalings                                   16     256
+28 projections and 28 updates                            56     896
+back substitution, 8 scalings and 28 updates             36     576
+empty slots                                              3      48
+total program                                            111    1,776
+=======================================================  =====  ======
+
+The next group's load starts when the back substitution reaches column 2,
+about 6 slots before the end, and takes about 100 cycles while the MAC runs.
+Its first op follows the current group's last one without a gap. The last
+result row is written 23 cycles after the last slot starts, and the 22 rows
+then leave within about 90 cycles while the next group computes.
+
+=============================================================  =========
+Part of the refresh time                                       Cycles
+=============================================================  =========
+load, and the wait for the next slot boundary                  about 110
+lead slot, 111 program slots, last result row                  1,801
+pack and the two ``wgt_tx`` stages                             about 90
+total                                                          about 2,000
+=============================================================  =========
+
+In RTL simulation of random sets against the model, with the SRS port and the
+partition gates at full and at reduced rates and with ``srs_start`` and
+``rst_n`` in the middle of a set, every row matched the model and the largest
+refresh count was 2,002 cycles, against the specification's limit of 2,200.
+
+Working memory
+--------------
+
+======  ===================================================
+Rows    Contents
+======  ===================================================
+0-15    H area 0: column k of V, Q or Y at rows 2k and 2k+1
+16-31   H area 1, the same for the other group
+32-47   W: column k of Z at rows 32 + 2k and 33 + 2k
+48-51   R[i][j], i < j, 28 entries in row order, 8 per row
+52-63   unused
+======  ===================================================
+
+Groups use the two H areas in turn, so one group is loaded while the other
+computes. The 8 reciprocal square roots stay in registers, since every op that
+uses one takes it at its slot boundary, so R needs 4 rows and 52 rows are
+used. R entries are collected in a row register and written when 8 are
+complete and after the last one.
+
+Load and pack
+-------------
+
+``gs_load`` reads the group's 26 store rows with at most three requests
+outstanding and never two in consecutive cycles, repacks the estimates 8 to a
+working row and writes them in free cycles. It pulses ``hload_done`` when the
+last store row has arrived, which frees the group in the store. The block shift
+is ready when the last working row is written.
+
+``gs_pack`` reads the 16 W rows once the last SOLVE result is written and
+converts two words per cycle as above, in two stages. The first shifts by d - 1
+(or left by -d) and clips to 12 bits, which cannot change the saturated
+result, and the second rounds with the last bit and saturates. Three pairs make
+a row and row 21 takes the last pair alone. The next W row is asked for while
+the last pair of the current one converts, so one register holds the row being
+converted.
+``wgt_tx`` takes a row only while the gate of its partition is ready, so the
+row never waits behind a closed gate, and passes it through its output register
+and one spine stage. The partition sees the row two cycles after the hand-over.
+
+Set control
+-----------
+
+The unit starts group 0 of a set only while ``write_ok`` is high and never in
+the cycle of its own ``set_done`` or the one after, since ``write_ok`` falls a
+cycle after ``set_done``. The next group is loaded only when its
+``group_full`` bit is set. A group keeps its W area until its rows have left,
+so the back substitution of the following group waits for that if the
+partitions are slow to take rows.
+
+The refresh count of a group runs from the cycle after the unit decides to load
+it to the cycle its row 21 reaches the partition, two cycles after the
+hand-over. ``REFRESH_LAST`` takes it when the row is handed over and ``REFRESH_MAX``
+keeps the largest. A clear in the same cycle as an update leaves the update.
+
+``srs_start`` stops the unit at once. The load, program and pack in progress
+are dropped, ``groups_done`` returns to 0 and the next group is group 0 of a
+new set. Rows already handed to ``wgt_tx`` are still written.
+
+The unit sits behind its own clock gate, with ``scan_en`` on the test enable.
+The gate is open while any part of the unit holds work, during reset and
+``srs_start``, for a ``REFRESH_MAX`` clear, and whenever the next load could
+start.
+
+SRS store
+---------
+
+``srs_store`` keeps one set: group g in macro g div 9, rows (g mod 9) x 26 +
+r, with estimate e = layer x 16 + port of the group in slot e mod 5 of row
+e div 5 (bits [24i+23:24i], I low). A beat carries estimates 2b and 2b+1 of
+its group, so every second or third beat completes a row, and beat 63 closes
+row 25 with three estimates.
+
+The input register, the beat count and ``srs_ready`` run on the free clock.
+``srs_ready`` is high while ``START`` has been written and the group of the
+next beat is not full. A group is full from the write of its row 25 until
+``hload_done``. Reads from the Gram-Schmidt unit return 3 cycles after the
+request, or 4 when a row write to the same macro takes that cycle first.
+``srs_start`` returns the count to beat 0, drops a beat taken in the same
+cycle and clears every full flag. The store core sits behind a clock gate that
+opens for reset, ``srs_start``, a beat in the input register, a read request,
+``hload_done`` and any write or read still in progress.

@@ -1,0 +1,229 @@
+// Conversion of a group's weights to the partition row format.
+//
+// The 16 working rows of conj(W) are read in order and converted two words per
+// cycle in two stages: the shift to the group's exponent, then rounding and
+// saturation to 10-bit I and Q, with Q negated back. Three pairs make a partition
+// row, row 21 gets the last pair alone, and every row carries the exponent in
+// bits [124:120].
+module gs_pack (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         start,
+  input  logic [5:0]   group,
+  input  logic [4:0]   exponent,
+  input  logic [6:0]   drop,
+  output logic         busy,
+  output logic         finished,
+
+  output logic         mem_req,
+  output logic [5:0]   mem_addr,
+  input  logic         mem_grant,
+  input  logic         mem_rvalid,
+  input  logic [255:0] mem_rdata,
+
+  output logic         wrow_valid,
+  input  logic         wrow_ready,
+  output logic [5:0]   wrow_group,
+  output logic [4:0]   wrow_index,
+  output logic [127:0] wrow_data
+);
+
+  localparam logic [5:0] W_BASE = 6'd32;
+  localparam logic [4:0] LAST_ROW = 5'd21;
+
+  logic [4:0]        read_row_q;
+  logic              in_flight_q;
+  logic              raw_valid_q;
+  logic [255:0]      raw_q;
+  logic [1:0]        pair_q;
+  logic [1:0]        row_pair_q;
+  logic [4:0]        out_row_q;
+  logic [1:0][39:0]  held_q;
+  logic [4:0]        exponent_q;
+  logic signed [6:0] drop_q;
+
+  // Pair flow: raw row, shifted pair, row assembly
+  logic       completing;
+  logic       stall;
+  logic       shifted_valid_q;
+  logic       advance;
+  logic       convert;
+  logic       last_pair;
+
+  assign completing = (row_pair_q == 2'd2) | (out_row_q == LAST_ROW);
+  assign stall      = completing & wrow_valid & ~wrow_ready;
+  assign advance    = shifted_valid_q & ~stall;
+  assign convert    = raw_valid_q & (~shifted_valid_q | ~stall);
+  assign last_pair  = pair_q == 2'd3;
+
+  // Row reads
+  // The next row is asked for while the last pair of the current one converts,
+  // so it cannot land before the register is free.
+  assign mem_req  = busy & ~read_row_q[4] & ~in_flight_q & (~raw_valid_q | (convert & last_pair));
+  assign mem_addr = W_BASE + {2'b00, read_row_q[3:0]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_row_q  <= '0;
+      in_flight_q <= 1'b0;
+      raw_valid_q <= 1'b0;
+      pair_q      <= '0;
+    end else begin
+      if (start) begin
+        read_row_q <= '0;
+      end
+      if (mem_grant) begin
+        read_row_q  <= read_row_q + 5'd1;
+        in_flight_q <= 1'b1;
+      end
+      if (mem_rvalid) begin
+        in_flight_q <= 1'b0;
+        raw_valid_q <= 1'b1;
+      end else if (convert && last_pair) begin
+        raw_valid_q <= 1'b0;
+      end
+      if (convert) begin
+        pair_q <= pair_q + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mem_rvalid) begin
+      raw_q <= mem_rdata;
+    end
+  end
+
+  // Shift to the group exponent
+  // A right shift by d is done as d - 1 here and the last bit with the rounding.
+  // Values are clipped to 12 bits, which cannot change the saturated result, and a
+  // left shift of 10 already saturates any nonzero value.
+  function automatic logic [12:0] shift_value(logic signed [16:0] value, logic signed [6:0] shift);
+    logic signed [26:0] wide;
+    if (shift > 7'sd0) begin
+      wide = 27'(value >>> (shift - 7'sd1));
+    end else if (shift < -7'sd10) begin
+      wide = 27'(value) <<< 10;
+    end else begin
+      wide = 27'(value) <<< (-shift);
+    end
+    if (wide > 27'sd2047) begin
+      wide = 27'sd2047;
+    end else if (wide < -27'sd2048) begin
+      wide = -27'sd2048;
+    end
+    return {shift > 7'sd0, wide[11:0]};
+  endfunction
+
+  logic [63:0]      pair_words;
+  logic [3:0][12:0] shifted_q;
+
+  assign pair_words = raw_q[64 * pair_q +: 64];
+
+  always_ff @(posedge clk) begin
+    if (convert) begin
+      shifted_q[0] <= shift_value(17'(signed'(pair_words[15:0])), drop_q);
+      shifted_q[1] <= shift_value(-17'(signed'(pair_words[31:16])), drop_q);
+      shifted_q[2] <= shift_value(17'(signed'(pair_words[47:32])), drop_q);
+      shifted_q[3] <= shift_value(-17'(signed'(pair_words[63:48])), drop_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shifted_valid_q <= 1'b0;
+    end else if (convert) begin
+      shifted_valid_q <= 1'b1;
+    end else if (advance) begin
+      shifted_valid_q <= 1'b0;
+    end
+  end
+
+  // Rounding and saturation
+  function automatic logic [9:0] round_value(logic [12:0] shifted);
+    logic signed [12:0] value;
+    value = 13'(signed'(shifted[11:0]));
+    if (shifted[12]) begin
+      value = (value + 13'sd1) >>> 1;
+    end
+    if (value > 13'sd511) begin
+      return 10'h1FF;
+    end
+    if (value < -13'sd512) begin
+      return 10'h200;
+    end
+    return value[9:0];
+  endfunction
+
+  logic [1:0][19:0] converted;
+
+  for (genvar word = 0; word < 2; word++) begin : g_round
+    assign converted[word] = {round_value(shifted_q[2 * word + 1]), round_value(shifted_q[2 * word])};
+  end
+
+  // Row assembly
+  logic [119:0] row_weights;
+
+  always_comb begin
+    row_weights = '0;
+    if (out_row_q == LAST_ROW) begin
+      row_weights[39:0] = converted;
+    end else begin
+      row_weights = {converted, held_q};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && !completing) begin
+      held_q[row_pair_q[0]] <= converted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy       <= 1'b0;
+      finished   <= 1'b0;
+      wrow_valid <= 1'b0;
+      wrow_index <= '0;
+      wrow_group <= '0;
+      row_pair_q <= '0;
+      out_row_q  <= '0;
+      exponent_q <= '0;
+      drop_q     <= '0;
+    end else begin
+      finished <= 1'b0;
+      if (start) begin
+        busy       <= 1'b1;
+        wrow_group <= group;
+        exponent_q <= exponent;
+        drop_q     <= drop;
+        row_pair_q <= '0;
+        out_row_q  <= '0;
+      end
+      if (wrow_valid && wrow_ready) begin
+        wrow_valid <= 1'b0;
+        if (wrow_index == LAST_ROW) begin
+          busy     <= 1'b0;
+          finished <= 1'b1;
+        end
+      end
+      if (advance) begin
+        if (completing) begin
+          wrow_valid <= 1'b1;
+          wrow_index <= out_row_q;
+          row_pair_q <= '0;
+          out_row_q  <= out_row_q + 5'd1;
+        end else begin
+          row_pair_q <= row_pair_q + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && completing) begin
+      wrow_data <= {3'b000, exponent_q, row_weights};
+    end
+  end
+
+endmodule

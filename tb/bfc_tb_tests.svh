@@ -1,0 +1,455 @@
+// Runs of bfc_tb, one task each
+
+task automatic wait_cycles(input longint count);
+  repeat (count) @(negedge clk);
+endtask
+
+task automatic wait_groups(input int at_least, input longint limit, output logic [31:0] status);
+  longint start;
+  start = cycle;
+  do begin
+    read_reg(ADDR_GS_STATUS, status);
+  end while (groups_done(status) < at_least && !status[8] && cycle - start < limit);
+  if (groups_done(status) < at_least && !status[8]) begin
+    fail($sformatf("only %0d groups written after %0d cycles", groups_done(status), limit));
+  end
+endtask
+
+task automatic run_symbols(input longint limit);
+  wait_source_done(limit);
+  wait_egress_drained(20000);
+endtask
+
+task automatic test_workload();
+  longint worst;
+  longint ready_cycle;
+  longint srs_first_full;
+  longint srs_done;
+  longint window_start;
+  logic [31:0] refresh_max;
+  logic [31:0] refresh_last;
+
+  write_reg(ADDR_CTRL, set_shift[SET_TYPICAL]);
+  start_srs();
+  egress_mode = EGRESS_READY;
+
+  // three symbols, source never idle
+  measure_symbols = 1'b1;
+  queue_symbol(9, SOURCE_FULL);
+  queue_symbol(10, SOURCE_FULL);
+  queue_symbol(11, SOURCE_FULL);
+  wait_source_done(4 * SYMBOL_LIMIT);
+  measure_symbols = 1'b0;
+  worst = 0;
+  for (int index = 1; index < symbol_durations.size(); index++) begin
+    if (symbol_durations[index] > worst) worst = symbol_durations[index];
+  end
+  $display("FIGURE symbol_cycles %0d", worst);
+  if (symbol_durations.size() != 3) fail($sformatf("%0d back-to-back symbols timed, not 3", symbol_durations.size()));
+  if (worst > SYMBOL_LIMIT) fail($sformatf("a symbol took %0d cycles, over %0d", worst, SYMBOL_LIMIT));
+
+  // Line rate, with the SRS set sent at the start of the second symbol. The
+  // stall figures start halfway into the first symbol, because its start still
+  // drains the windows that the back-to-back symbols left full.
+  queue_symbol(12, SOURCE_LINE);
+  queue_symbol(13, SOURCE_LINE);
+  wait_beat(SYMBOL_BEATS / 2);
+  measure_ready_low = 1'b1;
+  while (!(source_active && source_symbol == 13)) @(negedge clk);
+  send_srs(SET_TYPICAL, 0, SRS_BEATS);
+  wait_srs_done(20000);
+  srs_first_full = srs_group0_cycle;
+  srs_done = srs_last_cycle;
+  wait_source_done(3 * SYMBOL_LIMIT);
+  measure_ready_low = 1'b0;
+  $display("FIGURE ready_low_max %0d", ready_low_max);
+  $display("FIGURE source_backlog_max %0d", backlog_max);
+  wait_egress_drained(20000);
+
+  // idle, slot strobe running, until the set is ready
+  wait_set_ready(3 * SYMBOL_LIMIT, SET_TYPICAL, ready_cycle, 12000);
+  if (ready_cycle - srs_done > READY_LIMIT) begin
+    fail($sformatf("set ready %0d cycles after the last SRS estimate, over %0d", ready_cycle - srs_done, READY_LIMIT));
+  end
+  read_reg(ADDR_REFRESH_MAX, refresh_max);
+  read_reg(ADDR_REFRESH_LAST, refresh_last);
+  $display("FIGURE refresh_cycles %0d", refresh_max[11:0]);
+  $display("set ready %0d cycles after the last SRS estimate, %0d after group 0 was complete",
+           ready_cycle - srs_done, ready_cycle - srs_first_full);
+  if (refresh_max[11:0] == 0 || refresh_max[11:0] > REFRESH_LIMIT) begin
+    fail($sformatf("REFRESH_MAX %0d outside 1 to %0d", refresh_max[11:0], REFRESH_LIMIT));
+  end
+  if (refresh_last[11:0] == 0 || refresh_last[11:0] > refresh_max[11:0]) begin
+    fail($sformatf("REFRESH_LAST %0d against REFRESH_MAX %0d", refresh_last[11:0], refresh_max[11:0]));
+  end
+
+  // The groups run one after another, so 35 counts of at most REFRESH_MAX
+  // cover the whole set, less the load overlap. The slack is for the gaps
+  // between groups and the register read.
+  if (ready_cycle - srs_first_full > GROUPS * (longint'(refresh_max[11:0]) + 16) + 400) begin
+    fail($sformatf("the set took %0d cycles, more than 35 groups of REFRESH_MAX %0d", ready_cycle - srs_first_full,
+                   refresh_max[11:0]));
+  end
+
+  // idle power window
+  wait_cycles(2000);
+  $display("FIGURE idle_start_ns %0.1f", $realtime);
+  window_start = cycle;
+  wait_cycles(1000);
+  strobe();
+  expect_reg(ADDR_GS_STATUS, 32'h0000_0300, 32'h0000_0300, "strobe with a ready set");
+  while (cycle - window_start < 7000) @(negedge clk);
+  strobe();
+  while (cycle - window_start < 12000) @(negedge clk);
+  $display("FIGURE idle_end_ns %0.1f", $realtime);
+
+  // line rate after the swap
+  queue_symbol(0, SOURCE_LINE);
+  wait_beat(1);
+  wait_cycles(4000);
+  $display("FIGURE load_start_ns %0.1f", $realtime);
+  wait_cycles(30000);
+  $display("FIGURE load_end_ns %0.1f", $realtime);
+  run_symbols(2 * SYMBOL_LIMIT);
+  expect_swapped(1, 1, "after the swap");
+  if (swaps_marked != 1) fail($sformatf("%0d swaps expected by the bench, not 1", swaps_marked));
+endtask
+
+task automatic test_reset_clk();
+  logic [31:0] status;
+
+  write_reg(ADDR_CTRL, set_shift[SET_TYPICAL]);
+  prepare_set(SET_TYPICAL, 3 * SYMBOL_LIMIT);
+  strobe();
+  egress_mode = EGRESS_RANDOM;
+  queue_symbol(0, SOURCE_FULL);
+  wait_beat(10000);
+
+  // rst_n in mid-traffic, with a register read waiting across it
+  fork
+    apply_rst(40, 1);
+    begin
+      wait_cycles(12);
+      read_reg(ADDR_GS_STATUS, status);
+      if (status != 0) fail($sformatf("GS_STATUS read across rst_n gives %h, not its reset value", status));
+    end
+  join
+  expect_reset_values("after rst_n in traffic");
+
+  // a new set while the zero-output symbol streams
+  write_reg(ADDR_CTRL, set_shift[SET_ILLCOND]);
+  prepare_set(SET_ILLCOND, 3 * SYMBOL_LIMIT);
+  run_symbols(2 * SYMBOL_LIMIT);
+  strobe();
+  queue_symbol(0, SOURCE_FULL);
+  run_symbols(2 * SYMBOL_LIMIT);
+  expect_swapped(1, 1, "before the second reset");
+
+  // rst_n with every gate closed, then a write and a beat in the first cycle
+  wait_cycles(2000);
+  fork
+    apply_rst(6, 2);
+    begin
+      @(posedge rst_n);
+      write_reg(ADDR_CTRL, 32'h3);
+    end
+  join
+  expect_reg(ADDR_CTRL, '1, 32'h3, "write in the first cycle after rst_n");
+  expect_reg(ADDR_GS_STATUS, '1, 32'h0, "after rst_n with the gates closed");
+  expect_reg(ADDR_SWAP_COUNT, '1, 32'h0, "after rst_n with the gates closed");
+  expect_reg(ADDR_SRS_STATUS, '1, 32'h0, "after rst_n with the gates closed");
+  run_symbols(2 * SYMBOL_LIMIT);
+endtask
+
+task automatic test_reset_cfg();
+  logic [31:0] value;
+  logic [31:0] ignored;
+
+  write_reg(ADDR_CTRL, 32'h1);
+  start_srs();
+  egress_mode = EGRESS_RANDOM;
+  queue_symbol(0, SOURCE_FULL);
+  wait_beat(3000);
+
+  // cfg_rst_n during a read, then a read in the first cycle after it
+  fork
+    read_reg(ADDR_ID, ignored);
+    begin
+      @(posedge reg_req);
+      repeat (2) @(negedge cfg_clk);
+      apply_cfg_rst(5);
+      reg_access(1'b0, ADDR_CTRL, '0, value, 1'b1);
+      if (value != 32'h1) fail($sformatf("CTRL reads %h after cfg_rst_n, not 1", value));
+    end
+  join
+  expect_reg(ADDR_SRS_STATUS, 32'h0001_0000, 32'h0001_0000, "cfg_rst_n left SRS enabled");
+  expect_reg(ADDR_ID, '1, ID_VALUE, "after cfg_rst_n");
+  run_symbols(2 * SYMBOL_LIMIT);
+
+  // cfg_rst_n during a write with the carrier idle, which may land once or not at all
+  fork
+    write_reg(ADDR_CTRL, 32'h2);
+    begin
+      @(posedge reg_req);
+      repeat (3) @(negedge cfg_clk);
+      apply_cfg_rst(5);
+      reg_access(1'b0, ADDR_CTRL, '0, value, 1'b1);
+      if (value != 32'h1 && value != 32'h2) fail($sformatf("CTRL reads %h after an interrupted write", value));
+    end
+  join
+  write_reg(ADDR_CTRL, 32'h1);
+  expect_reg(ADDR_CTRL, '1, 32'h1, "write after cfg_rst_n");
+  queue_symbol(1, SOURCE_FULL);
+  run_symbols(2 * SYMBOL_LIMIT);
+endtask
+
+task automatic test_srs_reset();
+  write_reg(ADDR_CTRL, set_shift[SET_FULLSCALE]);
+  start_srs();
+  send_srs(SET_TYPICAL, 0, SRS_BEATS);
+  while (srs_beat < 1000) @(negedge clk);
+  apply_rst(20);
+
+  // the source offers beat 0 of a new set, which must wait for START
+  send_srs(SET_FULLSCALE, 0, SRS_BEATS);
+  wait_cycles(400);
+  if (srs_beat != 0) fail($sformatf("%0d SRS beats accepted after rst_n without START", srs_beat));
+  expect_reg(ADDR_SRS_STATUS, '1, 32'h0, "SRS after rst_n");
+  write_reg(ADDR_CTRL, set_shift[SET_FULLSCALE]);
+  start_srs();
+  wait_srs_done(20000);
+  begin
+    longint ready_cycle;
+    wait_set_ready(3 * SYMBOL_LIMIT, SET_FULLSCALE, ready_cycle);
+  end
+  expect_reg(ADDR_SRS_STATUS, 32'h0001_0FFF, 32'h0001_0000, "after a whole set");
+
+  strobe();
+  egress_mode = EGRESS_RANDOM;
+  queue_symbol(0, SOURCE_FULL);
+  run_symbols(2 * SYMBOL_LIMIT);
+  expect_swapped(1, 1, "after the set that followed rst_n");
+endtask
+
+logic [15:0] read_only [6] = '{ADDR_ID, ADDR_SRS_STATUS, ADDR_GS_STATUS, ADDR_REFRESH_LAST,
+                               ADDR_SLOT_CYCLES, ADDR_SWAP_COUNT};
+logic [15:0] unused [9] = '{16'h0024, 16'h0028, 16'h003C, 16'h0040, 16'h0044, 16'h0100,
+                            16'h1004, 16'h8000, 16'hFFFC};
+int read_only_count = 6;
+int unused_count = 9;
+
+task automatic test_regs();
+  logic [31:0] status;
+  logic [31:0] last;
+  longint first;
+
+  expect_reset_values("reset value");
+
+  // CTRL
+  write_reg(ADDR_CTRL, 32'hFFFF_FFFF);
+  expect_reg(ADDR_CTRL, '1, 32'h0000_000F, "CTRL holds OUT_SHIFT alone");
+  write_reg(ADDR_CTRL, 32'h5);
+  expect_reg(ADDR_CTRL, '1, 32'h5, "CTRL");
+  expect_reg(16'h0003, '1, ID_VALUE, "address bits [1:0] ignored");
+  write_reg(16'h0006, 32'h3);
+  expect_reg(ADDR_CTRL, '1, 32'h3, "address bits [1:0] ignored on a write");
+
+  // read-only and unused addresses
+  for (int index = 0; index < read_only_count; index++) write_reg(read_only[index], 32'hFFFF_FFFF);
+  expect_reg(ADDR_ID, '1, ID_VALUE, "ID after a write");
+  for (int index = 1; index < read_only_count; index++) begin
+    expect_reg(read_only[index], '1, 32'h0, "read-only register after a write");
+  end
+  for (int index = 0; index < unused_count; index++) begin
+    write_reg(unused[index], 32'hFFFF_FFFF);
+    expect_reg(unused[index], '1, 32'h0, "unused address");
+  end
+  expect_reg(ADDR_CTRL, '1, 32'h3, "CTRL after writes to other addresses");
+
+  // SRS_CTRL and SRS_STATUS
+  send_srs(SET_TYPICAL, 0, 128);
+  write_reg(ADDR_SRS_CTRL, 32'h0);
+  wait_cycles(200);
+  if (srs_beat != 0) fail("SRS beats accepted after a write of 0 to SRS_CTRL");
+  expect_reg(ADDR_SRS_STATUS, '1, 32'h0, "SRS_CTRL written 0");
+  srs_active = 1'b0;
+  wait_cycles(4);
+  start_srs();
+  expect_reg(ADDR_SRS_CTRL, '1, 32'h0, "SRS_CTRL reads 0");
+  expect_reg(ADDR_SRS_STATUS, '1, 32'h0001_0000, "SRS enabled");
+  send_srs(SET_TYPICAL, 0, 100);
+  wait_srs_done(2000);
+  expect_reg(ADDR_SRS_STATUS, '1, 32'h0001_0000 | 100, "SRS count");
+  send_srs(SET_TYPICAL, 100, 28);
+  wait_srs_done(2000);
+  expect_reg(ADDR_SRS_STATUS, '1, 32'h0001_0000 | 128, "SRS count");
+
+  // SLOT_CYCLES, and strobes with the set incomplete
+  strobe();
+  first = strobe_cycle;
+  wait_cycles(1000);
+  strobe();
+  expect_reg(ADDR_SLOT_CYCLES, '1, strobe_cycle - first, "SLOT_CYCLES");
+  strobe(5);
+  first = strobe_cycle;
+  wait_cycles(600);
+  strobe();
+  expect_reg(ADDR_SLOT_CYCLES, '1, strobe_cycle - first, "SLOT_CYCLES after a five-cycle strobe");
+
+  // refresh counters
+  wait_groups(2, 10000, status);
+  if (groups_done(status) != 2) fail($sformatf("GS_STATUS %h after two groups of estimates", status));
+  if (status[9] || status[8] || status[12]) fail($sformatf("GS_STATUS %h: strobes with an incomplete set changed it", status));
+  read_reg(ADDR_REFRESH_LAST, last);
+  if (last == 0 || last > REFRESH_LIMIT) fail($sformatf("REFRESH_LAST %0d", last));
+  expect_reg(ADDR_REFRESH_MAX, 32'hFFFF_F000, 32'h0, "REFRESH_MAX upper bits");
+  read_reg(ADDR_REFRESH_MAX, status);
+  if (status < last || status > REFRESH_LIMIT) fail($sformatf("REFRESH_MAX %0d against REFRESH_LAST %0d", status, last));
+  write_reg(ADDR_REFRESH_MAX, 32'hABC);
+  expect_reg(ADDR_REFRESH_MAX, '1, 32'h0, "REFRESH_MAX cleared by a write");
+  expect_reg(ADDR_REFRESH_LAST, '1, last, "REFRESH_LAST after clearing REFRESH_MAX");
+  expect_reg(ADDR_SWAP_COUNT, '1, 32'h0, "SWAP_COUNT");
+
+  // START restarts the count
+  start_srs();
+  expect_reg(ADDR_SRS_STATUS, '1, 32'h0001_0000, "SRS count after START");
+  expect_reg(ADDR_ID, '1, ID_VALUE, "ID");
+endtask
+
+task automatic test_egress_hold();
+  longint accepted;
+
+  write_reg(ADDR_CTRL, 32'h0);
+  egress_mode = EGRESS_RANDOM;
+  queue_symbol(0, SOURCE_FULL);
+  queue_symbol(1, SOURCE_FULL);
+  wait_beat(8000);
+
+  // Hold in mid-traffic until the ingress backs up. Eight free windows are
+  // at most 3,072 beats, so the ingress must have stopped after 5,000 cycles.
+  egress_mode = EGRESS_HOLD;
+  wait_cycles(5000);
+  accepted = beats_accepted;
+  wait_cycles(1000);
+  if (beats_accepted != accepted) begin
+    fail($sformatf("%0d beats accepted 5,000 cycles into an egress hold", beats_accepted - accepted));
+  end
+  egress_mode = EGRESS_RANDOM;
+  wait_source_done(3 * SYMBOL_LIMIT);
+
+  // hold right after the last beat, with the last windows still combining
+  egress_mode = EGRESS_HOLD;
+  wait_cycles(20 * GATE_HANG + 3000);
+  if (packets_pending() == 0) fail("no packet pending during the final hold");
+  egress_mode = EGRESS_RANDOM;
+  wait_egress_drained(20000);
+
+  // the ingress still works
+  queue_symbol(2, SOURCE_FULL);
+  run_symbols(2 * SYMBOL_LIMIT);
+endtask
+
+task automatic test_short_group_muted();
+  longint last_beat;
+
+  egress_mode = EGRESS_RANDOM;
+  queue_symbol(12, SOURCE_FULL, 1'b1);
+  wait_source_done(2 * SYMBOL_LIMIT);
+  last_beat = cycle;
+
+  // symbol 13 is muted, and every packet must still leave
+  wait_egress_drained(12000);
+  $display("last packet %0d cycles after the last beat", cycle - last_beat);
+  wait_cycles(2000);
+  queue_symbol(0, SOURCE_FULL);
+  run_symbols(2 * SYMBOL_LIMIT);
+endtask
+
+task automatic test_strobe_cases();
+  logic [31:0] status;
+  longint ready_cycle;
+
+  write_reg(ADDR_CTRL, set_shift[SET_TYPICAL]);
+  start_srs();
+  send_srs(SET_TYPICAL, 0, SRS_BEATS);
+  wait_srs_done(20000);
+
+  // strobe with the set incomplete
+  wait_groups(3, 20000, status);
+  if (groups_done(status) > GROUPS - 3 || status[8]) fail("set finished too early for the incomplete-set strobe");
+  strobe();
+  expect_reg(ADDR_GS_STATUS, 32'h0000_0200, 32'h0, "strobe with the set incomplete");
+  wait_set_ready(3 * SYMBOL_LIMIT, SET_TYPICAL, ready_cycle);
+  expect_reg(ADDR_GS_STATUS, 32'h0000_0300, 32'h0000_0100, "set ready after an early strobe");
+  send_srs(SET_ILLCOND, 0, SRS_BEATS);
+  wait_srs_done(20000);
+
+  // late strobe, so symbol 0 keeps the old weights
+  egress_mode = EGRESS_RANDOM;
+  queue_symbol(0, SOURCE_FULL);
+  wait_beat(5 * 8 * PRB_BEATS);
+  strobe();
+  expect_reg(ADDR_GS_STATUS, 32'h0000_0200, 32'h0000_0200, "late strobe arms the swap");
+  queue_symbol(1, SOURCE_FULL);
+  run_symbols(3 * SYMBOL_LIMIT);
+  expect_reg(ADDR_SWAP_COUNT, '1, 32'h0, "no swap in the slot of a late strobe");
+
+  // next slot, where the strobe finds the swap armed
+  strobe();
+  queue_symbol(0, SOURCE_FULL);
+  run_symbols(2 * SYMBOL_LIMIT);
+  expect_swapped(1, 1, "swap a slot after the late strobe");
+
+  // early and doubled strobe, and a strobe while the swap is marked
+  wait_set_ready(3 * SYMBOL_LIMIT, SET_ILLCOND, ready_cycle);
+  strobe();
+  wait_cycles(200);
+  strobe(3);
+  expect_reg(ADDR_GS_STATUS, 32'h0000_0300, 32'h0000_0300, "doubled strobe");
+  wait_cycles(1000);
+  queue_symbol(0, SOURCE_FULL);
+  wait_beat(500);
+  strobe();
+  run_symbols(2 * SYMBOL_LIMIT);
+  expect_swapped(2, 0, "swap after an early and a doubled strobe");
+  if (swaps_marked != 2) fail($sformatf("%0d swaps expected by the bench, not 2", swaps_marked));
+endtask
+
+task automatic test_srs_overlap();
+  longint ready_cycle;
+  longint held_start;
+
+  write_reg(ADDR_CTRL, set_shift[SET_FULLSCALE]);
+  start_srs();
+  send_srs(SET_FULLSCALE, 0, SRS_BEATS);
+  wait_srs_done(20000);
+
+  // the next set follows at once and is held back group by group
+  srs_wait_cycles = 0;
+  held_start = cycle;
+  send_srs(SET_ILLCOND, 0, 1000);
+  wait_srs_done(2 * SYMBOL_LIMIT);
+  $display("1000 beats of the next set took %0d cycles, %0d of them waiting", cycle - held_start, srs_wait_cycles);
+  if (srs_wait_cycles < 10 * 1000) fail($sformatf("the next set was held back only %0d cycles", srs_wait_cycles));
+  wait_set_ready(3 * SYMBOL_LIMIT, SET_FULLSCALE, ready_cycle);
+
+  // START in the middle of that set keeps the finished one
+  start_srs();
+  expect_reg(ADDR_SRS_STATUS, '1, 32'h0001_0000, "START in the middle of a set");
+  expect_reg(ADDR_GS_STATUS, 32'h0000_0100, 32'h0000_0100, "finished set kept across START");
+  send_srs(SET_TINY, 0, SRS_BEATS);
+  wait_srs_done(20000);
+
+  strobe();
+  egress_mode = EGRESS_RANDOM;
+  queue_symbol(0, SOURCE_FULL);
+  run_symbols(2 * SYMBOL_LIMIT);
+  expect_swapped(1, 1, "first swap");
+
+  wait_set_ready(3 * SYMBOL_LIMIT, SET_TINY, ready_cycle);
+  write_reg(ADDR_CTRL, set_shift[SET_TINY]);
+  strobe();
+  queue_symbol(0, SOURCE_FULL);
+  run_symbols(2 * SYMBOL_LIMIT);
+  expect_swapped(2, 0, "second swap");
+endtask
