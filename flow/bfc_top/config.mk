@@ -1,0 +1,38 @@
+# Top level: spine logic, SRS and Gram-Schmidt macros, four partition copies
+
+export DESIGN_NAME = bfc_top
+include $(dir $(lastword $(MAKEFILE_LIST)))../settings.mk
+
+# Partition views from its placed database
+PART_VIEWS ?= $(WORK_HOME)/results/$(PLATFORM)/bfc_part/base
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# Synthesis, with bfc_part a black box from its Liberty view
+RTL_DIRS ?= $(PROJECT_DIR)/rtl/common $(PROJECT_DIR)/rtl/top
+export VERILOG_FILES = $(sort $(foreach dir,$(RTL_DIRS),$(wildcard $(dir)/*.sv)))
+export SDC_FILE = $(PROJECT_DIR)/flow/constraints/bfc_top.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+  $(PART_VIEWS)/bfc_part.lef
+export ADDITIONAL_LIBS = $(MACRO_LIBS) $(PART_VIEWS)/bfc_part_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PART_VIEWS)/bfc_part_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PART_VIEWS)/bfc_part_fast.lib
+
+# Floorplan, derived from the partition's outline by floorplan.py
+-include $(WORK_HOME)/objects/$(PLATFORM)/$(DESIGN_NAME)/base/outline.mk
+export TOP_SPINE_WIDTH = 60.0
+export TOP_CHANNEL_WIDTH = 12.0
+
+# Routing room between a partition's pin edge and the back of an SRS macro
+export TOP_MACRO_ESCAPE = 5.0
+
+# Copies in instance order: SW (R0), SE (MY), NW (MX), NE (R180)
+export TOP_PARTITION_SLOTS = SW SE NW NE
+export MACRO_PLACEMENT_TCL = $(WORK_HOME)/objects/$(PLATFORM)/$(DESIGN_NAME)/base/macros.tcl
+export IO_CONSTRAINTS = $(WORK_HOME)/objects/$(PLATFORM)/$(DESIGN_NAME)/base/pins.tcl
+
+# Power grid
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn_top.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

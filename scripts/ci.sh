@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# Landing checks, run by 'make ci' from the project root
+set -u
+cd "$(dirname "$0")/.."
+
+part_results=build/flow/results/asap7/bfc_part/base
+top_results=build/flow/results/asap7/bfc_top/base
+platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
+passed=0
+failed=()
+
+# Every step runs, so one landing shows all that broke.
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name passed in $((SECONDS - start)) s"
+    else
+        failed+=("$name")
+        echo "=== $name FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+# The checker must reject the broken partition, with exactly the planted faults.
+broken_floorplan() {
+    local output
+    output=$(openroad -python -exit -no_splash scripts/check_floorplan.py tests/floorplan/broken_part.def \
+        --config tests/floorplan/broken_config.mk --pending "" \
+        --lef "$platform/lef/asap7_tech_1x_201209.lef" "$platform/lef/asap7sc7p5t_28_R_1x_220121a.lef" \
+        "$platform/lef/fakeram_256x128.lef" 2>&1)
+    local status=$?
+    echo "$output" | grep -E '^(PASS|FAIL|note|check_floorplan)'
+    [ $status -eq 1 ] || return 1
+    echo "$output" | grep -qx 'check_floorplan: bfc_part FAILED util_setting, outline, utilization, macro_pins, pin_sides, route_setting, route_layers, supplies, scan_flops, chains'
+}
+
+# Sources and benches
+step part-function signoff run signoff/bfc_part.toml --only lock,design,bench,mutants
+step top-function signoff run signoff/bfc_top.toml --only lock,design,bench,mutants
+step model python3 -m pytest -q tests/model
+step steering make steer-check
+
+# Partition through placement, top through floorplan
+step part-place make part-place
+step top-floorplan make top-floorplan
+
+# Constraints and taps on what was built
+step part-early signoff run signoff/bfc_part.toml --early $part_results/3_place.odb
+step top-early signoff run signoff/bfc_top.toml --early $top_results/2_floorplan.odb
+
+# Floorplan and scan targets
+# The top's own chains are stitched after global placement, so they are not counted here.
+step part-targets openroad -python -exit -no_splash scripts/check_floorplan.py $part_results/3_place.odb --chains
+step top-targets openroad -python -exit -no_splash scripts/check_floorplan.py $top_results/2_floorplan.odb
+step broken-targets broken_floorplan
+
+echo "ci: failed steps: ${failed[*]:-none}"
+echo "$passed passed, ${#failed[@]} failed"
+[ ${#failed[@]} -eq 0 ]

@@ -1,0 +1,126 @@
+include = "signoff/bfc_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/results/asap7/bfc_top/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/bfc_top/base/6_final.odb"
+gds = "build/flow/results/asap7/bfc_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/bfc_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/bfc_top.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "bfc_part"
+lef = "build/flow/results/asap7/bfc_part/base/bfc_part.lef"
+gds = "build/flow/results/asap7/bfc_part/base/6_final.gds"
+lib = { slow = "build/flow/results/asap7/bfc_part/base/bfc_part_slow.lib", typical = "build/flow/results/asap7/bfc_part/base/bfc_part_typ.lib", fast = "build/flow/results/asap7/bfc_part/base/bfc_part_fast.lib" }
+
+# Shift keeps the specification's functional budgets
+[[timing.port]]
+name = "s_axis_ant_*"
+modes = ["shift"]
+input_ns = [0.0, 0.41]
+output_ns = [0.0, 0.41]
+
+[[timing.port]]
+name = "m_axis_lyr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.41]
+output_ns = [0.0, 0.41]
+
+[[timing.port]]
+name = "srs_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "slot_strobe"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Scan ports carry nothing in func and get a token 100 ps there. In shift the
+# tester gets a fifth of the 5 ns period on each side.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 1.0]
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously at the pins and released through sync_2ff in their own domains"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives both resets directly"
+
+# Register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_if.req_level_q", "u_reg_if.ack_level_q"]
+reason = "four-phase request and acknowledge levels, each through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_if.access_we_q", "u_reg_if.access_word_q", "u_reg_if.access_data_q", "u_reg_if.read_data_q"]
+reason = "captured before the level they travel with is raised and held until it is acknowledged"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after floorplan and chains are stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_ant_tuser[20]"]
+reason = "the next-symbol-muted bit is read only by the ECO revision"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_ant_tuser[21]", "s_axis_ant_tuser[22]", "s_axis_ant_tuser[23]"]
+reason = "reserved tuser bits, zero by the interface"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_lyr_tuser[19]", "m_axis_lyr_tuser[20]", "m_axis_lyr_tuser[21]", "m_axis_lyr_tuser[22]", "m_axis_lyr_tuser[23]"]
+reason = "reserved tuser bits, driven zero by the interface"
