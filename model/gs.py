@@ -1,9 +1,6 @@
-"""Bit-exact model of the Gram-Schmidt unit (gs_unit).
+"""Bit-exact model of the Gram-Schmidt unit, gs_unit.
 
-zf_weights(H) gives the zero-forcing weights of one group exactly as the
-hardware computes them, and pack_rows() the 22 rows that wgt_tx writes into
-a partition. Run as a script, it prints the reciprocal square root seed table
-in the form used by rtl/top/gs_rsqrt.sv.
+Run as  python3 model/gs.py seed-table  it prints the seed table of gs_rsqrt.
 """
 
 import math
