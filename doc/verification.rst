@@ -219,3 +219,100 @@ Figure                  Meaning                                                 
 ``load_start_ns``,      the load power window: line rate on the new weights
 ``load_end_ns``
 ======================  =======================================================  ================
+
+Mutant survivors
+----------------
+
+The sign-off mutant check draws its mutants from the RTL as Yosys reads it
+and runs each one through the bench runs of its configuration, with every
+flop starting at all ones. For ``bfc_part`` the bench is this testbench with
+the mutant placed in all four partitions, and only the ``workload`` run is
+used, so a check that is meant to catch a partition mutant has to be in that
+run.
+
+Partition mutant 100 was the one survivor that a legal input can show at the
+ports. It keeps ``lnk_credit`` high for as long as the last read flag of a
+window stays set, so the steering gets extra window credits whenever a
+partition waits between windows. The extra credits only matter when a
+partition holds two full windows and the stream reaches its next group, and
+that needs the egress held for long enough. We added this case to the end of
+``workload``. After an idle stretch a symbol starts with
+``m_axis_lyr_tready`` held low, and the ingress must stop because no window
+can drain (the interface specification, antenna ingress: the stream waits
+when a partition has no free window). After the release every packet is
+checked as usual. Whether the extra credits add up to a nonzero count depends
+on the phase in which the symbol meets the partitions, so the case runs three
+times and the last two passes start one cycle apart. Without a mutant the
+ingress stops after 3,080 beats each time. With mutant 100 it takes 6,152
+beats in the second pass, a window is overwritten and the data check fails.
+The three passes add about 110,000 cycles to ``workload``, and the nine runs
+together still take under 15 s in Verilator.
+
+No port can show the other survivors, for the reasons below.
+
+=========  ======================================  ==================================================
+Mutant     Change                                  Reason
+=========  ======================================  ==================================================
+top 4      ``u_gs_unit.y_second_q[117]`` inverted  Yosys's flop holds its value through its own
+                                                   output, so the inverted bit toggles in every cycle
+                                                   that the register holds. The word is loaded at the
+                                                   end of slot cycle 1 and read only in cycle 11 of
+                                                   the fixed op schedule, and by then the toggles
+                                                   cancel. The weights are unchanged.
+top 17     ``u_clk_ctrl.hang_count_q[22]`` stuck   Partition 3 counts 32, 15, 14 and on down to 0, so
+           at 0                                    its root gate closes about 17 idle cycles after
+                                                   the partition goes quiet instead of 33. This
+                                                   changes power, and at most adds the wake-up cycles
+                                                   to a beat that arrives in between. The interface
+                                                   leaves the cycle of ``s_axis_ant_tready`` and of
+                                                   egress beats free.
+top 25     root gate of partition 0, test enable   The gate of partition 0 never closes. Only power
+           stuck at 1                              changes.
+top 95     ``u_part1.u_out_fifo.out_user`` loaded  ``out_user`` also changes while ``out_valid`` is
+           in every cycle                          low. The merge writes a beat into its packet
+                                                   buffer only with ``out_valid``, so the value never
+                                                   reaches ``m_axis_lyr_tuser``.
+top 97     ``u_part0.u_win_wr.window_last_prb``    The register keeps its power-up value. Partition 0
+           never written                           never receives group 34, so each of its windows
+                                                   ends on its fourth PRB and the correct value is
+                                                   always 3, which is also the value of an all-ones
+                                                   start. No input sequence sets the power-up value.
+top 104    ``u_part3.u_win_rd.open_last_prb``      The register then holds the last PRB of the window
+           loaded in every cycle except the one    as it was a cycle before the window opens.
+           where a window opens                    Partition 3 never receives group 34, so every one
+                                                   of its windows has 3 there, before and after.
+part 11    ``u_wgt_rd.queue_last``, write          The flag of the last entry follows the newest row
+           condition of the last entry stuck at 1  in every cycle. That entry is valid only while it
+                                                   holds the newest row, and its flag moves down on a
+                                                   pop while it still is, so the flag is always
+                                                   right. The same change in entry 0 fails
+                                                   ``workload``.
+part 26    ``u_out_fmt.busy`` stuck high           The partition always reports ``busy``, so the top
+                                                   never closes its root gate. At the top's ports
+                                                   only power changes.
+part 27    ``u_wgt_rd.queue_exponent[19]`` stuck   Bit 4 of the exponent is lost in one queue entry,
+           at 0                                    which matters only for E of 16 or more. A row w of
+                                                   W meets w h = 1 for its own column h, and h is
+                                                   below 2^13.5 with 12-bit estimates, so the largest
+                                                   weight is at least about 2^-15.5 and E stays below
+                                                   16. The model gives 12 for full-scale orthogonal
+                                                   estimates, and the case sets reach 10.
+part 109   ``u_out_fifo.slot_subcarrier`` taken    Every beat of a packet carries the same
+           on beats 1 to 3 instead of beat 0       subcarrier, and a slot is sent only after its
+                                                   fourth beat has been written, so the same value is
+                                                   sent.
+=========  ======================================  ==================================================
+
+Both checks were run with the default seed, before and after the new case.
+Caught counts include mutants that hung a run, and mutants proved equivalent
+were replaced by the tool. Every survivor of the top's draw is one that no
+port can show, so its count does not move.
+
+============  =======  ======  =====
+Check         Draw     Before  After
+============  =======  ======  =====
+``bfc_top``   all      27/30   27/30
+``bfc_top``   control  17/20   17/20
+``bfc_part``  all      27/30   27/30
+``bfc_part``  control  18/20   19/20
+============  =======  ======  =====

@@ -37,15 +37,26 @@ broken_floorplan() {
     echo "$output" | grep -qx 'check_floorplan: bfc_part FAILED util_setting, outline, utilization, macro_pins, pin_sides, route_setting, route_layers, supplies, scan_flops, chains'
 }
 
+# Partition through placement and top through floorplan, in the background
+# beside the benches, since the flow is the longest step
+flow_log=build/ci/flow.log
+mkdir -p build/ci
+(
+    make part-place NUM_CORES=8 && make top-floorplan NUM_CORES=8
+) > "$flow_log" 2>&1 &
+flow_pid=$!
+
 # Sources and benches
-step part-function signoff run signoff/bfc_part.toml --only lock,design,bench,mutants
-step top-function signoff run signoff/bfc_top.toml --only lock,design,bench,mutants
+step part-function signoff run signoff/bfc_part.toml --only lock,design,bench,mutants -j 4
+step top-function signoff run signoff/bfc_top.toml --only lock,design,bench,mutants -j 4
 step model python3 -m pytest -q tests/model
+step cases python3 model/gen_cases.py --check
 step steering make steer-check
 
-# Partition through placement, top through floorplan
-step part-place make part-place
-step top-floorplan make top-floorplan
+flow_status=0
+wait $flow_pid || flow_status=$?
+tail -n 40 "$flow_log"
+step flow test $flow_status -eq 0
 
 # Constraints and taps on what was built
 step part-early signoff run signoff/bfc_part.toml --early $part_results/3_place.odb

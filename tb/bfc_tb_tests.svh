@@ -113,6 +113,30 @@ task automatic test_workload();
   run_symbols(2 * SYMBOL_LIMIT);
   expect_swapped(1, 1, "after the swap");
   if (swaps_marked != 1) fail($sformatf("%0d swaps expected by the bench, not 1", swaps_marked));
+
+  // Egress held from the first beat of a symbol
+  // Every window fills and none can drain, so the stream must stop on the
+  // window credits. The last two passes start a cycle apart to shift the phase.
+  hold_from_first_beat(1, 3000);
+  hold_from_first_beat(2, 3000);
+  hold_from_first_beat(3, 3001);
+endtask
+
+task automatic hold_from_first_beat(input int symbol, input int idle_cycles);
+  longint accepted;
+
+  wait_cycles(idle_cycles);
+  egress_mode = EGRESS_HOLD;
+  queue_symbol(symbol, SOURCE_FULL);
+  wait_beat(1);
+  do begin
+    accepted = beats_accepted;
+    wait_cycles(1000);
+  end while (beats_accepted != accepted && source_active);
+  if (!source_active) fail("a whole symbol was accepted with the egress held");
+  $display("egress held from the first beat: the ingress stopped after %0d beats", source_beat);
+  egress_mode = EGRESS_READY;
+  run_symbols(2 * SYMBOL_LIMIT);
 endtask
 
 task automatic test_reset_clk();
