@@ -10,14 +10,15 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_SCRIPT = $(FLOW_DIR)/scripts/synth.tcl
+
+# The stock half and full adder map and ABC in the generic passes both give
+# slower multipliers on this kit.
+export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
-export SYNTH_CLOCK_GATE = ICGx1_ASAP7_75t_R ENA:CLK:GCLK
 
 # Below three flops an inferred gate costs more area than the enable muxes it replaces.
+export SYNTH_CLOCK_GATE = ICGx1_ASAP7_75t_R ENA:CLK:GCLK
 export SYNTH_CLOCK_GATE_MIN_FLOPS = 3
-
-# The stock half and full adder map made multipliers slower than plain gates.
-export ADDER_MAP_FILE =
 
 # LVT comes first, so flops and clock buffers are LVT.
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -37,3 +38,4 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/post_place.tcl

@@ -49,8 +49,8 @@ flow_pid=$!
 # Sources and benches
 step part-function signoff run signoff/bfc_part.toml --only lock,design,bench,mutants -j 4
 step top-function signoff run signoff/bfc_top.toml --only lock,design,bench,mutants -j 4
-step model python3 -m pytest -q tests/model
-step cases python3 model/gen_cases.py --check
+step model make model-test
+step cases make cases-check
 step steering make steer-check
 
 flow_status=0

@@ -11,15 +11,23 @@ MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NL
 RTL_DIRS ?= $(PROJECT_DIR)/rtl/common $(PROJECT_DIR)/rtl/top
 export VERILOG_FILES = $(sort $(foreach dir,$(RTL_DIRS),$(wildcard $(dir)/*.sv)))
 export SDC_FILE = $(PROJECT_DIR)/flow/constraints/bfc_top.sdc
+
+# The Gram-Schmidt MAC's 16 x 9 partial products came out of the generic
+# multiplier map as ripple arrays 190 ps too slow after placement. Radix-4
+# Booth encoding with a compressor tree halves their depth.
+export SYNTH_ARGS = -noabc -booth
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
   $(PART_VIEWS)/bfc_part.lef
 export ADDITIONAL_LIBS = $(MACRO_LIBS) $(PART_VIEWS)/bfc_part_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PART_VIEWS)/bfc_part_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PART_VIEWS)/bfc_part_fast.lib
 
-# Floorplan, derived from the partition's outline by floorplan.py
+# Floorplan, derived by floorplan.py from the partition outline and the top's cell area
 -include $(WORK_HOME)/objects/$(PLATFORM)/$(DESIGN_NAME)/base/outline.mk
-export TOP_SPINE_WIDTH = 60.0
+
+# The spine is at least 60 um wide and grows until the top's cells fill half of its free area.
+export TOP_SPINE_WIDTH_MIN = 60.0
+export TOP_SPINE_UTILIZATION = 0.50
 export TOP_CHANNEL_WIDTH = 12.0
 
 # Routing room between a partition's pin edge and the back of an SRS macro
@@ -29,9 +37,13 @@ export TOP_MACRO_ESCAPE = 5.0
 export TOP_PARTITION_SLOTS = SW SE NW NE
 export MACRO_PLACEMENT_TCL = $(WORK_HOME)/objects/$(PLATFORM)/$(DESIGN_NAME)/base/macros.tcl
 export IO_CONSTRAINTS = $(WORK_HOME)/objects/$(PLATFORM)/$(DESIGN_NAME)/base/pins.tcl
+export PRE_TAPCELL_TCL = $(FLOW_DIR)/scripts/cut_rows.tcl
 
 # Power grid
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn_top.tcl
+
+# Placement
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/clear_blockages.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

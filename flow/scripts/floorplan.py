@@ -1,8 +1,4 @@
-"""Outline, macro and pin placement of bfc_part and bfc_top, from the synthesized netlist.
-
-Runs in openroad -python through the flow's run target and writes outline.mk,
-macros.tcl and pins.tcl into the level's objects folder.
-"""
+"""Outline, macro and pin placement of bfc_part and bfc_top from the synthesized netlist."""
 
 import fnmatch
 import math
@@ -16,7 +12,6 @@ DESIGN = os.environ["DESIGN_NAME"]
 RESULTS = Path(os.environ["RESULTS_DIR"])
 OBJECTS = Path(os.environ["OBJECTS_DIR"])
 
-SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 TAP_AREA = 0.108 * ROW_HEIGHT
 TAP_DISTANCE = 25.0
@@ -30,9 +25,11 @@ MACRO_GRID_Y = 2.16
 
 # Pin spacing: every third M4 track on the partition, every second or fourth
 # track on the top's edges
-PART_PIN_PITCH = 3 * 0.048
-CHANNEL_PIN_PITCH = 2 * 0.048
-SOUTH_PIN_PITCH = 4 * 0.048
+M4_PITCH = 0.048
+M5_PITCH = 0.048
+PART_PIN_PITCH = 3 * M4_PITCH
+CHANNEL_PIN_PITCH = 2 * M4_PITCH
+SOUTH_PIN_PITCH = 4 * M5_PITCH
 
 
 def snap_down(value, grid):
@@ -106,7 +103,7 @@ def pin_column(ports, x, y_start, direction, layer, pitch):
     y = y_start
     for port in ports:
         lines.append(f"place_pin -pin_name {{{port}}} -layer {layer} "
-                     f"-location {{{x:.3f} {y:.3f}}} -pin_size {{0.024 0.192}} "
+                     f"-location {{{x:.3f} {y:.3f}}} -pin_size {{0.192 0.024}} "
                      f"-force_to_die_boundary")
         y += direction * pitch
     return lines, y
@@ -235,9 +232,28 @@ def top(db, block):
         raise SystemExit(f"floorplan: {len(parts)} partitions for {len(slots)} slots")
     part_width = parts[0].getMaster().getWidth() / units
     part_height = parts[0].getMaster().getHeight() / units
-    spine = float(os.environ["TOP_SPINE_WIDTH"])
     channel = float(os.environ["TOP_CHANNEL_WIDTH"])
     escape = float(os.environ["TOP_MACRO_ESCAPE"])
+    halo = float(os.environ["MACRO_ROWS_HALO_X"])
+    sram = find_master(db, "fakeram_256x128")
+    sram_width = sram.getWidth() / units
+    sram_height = sram.getHeight() / units
+
+    # Spine width from the top's own cells at the target density of its free area.
+    # Blocked are the macros with their halos, the escape gaps beside the SRS
+    # macros and the halo strips along the partitions.
+    cells, scan, macros, flops = cell_areas(db, block)
+    height = 2 * part_height + channel
+    blocked = 2 * halo * height + 2 * escape * 2 * sram_height
+    for inst in instances(block, "fakeram*"):
+        blocked += ((inst.getMaster().getWidth() / units + 2 * halo)
+                    * (inst.getMaster().getHeight() / units + 2 * halo))
+    taps = tap_area(float(os.environ["TOP_SPINE_WIDTH_MIN"]), height)
+    utilization = float(os.environ["TOP_SPINE_UTILIZATION"])
+    spine = max(float(os.environ["TOP_SPINE_WIDTH_MIN"]),
+                ((cells + scan + taps) / utilization + blocked) / height)
+    print(f"floorplan: top cells {cells:.1f} um2 ({flops} flops, scan adds {scan:.1f}), "
+          f"taps about {taps:.1f}, blocked in the spine {blocked:.1f}")
 
     # Die from the partition outline: two copies and the spine across, two copies
     # and the channel up
@@ -248,7 +264,9 @@ def top(db, block):
     channel_bottom = bottom + part_height
     channel_top = snap_down(channel_bottom + channel, MACRO_GRID_Y)
     core_right = spine_right + part_width
-    core_top = channel_top + part_height
+
+    # place_macro moves a copy by up to one M4 pitch to put its pins on track.
+    core_top = snap_up(channel_top + part_height + M4_PITCH, ROW_HEIGHT)
     die_width = core_right + CORE_MARGIN
     die_height = core_top + CORE_MARGIN
     print(f"floorplan: partitions {part_width:.3f} x {part_height:.3f} um, "
@@ -277,8 +295,6 @@ def top(db, block):
     # SRS macros in facing pairs from the south edge, backs clear of the partitions'
     # pins by an escape channel
     srs = instances(block, "fakeram_256x128")
-    sram_width = find_master(db, "fakeram_256x128").getWidth() / units
-    sram_height = find_master(db, "fakeram_256x128").getHeight() / units
     west_x = snap_up(spine_left + escape, MACRO_GRID_X)
     east_x = snap_down(spine_right - escape - sram_width, MACRO_GRID_X)
     y = snap_up(bottom, MACRO_GRID_Y)

@@ -81,12 +81,15 @@ if { [llength [get_ports -quiet scan_en]] } {
   set_false_path -from [get_ports scan_en]
   puts $summary "wns_without_scan_en_ps [sta::format_time [sta::worst_slack_cmd max] 1]"
   puts $summary "tns_without_scan_en_ps [sta::format_time [sta::total_negative_slack_cmd max] 1]"
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew capacitance fanout input_pin} -digits 1 > $reports/place_paths_without_scan_en.rpt
 }
 close $summary
 puts [exec cat $reports/place_summary.txt]
 
-# Layout picture without the grid and taps
-save_image -resolution 0.1 \
+# Layout picture without the grid and taps, 2000 pixels high
+set resolution [expr { [$die dy] / double($units) / 2000 }]
+save_image -resolution $resolution \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} $reports/place_layout.png
 

@@ -4,7 +4,9 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # Coarse synthesis, every module kept so cells carry their unit's name
-synth -run :fine
+# SYNTH_ARGS go to the first pass too, since -booth must act before alumacc
+# turns the multipliers into macc cells.
+synth -run :fine {*}$::env(SYNTH_ARGS)
 keep_hierarchy
 synth -flatten -run coarse:fine {*}$::env(SYNTH_ARGS)
 synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS) \
@@ -24,7 +26,7 @@ clockgate -pos {*}$::env(SYNTH_CLOCK_GATE) -tie_lo SE \
   -min_net_size $::env(SYNTH_CLOCK_GATE_MIN_FLOPS)
 
 # Flops and logic
-dfflibmap {*}$lib_args {*}$lib_dont_use_args
+dfflibmap -liberty $::env(DFF_LIB_FILE) {*}$lib_dont_use_args
 opt
 setundef -zero
 abc {*}$abc_args
