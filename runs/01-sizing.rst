@@ -1,7 +1,7 @@
 Run 01: first synthesis and the choice of LANES
 ================================================
 
-Commit 0c039ad, flow synthesis (``make part-synth``, ``make top-synth``),
+RTL of commit 0c039ad with the flow of commit 69cb732, synthesis (``make part-synth``, ``make top-synth``),
 Yosys 0.69 with inferred clock gates, LVT, RVT and SLVT at the slow corner.
 The LANES 5 partition was synthesized from a copy of ``rtl/part`` whose
 ``bfc_part`` default was changed to 5, with the same settings, into a

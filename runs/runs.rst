@@ -1,0 +1,76 @@
+Runs
+====
+
+One row for each run that decided something. Timing is setup at the slow
+corner with 5% derates and 30 ps uncertainty and ideal clocks, since no run
+has a clock tree yet. Hold, overflow after global routing and DRC come with
+the routed runs. Records with the tool's lines are beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - 01
+     - part, top
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 24,983 and 42,598
+     - :doc:`01-sizing` (LANES 4 chosen; RTL 0c039ad)
+   * - 02
+     - part
+     - global placement
+     - +76.4 (functional), -32.4 (flow's ``scan_en``)
+     - 0, -2.2
+     - not run
+     - 0.194 (placer)
+     - not run
+     - 24,885
+     - :doc:`02-part-place`
+   * - 03
+     - top
+     - detailed placement, failed three times
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - not run
+     - n/a
+     - :doc:`03-top-legalization`
+   * - 04
+     - top
+     - global placement
+     - -188.2
+     - -8.73
+     - not run
+     - 0.189 (placer)
+     - not run
+     - 45,404
+     - :doc:`04-top-place`
+   * - 05
+     - top
+     - global placement
+     - -77.1
+     - -1.82
+     - not run
+     - 0.194 (placer)
+     - not run
+     - 44,813
+     - :doc:`04-top-place` (Booth multipliers)
+
+Runs 02 and 05 are the flow of the landing that added this table; the
+partition is the same in both, since the Booth setting applies to the top
+only. Area: the partition's core is 94.608 x 190.080 um at 52.2%
+utilization, the top's die 262.008 x 398.790 um.
