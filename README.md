@@ -53,7 +53,10 @@ flow through global placement at both levels.
 Open:
 
 - The top misses the placed setup target by 32 ps, inside the Gram-Schmidt
-  MAC's partial products (run 05 says what comes next).
+  MAC's partial products (run 05 says what comes next). Three more failing
+  endpoints, at -55 ps, are in `srs_store`, where `srs_valid` reaches
+  `srs_ready` through 8 gates with no input register, against the plan's
+  rule that every top port is registered.
 - The top is 2.7 times its planned cell count, almost all of it in the
   Gram-Schmidt unit (run 01).
 - Scan chains are not stitched yet, so `scan_out` carries nothing and the
