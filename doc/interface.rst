@@ -41,7 +41,11 @@ Reset of ``clk`` alone (``rst_n``):
   cycle after ``rst_n`` falls until the internal reset has ended;
   ``srs_ready`` is low until the SRS start bit is written;
 * a register request that is pending or arrives during the reset gets no
-  ``reg_ack`` until the reset has ended, and is then served once.
+  ``reg_ack`` until the reset has ended, and is then served once;
+* an access whose ``reg_ack`` has already risen is complete: ``rst_n`` does
+  not serve it again, whatever ``reg_addr`` and ``reg_wdata`` show by then,
+  and ``reg_ack`` stays high until ``reg_req`` falls. The acknowledged state
+  is kept in ``cfg_clk``, which ``rst_n`` does not reset.
 
 Reset of ``cfg_clk`` alone (``cfg_rst_n``):
 
@@ -162,8 +166,9 @@ After ``rst_n``, ``srs_ready`` stays low until software writes the ``START``
 bit of ``SRS_CTRL``. The next beat accepted is then beat 0 of a set. Writing
 ``START`` at any later time restarts the set in the same way: the beat count
 returns to 0, groups of the unfinished set are discarded, and the
-Gram-Schmidt unit drops the group it is working on. A complete set that is
-waiting for its swap is kept.
+Gram-Schmidt unit drops the group it is working on together with the groups
+of that set it has already written, and starts again at group 0. A complete
+set that is waiting for its swap is kept.
 
 Within a set, ``srs_ready`` is low while the incoming group would overwrite
 estimates of the previous set that the Gram-Schmidt unit has not loaded yet.
@@ -191,13 +196,23 @@ its mantissas saturated at E = 0. The bit-exact reference is ``model/gs.py``.
 
 The weights of a set are written into the idle bank of each partition. When
 all 35 groups are written, the set is ready. At the next ``slot_strobe``
-the swap is armed, and the steering marks the first beat of the next symbol 0
-that starts after the strobe (PRB 0, port 0, pair 0), and the first beat of
-that symbol sent to each partition. Every window that begins with or after
-the marked beat uses the new weights. A strobe during symbol 0 leaves symbol
-0 on the old weights, and the swap takes place at symbol 0 of the next slot.
-A strobe while the swap is already armed does nothing. A strobe with no
-ready set does nothing.
+the swap is armed, and the steering marks the first symbol that starts a new
+slot after the strobe. A symbol starts a new slot when its number is not
+greater than the number of the symbol received before it, or when it is the
+first symbol since reset. That is symbol 0, or the first symbol sent when
+the first symbols of the slot are muted (cell DTX), so a slot whose symbol 0
+is muted swaps at its first symbol received. The steering marks that
+symbol's first beat (PRB 0, port 0, pair 0) and the first beat of that symbol
+sent to each partition. Every window that begins with or after the marked
+beat uses the new weights.
+
+A strobe that arrives after the first symbol of a slot has started is late:
+that slot keeps the old weights, and the swap takes place at the first symbol
+of the next slot, since the symbols after it in the same slot have rising
+numbers. A strobe while the swap is already armed does nothing. A strobe with
+no ready set does nothing. If every symbol of a slot is muted and the
+numbers of the last symbol before the gap and the first after it still rise,
+the new slot is not recognized and the swap waits for the next slot that is.
 
 The Gram-Schmidt unit writes the next set only after all four partitions
 have swapped, so a weight write never meets a swap. Until the next set is
@@ -266,18 +281,27 @@ SRS beat written while the Gram-Schmidt unit reads    The write goes first and t
 the same SRS macro                                    cycle. ``srs_ready`` does not drop for it.
 Register write to ``REFRESH_MAX`` in the cycle in     The hardware update wins: the register holds
 which a group finishes                                that group's count.
-``slot_strobe`` while the swap is being marked (a     Ignored; the swap in progress completes.
-symbol 0 has started but not every partition has
-received its marked beat)
+``slot_strobe`` while the swap is being marked (the   Ignored; the swap in progress completes.
+marked symbol has started but not every partition
+has received its marked beat)
+``slot_strobe`` while symbol 0 of the slot is muted   The swap is marked on the first symbol received
+                                                      in the slot, whatever its number.
 ``slot_strobe`` with the set incomplete               Nothing is armed; the set is armed at the first
                                                       strobe after it is complete.
 Weight writes against the bank swap                   Never meet: the next set is written only after
                                                       all four partitions show the new bank.
 ``rst_n`` during a register access                    The access waits and is served once after the
                                                       reset, against the reset register values.
+``rst_n`` after ``reg_ack`` rose, ``reg_req`` still   The access is complete and is not served again;
+high                                                  ``reg_ack`` stays high until ``reg_req`` falls.
 ``cfg_rst_n`` during a register access                See reset of ``cfg_clk`` alone.
 A new SRS set while the previous one is processed     Held back group by group, see SRS estimates.
 ``START`` while a set is being received               The set restarts at beat 0; see SRS estimates.
+``START`` while the Gram-Schmidt unit is in mid-set   The unit abandons that set: groups already
+                                                      written to the idle banks are discarded, the
+                                                      group count returns to 0, and it starts again at
+                                                      group 0 of the new set. A complete set waiting
+                                                      for its swap is kept.
 ====================================================  ================================================
 
 Scan and test

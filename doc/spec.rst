@@ -226,8 +226,12 @@ The swap goes in four steps:
 1. When the last row of group 34 is written, the set is ready in
    ``swap_ctrl``.
 2. The next ``slot_strobe`` arms the swap. The steering then marks the first
-   beat of the next symbol 0 that starts after the strobe, and the first beat
-   of that symbol that it sends to each partition (``lnk_mark``).
+   beat of the first symbol after the strobe that starts a new slot, and the
+   first beat of that symbol that it sends to each partition (``lnk_mark``).
+   A symbol starts a new slot when its number is not greater than that of
+   the symbol before it, or when it is the first since reset. That is symbol
+   0, or the first symbol sent when cell DTX mutes the start of the slot;
+   marking only symbol 0 would never swap while symbol 0 is muted.
 3. A partition flips its read bank when it starts combining the window that
    the marked beat opened, and shows the new bank on ``bank_active``. Windows
    of the previous symbol still in the partition finish on the old bank.
@@ -236,8 +240,9 @@ The swap goes in four steps:
 
 For example, a set completes during symbol 9 of slot n. The strobe that starts
 slot n+1 arms the swap, and symbol 0 of slot n+1 is the first on the new
-weights in all four partitions. Had the strobe come after symbol 0 had started,
-symbol 0 would have stayed on the old set and the swap would wait for slot
+weights in all four partitions (symbol 1, had symbol 0 been muted). Had the
+strobe come after symbol 0 had started, the rising numbers of symbols 1 to 13
+would have kept slot n+1 on the old set and the swap would wait for slot
 n+2, so a slot never mixes two weight sets. A weight write never meets a swap,
 because the next set is written only after all four partitions show it. Until
 the first swap after reset no bank is valid and the output samples are zero.
@@ -524,6 +529,18 @@ to the operator's cell-DTX energy-saving profile, adds one rule. When a
 symbol's last beat carries the muted bit, the partition that beat went to has
 its gate closed as soon as combining drains, without the 32-cycle hang, and
 the gate reopens with a two-cycle wake on the next beat.
+
+The early close must not lose a beat or a weight row that is still on its
+way. A partition's ``busy`` cannot show a row that has not arrived, and in
+the base revision only the 32-cycle hang covers the link register, the spine
+stage and ``busy``'s return. So ``clk_ctrl`` keeps, for each partition, a
+sent-recently count that every beat popped to it and every weight row sent
+to it restart, and that runs for 12 cycles, longer than the path from the
+send to the partition's register and back through ``busy``. The base
+revision holds the gate open while the count runs (the hang already does so
+too); the ECO's early close is allowed only once the count has run out. The
+testbench asserts, in both revisions, that no beat or weight row is sent to
+a partition in the 12 cycles before its root gate enable falls.
 
 ``clk_ctrl`` already sees the steering's pop, the head beat's partition and
 ``tlast``. The ECO therefore needs a capture of the muted bit on the ``tlast``
