@@ -248,6 +248,8 @@ def top(db, block):
     for inst in instances(block, "fakeram*"):
         blocked += ((inst.getMaster().getWidth() / units + 2 * halo)
                     * (inst.getMaster().getHeight() / units + 2 * halo))
+    for inst in instances(block, "fakeram7_64x256"):
+        blocked += escape * inst.getMaster().getHeight() / units
     taps = tap_area(float(os.environ["TOP_SPINE_WIDTH_MIN"]), height)
     utilization = float(os.environ["TOP_SPINE_UTILIZATION"])
     spine = max(float(os.environ["TOP_SPINE_WIDTH_MIN"]),
@@ -307,14 +309,17 @@ def top(db, block):
     for x0, x1 in ((spine_left, west_x), (east_x + sram_width, spine_right)):
         lines.append(f"create_blockage -region {{{x0:.3f} {bottom:.3f} {x1:.3f} {y:.3f}}}")
 
-    # Gram-Schmidt memory at the north end, against the NE copy, pins facing west
+    # Gram-Schmidt memory at the north end, pins facing west, its back clear of
+    # the NE copy's pins by the same escape channel as the SRS macros
     for inst in instances(block, "fakeram7_64x256"):
         width = inst.getMaster().getWidth() / units
         height = inst.getMaster().getHeight() / units
-        x = snap_down(spine_right - width, MACRO_GRID_X)
+        x = snap_down(spine_right - escape - width, MACRO_GRID_X)
         y = snap_down(core_top - height, MACRO_GRID_Y)
         lines.append(f"place_macro -macro_name {{{inst.getName()}}} "
                      f"-location {{{x:.3f} {y:.3f}}} -orientation R0")
+        lines.append(f"create_blockage -region {{{x + width:.3f} {y:.3f} "
+                     f"{spine_right:.3f} {core_top:.3f}}}")
 
     # Channels between partitions carry routing only
     for x0, x1 in ((left, spine_left), (spine_right, core_right)):
