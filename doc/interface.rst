@@ -33,7 +33,8 @@ cycles.
 Reset of ``clk`` alone (``rst_n``):
 
 * all ``clk`` state returns to its reset value, in the combiner partitions
-  too, even where their clocks were stopped;
+  too, even where their clocks were stopped, except the register port's
+  acknowledge level, which follows the request (see below);
 * both weight banks become invalid, so the layer outputs are zero until the
   next bank swap;
 * the register file returns to its reset values;
@@ -291,7 +292,14 @@ has received its marked beat)
 Weight writes against the bank swap                   Never meet: the next set is written only after
                                                       all four partitions show the new bank.
 ``rst_n`` during a register access                    The access waits and is served once after the
-                                                      reset, against the reset register values.
+                                                      reset, against the reset register values. If
+                                                      the ``clk`` side had served it before ``rst_n``
+                                                      reached the logic (``rst_n`` falling less than
+                                                      about three ``cfg_clk`` cycles before
+                                                      ``reg_ack`` rises), it completes with that
+                                                      result instead: a read returns the pre-reset
+                                                      value, and a write took effect and was then
+                                                      cleared by the reset. It is never served twice.
 ``rst_n`` after ``reg_ack`` rose, ``reg_req`` still   The access is complete and is not served again;
 high                                                  ``reg_ack`` stays high until ``reg_req`` falls.
 ``cfg_rst_n`` during a register access                See reset of ``cfg_clk`` alone.

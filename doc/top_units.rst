@@ -102,7 +102,8 @@ Signal                 Dir  Width  Description
 ``swap_marked``        in   1      from ``ing_steer``: all four marked beats sent
 ``bank_active``        in   4      from the partitions, registered
 ``bank_valid``         in   4      from the partitions, registered
-``swap_armed``         out  1      to ``ing_steer``: mark the next symbol 0
+``swap_armed``         out  1      to ``ing_steer``: mark the next symbol that starts
+                                   a slot
 ``write_ok``           out  1      to ``gs_unit``
 ``set_ready``          out  1
 ``weights_valid``      out  1
@@ -118,13 +119,14 @@ Signal                 Dir  Width  Description
 ``lnk_valid``          out  4      to partition p
 ``lnk_data``           out  48     shared
 ``lnk_user``           out  20     shared
-``lnk_mark``           out  1      shared
+``lnk_mark``           out  1      shared, on the first beat of the marked symbol and
+                                   on its first beat to each partition
 ``lnk_credit``         in   4      from partition p
 ``steer_wake``         out  4      a beat for partition p is in the FIFO
 ``gate_ready``         in   4      from ``clk_ctrl``
 ``pop``                out  4      a beat left for partition p
-``swap_armed``         in   1
-``swap_marked``        out  1
+``swap_armed``         in   1      from ``swap_ctrl``
+``swap_marked``        out  1      pulse: all four marked beats have left
 =====================  ===  =====  ==================================================
 
 ``egr_merge``
@@ -147,8 +149,9 @@ Signal                 Dir  Width  Description
 =====================  ===  =====  ==================================================
 ``busy``               in   4      from the partitions
 ``steer_wake``         in   4
-``wgt_wake``           in   4
-``pop``                in   4
+``wgt_wake``           in   4      a row waits for p, and is sent in a cycle with
+                                   ``gate_ready``
+``pop``                in   4      a beat went to p
 ``ctl_wake``           in   1      ``shift_changed`` from ``reg_if``
 ``scan_en``            in   1      test enable of the root gates
 ``part_clk``           out  4      gated clock of partition p

@@ -205,20 +205,27 @@ def split_merged(beats):
 
 # Bank swap
 
+def starts_slot(symbol_numbers, index):
+    """A symbol starts a slot when it is the first since reset or its number is
+    not greater than that of the symbol sent before it."""
+    return index == 0 or symbol_numbers[index] <= symbol_numbers[index - 1]
+
+
 def marked_symbols(symbol_numbers, strobes, ready):
     """Indices of the symbols whose windows start a new weight set.
 
-    symbol_numbers lists the symbol field of each symbol sent, in order
-    (muted symbols are not sent). A strobe or a set becoming ready is placed
-    by the count of ingress beats accepted before it. A symbol 0 is marked
-    when it starts at or after a strobe that found a complete set waiting.
+    symbol_numbers lists the symbol field of each symbol sent since reset, in
+    order (muted symbols are not sent). A strobe or a set becoming ready is
+    placed by the count of ingress beats accepted before it. The first symbol
+    that starts a slot at or after a strobe that found a complete set waiting
+    is marked.
     """
     MARKED, READY, STROBE, START = range(4)
     events = [(position, READY) for position in ready]
     events += [(position, STROBE) for position in strobes]
-    for index, number in enumerate(symbol_numbers):
+    for index in range(len(symbol_numbers)):
         start = index * SYMBOL_BEATS
-        events.append((start, START, index, number))
+        events.append((start, START, index))
 
         # marking ends once partition 3 has its marked beat (PRB 24)
         events.append((start + 3 * GROUP_PRBS * PRB_BEATS + 1, MARKED))
@@ -234,7 +241,7 @@ def marked_symbols(symbol_numbers, strobes, ready):
             waiting = True
         elif kind == STROBE and waiting:
             waiting, armed = False, True
-        elif kind == START and armed and event[3] == 0:
+        elif kind == START and armed and starts_slot(symbol_numbers, event[2]):
             marks.append(event[2])
             armed, marking = False, True
         elif kind == MARKED:

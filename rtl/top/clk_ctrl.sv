@@ -2,9 +2,10 @@
 //
 // rst_n is synchronized and stretched to at least 8 cycles to give core_rst_n,
 // which also forces every root gate open so that gated partitions see their reset.
-// A partition's gate stays open while it is busy or anything waits for it, and for
-// 32 cycles after. We register the open decision one cycle ahead of the enable flop
-// that sits beside each gate, so the early-clock check sees a single gate of logic.
+// A partition's gate stays open while it is busy or anything waits for it, for 12
+// cycles after a beat or weight row was sent to it, and for 32 cycles after it went
+// quiet. The open decision is registered a cycle ahead of the enable flop beside each
+// gate, so the early-clock check sees a single gate of logic.
 module clk_ctrl (
   input  logic       clk,
   input  logic       rst_n,
@@ -44,37 +45,61 @@ module clk_ctrl (
 
   assign core_rst_n = test_mode ? rst_n : (rst_sync & stretch_q[3]);
 
-  // Hang counters and open decision
-  logic [3:0]      wake;
-  logic [3:0][5:0] hang_count_q;
-  logic [3:0]      decision_q;
+  // Sent-recently and hang counts
+  // The sent-recently count covers an item between the send and its return through
+  // busy. It is kept apart from the hang so that the ECO's early close can skip
+  // the hang and still wait for it. A weight row leaves wgt_tx exactly when its
+  // wake meets gate_ready.
+  localparam logic [3:0] SENT_CYCLES = 4'd12;
 
-  assign wake = busy | steer_wake | wgt_wake | pop | {4{ctl_wake}};
+  logic [3:0]      wake;
+  logic [3:0]      row_sent;
+  logic [3:0]      sent_recently;
+  logic [3:0]      hang_running;
+  logic [3:0][3:0] sent_count_q;
+  logic [3:0][5:0] hang_count_q;
+  logic [3:0]      open_decision_q;
+
+  assign wake     = busy | steer_wake | wgt_wake | pop | {4{ctl_wake}};
+  assign row_sent = wgt_wake & gate_ready;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       if (!core_rst_n) begin
-        hang_count_q[p] <= HANG_CYCLES;
-        decision_q[p]   <= 1'b1;
+        sent_count_q[p]    <= 4'd0;
+        hang_count_q[p]    <= HANG_CYCLES;
+        open_decision_q[p] <= 1'b1;
       end else begin
+        if (pop[p] | row_sent[p]) begin
+          sent_count_q[p] <= SENT_CYCLES;
+        end else if (sent_recently[p]) begin
+          sent_count_q[p] <= sent_count_q[p] - 4'd1;
+        end
         if (wake[p]) begin
           hang_count_q[p] <= HANG_CYCLES;
-        end else if (hang_count_q[p] != 6'd0) begin
+        end else if (hang_running[p]) begin
           hang_count_q[p] <= hang_count_q[p] - 6'd1;
         end
-        decision_q[p] <= wake[p] | (hang_count_q[p] != 6'd0);
+        open_decision_q[p] <= wake[p] | sent_recently[p] | hang_running[p];
       end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      sent_recently[p] = sent_count_q[p] != 4'd0;
+      hang_running[p]  = hang_count_q[p] != 6'd0;
     end
   end
 
   // Root gate enables
   // These four flops are clocked on the root branch, ahead of the leaves, and are
   // placed at the end of a scan chain behind a lock-up latch. Reset reaches them
-  // through decision_q, a cycle later than the leaves, which the stretch covers.
+  // through open_decision_q, a cycle later than the leaves, which the stretch covers.
   logic [3:0] root_enable_q;
 
   always_ff @(posedge clk) begin
-    root_enable_q <= decision_q;
+    root_enable_q <= open_decision_q;
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_root
@@ -96,7 +121,7 @@ module clk_ctrl (
   logic [3:0] gate_ready_q;
 
   always_ff @(posedge clk) begin
-    open_q      <= decision_q;
+    open_q      <= open_decision_q;
     open_last_q <= open_q;
   end
 
@@ -105,7 +130,7 @@ module clk_ctrl (
       if (!core_rst_n) begin
         gate_ready_q[p] <= 1'b0;
       end else begin
-        gate_ready_q[p] <= open_q[p] & open_last_q[p] & decision_q[p] & (hang_count_q[p] > 6'd2);
+        gate_ready_q[p] <= open_q[p] & open_last_q[p] & open_decision_q[p] & (hang_count_q[p] > 6'd2);
       end
     end
   end

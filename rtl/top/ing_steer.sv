@@ -6,6 +6,8 @@
 // window, the partition holds a window credit. We keep a credit-available flag per
 // partition in a flop, so the dispatch decision is only a few gates deep. The popped beat
 // goes straight into the link stage beside the steering, together with its swap mark.
+// The first beat of a symbol that starts a slot is flagged at the input slice and the
+// flag travels through the FIFO, so the dispatch never compares symbol numbers.
 module ing_steer (
   input  logic        clk,
   input  logic        rst_n,
@@ -27,14 +29,14 @@ module ing_steer (
 );
 
   localparam int STORE_DEPTH = 7;
-  localparam int BEAT_BITS   = 68;
+  localparam int BEAT_BITS   = 69;
 
   // Input slice
   // tuser[20] (next symbol muted) is read only by the ECO revision, and tuser[23:21] and
   // tlast are not needed because the beat's position comes from tuser[19:0].
-  logic                 in_valid_q;
-  logic [BEAT_BITS-1:0] in_beat_q;
-  logic                 ready_q;
+  logic        in_valid_q;
+  logic [67:0] in_beat_q;
+  logic        ready_q;
 
   always_ff @(posedge clk) begin
     in_beat_q <= {s_axis_ant_tuser[19:0], s_axis_ant_tdata};
@@ -42,6 +44,30 @@ module ing_steer (
       in_valid_q <= 1'b0;
     end else begin
       in_valid_q <= s_axis_ant_tvalid & ready_q;
+    end
+  end
+
+  // Slot start flag
+  // A symbol starts a slot when its number is not above that of the beat received
+  // before it, or when it is the first since reset. The flag is bit 68 of the entry.
+  logic                 in_first_beat;
+  logic                 in_slot_start;
+  logic [BEAT_BITS-1:0] in_entry;
+  logic [3:0]           last_symbol_q;
+  logic                 symbol_seen_q;
+
+  assign in_first_beat = in_beat_q[63:48] == 16'd0;
+  assign in_slot_start = in_first_beat & (~symbol_seen_q | (in_beat_q[67:64] <= last_symbol_q));
+  assign in_entry      = {in_slot_start, in_beat_q};
+
+  always_ff @(posedge clk) begin
+    if (in_valid_q) begin
+      last_symbol_q <= in_beat_q[67:64];
+    end
+    if (!rst_n) begin
+      symbol_seen_q <= 1'b0;
+    end else if (in_valid_q) begin
+      symbol_seen_q <= 1'b1;
     end
   end
 
@@ -87,23 +113,22 @@ module ing_steer (
   logic                 next_valid;
   logic [3:0]           next_part;
   logic                 next_opens;
-  logic                 next_start;
 
-  assign next_beat  = store_empty ? in_beat_q : store_head;
+  assign next_beat  = store_empty ? in_entry : store_head;
   assign next_valid = store_empty ? in_valid_q : 1'b1;
   assign next_part  = 4'b0001 << next_beat[52:51];
   assign next_opens = (next_beat[63:57] == 7'd0) & (next_beat[49:48] == 2'd0);
-  assign next_start = next_opens & (next_beat[56:48] == 9'd0) & (next_beat[67:64] == 4'd0);
 
   // Head register
   logic                 head_valid_q;
   logic [BEAT_BITS-1:0] head_beat_q;
   logic [3:0]           head_part_q;
   logic                 head_opens_q;
-  logic                 head_start_q;
+  logic                 head_slot_start;
   logic                 head_load;
 
-  assign head_load = go | ~head_valid_q;
+  assign head_load       = go | ~head_valid_q;
+  assign head_slot_start = head_beat_q[68];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -115,7 +140,6 @@ module ing_steer (
       head_beat_q  <= next_beat;
       head_part_q  <= next_part;
       head_opens_q <= next_opens;
-      head_start_q <= next_start;
     end
   end
 
@@ -139,7 +163,7 @@ module ing_steer (
   always_ff @(posedge clk) begin
     for (int i = 0; i < STORE_DEPTH; i++) begin
       if (in_valid_q & store_write_q[i]) begin
-        store_q[i] <= in_beat_q;
+        store_q[i] <= in_entry;
       end
     end
     if (!rst_n) begin
@@ -185,7 +209,7 @@ module ing_steer (
   logic       mark_start;
   logic       mark_last;
 
-  assign mark_start = swap_armed & head_start_q;
+  assign mark_start = swap_armed & head_slot_start;
   assign mark_now   = mark_start | |(mark_pending_q & head_part_q);
   assign mark_last  = |(mark_pending_q & head_part_q) & ~|(mark_pending_q & ~head_part_q);
 

@@ -1,10 +1,9 @@
 // Register port: four-phase handshake on cfg_clk and the register file on clk.
 //
-// The cfg_clk side captures address, data and direction when it raises its request
-// level. The clk side synchronizes that level, serves the access once on its rising
-// edge using the captured fields, and returns the level as its acknowledge, which comes
-// back through a synchronizer and releases reg_ack with the read data. Each reset clears
-// only its own side, and a request still high after a clk reset is served again.
+// The cfg_clk side captures the access and raises a request level towards clk. The clk
+// side serves it once and raises its acknowledge level, which the cfg_clk side turns into
+// reg_ack, withdrawing the request at the same edge and holding reg_ack until reg_req
+// falls. A completed access thus leaves no request behind for a clk reset to replay.
 module reg_if (
   input  logic        clk,
   input  logic        rst_n,
@@ -51,8 +50,8 @@ module reg_if (
   assign cfg_reset_n = test_mode ? cfg_rst_n : cfg_rst_sync;
 
   // cfg_clk handshake
-  // The request level is raised only while the acknowledge from clk is low, so an
-  // access dropped by cfg_rst_n finishes on the clk side before the next one starts.
+  // A new request waits until the clk side's acknowledge of the previous one has
+  // fallen, so an access dropped by cfg_rst_n finishes on the clk side first.
   // No register takes write data above bit 3, so only those bits are captured.
   logic        ack_level_q;
   logic        ack_sync;
@@ -81,13 +80,13 @@ module reg_if (
     end else begin
       if (start) begin
         req_level_q <= 1'b1;
-      end else if (reg_ack & ~reg_req) begin
+      end else if (ack_sync) begin
         req_level_q <= 1'b0;
       end
-      if (req_level_q & ~reg_ack & ack_sync) begin
+      if (req_level_q & ack_sync) begin
         reg_ack   <= 1'b1;
         reg_rdata <= read_data_q;
-      end else if (~req_level_q & reg_ack & ~ack_sync) begin
+      end else if (!reg_req) begin
         reg_ack <= 1'b0;
       end
     end
@@ -99,6 +98,10 @@ module reg_if (
   end
 
   // clk side of the handshake
+  // ack_level_q has no reset on purpose. It rises only outside rst_n and falls only
+  // with the request, so rst_n can neither serve an access twice nor change
+  // read_data_q while the cfg_clk side may be sampling it. The price is that an access
+  // served just before rst_n completes with the result from before the reset.
   logic req_sync;
   logic serve;
 
@@ -110,14 +113,10 @@ module reg_if (
     .q   (req_sync)
   );
 
-  assign serve = req_sync & ~ack_level_q;
+  assign serve = req_sync & ~ack_level_q & rst_n;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ack_level_q <= 1'b0;
-    end else begin
-      ack_level_q <= req_sync;
-    end
+    ack_level_q <= req_sync & (ack_level_q | rst_n);
   end
 
   // Register decode

@@ -10,8 +10,8 @@ from combiner import to_signed
 from stimulus import Xorshift32, symbol_samples
 from stream import (PRBS, SYMBOL_BEATS, WeightSet, WindowCredits, closes_window, decode_ingress_tag,
                     group_of, ingress_tag, marked_symbols, merge_round_robin, opens_window,
-                    partition_egress, partition_of, run_egress, split_merged, symbol_egress, symbol_tags,
-                    symbol_weight_sets, symbol_windows, tag_expectations)
+                    partition_egress, partition_of, run_egress, split_merged, starts_slot, symbol_egress,
+                    symbol_tags, symbol_weight_sets, symbol_windows, tag_expectations)
 
 
 # Steering
@@ -170,6 +170,32 @@ def test_strobe_without_ready_set_does_nothing():
     symbols = slot_symbols(0, 30)
     assert marked_symbols(symbols, strobes=[start(3)], ready=[start(5)]) == []
     assert marked_symbols(symbols, strobes=[start(3), start(13)], ready=[start(5)]) == [14]
+
+
+def test_slot_starts():
+    symbols = [5, 6, 13, 1, 2, 2, 0]
+    assert [starts_slot(symbols, index) for index in range(len(symbols))] == [True, False, False, True, False,
+                                                                             True, True]
+
+
+def test_swap_at_first_symbol_when_symbol_zero_is_muted():
+    symbols = [11, 12, 13, 1, 2, 3]
+    assert marked_symbols(symbols, strobes=[start(1) + 50], ready=[10]) == [3]
+
+
+def test_first_symbol_since_reset_starts_a_slot():
+    assert marked_symbols([6, 7, 8], strobes=[0], ready=[0]) == [0]
+    assert marked_symbols([6, 7, 8], strobes=[1], ready=[0]) == []
+
+
+def test_late_strobe_in_a_slot_with_muted_start():
+    symbols = [12, 13, 2, 3, 4, 0, 1]
+    assert marked_symbols(symbols, strobes=[start(2) + 1], ready=[0]) == [5]
+
+
+def test_rising_numbers_across_a_muted_slot_hide_it():
+    symbols = [3, 4, 9, 10, 0]
+    assert marked_symbols(symbols, strobes=[start(1) + 10], ready=[0]) == [4]
 
 
 def test_double_strobe_and_strobe_while_marking():

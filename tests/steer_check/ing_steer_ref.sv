@@ -83,7 +83,25 @@ module ing_steer (
   assign head_user  = fifo_user[read_ptr_q];
   assign head_part  = head_user[4:3];
   assign head_opens = (head_user[12:9] == 4'd0) & (head_user[15:13] == 3'd0) & (head_user[1:0] == 2'd0);
-  assign head_start = head_opens & (head_user[8:0] == 9'd0) & (head_user[19:16] == 4'd0);
+  assign head_start = head_opens & (head_user[8:0] == 9'd0);
+
+  // Slot start: a symbol numbered no higher than the beat popped before it, or the
+  // first symbol since reset
+  logic [3:0] popped_symbol_q;
+  logic       popped_any_q;
+  logic       head_slot_start;
+
+  assign head_slot_start = head_start & (~popped_any_q | (head_user[19:16] <= popped_symbol_q));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      popped_symbol_q <= 4'd0;
+      popped_any_q    <= 1'b0;
+    end else if (go) begin
+      popped_symbol_q <= head_user[19:16];
+      popped_any_q    <= 1'b1;
+    end
+  end
 
   // Credits
   logic [1:0] credit_q [4];
@@ -124,7 +142,7 @@ module ing_steer (
   logic [3:0] mark_pending_q;
   logic       mark;
 
-  assign mark = (swap_armed & head_start) | mark_pending_q[head_part];
+  assign mark = (swap_armed & head_slot_start) | mark_pending_q[head_part];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -133,7 +151,7 @@ module ing_steer (
     end else begin
       swap_marked <= 1'b0;
       if (go) begin
-        if (swap_armed & head_start) begin
+        if (swap_armed & head_slot_start) begin
           mark_pending_q <= 4'b1110;
         end else if (mark_pending_q[head_part]) begin
           mark_pending_q[head_part] <= 1'b0;

@@ -7,6 +7,7 @@
 # cycle. It passes when production and reference agree on every cycle and the delayed
 # reference is caught; any build, run or workload failure fails it.
 
+import argparse
 import os
 import subprocess
 import sys
@@ -14,7 +15,6 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 HERE = ROOT / "tests" / "steer_check"
-BUILD = ROOT / "build" / "steer_check"
 
 PORTS = [
     "cycle",
@@ -47,10 +47,10 @@ def sources(steering):
     return [HERE / "steer_tb.sv"] + files
 
 
-def build_and_run(variant, steering, defines):
-    work = BUILD / variant
+def build_and_run(build, variant, steering, defines):
+    work = build / variant
     work.mkdir(parents=True, exist_ok=True)
-    command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    command = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", "steer_tb", "-Mdir", str(work / "obj")]
     command += [f"+define+{name}" for name in defines]
     command += [str(f) for f in sources(steering)]
@@ -107,10 +107,14 @@ def check_trace_end(trace):
 
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", type=Path, default=ROOT / "build" / "steer_check",
+                        help="folder for the three builds and their traces")
+    build = parser.parse_args().build.resolve()
     try:
-        production, figures = build_and_run("production", "production", [])
-        reference, _ = build_and_run("reference", "reference", [])
-        late, _ = build_and_run("reference_late_credit", "reference", ["STEER_REF_LATE_CREDIT"])
+        production, figures = build_and_run(build, "production", "production", [])
+        reference, _ = build_and_run(build, "reference", "reference", [])
+        late, _ = build_and_run(build, "reference_late_credit", "reference", ["STEER_REF_LATE_CREDIT"])
         for trace in (production, reference, late):
             check_trace_end(trace)
     except (RuntimeError, subprocess.TimeoutExpired, OSError) as error:

@@ -266,10 +266,11 @@ module steer_tb;
     taken = 0;
     line_rate <= 1'b1;
     repeat (20) @(posedge clk);
+    // Symbol 0 of this slot is muted, so symbol 1 starts the slot and takes the swap.
     fork
       begin
         for (int s = 0; s < LINE_SYMBOLS; s++) begin
-          send_symbol(s);
+          send_symbol(1 + s);
         end
       end
       begin
