@@ -15,7 +15,7 @@
     "files": ["tb/bfc_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 12,
+    "seconds": 16,
     "plusargs": [
       "+test=workload",
       "+test=reset_clk",
@@ -25,7 +25,10 @@
       "+test=egress_hold",
       "+test=short_group_muted",
       "+test=strobe_cases",
-      "+test=srs_overlap"
+      "+test=srs_overlap",
+      "+test=srs_restart",
+      "+test=muted_symbol0",
+      "+test=reg_reset_ack"
     ]
   },
   "spec": "doc/interface.rst",

@@ -118,3 +118,64 @@ and added to this table.
        with the port budgets.
      - The port skew and sdc items of the sign-off run at every corner, which
        has not run yet
+
+Second review
+-------------
+
+A second reading of the plan against the requirements found four more cases
+of requests that meet. Each held for the plan as written. DR-10 was already
+answered by the specification and the RTL, and DR-11 to DR-13 changed both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 28 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-10
+     - ``srs_ready`` fell only for the SRS macro port. A second set offered at
+       once after the first is stored in about 2,300 cycles, while
+       ``gs_unit`` needs about 69,000 for the first, so the later groups of
+       the first set are computed from the second set's estimates and the
+       mixed set is swapped in. A ``START`` in mid-set mixes two sets in the
+       same way.
+     - serious
+     - Each group of the store stays full until ``gs_unit`` has loaded it,
+       and ``srs_ready`` holds the next set back group by group. ``START``
+       makes ``gs_unit`` drop the set it is computing, with the groups it
+       has written, and start again at group 0.
+     - ``test=srs_overlap`` and ``test=srs_restart``
+   * - DR-11
+     - In the ECO revision a partition drains after a muted-next symbol and
+       the top decides to close its gate in the cycle in which ``wgt_tx``
+       sends it a row. The row is still on the link register and the spine
+       stage when the clock stops, so six weights stay stale and are used
+       after the swap.
+     - serious (ECO only)
+     - ``clk_ctrl`` holds a 12-cycle sent-recently count per partition,
+       restarted by every beat and weight row sent to it, and keeps the gate
+       open while it runs. The ECO may close early only once it has run out.
+     - An assertion in every bench run that nothing is sent to a partition
+       in the 12 cycles before its root gate enable falls
+   * - DR-12
+     - Cell DTX mutes symbol 0 of every slot. Only symbol 0 carried the swap
+       mark, so a ready set was never swapped in, and ``gs_unit`` could not
+       write any later set either.
+     - serious
+     - The swap marks the first symbol after the strobe that starts a new
+       slot, which is a symbol whose number does not rise over the one before
+       it. A late strobe still waits for the next slot.
+     - ``test=muted_symbol0``
+   * - DR-13
+     - A write is acknowledged and the requester changes ``reg_addr`` and
+       ``reg_wdata`` while ``reg_req`` is still high. An 8-cycle ``rst_n``
+       makes the ``clk`` side forget the access and serve the level again,
+       with the new address and data, which can set ``START``.
+     - serious
+     - The acknowledged state is kept in ``cfg_clk``. Once ``reg_ack`` rises
+       the request to ``clk`` is withdrawn, and ``reg_ack`` stays high until
+       ``reg_req`` falls, so ``rst_n`` cannot repeat the access.
+     - ``test=reg_reset_ack``

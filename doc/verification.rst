@@ -44,11 +44,15 @@ testbench checks each partition's subsequence, which it can pick out by
 ``tuser`` bits [4:3].
 
 The model places a slot strobe, and the moment a weight set becomes ready,
-by the number of ingress beats accepted before it, and a symbol 0 that
-starts at or after an armed strobe carries the swap. The ports do not fix
-the cycle at which a strobe takes effect against beats still held in the
-ingress FIFO. A testbench that predicts a swap therefore keeps each strobe at
-least 100 cycles away from the first beat of a symbol 0.
+by the number of ingress beats accepted before it. The swap is carried by
+the first symbol that starts a slot at or after an armed strobe, that is the
+first symbol sent since reset or one whose number is not greater than that
+of the symbol sent before it (``marked_symbols`` in ``model/stream.py``). For
+example, with symbol 0 muted the sequence 12, 13, 1, 2 swaps at symbol 1.
+The ports do not fix the cycle at which a strobe takes effect against beats
+still held in the ingress FIFO. A testbench that predicts a swap therefore
+keeps each strobe at least 100 cycles away from the first beat of a symbol
+that starts a slot.
 
 Case sets
 ~~~~~~~~~
@@ -128,13 +132,23 @@ rule that ``tvalid`` stays high and the beat stays stable until it is taken.
 At the end of each run every queue must be empty.
 
 The bench models the bank swap from what it has seen at the ports. A strobe
-arms the swap only when the bench has read ``SET_READY`` from ``GS_STATUS``,
-and the first beat of the next symbol 0 then moves the whole symbol to the
-new set. Because a register read lags the block by about 90 cycles, strobes
-are placed only where the outcome is certain: at least three groups before
-the end of a set, well before the first beat of symbol 0, or at least five
-groups into it. The bench numbers its symbols to suit each case (the block
-looks only for symbol 0), and a muted symbol is a symbol that is not sent.
+arms the swap only when the bench has read ``SET_READY`` from ``GS_STATUS``.
+The next symbol that starts a slot then moves to the new set as a whole,
+together with every symbol after it. The bench applies the block's rule: a
+symbol starts a slot when its number is not greater than that of the symbol
+received before it, or when it is the first symbol since reset (the bench
+forgets the previous number on ``rst_n``). A muted symbol is one that is not
+sent. So with a strobe between symbols 13 and 1, the sequence 13, 1, 2 swaps
+at symbol 1, which is a slot whose symbol 0 is muted. With the strobe during
+symbol 1, the sequence 1, 4, 2 swaps at symbol 2, because 4 follows 1 with a
+rising number although a whole slot was muted between them.
+
+Because a register read lags the block by about 90 cycles, strobes are placed
+only where the outcome is certain: at least three groups before the end of a
+set, at least 100 cycles before the first beat of a symbol that starts a
+slot, or at least five groups into such a symbol. The runs that existed before
+this rule kept their numbering, since every swap they expect falls on a
+symbol 0 that is either the first since reset or follows a higher number.
 
 Two source modes are used. A source that is never idle keeps ``tvalid`` high
 for a whole symbol. A source at line rate receives two beats in every three
@@ -190,12 +204,81 @@ Run                     What it does and checks                                 
                         following symbol 0. A second set (``illcond``) then meets an
                         early strobe, a second strobe of three cycles, and a strobe
                         while the swap is marked, and swaps exactly once.
-``srs_overlap``         ``illcond`` follows ``fullscale`` at once and is held back       none
+``srs_overlap``         ``illcond`` follows ``fullscale`` at once and is held back       DR-10
                         group by group, without spoiling ``fullscale``. ``START`` after
                         1,000 of its beats restarts the count and keeps the finished
                         set, and the ``tiny`` set sent next is checked after the
                         second swap.
+``srs_restart``         ``START`` while the Gram-Schmidt unit is five groups into        DR-10
+                        ``typical``. ``GS_STATUS`` must show 0 groups at once. Then
+                        ``fullscale`` is sent with the whole ``tiny`` set right
+                        behind it, and symbol 0 after the swap must match
+                        ``fullscale`` in every group, so no group may come from
+                        ``typical`` or from ``tiny``'s estimates.
+``muted_symbol0``       Symbol 13, then a strobe and symbol 1 (symbol 0 muted), which    DR-12, DR-7
+                        must be the first symbol on ``typical``. With ``fullscale``
+                        ready, a late strobe five groups into the next slot's symbol
+                        1 leaves it on ``typical``, and so does symbol 4, which
+                        follows a fully muted slot with a rising number. Symbol 2
+                        then swaps to ``fullscale``.
+``reg_reset_ack``       An acknowledged write with ``reg_req`` held high while the       DR-13
+                        requester shows other inputs (``SRS_CTRL`` with ``START``
+                        after a ``CTRL`` write, another ``OUT_SHIFT``, ``CTRL`` after a
+                        ``START``), then ``rst_n`` for 8 ``clk`` cycles. ``reg_ack``
+                        must stay high for 40 ``cfg_clk`` cycles and fall after
+                        ``reg_req``. ``CTRL`` reads 0, no ``START`` takes effect and
+                        offered SRS beats wait. Later accesses work, and a write
+                        raised during a 40-cycle ``rst_n`` is acknowledged after it
+                        and lands once.
 ======================  ===============================================================  =============
+
+Every run also checks the rule of DR-11, which the ECO's early close relies
+on: no beat and no weight row is sent to a partition in the 12 cycles before
+its root gate enable falls, nor in the cycle in which it falls. The check
+(``tb/gate_close_check.sv``) is bound into ``bfc_top`` and probes these
+signals:
+
+===================================  ==========================================
+Signal in ``bfc_top``                Meaning
+===================================  ==========================================
+``u_clk_ctrl.root_enable_q[p]``      enable flop of the root gate of p
+``pop[p]``                           a beat left the steering for p
+``u_wgt_tx.send``                    a weight row left the input of ``wgt_tx``
+``u_wgt_tx.partition``               the partition of that row
+===================================  ==========================================
+
+The sign-off bench must see the design at its ports alone, and it also runs
+on netlists in which these names are gone. The check is therefore compiled
+by ``make bench``, which runs all twelve runs with it,
+and not by the sign-off's own bench build. Each run prints how many closings
+it checked, from 10 in ``short_group_muted`` to 148 in ``workload``. To see
+it fire, we forced ``root_enable_q[0]`` low for three cycles, two cycles
+after the 5,000th beat to partition 0 of ``workload``, in a copy of the
+bench. The run stopped at the first closing with this message::
+
+  %Error: gate_close_check.sv:30: Assertion failed in bfc_tb.dut.u_gate_close_check.unnamedblk1:
+  partition 0: root gate enable fell 0 cycles after a beat or weight row was sent to it
+
+We also ran ``muted_symbol0`` and ``reg_reset_ack`` on the RTL before the
+fixes of DR-12 and DR-13. ``srs_restart`` passed there too, since DR-10 was
+already answered, so we ran it on a copy of the current RTL whose
+``gs_unit`` never sees ``START``. Each failed with the first message below,
+and each passes on the RTL as it stands.
+
+=================  =========================  ==============================================
+Run                RTL                        First message
+=================  =========================  ==============================================
+``muted_symbol0``  before the DR-12 fix       ``data: PRB 0 subcarrier 0 symbol 1 pair 0
+                                              expected 0284f959fcc7fbc5 got
+                                              0000000000000000``
+``reg_reset_ack``  before the DR-13 fix       ``CTRL after rst_n behind its acknowledged
+                                              write: register 0004 reads 00000005``, and
+                                              after the third case ``srs_ready high before
+                                              START was written``
+``srs_restart``    ``START`` not wired to     ``group count after START in mid-set: register
+                   ``gs_unit``                0010 reads 00000005``, then data errors from
+                                              PRB 0 on
+=================  =========================  ==============================================
 
 DR-8 (scan-shift hold) and DR-9 (port budgets) are not covered by these runs.
 They are judged by the sign-off timing run and the scan shift simulation.
@@ -219,6 +302,30 @@ Figure                  Meaning                                                 
 ``load_start_ns``,      the load power window: line rate on the new weights
 ``load_end_ns``
 ======================  =======================================================  ================
+
+Coverage
+--------
+
+Line and branch coverage are measured by the sign-off tool's coverage check
+over all runs of the bench, and CI runs it at both levels. The figures below
+are from the run on the RTL of this revision.
+
+=============  ============================  ==================
+Measure        ``bfc_top`` (with partition)  ``bfc_part``
+=============  ============================  ==================
+Lines          1,749 of 1,756 (99.6%)        501 of 501 (100%)
+Branches       838 of 852 (98.4%)            218 of 219 (99.5%)
+=============  ============================  ==================
+
+What is left falls into these kinds:
+
+* Saturation and shift limits that the case sets do not reach: the negative
+  shifts and mantissa saturation of ``gs_pack``, the exponent clip of
+  ``gs_mac``, and the 20-bit saturation of ``slot_timer``, which needs 2^20
+  cycles between strobes.
+* The ``test_mode`` bypass of the reset synchronizers in ``clk_ctrl`` and
+  ``reg_if``, which only the scan shift simulation uses.
+* One arm in ``win_rd`` that four lanes never take.
 
 Mutant survivors
 ----------------
@@ -245,15 +352,15 @@ on the phase in which the symbol meets the partitions, so the case runs three
 times and the last two passes start one cycle apart. Without a mutant the
 ingress stops after 3,080 beats each time. With mutant 100 it takes 6,152
 beats in the second pass, a window is overwritten and the data check fails.
-The three passes add about 110,000 cycles to ``workload``, and the nine runs
-together still take under 15 s in Verilator.
+The three passes add about 110,000 cycles to ``workload``. The twelve runs
+now take 15 s together in Verilator, one after the other.
 
 No port can show the other survivors, for the reasons below.
 
 =========  ======================================  ==================================================
 Mutant     Change                                  Reason
 =========  ======================================  ==================================================
-top 4      ``u_gs_unit.y_second_q[117]`` inverted  Yosys's flop holds its value through its own
+top 5      ``u_gs_unit.y_second_q[117]`` inverted  Yosys's flop holds its value through its own
                                                    output, so the inverted bit toggles in every cycle
                                                    that the register holds. The word is loaded at the
                                                    end of slot cycle 1 and read only in cycle 11 of
@@ -265,7 +372,8 @@ top 17     ``u_clk_ctrl.hang_count_q[22]`` stuck   Partition 3 counts 32, 15, 14
                                                    changes power, and at most adds the wake-up cycles
                                                    to a beat that arrives in between. The interface
                                                    leaves the cycle of ``s_axis_ant_tready`` and of
-                                                   egress beats free.
+                                                   egress beats free. The 17 cycles still exceed the
+                                                   12-cycle sent-recently count of DR-11.
 top 25     root gate of partition 0, test enable   The gate of partition 0 never closes. Only power
            stuck at 1                              changes.
 top 95     ``u_part1.u_out_fifo.out_user`` loaded  ``out_user`` also changes while ``out_valid`` is
@@ -316,3 +424,9 @@ Check         Draw     Before  After
 ``bfc_part``  all      27/30   27/30
 ``bfc_part``  control  18/20   19/20
 ============  =======  ======  =====
+
+We ran the top's check again with the twelve runs, on the RTL with the fixes
+of DR-11 to DR-13. It caught 27 of 30 and 17 of 20 (one more proved
+equivalent and replaced), with the same six top survivors as in the table.
+The first is now drawn as number 5 because the RTL around it changed. The partition's
+check uses ``workload`` alone, which did not change, and was not run again.

@@ -47,8 +47,9 @@ mkdir -p build/ci
 flow_pid=$!
 
 # Sources and benches
-step part-function signoff run signoff/bfc_part.toml --only lock,design,bench,mutants -j 4
-step top-function signoff run signoff/bfc_top.toml --only lock,design,bench,mutants -j 4
+step part-function signoff run signoff/bfc_part.toml --only lock,design,bench,mutants,coverage -j 4
+step top-function signoff run signoff/bfc_top.toml --only lock,design,bench,mutants,coverage -j 4
+step gate-closing make bench
 step model make model-test
 step cases make cases-check
 step steering make steer-check

@@ -351,6 +351,7 @@ module bfc_tb;
   bit swap_armed = 1'b0;
   int swaps_marked = 0;
   longint marking_end_beat = 0;
+  int previous_symbol = -1;
 
   // Ingress source
 
@@ -431,6 +432,7 @@ module bfc_tb;
     int prb;
     int port;
     int pair;
+    bit slot_start;
     prb = source_beat / PRB_BEATS;
     port = (source_beat % PRB_BEATS) / PAIRS;
     pair = source_beat % PAIRS;
@@ -438,8 +440,11 @@ module bfc_tb;
       fail("the accepted ingress beat is not the one the source offered");
     end
 
+    // A symbol whose number does not rise, or the first since reset, starts a slot
     if (source_beat == 0) begin
-      if (source_symbol == 0 && swap_armed) begin
+      slot_start = previous_symbol < 0 || source_symbol <= previous_symbol;
+      previous_symbol = source_symbol;
+      if (slot_start && swap_armed) begin
         active_set = ready_set;
         swap_armed = 1'b0;
         set_ready_seen = 1'b0;
@@ -863,6 +868,7 @@ module bfc_tb;
     srs_enabled = 1'b0;
     out_shift = 0;
     marking_end_beat = 0;
+    previous_symbol = -1;
     if (resume_symbol >= 0) queue_symbol(resume_symbol, SOURCE_FULL);
     source_hold = 1'b0;
 
@@ -935,9 +941,14 @@ module bfc_tb;
       "short_group_muted": test_short_group_muted();
       "strobe_cases": test_strobe_cases();
       "srs_overlap": test_srs_overlap();
+      "srs_restart": test_srs_restart();
+      "muted_symbol0": test_muted_symbol0();
+      "reg_reset_ack": test_reg_reset_ack();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    if (packets_seen == 0 && test_name != "regs" && test_name != "reset_cfg") fail("no egress packet seen");
+    if (packets_seen == 0 && test_name != "regs" && test_name != "reset_cfg" && test_name != "reg_reset_ack") begin
+      fail("no egress packet seen");
+    end
     $display("run %s: %0d of %0d packets checked, %0d beats in, %0d swaps, %0d cycles", test_name, packets_seen,
              packets_expected, beats_accepted, swaps_marked, cycle);
     finish_run();

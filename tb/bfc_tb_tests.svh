@@ -477,3 +477,180 @@ task automatic test_srs_overlap();
   run_symbols(2 * SYMBOL_LIMIT);
   expect_swapped(2, 0, "second swap");
 endtask
+
+task automatic test_srs_restart();
+  logic [31:0] status;
+  longint ready_cycle;
+
+  write_reg(ADDR_CTRL, set_shift[SET_FULLSCALE]);
+  start_srs();
+  send_srs(SET_TYPICAL, 0, SRS_BEATS);
+  wait_srs_done(20000);
+
+  // START five groups into the computation
+  wait_groups(5, 3 * SYMBOL_LIMIT, status);
+  if (groups_done(status) > 8 || status[8]) fail($sformatf("GS_STATUS %h: too late for a START in mid-set", status));
+  start_srs();
+  expect_reg(ADDR_GS_STATUS, 32'h0000_033F, 32'h0, "group count after START in mid-set");
+  expect_reg(ADDR_SRS_STATUS, '1, 32'h0001_0000, "SRS count after START in mid-set");
+
+  // the new set, with a third one right behind it
+  send_srs(SET_FULLSCALE, 0, SRS_BEATS);
+  wait_srs_done(20000);
+  send_srs(SET_TINY, 0, SRS_BEATS);
+  wait_set_ready(3 * SYMBOL_LIMIT, SET_FULLSCALE, ready_cycle);
+
+  // every group of the swapped set is the new set's
+  strobe();
+  egress_mode = EGRESS_RANDOM;
+  wait_cycles(200);
+  queue_symbol(0, SOURCE_FULL);
+  run_symbols(2 * SYMBOL_LIMIT);
+  expect_swapped(1, 1, "swap of the set sent after START");
+endtask
+
+task automatic test_muted_symbol0();
+  longint ready_cycle;
+
+  write_reg(ADDR_CTRL, set_shift[SET_TYPICAL]);
+  start_srs();
+  send_srs(SET_TYPICAL, 0, SRS_BEATS);
+  egress_mode = EGRESS_RANDOM;
+  queue_symbol(13, SOURCE_FULL, 1'b1);
+  wait_srs_done(20000);
+  send_srs(SET_FULLSCALE, 0, SRS_BEATS);
+  wait_set_ready(3 * SYMBOL_LIMIT, SET_TYPICAL, ready_cycle);
+  run_symbols(2 * SYMBOL_LIMIT);
+
+  // symbol 0 muted, so symbol 1 opens the slot and carries the swap
+  strobe();
+  wait_cycles(200);
+  queue_symbol(1, SOURCE_FULL, 1'b1);
+  run_symbols(2 * SYMBOL_LIMIT);
+  expect_swapped(1, 1, "swap at symbol 1 with symbol 0 muted");
+  if (swaps_marked != 1) fail($sformatf("%0d swaps expected by the bench, not 1", swaps_marked));
+
+  // late strobe in a slot that again starts at symbol 1
+  wait_set_ready(3 * SYMBOL_LIMIT, SET_FULLSCALE, ready_cycle);
+  queue_symbol(1, SOURCE_FULL, 1'b1);
+  wait_beat(5 * 8 * PRB_BEATS);
+  strobe();
+  expect_reg(ADDR_GS_STATUS, 32'h0000_0200, 32'h0000_0200, "late strobe arms the swap");
+  run_symbols(2 * SYMBOL_LIMIT);
+  expect_reg(ADDR_SWAP_COUNT, '1, 32'h1, "no swap in the slot of a late strobe");
+
+  // A whole slot muted and a rising number (1, then 4) hide the slot
+  // boundary, so the swap waits for symbol 2, whose number falls.
+  queue_symbol(4, SOURCE_FULL, 1'b1);
+  wait_cycles(200);
+  queue_symbol(2, SOURCE_FULL);
+  run_symbols(3 * SYMBOL_LIMIT);
+  expect_swapped(2, 0, "swap at the first symbol whose number falls");
+  if (swaps_marked != 2) fail($sformatf("%0d swaps expected by the bench, not 2", swaps_marked));
+endtask
+
+// Raise a request and wait for its acknowledge, leaving reg_req high
+task automatic request_until_ack(input bit write, input logic [15:0] address, input logic [31:0] data);
+  int waited;
+  while (reg_busy) @(negedge cfg_clk);
+  reg_busy = 1'b1;
+  @(negedge cfg_clk);
+  reg_req = 1'b1;
+  reg_we = write;
+  reg_addr = address;
+  reg_wdata = data;
+  waited = 0;
+  do begin
+    @(negedge cfg_clk);
+    waited++;
+  end while (!reg_ack && waited < 400);
+  if (!reg_ack) fail($sformatf("no reg_ack for the request to %h", address));
+endtask
+
+task automatic release_request(input string what);
+  int waited;
+  reg_req = 1'b0;
+  waited = 0;
+  do begin
+    @(negedge cfg_clk);
+    waited++;
+  end while (reg_ack && waited < 400);
+  if (reg_ack) fail($sformatf("%s: reg_ack stays high after reg_req fell", what));
+  reg_busy = 1'b0;
+endtask
+
+// rst_n of 8 cycles after the acknowledge, with new inputs on the held request
+task automatic reset_after_ack(input logic [15:0] address, input logic [31:0] data, input string what);
+  int ack_low;
+  reg_addr = address;
+  reg_wdata = data;
+  ack_low = 0;
+  fork
+    apply_rst(8);
+    repeat (40) begin
+      @(negedge cfg_clk);
+      if (!reg_ack) ack_low++;
+    end
+  join
+  if (ack_low > 0) fail($sformatf("%s: reg_ack low in %0d of 40 cfg_clk cycles with reg_req held", what, ack_low));
+  release_request(what);
+endtask
+
+task automatic test_reg_reset_ack();
+  logic [31:0] value;
+  longint reset_end;
+  longint ack_cycle;
+
+  // write CTRL, then turn the held request into a START
+  request_until_ack(1'b1, ADDR_CTRL, 32'h5);
+  reset_after_ack(ADDR_SRS_CTRL, 32'h1, "CTRL write, then SRS_CTRL");
+  expect_reg(ADDR_CTRL, '1, 32'h0, "CTRL after rst_n behind its acknowledged write");
+  expect_reg(ADDR_SRS_STATUS, '1, 32'h0, "no START after rst_n behind an acknowledged write");
+  send_srs(SET_TYPICAL, 0, 64);
+  wait_cycles(300);
+  if (srs_beat != 0) fail($sformatf("%0d SRS beats accepted without START", srs_beat));
+  srs_active = 1'b0;
+
+  // write CTRL, then show another OUT_SHIFT
+  write_reg(ADDR_CTRL, 32'h2);
+  request_until_ack(1'b1, ADDR_CTRL, 32'h9);
+  reset_after_ack(ADDR_CTRL, 32'h3, "CTRL write, then CTRL");
+  expect_reg(ADDR_CTRL, '1, 32'h0, "CTRL after rst_n behind its acknowledged write");
+
+  // START, then CTRL
+  srs_start_pending = 1'b1;
+  request_until_ack(1'b1, ADDR_SRS_CTRL, 32'h1);
+  srs_enabled = 1'b1;
+  srs_start_pending = 1'b0;
+  reset_after_ack(ADDR_CTRL, 32'h0, "START, then CTRL");
+  expect_reg(ADDR_SRS_STATUS, '1, 32'h0, "no START served again after rst_n");
+
+  // the next accesses work as usual
+  write_reg(ADDR_CTRL, 32'h7);
+  expect_reg(ADDR_CTRL, '1, 32'h7, "write after the reset");
+  start_srs();
+  expect_reg(ADDR_SRS_STATUS, '1, 32'h0001_0000, "START after the reset");
+  send_srs(SET_TYPICAL, 0, 64);
+  wait_srs_done(2000);
+  expect_reg(ADDR_SRS_STATUS, '1, 32'h0001_0040, "SRS count after the reset");
+
+  // a write that arrives during rst_n waits for its end and is served once
+  fork
+    apply_rst(40);
+    begin
+      wait_cycles(10);
+      reg_access(1'b1, ADDR_CTRL, 32'hB, value, 1'b1);
+    end
+    begin
+      @(posedge rst_n);
+      reset_end = cycle;
+    end
+    begin
+      @(posedge reg_ack);
+      ack_cycle = cycle;
+    end
+  join
+  if (ack_cycle <= reset_end) fail("reg_ack of a write raised during rst_n came before the reset ended");
+  expect_reg(ADDR_CTRL, '1, 32'hB, "write that arrived during rst_n");
+  expect_reg(ADDR_SRS_STATUS, '1, 32'h0, "SRS after the second reset");
+endtask
