@@ -107,10 +107,17 @@ Schedule
 
 An op slot is 16 cycles. Word w of the current op enters the MAC in cycle w,
 and its result reaches the result row 7 cycles later. The MAC stages are the
-operands, the partial products (op_b split into bytes), the four real products,
-the complex sum with the rounding bias, the rounding shift, the accumulate or
-subtract, and the saturation. The operand rows of the next op are fetched
-during the current one.
+operands, the partial products, the four real products, the complex sum with
+the rounding bias, the rounding shift, the accumulate or subtract, and the
+saturation. The operand rows of the next op are fetched during the current one.
+
+The multiplier operand op_b is radix-4 Booth coded, and one partial product
+covers two digits (four bits of op_b), so each real product is the sum of four
+20-bit partial products 4 bits apart. A negative digit selects the ones' complement of its row and adds
+its 1 inside the partial product. The complex sum subtracts its product as the
+ones' complement, so the 1 of that subtraction is folded into the rounding
+bias, which is prepared a stage earlier (2 for a shift of 1, since both sit in
+bit 0). This keeps every MAC stage to one short multiplier or one adder.
 
 =====  =====================================================
 Cycle  Working memory access
@@ -167,9 +174,12 @@ total                                                          about 2,000
 =============================================================  =========
 
 In RTL simulation of random sets against the model, with the SRS port and the
-partition gates at full and at reduced rates and with ``srs_start`` and
-``rst_n`` in the middle of a set, every row matched the model and the largest
-refresh count was 2,002 cycles, against the specification's limit of 2,200.
+partition gates at full and at reduced rates, every row matched the model and
+the largest refresh count was 2,002 cycles, against the specification's limit
+of 2,200. The same holds with ``srs_start`` or ``rst_n`` at any of 179 points
+spread over a set and the start of the next one. After each restart
+``groups_done`` read 0, and the first ``set_done`` came after 35 groups of the
+new set.
 
 Working memory
 --------------
@@ -205,7 +215,11 @@ converts two words per cycle as above, in two stages. The first shifts by d - 1
 result, and the second rounds with the last bit and saturates. Three pairs make
 a row and row 21 takes the last pair alone. The next W row is asked for while
 the last pair of the current one converts, so one register holds the row being
-converted.
+converted. The request does not look at ``wrow_ready``, which comes from
+``wgt_tx`` late in the cycle. It waits a cycle instead while a finished row is
+still offered to ``wgt_tx``, which only happens when a partition gate was slow
+to open.
+
 ``wgt_tx`` takes a row only while the gate of its partition is ready, so the
 row never waits behind a closed gate, and passes it through its output register
 and one spine stage. The partition sees the row two cycles after the hand-over.
@@ -243,12 +257,24 @@ e div 5 (bits [24i+23:24i], I low). A beat carries estimates 2b and 2b+1 of
 its group, so every second or third beat completes a row, and beat 63 closes
 row 25 with three estimates.
 
-The input register, the beat count and ``srs_ready`` run on the free clock.
-``srs_ready`` is high while ``START`` has been written and the group of the
-next beat is not full. A group is full from the write of its row 25 until
-``hload_done``. Reads from the Gram-Schmidt unit return 3 cycles after the
-request, or 4 when a row write to the same macro takes that cycle first.
-``srs_start`` returns the count to beat 0, drops a beat taken in the same
-cycle and clears every full flag. The store core sits behind a clock gate that
-opens for reset, ``srs_start``, a beat in the input register, a read request,
-``hload_done`` and any write or read still in progress.
+The port registers, the beat count and ``srs_ready`` run on the free clock.
+``srs_valid`` and ``srs_data`` go straight into registers, and a beat is taken
+from them one cycle later if ``srs_ready`` was high with it. ``srs_ready`` is
+therefore decided a cycle ahead, while the beat on the port is still unknown.
+It is high when ``START`` has been written, the group of the next beat is not
+full and, if ``srs_ready`` is high now, the group of the beat after it is not
+full either. The second condition only differs from the first on the last beat
+of a group, and it can cost one cycle there while the following group is still
+full. A group is full from the write of its row 25 until ``hload_done``.
+
+Reads from the Gram-Schmidt unit return 3 cycles after the request when no row
+is written to the same macro. A write goes first, and since rows 24 and 25 of a
+group are written in consecutive cycles, a read can wait 2 cycles. The next
+request then arrives while it waits and is held in a second request register,
+so reads return 3 to 5 cycles after the request and none is lost. ``gs_load``
+counts its requests and takes the data in order, whatever the latency.
+``srs_start`` returns the count to beat 0, drops the beats taken in that cycle
+and the one before, and clears every full flag and waiting read. The store core
+sits behind a clock gate that opens for reset, ``srs_start``, a beat in the port
+registers, a read request, ``hload_done`` and any write or read still in
+progress.

@@ -173,6 +173,9 @@ set that is waiting for its swap is kept.
 
 Within a set, ``srs_ready`` is low while the incoming group would overwrite
 estimates of the previous set that the Gram-Schmidt unit has not loaded yet.
+Because ``srs_ready`` is decided a cycle ahead of the beat it admits, it can
+also be low for one cycle at the last beat of a group whose successor is
+still held back.
 A new set may therefore start while the previous one is still processed, and
 it is held back group by group.
 
@@ -278,8 +281,8 @@ Requests that meet
 ====================================================  ================================================
 Case                                                  Outcome
 ====================================================  ================================================
-SRS beat written while the Gram-Schmidt unit reads    The write goes first and the read waits one
-the same SRS macro                                    cycle. ``srs_ready`` does not drop for it.
+SRS beat written while the Gram-Schmidt unit reads    The write goes first and the read waits up to
+the same SRS macro                                    two cycles. ``srs_ready`` does not drop for it.
 Register write to ``REFRESH_MAX`` in the cycle in     The hardware update wins: the register holds
 which a group finishes                                that group's count.
 ``slot_strobe`` while the swap is being marked (the   Ignored; the swap in progress completes.

@@ -38,9 +38,11 @@ Signal                 Dir  Width  Description
 =====================  ===  =====  ==================================================
 Signal                 Dir  Width  Description
 =====================  ===  =====  ==================================================
-``srs_data``           in   48     port, through the unit's own input register
-``srs_valid``          in   1      port
-``srs_ready``          out  1      port, from a free-clock flop
+``srs_data``           in   48     port, registered as it enters the unit
+``srs_valid``          in   1      port, registered, and the beat is taken a cycle
+                                   later if ``srs_ready`` was high with it
+``srs_ready``          out  1      port, from a free-clock flop, decided a cycle
+                                   ahead
 ``srs_start``          in   1      from ``reg_if``
 ``srs_position``       out  12
 ``srs_enabled``        out  1
@@ -48,7 +50,8 @@ Signal                 Dir  Width  Description
 ``hrd_req``            in   1      Gram-Schmidt read of one store row
 ``hrd_group``          in   6
 ``hrd_row``            in   5      0 to 25
-``hrd_valid``          out  1      read data valid (latency set by ``srs_store``)
+``hrd_valid``          out  1      read data valid, 3 to 5 cycles after
+                                   ``hrd_req``, in request order
 ``hrd_data``           out  120    5 estimates, estimate i in [24i+23:24i], I low
 ``hload_done``         in   1      pulse: ``hrd_group`` has been loaded; frees it
 =====================  ===  =====  ==================================================

@@ -1,9 +1,9 @@
 // Complex multiply-accumulate of the Gram-Schmidt unit.
 //
 // Each cycle takes one complex product op_a * op_b, or conj(op_a) * op_b, through
-// seven register stages: operands, partial products (op_b split into bytes), real
-// products, the complex sum with the rounding bias, the rounding shift, the
-// accumulate or subtract, and saturation. A dot product accumulates into acc over
+// seven register stages: operands, partial products (two radix-4 Booth digits of
+// op_b each), real products, the complex sum with the rounding bias, the rounding
+// shift, the accumulate or subtract, and saturation. A dot product accumulates into acc over
 // the words of an op. The other ops give one word per input, round(product >>
 // shift) or addend minus that, saturated to 16-bit I and Q.
 module gs_mac (
@@ -79,26 +79,40 @@ module gs_mac (
   end
 
   // Partial products
-  // The low byte of op_b is unsigned, so it gets a zero ninth bit.
-  logic signed [8:0]  b_re_low;
-  logic signed [8:0]  b_im_low;
-  logic signed [7:0]  b_re_high;
-  logic signed [7:0]  b_im_high;
+  // op_b is radix-4 Booth coded, and each partial product takes two digits, so a
+  // real product is four partial products four bits apart. A negative digit
+  // selects the ones' complement of its row, and its 1 goes in with the other
+  // digit's row.
+  function automatic logic [19:0] booth_row(logic signed [15:0] value, logic [2:0] bits);
+    logic       one;
+    logic       two;
+    logic [19:0] row;
+    one = bits[1] ^ bits[0];
+    two = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+    row = '0;
+    if (one) begin
+      row = 20'(value);
+    end else if (two) begin
+      row = 20'(value) << 1;
+    end
+    return bits[2] ? ~row : row;
+  endfunction
 
-  assign b_re_low  = {1'b0, b_re[7:0]};
-  assign b_im_low  = {1'b0, b_im[7:0]};
-  assign b_re_high = b_re[15:8];
-  assign b_im_high = b_im[15:8];
+  function automatic logic signed [19:0] booth_pair(logic signed [15:0] value, logic [4:0] bits);
+    return booth_row(value, bits[2:0]) + (booth_row(value, bits[4:2]) << 2) + {17'd0, bits[4], 1'b0, bits[2]};
+  endfunction
 
-  logic signed [24:0] rr_low;
-  logic signed [23:0] rr_high;
-  logic signed [24:0] ii_low;
-  logic signed [23:0] ii_high;
-  logic signed [24:0] ri_low;
-  logic signed [23:0] ri_high;
-  logic signed [24:0] ir_low;
-  logic signed [23:0] ir_high;
-  logic [31:0]        addend_mul;
+  logic [16:0] b_re_coded;
+  logic [16:0] b_im_coded;
+
+  assign b_re_coded = {b_re, 1'b0};
+  assign b_im_coded = {b_im, 1'b0};
+
+  logic signed [3:0][19:0] rr_part;
+  logic signed [3:0][19:0] ii_part;
+  logic signed [3:0][19:0] ri_part;
+  logic signed [3:0][19:0] ir_part;
+  logic [31:0]             addend_mul;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -109,23 +123,27 @@ module gs_mac (
   end
 
   always_ff @(posedge clk) begin
-    rr_low     <= a_re * b_re_low;
-    rr_high    <= a_re * b_re_high;
-    ii_low     <= a_im * b_im_low;
-    ii_high    <= a_im * b_im_high;
-    ri_low     <= a_re * b_im_low;
-    ri_high    <= a_re * b_im_high;
-    ir_low     <= a_im * b_re_low;
-    ir_high    <= a_im * b_re_high;
+    for (int n = 0; n < 4; n++) begin
+      rr_part[n] <= booth_pair(a_re, b_re_coded[4 * n +: 5]);
+      ii_part[n] <= booth_pair(a_im, b_im_coded[4 * n +: 5]);
+      ri_part[n] <= booth_pair(a_re, b_im_coded[4 * n +: 5]);
+      ir_part[n] <= booth_pair(a_im, b_re_coded[4 * n +: 5]);
+    end
     addend_mul <= addend_op;
   end
 
   // Real products
+  function automatic logic signed [35:0] join_parts(logic signed [3:0][19:0] part);
+    return 36'(signed'(part[0])) + (36'(signed'(part[1])) <<< 4)
+         + (36'(signed'(part[2])) <<< 8) + (36'(signed'(part[3])) <<< 12);
+  endfunction
+
   logic signed [35:0] rr;
   logic signed [35:0] ii;
   logic signed [35:0] ri;
   logic signed [35:0] ir;
-  logic signed [35:0] bias_real;
+  logic [35:0]        offset_re;
+  logic [35:0]        offset_im;
   logic [31:0]        addend_real;
 
   always_ff @(posedge clk) begin
@@ -136,19 +154,35 @@ module gs_mac (
     end
   end
 
-  always_ff @(posedge clk) begin
-    rr          <= 36'(rr_low) + (36'(rr_high) <<< 8);
-    ii          <= 36'(ii_low) + (36'(ii_high) <<< 8);
-    ri          <= 36'(ri_low) + (36'(ri_high) <<< 8);
-    ir          <= 36'(ir_low) + (36'(ir_high) <<< 8);
-    addend_real <= addend_mul;
-    bias_real   <= '0;
+  // Rounding bias and the 1 of a subtraction
+  // The complex sum subtracts one of its products as the ones' complement, so the
+  // missing 1 is set up here with the rounding bias. The two meet only in bit 0,
+  // for a shift of 1, and then make 2.
+  logic [35:0] bias;
+
+  always_comb begin
+    bias = '0;
     if (!tag_mul.dot && tag_mul.shift != 6'd0) begin
-      bias_real[tag_mul.shift - 6'd1] <= 1'b1;
+      bias[tag_mul.shift - 6'd1] = 1'b1;
     end
   end
 
-  // Complex sum and rounding bias
+  always_ff @(posedge clk) begin
+    rr          <= join_parts(rr_part);
+    ii          <= join_parts(ii_part);
+    ri          <= join_parts(ri_part);
+    ir          <= join_parts(ir_part);
+    addend_real <= addend_mul;
+    offset_re   <= bias;
+    offset_im   <= bias;
+    if (tag_mul.conj) begin
+      offset_im <= bias[0] ? 36'd2 : bias | 36'd1;
+    end else begin
+      offset_re <= bias[0] ? 36'd2 : bias | 36'd1;
+    end
+  end
+
+  // Complex sum
   logic signed [35:0] sum_re;
   logic signed [35:0] sum_im;
   logic [31:0]        addend_sum;
@@ -162,13 +196,8 @@ module gs_mac (
   end
 
   always_ff @(posedge clk) begin
-    if (tag_real.conj) begin
-      sum_re <= rr + ii + bias_real;
-      sum_im <= ri - ir + bias_real;
-    end else begin
-      sum_re <= rr - ii + bias_real;
-      sum_im <= ri + ir + bias_real;
-    end
+    sum_re     <= rr + (tag_real.conj ? ii : ~ii) + signed'(offset_re);
+    sum_im     <= ri + (tag_real.conj ? ~ir : ir) + signed'(offset_im);
     addend_sum <= addend_real;
   end
 

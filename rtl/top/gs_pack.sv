@@ -58,9 +58,15 @@ module gs_pack (
 
   // Row reads
   // The next row is asked for while the last pair of the current one converts,
-  // so it cannot land before the register is free.
-  assign mem_req  = busy & ~read_row_q[4] & ~in_flight_q & (~raw_valid_q | (convert & last_pair));
-  assign mem_addr = W_BASE + {2'b00, read_row_q[3:0]};
+  // so it cannot land before the register is free. The request leaves out
+  // wrow_ready and waits a cycle while a finished row is still offered to wgt_tx,
+  // because wrow_ready arrives late and the request drives the port arbitration
+  // and the working memory pins.
+  logic last_pair_leaves;
+
+  assign last_pair_leaves = last_pair & ~(shifted_valid_q & completing & wrow_valid);
+  assign mem_req          = busy & ~read_row_q[4] & ~in_flight_q & (~raw_valid_q | last_pair_leaves);
+  assign mem_addr         = W_BASE + {2'b00, read_row_q[3:0]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

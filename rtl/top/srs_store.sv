@@ -4,7 +4,7 @@
 // known without a header. Its two estimates are packed five to a row, 26 rows per
 // group, and group g sits in macro g div 9 at rows (g mod 9) * 26 + r. A group is
 // full once its last row is written and stays full until the Gram-Schmidt unit has
-// loaded it, which is what holds back the next set. The input register, the beat
+// loaded it, which is what holds back the next set. The port registers, the beat
 // count and srs_ready run on the free clock, the rest behind the unit's clock gate.
 module srs_store (
   input  logic         clk,
@@ -29,60 +29,83 @@ module srs_store (
 
   localparam logic [5:0] LAST_GROUP = 6'd34;
 
-  // Free clock: input register, beat count, ready
+  // Port registers, free clock
+  // srs_valid and srs_data are only registered here. A beat is taken one cycle
+  // later if srs_ready was high with it, so srs_ready is decided a cycle ahead.
+  logic        port_valid;
+  logic        port_taken;
+  logic [47:0] port_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+      port_taken <= 1'b0;
+    end else begin
+      port_valid <= srs_valid;
+      port_taken <= srs_ready & ~srs_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (srs_valid) begin
+      port_data <= srs_data;
+    end
+  end
+
+  // Beat count
   logic        in_valid;
   logic [47:0] in_data;
   logic [5:0]  in_group;
   logic [5:0]  in_beat;
-  logic [5:0]  position_group;
-  logic [5:0]  position_beat;
-  logic        accept;
   logic [5:0]  next_group;
   logic [5:0]  next_beat;
+  logic [5:0]  following_group;
 
-  assign accept = srs_valid & srs_ready;
+  assign in_valid = port_valid & port_taken;
+  assign in_data  = port_data;
+
+  function automatic logic [5:0] group_after(logic [5:0] group);
+    return (group == LAST_GROUP) ? 6'd0 : group + 6'd1;
+  endfunction
 
   always_comb begin
-    next_group = position_group;
-    next_beat  = position_beat;
-    if (accept) begin
-      next_beat = position_beat + 6'd1;
-      if (position_beat == 6'd63) begin
-        next_group = (position_group == LAST_GROUP) ? 6'd0 : position_group + 6'd1;
+    next_group = in_group;
+    next_beat  = in_beat;
+    if (in_valid) begin
+      next_beat = in_beat + 6'd1;
+      if (in_beat == 6'd63) begin
+        next_group = group_after(in_group);
       end
     end
+    following_group = (next_beat == 6'd63) ? group_after(next_group) : next_group;
   end
+
+  // Ready
+  // The beat on the port in this cycle is seen only in the next one. While
+  // srs_ready is high it may be taken, so the beat after it must find room too.
+  logic ready_next;
+
+  assign ready_next = srs_enabled & ~group_full[next_group] & (~srs_ready | ~group_full[following_group]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_valid       <= 1'b0;
-      srs_ready      <= 1'b0;
-      srs_enabled    <= 1'b0;
-      position_group <= '0;
-      position_beat  <= '0;
+      srs_ready   <= 1'b0;
+      srs_enabled <= 1'b0;
+      in_group    <= '0;
+      in_beat     <= '0;
     end else if (srs_start) begin
-      in_valid       <= 1'b0;
-      srs_ready      <= 1'b0;
-      srs_enabled    <= 1'b1;
-      position_group <= '0;
-      position_beat  <= '0;
+      srs_ready   <= 1'b0;
+      srs_enabled <= 1'b1;
+      in_group    <= '0;
+      in_beat     <= '0;
     end else begin
-      in_valid       <= accept;
-      srs_ready      <= srs_enabled & ~group_full[next_group];
-      position_group <= next_group;
-      position_beat  <= next_beat;
+      srs_ready <= ready_next;
+      in_group  <= next_group;
+      in_beat   <= next_beat;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      in_data  <= srs_data;
-      in_group <= position_group;
-      in_beat  <= position_beat;
-    end
-  end
-
-  assign srs_position = {position_group, position_beat};
+  assign srs_position = {in_group, in_beat};
 
   // Unit clock gate
   logic core_clk;
@@ -215,33 +238,49 @@ module srs_store (
   end
 
   // Gram-Schmidt reads
-  // A read that meets a write to the same macro waits one cycle. Rows are written
-  // at most every second cycle, so one waiting request is enough.
+  // A read that meets a write to the same macro waits. Rows 24 and 25 of a group
+  // are written in consecutive cycles, so a read can wait two cycles, and the
+  // next request, two cycles behind it, is held in a second register.
   logic [1:0] read_macro;
   logic [7:0] read_addr;
   logic       read_go;
+  logic       queued;
+  logic [1:0] queued_macro;
+  logic [7:0] queued_addr;
   logic [1:0] issued_macro;
+  logic       request_waits;
 
-  assign read_go = read_pending & ~(write_valid & (write_macro == read_macro));
+  assign read_go       = read_pending & ~(write_valid & (write_macro == read_macro));
+  assign request_waits = read_pending & ~read_go;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n || srs_start) begin
       read_pending <= 1'b0;
+      queued       <= 1'b0;
       read_issued  <= 1'b0;
     end else begin
-      if (hrd_req) begin
-        read_pending <= 1'b1;
+      if (hrd_req && request_waits) begin
+        queued <= 1'b1;
       end else if (read_go) begin
-        read_pending <= 1'b0;
+        read_pending <= hrd_req | queued;
+        queued       <= 1'b0;
+      end else if (hrd_req) begin
+        read_pending <= 1'b1;
       end
       read_issued <= read_go;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (hrd_req) begin
+    if (hrd_req && request_waits) begin
+      queued_macro <= group_macro(hrd_group);
+      queued_addr  <= group_row(hrd_group, hrd_row);
+    end else if (hrd_req) begin
       read_macro <= group_macro(hrd_group);
       read_addr  <= group_row(hrd_group, hrd_row);
+    end else if (read_go && queued) begin
+      read_macro <= queued_macro;
+      read_addr  <= queued_addr;
     end
     if (read_go) begin
       issued_macro <= read_macro;
