@@ -69,6 +69,16 @@ the routed runs. Records with the tool's lines are beside this table.
      - not run
      - 44,813
      - :doc:`04-top-place` (Booth multipliers)
+   * - 06
+     - top
+     - global placement
+     - +40.5
+     - 0
+     - not run
+     - 0.194 (placer)
+     - not run
+     - 42,502
+     - :doc:`06-top-place` (RTL a551cc3)
 
 Runs 02 and 05 are the flow of the landing that added this table; the
 partition is the same in both, since the Booth setting applies to the top
