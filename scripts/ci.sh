@@ -27,8 +27,8 @@ step() {
 # The checker must reject the broken partition, with exactly the planted faults.
 broken_floorplan() {
     local output
-    output=$(openroad -python -exit -no_splash scripts/check_floorplan.py tests/floorplan/broken_part.def \
-        --config tests/floorplan/broken_config.mk --pending "" \
+    output=$(openroad -python -exit -no_splash scripts/check_floorplan.py tests/cases/floorplan/broken_part.def \
+        --config tests/cases/floorplan/broken_config.mk --pending "" \
         --lef "$platform/lef/asap7_tech_1x_201209.lef" "$platform/lef/asap7sc7p5t_28_R_1x_220121a.lef" \
         "$platform/lef/fakeram_256x128.lef" 2>&1)
     local status=$?
@@ -68,6 +68,7 @@ step top-early signoff run signoff/bfc_top.toml --early $top_results/2_floorplan
 step part-targets openroad -python -exit -no_splash scripts/check_floorplan.py $part_results/3_place.odb --chains
 step top-targets openroad -python -exit -no_splash scripts/check_floorplan.py $top_results/2_floorplan.odb
 step broken-targets broken_floorplan
+step own-checks-reject make checks-selftest
 
 echo "ci: failed steps: ${failed[*]:-none}"
 echo "$passed passed, ${#failed[@]} failed"

@@ -1,0 +1,66 @@
+# Project checks beside signoff, their self-test, and the whole sign-off run, included from the Makefile
+
+CHECKS := build/checks
+CHECK_STEP := scripts/checks/step.sh
+OPENROAD_PYTHON := openroad -python -exit -no_splash
+ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
+CHECK_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+.PHONY: checks checks-selftest signoff
+
+# Own checks on the final databases, each with its verdict in the file $(1)
+# Flat timing may use four threads, everything else two.
+define check_steps
+@$(CHECK_STEP) flat_timing $(1) -- env FLAT_THREADS=4 scripts/checks/flat_timing.sh
+@$(CHECK_STEP) reset_x_rtl $(1) -- scripts/checks/reset_x.sh rtl
+@$(CHECK_STEP) reset_x_synth $(1) -- scripts/checks/reset_x.sh netlist $(TOP_RESULTS)/1_2_yosys.v $(PART_RESULTS)/1_2_yosys.v
+@$(CHECK_STEP) scan_shift_part $(1) -- python3 scripts/checks/scan_shift.py bfc_part $(PART_RESULTS)/6_final.v
+@$(CHECK_STEP) scan_shift_top $(1) -- python3 scripts/checks/scan_shift.py bfc_top $(TOP_RESULTS)/6_final.v $(PART_RESULTS)/6_final.v
+@$(CHECK_STEP) floorplan_figures $(1) -- $(OPENROAD_PYTHON) scripts/checks/floorplan_figures.py
+@$(CHECK_STEP) idle_power $(1) -- python3 scripts/checks/idle_power.py
+@$(CHECK_STEP) cell_counts $(1) -- $(OPENROAD_PYTHON) scripts/checks/cell_counts.py
+endef
+
+checks:
+	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/verdicts.txt
+	$(call check_steps,$(CHECKS)/verdicts.txt)
+	@scripts/checks/summary.sh $(CHECKS)/verdicts.txt
+
+# Every check must reject its bad input from tests/cases/checks, for the planted reason
+SELFTEST := $(CHECKS)/selftest
+checks-selftest:
+	@rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)
+	@$(CHECK_STEP) flat_timing $(SELFTEST)/verdicts.txt --reject '^FAIL flat_timing func +SS setup WNS' -- \
+	  env FLAT_THREADS=2 FLAT_WORK=$(SELFTEST)/flat_timing scripts/checks/flat_timing.sh \
+	  tests/cases/checks/flat/bfc_top.v tests/cases/checks/flat/bfc_top.spef tests/cases/checks/flat/bfc_part.v \
+	  tests/cases/checks/flat/bfc_part.spef tests/cases/checks/flat/bad.sdc
+	@$(CHECK_STEP) reset_x $(SELFTEST)/verdicts.txt --reject '^FAIL reset_x: s_axis_ant_tready is x' -- \
+	  env RESET_X_WORK=$(SELFTEST)/reset_x scripts/checks/reset_x.sh netlist \
+	  tests/cases/checks/reset_x/bfc_top.v tests/cases/checks/reset_x/bfc_part.v
+	@$(CHECK_STEP) scan_shift $(SELFTEST)/verdicts.txt --reject '^FAIL scan_shift: chain 0 cycle' -- \
+	  python3 scripts/checks/scan_shift.py bfc_part tests/cases/checks/scan_shift/bfc_part.v --work $(SELFTEST)/scan_shift
+	@$(CHECK_STEP) floorplan_figures $(SELFTEST)/verdicts.txt --reject '^FAIL  slvt_share +bfc_part: 4 of 6 cells' -- \
+	  $(OPENROAD_PYTHON) scripts/checks/floorplan_figures.py tests/cases/checks/cells/bfc_part.def --lef $(CHECK_LEFS)
+	@$(CHECK_STEP) idle_power $(SELFTEST)/verdicts.txt --reject '^FAIL idle_power: idle standard-cell power is 100.0%' -- \
+	  python3 scripts/checks/idle_power.py --top-netlist tests/cases/checks/flat/bfc_top.v \
+	  --part-netlist tests/cases/checks/flat/bfc_part.v --top-spef tests/cases/checks/flat/bfc_top.spef \
+	  --part-spef tests/cases/checks/flat/bfc_part.spef \
+	  --saif tests/cases/checks/flat/activity.saif tests/cases/checks/flat/activity.saif --scope bench/dut --work $(SELFTEST)/idle_power
+	@$(CHECK_STEP) cell_counts $(SELFTEST)/verdicts.txt --reject '^FAIL cell_counts: bfc_part synth has 4 cells' -- \
+	  $(OPENROAD_PYTHON) scripts/checks/cell_counts.py --lef $(CHECK_LEFS) \
+	  --part tests/cases/checks/cells/bfc_part.def tests/cases/checks/cells/bfc_part.def \
+	  --top tests/cases/checks/cells/bfc_top.def tests/cases/checks/cells/bfc_top.def
+	@scripts/checks/summary.sh $(SELFTEST)/verdicts.txt
+
+# Every level to GDS, then signoff on each level and the own checks. A step
+# that fails does not stop the rest, so that every verdict is printed.
+signoff:
+	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/signoff_verdicts.txt
+	@$(CHECK_STEP) part-final $(CHECKS)/signoff_verdicts.txt -- $(MAKE) --no-print-directory part-final
+	@$(CHECK_STEP) signoff_bfc_part $(CHECKS)/signoff_verdicts.txt -- \
+	  signoff run signoff/bfc_part.toml --out build/signoff/bfc_part
+	@$(CHECK_STEP) top-final $(CHECKS)/signoff_verdicts.txt -- $(MAKE) --no-print-directory top-final
+	@$(CHECK_STEP) signoff_bfc_top $(CHECKS)/signoff_verdicts.txt -- \
+	  signoff run signoff/bfc_top.toml --out build/signoff/bfc_top
+	$(call check_steps,$(CHECKS)/signoff_verdicts.txt)
+	@scripts/checks/summary.sh $(CHECKS)/signoff_verdicts.txt
