@@ -15,7 +15,7 @@
     "files": ["tb/bfc_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 16,
+    "seconds": 17,
     "plusargs": [
       "+test=workload",
       "+test=reset_clk",

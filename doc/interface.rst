@@ -169,7 +169,10 @@ bit of ``SRS_CTRL``. The next beat accepted is then beat 0 of a set. Writing
 returns to 0, groups of the unfinished set are discarded, and the
 Gram-Schmidt unit drops the group it is working on together with the groups
 of that set it has already written, and starts again at group 0. A complete
-set that is waiting for its swap is kept.
+set that is waiting for its swap is kept. The register write reaches ``clk``
+at a cycle that the ports do not fix, so a beat accepted within a few cycles
+of it may count for the old set and be dropped. Software writes ``START``
+while the source offers no beat.
 
 Within a set, ``srs_ready`` is low while the incoming group would overwrite
 estimates of the previous set that the Gram-Schmidt unit has not loaded yet.

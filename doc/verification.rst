@@ -156,6 +156,13 @@ cycles into an unbounded buffer and offers a beat whenever the buffer holds
 one, so a stall of the block builds a backlog that is then drained at one
 beat per cycle.
 
+The SRS source offers its beats back to back unless a run asks for pauses.
+In ``srs_reset``, ``srs_overlap`` and ``srs_restart`` it pauses after a taken
+beat with a chance of 32 in 256, for 1 to 12 cycles. The pauses come from a
+second xorshift state, loaded with the run's seed XOR 0x9E3779B9, so a run
+repeats exactly. While a beat is offered, ``srs_valid`` and ``srs_data`` are
+held until it is taken, as the interface requires.
+
 ======================  ===============================================================  =============
 Run                     What it does and checks                                          Finding
 ======================  ===============================================================  =============
@@ -184,7 +191,8 @@ Run                     What it does and checks                                 
                         path, ``CTRL`` and the SRS state are undisturbed.
 ``srs_reset``           ``rst_n`` after beat 1,000 of a set. The source then offers      DR-5
                         beat 0 of ``fullscale``, which must wait for ``START``. That
-                        set is checked through the outputs after its swap.
+                        set is checked through the outputs after its swap. Both sets
+                        arrive with pauses.
 ``regs``                Reset values, read and write, address bits [1:0] ignored,        none
                         read-only registers and unused addresses, ``SRS_CTRL`` written
                         0 and 1, the beat count, ``SLOT_CYCLES`` with a five-cycle
@@ -208,13 +216,20 @@ Run                     What it does and checks                                 
                         group by group, without spoiling ``fullscale``. ``START`` after
                         1,000 of its beats restarts the count and keeps the finished
                         set, and the ``tiny`` set sent next is checked after the
-                        second swap.
-``srs_restart``         ``START`` while the Gram-Schmidt unit is five groups into        DR-10
-                        ``typical``. ``GS_STATUS`` must show 0 groups at once. Then
-                        ``fullscale`` is sent with the whole ``tiny`` set right
-                        behind it, and symbol 0 after the swap must match
-                        ``fullscale`` in every group, so no group may come from
-                        ``typical`` or from ``tiny``'s estimates.
+                        second swap. Every set arrives with pauses.
+``srs_restart``         32 passes of ``START`` followed by groups 0 and 1 of             DR-10
+                        ``typical``, with a pause of 0 to 31 cycles between the two
+                        groups. Group 0 is loaded while group 1 is written into the
+                        same SRS macro, and the pause moves the end of group 1 across
+                        that load. Group 0 must be written within 4,400 cycles of the
+                        last beat in every pass. Then ``START`` while the
+                        Gram-Schmidt unit is five groups into ``typical``, which
+                        arrives with pauses, as do the sets after it. ``GS_STATUS``
+                        must show 0 groups at once. ``fullscale`` is then sent with
+                        the whole ``tiny`` set right behind it, and symbol 0 after
+                        the swap must match ``fullscale`` in every group, so no
+                        group may come from ``typical`` or from ``tiny``'s
+                        estimates.
 ``muted_symbol0``       Symbol 13, then a strobe and symbol 1 (symbol 0 muted), which    DR-12, DR-7
                         must be the first symbol on ``typical``. With ``fullscale``
                         ready, a late strobe five groups into the next slot's symbol
@@ -278,7 +293,35 @@ Run                RTL                        First message
 ``srs_restart``    ``START`` not wired to     ``group count after START in mid-set: register
                    ``gs_unit``                0010 reads 00000005``, then data errors from
                                               PRB 0 on
+``srs_restart``    ``srs_store`` before the   ``group 0 not written 4400 cycles after group 1
+                   fix of the lost read       came in with a pause of 11 cycles``, and the
+                                              same with pauses of 17, 18 and 24
 =================  =========================  ==============================================
+
+The last row is a fault that the bench first missed. In ``srs_store`` a read
+of the Gram-Schmidt unit's group load that waited behind the last two rows of
+a group, which are written in consecutive cycles, was overwritten by the next
+read request. One row never arrived and the group load waited for good. This
+needs a set that streams into the SRS macro that the unit is loading from, as
+the first set after ``START`` does, with the last two beats of group 1 taken
+back to back just when a read is waiting and the next one is issued. Every
+set in the bench used to arrive back to back, so group 1 always ended at
+almost the same point of the group 0 load, and no request was waiting there.
+The sweep at the start of ``srs_restart`` now moves the end of group 1 across
+the load one cycle at a time, and three runs send their sets with random
+pauses.
+
+We checked the catch in a scratch copy of the repository with the
+``srs_store`` from before the fix. With the previous bench all twelve runs
+pass there. With this bench ``srs_restart`` fails in passes 11, 17, 18 and 24
+of the sweep, each time with no group written, and the other eleven runs pass.
+That ``srs_store`` also differs in port timing, since it has no port register,
+but none of those runs fails on it, so the failure is the lost read.
+On the current RTL every pass writes group 0. In a scratch build of the
+current RTL we bound a probe into ``srs_store`` that flags a read request
+arriving while the previous one still waits. It fired in those four passes and
+nowhere else in the twelve runs, so with seed 1 the random pauses alone do not
+reach the case, and the sweep is what catches it.
 
 DR-8 (scan-shift hold) and DR-9 (port budgets) are not covered by these runs.
 They are judged by the sign-off timing run and the scan shift simulation.
@@ -352,8 +395,10 @@ on the phase in which the symbol meets the partitions, so the case runs three
 times and the last two passes start one cycle apart. Without a mutant the
 ingress stops after 3,080 beats each time. With mutant 100 it takes 6,152
 beats in the second pass, a window is overwritten and the data check fails.
-The three passes add about 110,000 cycles to ``workload``. The twelve runs
-now take 15 s together in Verilator, one after the other.
+The three passes add about 110,000 cycles to ``workload``. The restart sweep
+of ``srs_restart`` adds about 64,000 cycles (0.7 s) more, and the twelve runs
+now take about 17 s together in Verilator, one after the other, on the shared
+build machine.
 
 No port can show the other survivors, for the reasons below.
 
@@ -376,6 +421,17 @@ top 17     ``u_clk_ctrl.hang_count_q[22]`` stuck   Partition 3 counts 32, 15, 14
                                                    12-cycle sent-recently count of DR-11.
 top 25     root gate of partition 0, test enable   The gate of partition 0 never closes. Only power
            stuck at 1                              changes.
+top 30     ``u_srs_store.port_taken`` set          ``START`` reaches ``clk`` through the register
+           without ``~srs_start``                  port's synchronizers, so the ports do not show the
+                                                   cycle in which it takes effect. A beat taken in
+                                                   that cycle is dropped, and with the mutant it
+                                                   becomes beat 0 of the new set instead. The
+                                                   interface only says that the next beat accepted
+                                                   after ``START`` is beat 0, so a source that
+                                                   streams across ``START`` cannot tell which of its
+                                                   beats that is. In every run the source is idle, or
+                                                   held off by a low ``srs_ready``, when ``START`` is
+                                                   written.
 top 95     ``u_part1.u_out_fifo.out_user`` loaded  ``out_user`` also changes while ``out_valid`` is
            in every cycle                          low. The merge writes a beat into its packet
                                                    buffer only with ``out_valid``, so the value never
@@ -430,3 +486,11 @@ of DR-11 to DR-13. It caught 27 of 30 and 17 of 20 (one more proved
 equivalent and replaced), with the same six top survivors as in the table.
 The first is now drawn as number 5 because the RTL around it changed. The partition's
 check uses ``workload`` alone, which did not change, and was not run again.
+
+After the restart sweep and the SRS pauses were added, we ran the top's check
+on the RTL with the registered SRS port. It caught 26 of 30 and 17 of 20
+(mutants 29 and 99 proved equivalent and replaced). The survivors are the six
+above and top 30, which entered the draw with the port register and is
+listed with them. We also put that change by hand into a scratch copy and ran
+the bench from before the sweep, and it passed all twelve runs, so the new
+stimulus did not let it through. The partition's check was not run again.

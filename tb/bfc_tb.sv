@@ -647,6 +647,27 @@ module bfc_tb;
   bit     srs_enabled = 1'b0;
   bit     srs_start_pending = 1'b0;
 
+  // Pauses between beats
+  // After each beat taken, the source idles for 1 to srs_gap_longest cycles with a
+  // chance of srs_gap_chance in 256. srs_pause_beat adds a fixed pause before one beat.
+  int          srs_gap_chance = 0;
+  int          srs_gap_longest = 1;
+  int          srs_pause_beat = -1;
+  int          srs_pause_length = 0;
+  int          srs_idle = 0;
+  logic [31:0] srs_random = 32'h9E37_79B9;
+
+  function automatic int srs_gap();
+    srs_random = xorshift(srs_random);
+    if (int'(srs_random[15:8]) >= srs_gap_chance) return 0;
+    return 1 + int'(srs_random[31:16]) % srs_gap_longest;
+  endfunction
+
+  task automatic srs_gaps(input int chance, input int longest);
+    srs_gap_chance = chance;
+    srs_gap_longest = longest;
+  endtask
+
   always @(posedge clk) begin
     if (srs_valid && srs_ready) begin
       if (in_reset) fail("SRS beat accepted during rst_n");
@@ -654,12 +675,19 @@ module bfc_tb;
       srs_beat++;
       if (srs_beat == 64) srs_group0_cycle = cycle;
       if (srs_beat >= srs_end) srs_active = 1'b0;
+      srs_idle = srs_gap();
+      if (srs_beat == srs_pause_beat) srs_idle += srs_pause_length;
     end
     if (srs_valid && !srs_ready) srs_wait_cycles++;
     if (monitors_on && !reset_window && srs_ready && !srs_enabled && !srs_start_pending) begin
       fail("srs_ready high before START was written");
     end
-    srs_valid <= srs_active;
+    if (srs_idle > 0) begin
+      srs_idle--;
+      srs_valid <= 1'b0;
+    end else begin
+      srs_valid <= srs_active;
+    end
     srs_data <= srs_mem[srs_set * SRS_BEATS + (srs_beat < SRS_BEATS ? srs_beat : 0)];
   end
 
@@ -668,6 +696,7 @@ module bfc_tb;
     srs_set = set;
     srs_beat = first;
     srs_end = first + count;
+    srs_idle = 0;
     srs_active = 1'b1;
   endtask
 
@@ -927,6 +956,7 @@ module bfc_tb;
       void'($value$plusargs("seed=%d", seed));
       generator = seed;
       egress_random = 32'h1234_5678 ^ seed;
+      srs_random = 32'h9E37_79B9 ^ seed;
     end
     load_cases();
     for (int set = 0; set < set_count; set++) check_reference(set);

@@ -229,6 +229,7 @@ endtask
 
 task automatic test_srs_reset();
   write_reg(ADDR_CTRL, set_shift[SET_FULLSCALE]);
+  srs_gaps(32, 12);
   start_srs();
   send_srs(SET_TYPICAL, 0, SRS_BEATS);
   while (srs_beat < 1000) @(negedge clk);
@@ -444,6 +445,7 @@ task automatic test_srs_overlap();
   longint held_start;
 
   write_reg(ADDR_CTRL, set_shift[SET_FULLSCALE]);
+  srs_gaps(32, 12);
   start_srs();
   send_srs(SET_FULLSCALE, 0, SRS_BEATS);
   wait_srs_done(20000);
@@ -478,11 +480,46 @@ task automatic test_srs_overlap();
   expect_swapped(2, 0, "second swap");
 endtask
 
+// Restarts with group 1 a cycle later each time
+// Group 0 is loaded as soon as its last beat is in, while group 1 is still being
+// written into the same SRS macro, and reads wait behind writes there. Each pass
+// moves the last beats of group 1 one cycle further into the load, so a read
+// lost behind them shows as a group that is never written.
+task automatic restart_sweep(input int passes);
+  logic [31:0] status;
+  longint start;
+
+  for (int pause = 0; pause < passes; pause++) begin
+    start_srs();
+    srs_pause_beat = 64;
+    srs_pause_length = pause;
+    send_srs(SET_TYPICAL, 0, 128);
+    wait_srs_done(2000);
+
+    start = cycle;
+    do begin
+      read_reg(ADDR_GS_STATUS, status);
+    end while (groups_done(status) == 0 && cycle - start < 2 * REFRESH_LIMIT);
+    if (groups_done(status) == 0) begin
+      fail($sformatf("group 0 not written %0d cycles after group 1 came in with a pause of %0d cycles",
+                     2 * REFRESH_LIMIT, pause));
+    end
+  end
+  srs_pause_beat = -1;
+  $display("%0d restarts with group 1 delayed by 0 to %0d cycles", passes, passes - 1);
+endtask
+
 task automatic test_srs_restart();
   logic [31:0] status;
   longint ready_cycle;
 
   write_reg(ADDR_CTRL, set_shift[SET_FULLSCALE]);
+
+  // Group 1 ends about 60 cycles into the 85-cycle load, so 32 passes reach past the load
+  restart_sweep(32);
+
+  // sets with pauses from here on
+  srs_gaps(32, 12);
   start_srs();
   send_srs(SET_TYPICAL, 0, SRS_BEATS);
   wait_srs_done(20000);
