@@ -426,12 +426,12 @@ top 30     ``u_srs_store.port_taken`` set          ``START`` reaches ``clk`` thr
                                                    cycle in which it takes effect. A beat taken in
                                                    that cycle is dropped, and with the mutant it
                                                    becomes beat 0 of the new set instead. The
-                                                   interface only says that the next beat accepted
-                                                   after ``START`` is beat 0, so a source that
-                                                   streams across ``START`` cannot tell which of its
-                                                   beats that is. In every run the source is idle, or
-                                                   held off by a low ``srs_ready``, when ``START`` is
-                                                   written.
+                                                   interface lets a beat accepted within a few
+                                                   cycles of ``START`` be dropped and asks software
+                                                   to write ``START`` while the source offers no
+                                                   beat, so both outcomes are allowed. In every run
+                                                   the source is idle, or held off by a low
+                                                   ``srs_ready``, when ``START`` is written.
 top 95     ``u_part1.u_out_fifo.out_user`` loaded  ``out_user`` also changes while ``out_valid`` is
            in every cycle                          low. The merge writes a beat into its packet
                                                    buffer only with ``out_valid``, so the value never
