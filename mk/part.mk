@@ -12,7 +12,8 @@ PART_ORFS = $(ORFS) DESIGN_CONFIG=$(PART_CONFIG) \
   RTL_DIRS="$(abspath $(PART_RTL_DIRS))"
 PART_SETTINGS := flow/settings.mk $(PART_CONFIG)
 
-.PHONY: part-synth part-outline part-floorplan part-place part-report part-abstract
+.PHONY: part-synth part-outline part-floorplan part-place part-report part-cts part-grt part-route \
+  part-final part-final-report part-abstract
 part-synth:
 	@$(call STAMP,part) $(STAMPS)/part-synth.stamp --in $(PART_RTL) $(PART_SDC) $(PART_SETTINGS) flow/scripts/synth.tcl \
 	  --text "$(DONT_USE_SYNTH)" "$(TOOLS)" --out $(PART_RESULTS)/1_synth.odb -- \
@@ -33,7 +34,7 @@ part-floorplan: part-outline
 
 part-place: part-floorplan
 	@$(call STAMP,part) $(STAMPS)/part-place.stamp --in $(STAMPS)/part-floorplan.stamp $(PART_SETTINGS) \
-	  flow/scripts/post_place.tcl \
+	  flow/scripts/scan_stitch.tcl flow/scripts/post_place.tcl \
 	  --text "$(DONT_USE_BASE)" --out $(PART_RESULTS)/3_place.odb -- \
 	  $(PART_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-place
 
@@ -41,6 +42,35 @@ part-report: part-place
 	@$(call STAMP,part) $(STAMPS)/part-report.stamp --in $(STAMPS)/part-place.stamp flow/scripts/report_place.tcl \
 	  --out $(PART_REPORTS)/place_summary.txt -- \
 	  $(PART_ORFS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report run
+
+part-cts: part-place
+	@$(call STAMP,part) $(STAMPS)/part-cts.stamp --in $(STAMPS)/part-place.stamp $(PART_SETTINGS) $(PART_SDC) \
+	  flow/scripts/cts_prep_part.tcl flow/scripts/cts_part.tcl \
+	  --text "$(DONT_USE_BASE)" --out $(PART_RESULTS)/4_cts.odb -- \
+	  $(PART_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-cts
+
+# We judge timing and overflow here before starting the detailed router.
+part-grt: part-cts
+	@$(call STAMP,part) $(STAMPS)/part-grt.stamp --in $(STAMPS)/part-cts.stamp $(PART_SETTINGS) \
+	  --text "$(DONT_USE_BASE)" --out $(PART_RESULTS)/5_1_grt.odb -- \
+	  $(PART_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-grt
+
+part-route: part-grt
+	@$(call STAMP,part) $(STAMPS)/part-route.stamp --in $(STAMPS)/part-grt.stamp $(PART_SETTINGS) \
+	  --text "$(DONT_USE_BASE)" --out $(PART_RESULTS)/5_route.odb -- \
+	  $(PART_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+part-final: part-route
+	@$(call STAMP,part) $(STAMPS)/part-final.stamp --in $(STAMPS)/part-route.stamp $(PART_SETTINGS) \
+	  --text "$(DONT_USE_BASE)" --out $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.gds -- \
+	  $(PART_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-finish do-gds
+
+# One session a corner, as for the views
+part-final-report: part-final
+	@$(call STAMP,part) $(STAMPS)/part-final-report.stamp --in $(STAMPS)/part-final.stamp flow/scripts/report_final.tcl \
+	  --out $(PART_REPORTS)/final_summary_slow.txt $(PART_REPORTS)/final_summary_fast.txt $(PART_REPORTS)/final.png -- \
+	  bash -c '$(PART_ORFS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/scripts/report_final.tcl RUN_LOG_NAME_STEM=6_summary_slow run && \
+	  $(PART_ORFS) CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/scripts/report_final.tcl RUN_LOG_NAME_STEM=6_summary_fast run'
 
 # Views are written with one corner loaded and without driving cells, which
 # write_timing_model would count into every arc.
@@ -51,13 +81,12 @@ TYP_LIBS := $(foreach vt,LVT RVT SLVT,$(addprefix $(NLDM)/asap7sc7p5t_,AO_$(vt)_
   INVBUF_$(vt)_TT_nldm_220122.lib.gz OA_$(vt)_TT_nldm_211120.lib.gz SEQ_$(vt)_TT_nldm_220123.lib \
   SIMPLE_$(vt)_TT_nldm_211120.lib.gz)) $(NLDM)/fakeram_256x128.lib
 
-part-abstract: part-place
-	@$(call STAMP,part) $(STAMPS)/part-abstract.stamp --in $(STAMPS)/part-place.stamp flow/scripts/abstract.tcl \
+part-abstract: part-final
+	@$(call STAMP,part) $(STAMPS)/part-abstract.stamp --in $(STAMPS)/part-final.stamp flow/scripts/abstract.tcl \
 	  --out $(PART_RESULTS)/bfc_part.lef $(PART_RESULTS)/bfc_part_slow.lib $(PART_RESULTS)/bfc_part_fast.lib \
 	  $(PART_RESULTS)/bfc_part_typ.lib -- \
-	  bash -c 'sed "/set_driving_cell/d" $(PART_RESULTS)/3_place.sdc > $(PART_RESULTS)/3_place_abstract.sdc && \
-	  $(PART_ORFS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=4_abstract_slow run && \
-	  $(PART_ORFS) CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=4_abstract_fast run && \
+	  bash -c 'sed "/set_driving_cell/d" $(PART_RESULTS)/6_final.sdc > $(PART_RESULTS)/6_final_abstract.sdc && \
+	  $(PART_ORFS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_slow run && \
+	  $(PART_ORFS) CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_fast run && \
 	  $(PART_ORFS) CORNERS=typ TYP_LIB_FILES="$(TYP_LIBS)" RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
-	    RUN_LOG_NAME_STEM=4_abstract_typ run'
-
+	    RUN_LOG_NAME_STEM=7_abstract_typ run'

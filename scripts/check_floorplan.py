@@ -353,6 +353,43 @@ def next_on_chain(iterm):
     return None, f"passes through {inst.getName()} ({master.getName()})"
 
 
+def is_repeater(inst):
+    """A buffer or inverter, which a chain may pass on its way to the next scan input."""
+    master = inst.getMaster()
+    if master.isBlock() or is_latch(master) or is_flop(master):
+        return False
+    outputs = [other for other in inst.getITerms() if other.isOutputSignal()]
+    inputs = [other for other in inst.getITerms() if other.isInputSignal()]
+    return len(outputs) == 1 and len(inputs) == 1
+
+
+def chain_sinks(net):
+    """Scan inputs, lock-up latches and scan_out ports that a net reaches, through repeaters.
+
+    A flop's output also feeds its functional loads, so only the chain's own sinks are collected.
+    """
+    sinks, ports, seen, todo = [], [], set(), [net]
+    while todo:
+        current = todo.pop()
+        if current is None or current.getName() in seen:
+            continue
+        seen.add(current.getName())
+        ports += [b.getName() for b in current.getBTerms()
+                  if b.getIoType() == "OUTPUT" and fnmatch.fnmatchcase(b.getName(), "scan_out*")]
+        for load in current.getITerms():
+            if not load.isInputSignal():
+                continue
+            inst = load.getInst()
+            master = inst.getMaster()
+            pin = load.getMTerm().getName()
+            if (master.getName().startswith("SDFH") and pin == "SI") or (is_latch(master) and pin == "D") \
+                    or (master.isBlock() and re.fullmatch(r"scan_in(\[\d+\])?", pin)):
+                sinks.append(load)
+            elif is_repeater(inst):
+                todo.append(next(o for o in inst.getITerms() if o.isOutputSignal()).getNet())
+    return sinks, ports
+
+
 def trace(block, bterm):
     """Follow one chain from its scan_in port; returns (flop names, end port or None, error)."""
     net = bterm.getNet()
@@ -360,12 +397,11 @@ def trace(block, bterm):
     for _ in range(100000):
         if net is None:
             return flops, None, "runs into an unconnected pin"
-        ends = [b.getName() for b in net.getBTerms() if b.getIoType() == "OUTPUT"]
-        loads = [i for i in net.getITerms() if i.isInputSignal()]
+        loads, ends = chain_sinks(net)
         if ends and not loads:
             return flops, ends[0], None
         if len(loads) != 1 or ends:
-            return flops, None, f"net {net.getName()} fans out to {len(loads) + len(ends)} pins"
+            return flops, None, f"net {net.getName()} reaches {len(loads) + len(ends)} scan inputs"
         driver, error = next_on_chain(loads[0])
         if error:
             return flops, None, error

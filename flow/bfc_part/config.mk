@@ -25,6 +25,26 @@ export IO_CONSTRAINTS = $(WORK_HOME)/objects/$(PLATFORM)/$(DESIGN_NAME)/base/pin
 # Power grid
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn_part.tcl
 
+# Placement
+# Chains are stitched after global placement, one triple per clock: port, first chain, chain count.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export SCAN_CHAINS = clk 0 4
+
+# Clock tree
+# Timing is repaired in the POST_CTS_TCL hook, once the SDC has measured the port
+# budgets from the built tree. ORFS has dropped SDC_FILE by then.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_MACRO_CLOCK_PINS = fakeram_256x128/clk
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_prep_part.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_part.tcl
+export CTS_SDC_FILE = $(SDC_FILE)
+
+# Timing repair
+# The top times the partition flat with up to 6 ps less hold, and the flow's
+# parasitics differ from sign-off's by a few more.
+export HOLD_SLACK_MARGIN = 20
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
