@@ -91,7 +91,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after floorplan and chains are stitched after global placement"
 
-[[allow]]
-what = "unread_input"
-names = ["wgt_data[125]", "wgt_data[126]", "wgt_data[127]"]
-reason = "the top of each weight row is zero padding"
+# With LANES 4 every lane's sample lies inside the window, so tag_first is
+# always 1 once loaded and vector_last is never read. Synthesis folds those
+# registers away, and the delay stage behind tag_first then holds a constant.
+[[retimed]]
+registers = ["tag_first*", "u_win_rd.vector_last*", "u_mac_sum.delay_tag[29]", "u_mac_sum.delay_tag[30]", "u_mac_sum.delay_tag[31]", "u_mac_sum.delay_tag[32]"]
+reason = "registers that LANES 4 makes constant or unread are folded away by synthesis"
