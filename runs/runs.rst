@@ -2,9 +2,10 @@ Runs
 ====
 
 One row for each run that decided something. Timing is setup at the slow
-corner with 5% derates and 30 ps uncertainty and ideal clocks, since no run
-has a clock tree yet. Hold, overflow after global routing and DRC come with
-the routed runs. Records with the tool's lines are beside this table.
+corner with 5% derates and 30 ps uncertainty, with ideal clocks up to
+placement and propagated clocks on extracted parasitics from run 07 on.
+Hold is the worst at the fast corner, overflow is global routing's and DRC
+is the detailed router's count. Records with the tool's lines are beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -79,6 +80,16 @@ the routed runs. Records with the tool's lines are beside this table.
      - not run
      - 42,502
      - :doc:`06-top-place` (RTL a551cc3)
+   * - 07
+     - part
+     - routed, GDS, views, sign-off
+     - +28.1 (functional), -16.2 (flow's ``scan_en``)
+     - 0, -0.22
+     - -1.0 ps at FF
+     - 0
+     - 0
+     - 29,703
+     - :doc:`07-part-route` (f7b307b)
 
 Runs 02 and 05 are the flow of the landing that added this table; the
 partition is the same in both, since the Booth setting applies to the top
