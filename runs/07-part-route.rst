@@ -137,8 +137,24 @@ never read, and synthesis folds both away. The four ``delay_tag`` bits behind
 ``[[retimed]]`` with that reason, and the unread-input entries, which the
 routed netlist no longer needs, are gone. ``--only rtl,structure`` then
 passed both (rtl 7 of 7 items, 201 of 12,937 compare points on 20,000 random
-cycles). The whole run with ``--record``, which writes the partition's row of
-``runs/signoff.csv``, is recorded in :doc:`runs`.
+cycles).
+
+The whole run again, with ``--record`` at commit 24c66d5 and the two misses
+on the pending list, ended ``SIGNOFF OPEN bfc_part (not signed off): 25
+passed; open: slack, electrical``. It wrote the partition's rows of
+``runs/signoff.csv``. Some of its figures:
+
+=========================  ===============================================
+Item                       Figure
+=========================  ===============================================
+setup slack (worst mode)   +0.028 ns
+hold slack (FF)            -0.000964 ns, open
+IR drop                    VDD 0.23%, VSS 0.20% (at most 1%)
+power, workload at TT      34.69 mW, 100% of pins annotated
+drc, lvs                   passed (258 rules)
+gatesim                    synthesized and final netlists pass from three
+                           random starts and from all ones
+=========================  ===============================================
 
 The project's scan shift simulation (``scripts/checks/scan_shift.py``)
 pushed a pattern through all four chains of ``6_final.v`` and read it back
