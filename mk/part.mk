@@ -13,7 +13,7 @@ PART_ORFS = $(ORFS) DESIGN_CONFIG=$(PART_CONFIG) \
 PART_SETTINGS := flow/settings.mk $(PART_CONFIG)
 
 .PHONY: part-synth part-outline part-floorplan part-place part-report part-cts part-grt part-route \
-  part-final part-final-report part-abstract
+  part-final part-final-report part-abstract part-abstract-place
 part-synth:
 	@$(call STAMP,part) $(STAMPS)/part-synth.stamp --in $(PART_RTL) $(PART_SDC) $(PART_SETTINGS) flow/scripts/synth.tcl \
 	  --text "$(DONT_USE_SYNTH)" "$(TOOLS)" --out $(PART_RESULTS)/1_synth.odb -- \
@@ -90,3 +90,12 @@ part-abstract: part-final
 	  $(PART_ORFS) CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_fast run && \
 	  $(PART_ORFS) CORNERS=typ TYP_LIB_FILES="$(TYP_LIBS)" RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
 	    RUN_LOG_NAME_STEM=7_abstract_typ run'
+
+# Slow and fast views from the placed database, for CI, which takes the top
+# only through floorplan and so needs no routed partition
+part-abstract-place: part-place
+	@$(call STAMP,part) $(STAMPS)/part-abstract-place.stamp --in $(STAMPS)/part-place.stamp flow/scripts/abstract.tcl \
+	  --out $(PART_RESULTS)/bfc_part.lef $(PART_RESULTS)/bfc_part_slow.lib $(PART_RESULTS)/bfc_part_fast.lib -- \
+	  bash -c 'sed "/set_driving_cell/d" $(PART_RESULTS)/3_place.sdc > $(PART_RESULTS)/3_place_abstract.sdc && \
+	  $(PART_ORFS) VIEW_STAGE=3_place CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=4_abstract_slow run && \
+	  $(PART_ORFS) VIEW_STAGE=3_place CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=4_abstract_fast run'

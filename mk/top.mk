@@ -12,10 +12,18 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) \
   RTL_DIRS="$(abspath $(TOP_RTL_DIRS))"
 TOP_SETTINGS := flow/settings.mk $(TOP_CONFIG)
 
-.PHONY: top-synth top-outline top-floorplan top-place top-report
-top-synth: part-abstract
+# The top reads the partition's views by content. With TOP_PART_STAGE empty,
+# make leaves the partition alone and takes the views already in $(WORK), for
+# example ones copied in from the partition's own build.
+TOP_PART_STAGE ?= part-abstract
+TOP_PART_VIEWS := $(addprefix $(WORK)/results/asap7/bfc_part/base/,bfc_part.lef bfc_part_slow.lib bfc_part_fast.lib)
+TOP_PART_GDS := $(WORK)/results/asap7/bfc_part/base/6_final.gds
+
+.PHONY: top-synth top-outline top-floorplan top-place top-report top-cts top-grt top-route top-final \
+  top-final-report
+top-synth: $(TOP_PART_STAGE)
 	@$(call STAMP,top) $(STAMPS)/top-synth.stamp --in $(TOP_RTL) $(TOP_SDC) $(TOP_SETTINGS) flow/scripts/synth.tcl \
-	  $(STAMPS)/part-abstract.stamp --text "$(DONT_USE_SYNTH)" "$(TOOLS)" --out $(TOP_RESULTS)/1_synth.odb -- \
+	  $(TOP_PART_VIEWS) --text "$(DONT_USE_SYNTH)" "$(TOOLS)" --out $(TOP_RESULTS)/1_synth.odb -- \
 	  $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)" do-yosys-canonicalize do-yosys do-1_synth
 
 # The floorplan stage reads the generated files, not their generator, so it
@@ -33,7 +41,7 @@ top-floorplan: top-outline
 
 top-place: top-floorplan
 	@$(call STAMP,top) $(STAMPS)/top-place.stamp --in $(STAMPS)/top-floorplan.stamp $(TOP_SETTINGS) \
-	  flow/scripts/post_place.tcl flow/scripts/clear_blockages.tcl \
+	  flow/scripts/scan_stitch.tcl flow/scripts/post_place.tcl flow/scripts/clear_blockages.tcl \
 	  --text "$(DONT_USE_BASE)" --out $(TOP_RESULTS)/3_place.odb -- \
 	  $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-place
 
@@ -42,3 +50,38 @@ top-report: top-place
 	  --out $(TOP_REPORTS)/place_summary.txt -- \
 	  $(TOP_ORFS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report run
 
+top-cts: top-place
+	@$(call STAMP,top) $(STAMPS)/top-cts.stamp --in $(STAMPS)/top-place.stamp $(TOP_SETTINGS) $(TOP_SDC) \
+	  flow/scripts/cts_prep_top.tcl flow/scripts/cts_top.tcl flow/scripts/clock_report_top.tcl \
+	  --text "$(DONT_USE_BASE)" --out $(TOP_RESULTS)/4_cts.odb -- \
+	  $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-cts
+
+# We judge overflow and timing here, before the long detailed route.
+# Timing is repaired in the tree's hook only. At global route, repair_design
+# put long-wire buffers in the channels, beyond the legalizer's reach of 500
+# sites from the spine (DPL-0036), so this stage skips the incremental repair.
+TOP_GRT_REPAIR := SKIP_INCREMENTAL_REPAIR=1
+top-grt: top-cts
+	@$(call STAMP,top) $(STAMPS)/top-grt.stamp --in $(STAMPS)/top-cts.stamp $(TOP_SETTINGS) \
+	  --text "$(DONT_USE_BASE)" "$(TOP_GRT_REPAIR)" --out $(TOP_RESULTS)/5_1_grt.odb -- \
+	  $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" $(TOP_GRT_REPAIR) do-grt
+
+top-route: top-grt
+	@$(call STAMP,top) $(STAMPS)/top-route.stamp --in $(STAMPS)/top-grt.stamp $(TOP_SETTINGS) \
+	  --text "$(DONT_USE_BASE)" --out $(TOP_RESULTS)/5_route.odb -- \
+	  $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The GDS merges the partition's own, so that is an input here.
+top-final: top-route
+	@$(call STAMP,top) $(STAMPS)/top-final.stamp --in $(STAMPS)/top-route.stamp $(TOP_SETTINGS) $(TOP_PART_GDS) \
+	  --text "$(DONT_USE_BASE)" --out $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds -- \
+	  $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-finish do-gds
+
+top-final-report: top-final
+	@$(call STAMP,top) $(STAMPS)/top-final-report.stamp --in $(STAMPS)/top-final.stamp flow/scripts/report_final.tcl \
+	  flow/scripts/report_final_top.tcl flow/scripts/clock_report_top.tcl \
+	  --out $(TOP_REPORTS)/final_summary_slow.txt $(TOP_REPORTS)/final_summary_fast.txt $(TOP_REPORTS)/final.png \
+	  $(TOP_REPORTS)/final_clock_arrivals.rpt -- \
+	  bash -c '$(TOP_ORFS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/scripts/report_final.tcl RUN_LOG_NAME_STEM=6_summary_slow run && \
+	  $(TOP_ORFS) CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/scripts/report_final.tcl RUN_LOG_NAME_STEM=6_summary_fast run && \
+	  $(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/report_final_top.tcl RUN_LOG_NAME_STEM=6_clocks run'

@@ -42,7 +42,7 @@ broken_floorplan() {
 flow_log=build/ci/flow.log
 mkdir -p build/ci
 (
-    make part-place NUM_CORES=8 && make top-floorplan NUM_CORES=8
+    make part-place NUM_CORES=8 && make top-floorplan NUM_CORES=8 TOP_PART_STAGE=part-abstract-place
 ) > "$flow_log" 2>&1 &
 flow_pid=$!
 

@@ -122,6 +122,24 @@ set_output_delay {*}$cfg_arrival -min 0 [get_ports {scan_out[20]}]
 set_input_delay {*}$clk_arrival -max 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$clk_arrival -min 0 [get_ports {scan_en test_mode}]
 
+# Root gate enables, flow only
+# The flops that drive the root gates' enables are clocked on the root branch,
+# ahead of the leaves, and end scan chain 19 behind a lock-up latch. Their
+# shift input is a half-cycle transfer from a leaf, which the flow would time
+# at the functional period with scan_en free and repair without end. It is a
+# shift-only path, and sign-off times it at the shift period.
+if {$mode eq "flow"} {
+    foreach gate [get_cells -quiet -hierarchical *root_gate*] {
+        set enable [get_pins -quiet [get_full_name $gate]/ENA]
+        if {[llength $enable] == 0} {
+            continue
+        }
+        foreach flop [get_fanin -to $enable -flat -startpoints_only -only_cells] {
+            set_false_path -setup -to [get_pins -quiet [get_full_name $flop]/SI] ;# shift-only, timed by sign-off at 5 ns
+        }
+    }
+}
+
 # Crossings between clk and cfg_clk
 # The clocks are asynchronous. Register address and write data are held in
 # cfg_clk flops while the synchronized request travels, and read data in clk
@@ -135,8 +153,11 @@ set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_c
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk] ;# no hold across asynchronous clocks
 
 # Resets
-set_input_delay {*}$clk_arrival 0 [get_ports rst_n]
-set_input_delay {*}$cfg_arrival 0 [get_ports cfg_rst_n]
+# They are asynchronous and have no budget of their own, so their input delay
+# counts from the clock edge and not from the mean register arrival, which
+# would otherwise eat the one-period bound below.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
 
 # rst_n and cfg_rst_n are asserted asynchronously and released through
 # sync_2ff in their own domains (straight through in shift). The pin to

@@ -1,0 +1,292 @@
+# Top clock tree, after the builder
+
+source [file join [file dirname [info script]] clock_report_top.tcl]
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set branch_cell BUFx12_ASAP7_75t_L
+set delay_cell BUFx4_ASAP7_75t_L
+set gate_cell ICGx4_ASAP7_75t_L
+
+# Buffer in front of some loads of one net, by odb, because insert_buffer stops
+# on the parasitics that the builder left behind (EST-0104).
+proc top_insert_buffer { master_name loads name x y } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set net [[lindex $loads 0] getNet]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  foreach iterm [$buffer getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm connect $net
+    } elseif { [$iterm isOutputSignal] } {
+      $iterm connect $output
+    }
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# SRAMs on the register tree, partitions on their root gates
+# Each SRAM gets a BUFx12 of its own, beside the nearest leaf buffer of its own
+# gated tree and fed from the net above that leaf. On the leaf net itself, the
+# wire to the macro's pin would slow the leaf's clock edge past the slew limit.
+foreach entry $::top_macro_clocks {
+  lassign $entry name net_name
+  set inst [$block findInst $name]
+  set net [$block findNet $net_name]
+  set pin [$inst findITerm clk]
+  if { ![string match fakeram* [[$inst getMaster] getName]] } {
+    $pin connect $net
+    continue
+  }
+
+  set leaves {}
+  set pending [list $net]
+  while { [llength $pending] } {
+    set pending [lassign $pending current]
+    set registers 0
+    foreach iterm [$current getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      set output [[$iterm getInst] getFirstOutput]
+      if { [regexp {^BUFx} $master] && $output != "NULL" && [$output getNet] != "NULL" } {
+        lappend pending [$output getNet]
+      } elseif { [regexp {^(SDF|DFF|DLL|DHL)} $master] } {
+        set registers 1
+      }
+    }
+    set driver [$current getFirstOutput]
+    if { $registers && $driver != "NULL" && [regexp {^BUFx} [[[$driver getInst] getMaster] getName]] } {
+      lappend leaves $driver
+    }
+  }
+  if { ![llength $leaves] } {
+    utl::error FLW 922 "No buffered register leaf below $net_name for SRAM $name."
+  }
+
+  lassign [$pin getAvgXY] found x y
+  set best {}
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign [$leaf getAvgXY] found leaf_x leaf_y
+    set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+    if { $best eq "" || $distance < $best_distance } {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set source [[[$best getInst] findITerm A] getNet]
+  lassign [[$best getInst] getLocation] leaf_x leaf_y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $branch_cell] clkbuf_sram_[$inst getId]]
+  set output [odb::dbNet_create $block clknet_sram_[$inst getId]]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $output
+  $pin connect $output
+  $buffer setLocation $leaf_x $leaf_y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 923 [format "SRAM %s clocked from %s, beside leaf %s %.1f um away." $name \
+    [$source getName] [[$best getInst] getName] [expr { $best_distance / double($units) }]]
+}
+
+# Root gates and their enable flops
+# The enable flop is found from the gate's ENA through inverters and buffers,
+# because synthesis may merge it with an equal register of another name.
+set gates {}
+set enables {}
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] || ![string match *root_gate* [$inst getName]] } {
+    continue
+  }
+  lappend gates $inst
+  set iterm [$inst findITerm ENA]
+  while { 1 } {
+    set driver [[$iterm getNet] getFirstOutput]
+    if { $driver == "NULL" } {
+      utl::error FLW 924 "Root gate [$inst getName] has an undriven enable."
+    }
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if { [regexp {^(SDF|DFF)} $master] } {
+      lappend enables $source
+      break
+    }
+    if { ![regexp {^(INV|BUF)} $master] } {
+      utl::error FLW 925 "Root gate [$inst getName] enable comes from $master, not from a flop."
+    }
+    set iterm [$source findITerm A]
+  }
+}
+if { [llength $gates] != 4 } {
+  utl::error FLW 926 "Found [llength $gates] root gates, expected 4."
+}
+
+# The wrapper's ICGx1 would drive the wire to a partition's clock pin with a
+# slow edge, so the root gates are upsized here, past the flow's ban on ICGs.
+foreach gate $gates {
+  $gate swapMaster [[ord::get_db] findMaster $gate_cell]
+}
+
+# Root branch
+# The branch is tapped where the clock trunk from the port first splits, and
+# a buffer beside the root gates drives the gates and their enable flops.
+set tap [[$block findBTerm clk] getNet]
+while { 1 } {
+  set loads [lmap iterm [$tap getITerms] { expr { [$iterm isOutputSignal] ? [continue] : $iterm } }]
+  if { [llength $loads] != 1 } {
+    break
+  }
+  set trunk [[lindex $loads 0] getInst]
+  if { ![regexp {^BUFx} [[$trunk getMaster] getName]] } {
+    break
+  }
+  set tap [[$trunk getFirstOutput] getNet]
+}
+
+set branch_pins {}
+set sum_x 0
+set sum_y 0
+foreach inst [concat $gates $enables] {
+  set iterm [$inst findITerm CLK]
+  $iterm disconnect
+  $iterm connect $tap
+  lappend branch_pins $iterm
+  lassign [$inst getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set count [llength $branch_pins]
+set branch_buffer [top_insert_buffer $branch_cell $branch_pins clk_root_branch_buf \
+  [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
+set branch [[$branch_buffer getFirstOutput] getNet]
+utl::info FLW 927 "Root branch [$branch getName] tapped from [$tap getName]."
+
+# Each enable flop stands beside its gate.
+foreach gate $gates enable $enables {
+  lassign [$gate getLocation] x y
+  $enable setLocation [expr { $x + [[$gate getMaster] getWidth] }] $y
+}
+
+# Partition offset
+# A partition's registers are clocked its own insertion delay after its clk
+# pin. We take its mean midway between the fastest and slowest register that
+# the slow view gives, and every partition pin must lead the top's registers
+# by that much. The register side of the tap is delayed until the latest pin
+# leads enough, then each root gate is delayed by its own excess. A stage of
+# the delay chain is taken as the delay of one buffer at the slow corner.
+set stream [open $::env(TOP_PART_SLOW_LIB)]
+set view [read $stream]
+close $stream
+if { ![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $view -> early]
+     || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $view -> late] } {
+  utl::error FLW 928 "No clock tree paths in $::env(TOP_PART_SLOW_LIB)."
+}
+set insertion [expr { ($early + $late) / 2.0 * 1e-12 }]
+set stage 26e-12
+
+proc top_partition_leads { } {
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure clk] name registers means
+  set leads {}
+  foreach pin [get_pins u_part*/clk] {
+    dict set leads [get_full_name [get_cells -of_objects $pin]] \
+      [expr { [dict get $means slow] - [dict get [top_arrival $pin] slow] }]
+  }
+  return $leads
+}
+
+proc top_delay_chain { cell loads count name } {
+  lassign [[lindex $loads 0] getAvgXY] found x y
+  for { set index 0 } { $index < $count } { incr index } {
+    top_insert_buffer $cell $loads ${name}_$index $x $y
+  }
+}
+
+set leads [top_partition_leads]
+set shortfall [expr { $insertion - [tcl::mathfunc::min {*}[dict values $leads]] }]
+utl::info FLW 929 [format "Partition insertion %.1f ps, pins lead the registers by %s ps." \
+  [expr { $insertion * 1e12 }] [join [lmap lead [dict values $leads] { format %.1f [expr { $lead * 1e12 }] }]]]
+set count [expr { max(0, round($shortfall / $stage)) }]
+if { $count > 0 } {
+  set loads [lmap iterm [$tap getITerms] {
+    expr { [$iterm isOutputSignal] || [$iterm getInst] == $branch_buffer ? [continue] : $iterm }
+  }]
+  top_delay_chain $delay_cell $loads $count clk_register_delay
+  set leads [top_partition_leads]
+}
+utl::info FLW 931 "Added $count delay buffers ahead of the register tree."
+
+foreach gate $gates {
+  set pin [lindex [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    expr { [[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue] }
+  }] 0]
+  set partition [[$pin getInst] getName]
+  set count [expr { max(0, round(([dict get $leads $partition] - $insertion) / $stage)) }]
+  if { $count > 0 } {
+    top_delay_chain $delay_cell [list [$gate findITerm CLK]] $count clk_gate_delay_$partition
+  }
+  utl::info FLW 932 "Added $count delay buffers ahead of the root gate of $partition."
+}
+
+# Port registers
+# Every register on a port path must be clocked within 45 ps of the mean. We
+# aim at 30 ps, so that routing has room. An early register gets delay
+# buffers of its own, and a late one moves up its gated tree by one buffer.
+lassign [::clock_arrival::measure clk] name registers means
+set early {}
+set late 0
+dict for {name inst} [top_port_registers] {
+  set pin [top_clock_pin $inst]
+  set iterm [sta::sta_to_db_pin $pin]
+  if { [$iterm getNet] == $branch || [$iterm getInst] in $enables } {
+    continue
+  }
+  set times [top_arrival $pin]
+  if { ![dict exists $times slow] } {
+    continue
+  }
+  set offset [expr { [dict get $times slow] - [dict get $means slow] }]
+  if { $offset < -30e-12 } {
+    dict lappend early [list [[$iterm getNet] getName] [expr { round(-$offset / $stage) }]] $iterm
+  } elseif { $offset > 30e-12 } {
+    set driver [[$iterm getNet] getFirstOutput]
+    if { $driver != "NULL" && [regexp {^BUFx} [[[$driver getInst] getMaster] getName]] } {
+      set parent [[[$driver getInst] findITerm A] getNet]
+      $iterm disconnect
+      $iterm connect $parent
+      incr late
+    }
+  }
+}
+set index 0
+dict for {key loads} $early {
+  lassign $key net_name count
+  top_delay_chain $delay_cell $loads $count clk_port_delay_$index
+  incr index
+}
+utl::info FLW 934 "Port registers: [dict size $early] groups of early ones delayed, $late late ones moved up."
+
+# Timing repair against the built tree
+set ::clock_tree_built 1
+source $::env(TOP_SDC_FILE)
+estimate_parasitics -placement
+
+# Nearly every scan input needs hold delay, because chain neighbours sit on
+# different leaves. The platform bars the HB delay cells with every *xp* cell,
+# so we free them here, where one stands in for two or three BUFx2.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing_helper -max_buffer_percent 40
+detailed_placement
+global_connect
+
+estimate_parasitics -placement
+top_report_clocks $::env(REPORTS_DIR)/4_clock_arrivals.rpt
