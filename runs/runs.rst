@@ -90,6 +90,16 @@ is the detailed router's count. Records with the tool's lines are beside this ta
      - 0
      - 29,703
      - :doc:`07-part-route` (f7b307b)
+   * - 08
+     - top
+     - clock tree, global route
+     - -247
+     - -15.3
+     - -145 ps
+     - 0
+     - not run
+     - 55,838
+     - :doc:`08-top-cts` (58a0568, RTL a551cc3)
 
 Runs 02 and 05 are the flow of the landing that added this table; the
 partition is the same in both, since the Booth setting applies to the top

@@ -18,14 +18,15 @@ Gram-Schmidt macro in the north, 5 um clear of the NE partition's pins.*
 ## Status
 
 The partition is routed, with a GDS, per-corner views and a whole sign-off
-run. The top is placed with setup met and is being taken through its clock
-tree and routing. Nothing is signed off yet: `signoff/pending` lists every
-open item of the sign-off command and of the project's own checks, each with
-its figure.
+run that ends SIGNOFF OPEN (25 checks pass, hold and slew open). The top is
+placed with setup met and has its clock tree and global route (run 08), with
+setup and hold still failing there; its detailed route, GDS and sign-off run
+are not recorded yet. Nothing is signed off: `signoff/pending` lists the open
+items of the partition's sign-off run and of the project's own checks, each
+with its figure.
 
-The RTL is frozen at commit a551cc3. From there on an RTL change needs a
-reason from a report, a review finding or a failing test, written in its
-commit.
+The RTL is not frozen yet. Run 08 calls for two more top changes, in
+`clk_ctrl` and in the Gram-Schmidt unit's clock gate enable (see below).
 
 Measured figures come from the runs in `runs/` (the run table names the
 commit of each) and from the testbench at the commit that last changed this
@@ -34,8 +35,9 @@ table. "Not run" means no run has measured it yet.
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
 | `clk` setup at SS, 5% OCV, 30 ps uncertainty, placed | WNS no worse than -45 ps | partition +76.4 ps (run 02); top +40.5 ps, TNS 0 (run 06) | runs 02, 06 |
-| `clk` setup at SS, routed | WNS 0 | partition +28.1 ps on functional paths | run 07 |
-| Hold at FF, routed | 0 | partition -0.96 ps at one SRAM input, open | run 07, sign-off |
+| `clk` setup at SS, routed | WNS 0 | partition +28.1 ps on functional paths; top -247 ps at global route, open | runs 07, 08 |
+| Hold at FF, routed | 0 | partition -0.96 ps at one SRAM input; top -145 ps at global route, open | run 07 sign-off, run 08 |
+| Port registers from the mean clock arrival (DR-9) | within 45 ps | top -429 to +148 ps after the tree, open | run 08 |
 | Sustained throughput, `symbol_cycles` | at most 39,245 | 27,648 | testbench `test=workload` |
 | Longest `tready` low at line rate, `ready_low_max` | stated, plan 631 | 595 (398 beats of source backlog) | testbench `test=workload` |
 | Weight refresh per group, `refresh_cycles` | at most 2,200 | 2,002; set ready 60,336 cycles after its last SRS estimate (limit 78,490) | testbench `test=workload` |
@@ -57,17 +59,26 @@ both levels, the self-checking testbench (twelve runs pass, mutant and
 coverage bars met), the steering restructure check, constraints for `func`
 and `shift` at both levels, the partition from RTL to GDS with four
 stitched scan chains (1,016 to 1,017 flops each, flushed by the scan shift
-simulation), and the top through placement with setup met.
+simulation), the top through placement with setup met, and the top's clock tree and
+global route with no overflow.
 
 Open:
 
 - The partition misses hold at the fast corner by 0.96 ps at one SRAM
   write-data input, and 14 scan-enable pins reach 325 ps of slew against
   320 ps. Both need an ECO on the routed database (run 07).
-- The top's clock tree, routing, GDS and whole sign-off run are in progress
-  and not recorded yet, so flat timing across the hierarchy, the top's scan
-  shift simulation, its power and IR figures and the idle-power ratio have
-  no sign-off figure.
+- The top misses setup by 247 ps and hold by 145 ps at global route (run
+  08). Synthesis merges the root gate enable flops `root_enable_q` with
+  `open_q`, which has the same next state, so an early root-branch flop also
+  drives leaf logic and ends scan chain 19; the two must stay apart. The
+  Gram-Schmidt unit's clock gate is clocked about 630 ps ahead of the leaves
+  that launch its enable, which needs the root gates' treatment (decision a
+  cycle ahead, enable flop beside the gate). The port registers spread from
+  -429 to +148 ps around the mean arrival, against 45 ps.
+- The top's detailed route, GDS and whole sign-off run are not recorded, so
+  flat timing across the hierarchy, the top's scan shift simulation, its
+  power and IR figures and the idle-power ratio have no figure from a routed
+  top. RTL freeze waits for the two RTL changes above.
 - The top is 2.7 times its planned cell count, almost all of it in the
   Gram-Schmidt unit (runs 01 and 06).
 - The ECO revision (early gate close for cell DTX) is specified but not
