@@ -112,6 +112,16 @@ reason = "flops become scan flops after floorplan and chains are stitched after 
 
 [[allow]]
 what = "unread_input"
+names = ["reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a field above bit 3, so those write data bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_ant_tlast"]
+reason = "each beat's position comes from tuser, so the steering does not need tlast"
+
+[[allow]]
+what = "unread_input"
 names = ["s_axis_ant_tuser[20]"]
 reason = "the next-symbol-muted bit is read only by the ECO revision"
 

@@ -12,9 +12,10 @@ RTL_DIRS ?= $(PROJECT_DIR)/rtl/common $(PROJECT_DIR)/rtl/top
 export VERILOG_FILES = $(sort $(foreach dir,$(RTL_DIRS),$(wildcard $(dir)/*.sv)))
 export SDC_FILE = $(PROJECT_DIR)/flow/constraints/bfc_top.sdc
 
-# The Gram-Schmidt MAC's 16 x 9 partial products came out of the generic
-# multiplier map as ripple arrays 190 ps too slow after placement. Radix-4
-# Booth encoding with a compressor tree halves their depth.
+# The generic multiplier map gives ripple arrays, which were 190 ps too slow
+# in the Gram-Schmidt unit after placement. Radix-4 Booth encoding with a
+# compressor tree halves their depth. The MAC now Booth-codes in its RTL, and
+# the reciprocal square root's products still rely on this.
 export SYNTH_ARGS = -noabc -booth
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
   $(PART_VIEWS)/bfc_part.lef
