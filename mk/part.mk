@@ -91,11 +91,14 @@ part-abstract: part-final
 	  $(PART_ORFS) CORNERS=typ TYP_LIB_FILES="$(TYP_LIBS)" RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
 	    RUN_LOG_NAME_STEM=7_abstract_typ run'
 
-# Slow and fast views from the placed database, for CI, which takes the top
-# only through floorplan and so needs no routed partition
+# Views from the placed database, for CI, which takes the top only through
+# floorplan and so needs no routed partition
 part-abstract-place: part-place
 	@$(call STAMP,part) $(STAMPS)/part-abstract-place.stamp --in $(STAMPS)/part-place.stamp flow/scripts/abstract.tcl \
-	  --out $(PART_RESULTS)/bfc_part.lef $(PART_RESULTS)/bfc_part_slow.lib $(PART_RESULTS)/bfc_part_fast.lib -- \
+	  --out $(PART_RESULTS)/bfc_part.lef $(PART_RESULTS)/bfc_part_slow.lib $(PART_RESULTS)/bfc_part_fast.lib \
+	  $(PART_RESULTS)/bfc_part_typ.lib -- \
 	  bash -c 'sed "/set_driving_cell/d" $(PART_RESULTS)/3_place.sdc > $(PART_RESULTS)/3_place_abstract.sdc && \
 	  $(PART_ORFS) VIEW_STAGE=3_place CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=4_abstract_slow run && \
-	  $(PART_ORFS) VIEW_STAGE=3_place CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=4_abstract_fast run'
+	  $(PART_ORFS) VIEW_STAGE=3_place CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=4_abstract_fast run && \
+	  $(PART_ORFS) VIEW_STAGE=3_place CORNERS=typ TYP_LIB_FILES="$(TYP_LIBS)" RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+	    RUN_LOG_NAME_STEM=4_abstract_typ run'
