@@ -47,17 +47,22 @@ export PDN_TCL = $(FLOW_DIR)/scripts/pdn_top.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/clear_blockages.tcl
 
 # Scan chains 16 to 19 in clk and 20 in cfg_clk, stitched after global placement.
-# Synthesis merges root_enable_q with its equal open_q, so the root gates'
-# enable flops carry the name open_q and end chain 19 behind a lock-up latch.
+# The root gates' enable flops sit in root_gate beside their gates and end
+# chain 19 behind a lock-up latch.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_CHAINS = clk 16 4 cfg_clk 20 1
-export SCAN_CHAIN_TAILS = 19 u_clk_ctrl.open_q*
+export SCAN_CHAIN_TAILS = 19 u_clk_ctrl.g_root*u_root_gate.en_q*
 
 # Clock tree, built by cts_prep_top.tcl and cts_top.tcl around the stock builder
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_prep_top.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_top.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# The Gram-Schmidt unit's gate sat a 630 ps subtree above its flops, which left
+# the path from those flops to its enable a third of the period (run 08). It
+# is split into clones of at most 128 sinks before the tree is built.
+export TOP_CLONE_GATES = u_gs_unit/u_core_gate/*
+export TOP_CLONE_SINKS = 128
 export HOLD_SLACK_MARGIN = 10
 export TOP_SDC_FILE = $(SDC_FILE)
 export TOP_PART_SLOW_LIB = $(PART_VIEWS)/bfc_part_slow.lib

@@ -93,26 +93,24 @@ module clk_ctrl (
   end
 
   // Root gate enables
-  // These four flops are clocked on the root branch, ahead of the leaves, and are
-  // placed at the end of a scan chain behind a lock-up latch. Reset reaches them
+  // Each gate's enable flop is clocked on the root branch, ahead of the leaves, and
+  // is placed at the end of a scan chain behind a lock-up latch. Reset reaches it
   // through open_decision_q, a cycle later than the leaves, which the stretch covers.
   logic [3:0] root_enable_q;
 
-  always_ff @(posedge clk) begin
-    root_enable_q <= open_decision_q;
-  end
-
   for (genvar p = 0; p < 4; p++) begin : g_root
-    clock_gate u_root_gate (
+    root_gate u_root_gate (
       .clk     (clk),
-      .en      (root_enable_q[p]),
+      .en_d    (open_decision_q[p]),
       .test_en (scan_en),
+      .en_q    (root_enable_q[p]),
       .gclk    (part_clk[p])
     );
   end
 
   // Gate ready
   // open_q mirrors root_enable_q on a leaf, so no leaf path starts at the early flops.
+  // The root gate module keeps synthesis from merging the two.
   // Ready needs two open cycles behind it and at least three hang cycles ahead, so a
   // beat or row sent on ready reaches an open partition before the count restarted
   // by that send takes over.
