@@ -44,6 +44,9 @@ export CTS_SDC_FILE = $(SDC_FILE)
 # The top times the partition flat with up to 6 ps less hold, and the flow's
 # parasitics differ from sign-off's by a few more.
 export HOLD_SLACK_MARGIN = 20
+# The scan_en tree was repaired to Liberty's 320 ps with no margin and came
+# out at 325 ps after routing (run 07), so repair aims 5% below the limit.
+export SLEW_MARGIN = 5
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

@@ -24,6 +24,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# Flow-only hold margin at the SRAMs. Their pins sit on the left edge on M4,
+# and detailed routing took 21 ps of hold from a write-data input that global
+# route had left at +20 ps (run 07). Sign-off's modes do not get this margin.
+if {$mode eq "flow"} {
+    foreach sram [get_cells -hierarchical -filter "ref_name == fakeram_256x128"] {
+        set_clock_uncertainty -hold 20 [get_pins [get_full_name $sram]/clk]
+    }
+}
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
