@@ -91,14 +91,16 @@ part-abstract: part-final
 	  $(PART_ORFS) CORNERS=typ TYP_LIB_FILES="$(TYP_LIBS)" RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
 	    RUN_LOG_NAME_STEM=7_abstract_typ run'
 
-# Views from the placed database, for CI, which takes the top only through
-# floorplan and so needs no routed partition
+# Views from the placed database, in a folder of their own. The top is
+# synthesized, floorplanned and placed against them, so that it can start
+# while the partition routes; its tree and later stages read the routed views.
+PART_PLACE_VIEWS := $(PART_RESULTS)/place_views
 part-abstract-place: part-place
 	@$(call STAMP,part) $(STAMPS)/part-abstract-place.stamp --in $(STAMPS)/part-place.stamp flow/scripts/abstract.tcl \
-	  --out $(PART_RESULTS)/bfc_part.lef $(PART_RESULTS)/bfc_part_slow.lib $(PART_RESULTS)/bfc_part_fast.lib \
-	  $(PART_RESULTS)/bfc_part_typ.lib -- \
-	  bash -c 'sed "/set_driving_cell/d" $(PART_RESULTS)/3_place.sdc > $(PART_RESULTS)/3_place_abstract.sdc && \
-	  $(PART_ORFS) VIEW_STAGE=3_place CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=4_abstract_slow run && \
-	  $(PART_ORFS) VIEW_STAGE=3_place CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=4_abstract_fast run && \
-	  $(PART_ORFS) VIEW_STAGE=3_place CORNERS=typ TYP_LIB_FILES="$(TYP_LIBS)" RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+	  --out $(PART_PLACE_VIEWS)/bfc_part.lef $(PART_PLACE_VIEWS)/bfc_part_slow.lib $(PART_PLACE_VIEWS)/bfc_part_fast.lib \
+	  $(PART_PLACE_VIEWS)/bfc_part_typ.lib -- \
+	  bash -c 'mkdir -p $(PART_PLACE_VIEWS) && sed "/set_driving_cell/d" $(PART_RESULTS)/3_place.sdc > $(PART_RESULTS)/3_place_abstract.sdc && \
+	  $(PART_ORFS) VIEW_STAGE=3_place VIEW_DIR=$(abspath $(PART_PLACE_VIEWS)) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=4_abstract_slow run && \
+	  $(PART_ORFS) VIEW_STAGE=3_place VIEW_DIR=$(abspath $(PART_PLACE_VIEWS)) CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=4_abstract_fast run && \
+	  $(PART_ORFS) VIEW_STAGE=3_place VIEW_DIR=$(abspath $(PART_PLACE_VIEWS)) CORNERS=typ TYP_LIB_FILES="$(TYP_LIBS)" RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
 	    RUN_LOG_NAME_STEM=4_abstract_typ run'

@@ -12,46 +12,51 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) \
   RTL_DIRS="$(abspath $(TOP_RTL_DIRS))"
 TOP_SETTINGS := flow/settings.mk $(TOP_CONFIG)
 
-# The top reads the partition's views by content. With TOP_PART_STAGE empty,
-# make leaves the partition alone and takes the views already in $(WORK), for
-# example ones copied in from the partition's own build.
+# The top reads the partition's views by content: synthesis, floorplan and
+# placement the placed views, the tree and later stages the routed ones. With
+# TOP_PART_STAGE or TOP_PART_PLACE_STAGE empty, make leaves the partition alone
+# and takes the views already in $(WORK), for example ones copied in.
+TOP_PART_PLACE_STAGE ?= part-abstract-place
 TOP_PART_STAGE ?= part-abstract
+TOP_PLACE_VIEWS_DIR := $(WORK)/results/asap7/bfc_part/base/place_views
+TOP_PART_PLACE_VIEWS := $(addprefix $(TOP_PLACE_VIEWS_DIR)/,bfc_part.lef bfc_part_slow.lib bfc_part_fast.lib)
 TOP_PART_VIEWS := $(addprefix $(WORK)/results/asap7/bfc_part/base/,bfc_part.lef bfc_part_slow.lib bfc_part_fast.lib)
 TOP_PART_GDS := $(WORK)/results/asap7/bfc_part/base/6_final.gds
+TOP_EARLY_ORFS = $(TOP_ORFS) PART_VIEWS=$(abspath $(TOP_PLACE_VIEWS_DIR))
 
 .PHONY: top-synth top-outline top-floorplan top-place top-report top-cts top-grt top-route top-final \
   top-final-report
-top-synth: $(TOP_PART_STAGE)
+top-synth: $(TOP_PART_PLACE_STAGE)
 	@$(call STAMP,top) $(STAMPS)/top-synth.stamp --in $(TOP_RTL) $(TOP_SDC) $(TOP_SETTINGS) flow/scripts/synth.tcl \
-	  $(TOP_PART_VIEWS) --text "$(DONT_USE_SYNTH)" "$(TOOLS)" --out $(TOP_RESULTS)/1_synth.odb -- \
-	  $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)" do-yosys-canonicalize do-yosys do-1_synth
+	  $(TOP_PART_PLACE_VIEWS) --text "$(DONT_USE_SYNTH)" "$(TOOLS)" --out $(TOP_RESULTS)/1_synth.odb -- \
+	  $(TOP_EARLY_ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)" do-yosys-canonicalize do-yosys do-1_synth
 
 # The floorplan stage reads the generated files, not their generator, so it
 # reruns only when the outline, macros or pins change.
 top-outline: top-synth
 	@$(call STAMP,top) $(STAMPS)/top-outline.stamp --in $(STAMPS)/top-synth.stamp $(TOP_SETTINGS) \
 	  flow/scripts/floorplan.py --out $(TOP_OUTLINE) -- \
-	  $(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/floorplan.py RUN_LOG_NAME_STEM=2_0_outline run
+	  $(TOP_EARLY_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/floorplan.py RUN_LOG_NAME_STEM=2_0_outline run
 
 top-floorplan: top-outline
 	@$(call STAMP,top) $(STAMPS)/top-floorplan.stamp --in $(STAMPS)/top-synth.stamp $(TOP_OUTLINE) \
 	  $(TOP_SETTINGS) flow/scripts/scan_swap.tcl flow/scripts/cut_rows.tcl flow/scripts/pdn_top.tcl \
 	  --text "$(DONT_USE_BASE)" --out $(TOP_RESULTS)/2_floorplan.odb -- \
-	  $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-floorplan
+	  $(TOP_EARLY_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-floorplan
 
 top-place: top-floorplan
 	@$(call STAMP,top) $(STAMPS)/top-place.stamp --in $(STAMPS)/top-floorplan.stamp $(TOP_SETTINGS) \
 	  flow/scripts/scan_stitch.tcl flow/scripts/post_place.tcl flow/scripts/clear_blockages.tcl \
 	  --text "$(DONT_USE_BASE)" --out $(TOP_RESULTS)/3_place.odb -- \
-	  $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-place
+	  $(TOP_EARLY_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-place
 
 top-report: top-place
 	@$(call STAMP,top) $(STAMPS)/top-report.stamp --in $(STAMPS)/top-place.stamp flow/scripts/report_place.tcl \
 	  --out $(TOP_REPORTS)/place_summary.txt -- \
-	  $(TOP_ORFS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report run
+	  $(TOP_EARLY_ORFS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report run
 
-top-cts: top-place
-	@$(call STAMP,top) $(STAMPS)/top-cts.stamp --in $(STAMPS)/top-place.stamp $(TOP_SETTINGS) $(TOP_SDC) \
+top-cts: top-place $(TOP_PART_STAGE)
+	@$(call STAMP,top) $(STAMPS)/top-cts.stamp --in $(STAMPS)/top-place.stamp $(TOP_SETTINGS) $(TOP_SDC) $(TOP_PART_VIEWS) \
 	  flow/scripts/cts_prep_top.tcl flow/scripts/cts_top.tcl flow/scripts/clock_report_top.tcl \
 	  --text "$(DONT_USE_BASE)" --out $(TOP_RESULTS)/4_cts.odb -- \
 	  $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-cts

@@ -42,13 +42,40 @@ broken_floorplan() {
 flow_log=build/ci/flow.log
 mkdir -p build/ci
 (
-    make part-place NUM_CORES=8 && make top-floorplan NUM_CORES=8 TOP_PART_STAGE=part-abstract-place
+    make part-place NUM_CORES=8 && make top-floorplan NUM_CORES=8 &&
+    # Early sign-off of the top reads the partition's views where the routed
+    # ones go; CI has only the placed ones.
+    cp $part_results/place_views/bfc_part*.lib $part_results/place_views/bfc_part.lef $part_results/
 ) > "$flow_log" 2>&1 &
 flow_pid=$!
 
-# Sources and benches
-step part-function signoff run signoff/bfc_part.toml --only lock,design,bench,mutants,coverage -j 4
-step top-function signoff run signoff/bfc_top.toml --only lock,design,bench,mutants,coverage -j 4
+# Sources and benches, the two levels side by side. Each writes its own log,
+# which is shown when its step is collected.
+started() {
+    local name=$1
+    shift
+    (
+        start=$SECONDS
+        "$@" > "build/ci/$name.log" 2>&1
+        echo "$? $((SECONDS - start))" > "build/ci/$name.status"
+    ) &
+}
+collected() {
+    local name=$1
+    cat "build/ci/$name.log"
+    [ -s "build/ci/$name.status" ] || { echo "$name left no status"; return 1; }
+    read -r status seconds < "build/ci/$name.status"
+    echo "$name ran for $seconds s"
+    return "$status"
+}
+rm -f build/ci/*.status
+started part-function signoff run signoff/bfc_part.toml --only lock,design,bench,mutants,coverage -j 3 --out build/ci/signoff-part
+part_function_pid=$!
+started top-function signoff run signoff/bfc_top.toml --only lock,design,bench,mutants,coverage -j 3 --out build/ci/signoff-top
+top_function_pid=$!
+wait $part_function_pid $top_function_pid
+step part-function collected part-function
+step top-function collected top-function
 step gate-closing make bench
 step model make model-test
 step cases make cases-check

@@ -20,7 +20,11 @@ if { $stage == "6_final" } {
 
 set corner [lindex $::env(CORNERS) 0]
 set name $::env(DESIGN_NAME)
-write_timing_model -library_name ${name}_$corner $::env(RESULTS_DIR)/${name}_$corner.lib
+set folder $::env(RESULTS_DIR)
+if { [info exists ::env(VIEW_DIR)] } {
+  set folder $::env(VIEW_DIR)
+}
+write_timing_model -library_name ${name}_$corner $folder/${name}_$corner.lib
 if { $corner == "slow" } {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$name.lef
+  write_abstract_lef -bloat_occupied_layers $folder/$name.lef
 }
