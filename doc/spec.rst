@@ -314,6 +314,14 @@ see an event at any time stays on the free clock:
 * the flop that drives ``srs_ready``,
 * ``clk_ctrl``, ``slot_timer``, ``swap_ctrl`` and ``reg_if``.
 
+The Gram-Schmidt unit's gate serves 4,131 of the top's 9,039 flops. As one
+cell it would sit a whole subtree above them, and the path from those flops
+through its enable logic would get only what is left of the period after that
+subtree's insertion delay. Before the tree is built, the flow splits it by
+location into clones of at most 128 sinks each, with the same clock, enable
+and test enable, so each clone sits one small subtree above its flops. The
+gating itself is unchanged.
+
 The idle target is measured with the carrier idle and the slot strobe running,
 when all four root gates and the unit gates are shut and only this free-clock
 logic and the root of the tree still switch.

@@ -73,6 +73,7 @@ foreach pattern $clone_patterns {
   set output [[$gate findITerm GCLK] getNet]
   set sinks [lmap iterm [$output getITerms] { expr { [$iterm isOutputSignal] ? [continue] : $iterm } }]
   set groups [top_split_sinks $sinks $clone_limit]
+  set clone_places {}
   set index 0
   foreach group $groups {
     set sum_x 0
@@ -103,8 +104,31 @@ foreach pattern $clone_patterns {
     }
     $clone setLocation [expr { round($sum_x / $count) }] [expr { round($sum_y / $count) }]
     $clone setPlacementStatus PLACED
+    lappend clone_places [list [$clone_net getName] [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
     incr index
   }
+
+  # An SRAM taken off this gate's net goes back on the nearest clone's.
+  set entries {}
+  foreach entry $::top_macro_clocks {
+    lassign $entry name net_name
+    if { $net_name eq [$output getName] } {
+      lassign [[[$block findInst $name] findITerm clk] getAvgXY] found x y
+      set best ""
+      set best_distance 0
+      foreach place $clone_places {
+        lassign $place clone_name clone_x clone_y
+        set distance [expr { abs($clone_x - $x) + abs($clone_y - $y) }]
+        if { $best eq "" || $distance < $best_distance } {
+          set best $clone_name
+          set best_distance $distance
+        }
+      }
+      set entry [list $name $best]
+    }
+    lappend entries $entry
+  }
+  set ::top_macro_clocks $entries
   utl::info FLW 941 "Clock gate [$gate getName] split into [llength $groups] clones over [llength $sinks] sinks."
 }
 if { [llength $clone_patterns] } {
