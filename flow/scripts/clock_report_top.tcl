@@ -91,12 +91,20 @@ proc top_report_clocks { file_name } {
 
   # Root gates and their enable flops
   puts $out "root branch, arrival and offset from the mean (ps)"
+  # The gates and their enable flops are the leaf cells of root_gate whose
+  # clock pin the clock reaches; its hold buffers and inverter are left out.
   set root_pins {}
   foreach inst [get_cells -quiet -hierarchical *root_gate*] {
-    lappend root_pins [get_pins [get_full_name $inst]/CLK]
+    if { [get_property $inst is_hierarchical] } {
+      continue
+    }
+    set pin [top_clock_pin $inst]
+    if { $pin ne "" } {
+      lappend root_pins $pin
+    }
   }
-  foreach inst [get_cells -quiet -hierarchical *root_enable_q*] {
-    lappend root_pins [top_clock_pin $inst]
+  if { [llength $root_pins] != 8 } {
+    utl::error FLW 933 "Found [llength $root_pins] root gate and enable flop clock pins, expected 8."
   }
   foreach pin $root_pins {
     set times [top_arrival $pin]
