@@ -21,11 +21,12 @@ proc top_clock_pin { inst } {
 }
 
 # Port registers: every register that a data port reaches or that reaches one,
-# as a dict of names and instances
+# as a dict of names and instances. The resets are asynchronous and have no
+# port budget, and through the test-mode bypass rst_n reaches every register.
 proc top_port_registers { } {
   set inputs {}
   foreach port [all_inputs] {
-    if { [get_name $port] ni {clk cfg_clk scan_en test_mode} } {
+    if { [get_name $port] ni {clk cfg_clk scan_en test_mode rst_n cfg_rst_n} } {
       lappend inputs $port
     }
   }

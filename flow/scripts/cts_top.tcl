@@ -239,11 +239,12 @@ foreach gate $gates {
 
 # Port registers
 # Every register on a port path must be clocked within 45 ps of the mean. We
-# aim at 30 ps, so that routing has room. An early register gets delay
-# buffers of its own, and a late one moves up its gated tree by one buffer.
+# aim at 30 ps, so that routing has room, and give each early register delay
+# buffers of its own. Late ones are left where they are: moved up onto the
+# net above their leaf, they loaded long trunk nets and slowed whole leaves
+# by up to 220 ps.
 lassign [::clock_arrival::measure clk] name registers means
 set early {}
-set late 0
 dict for {name inst} [top_port_registers] {
   set pin [top_clock_pin $inst]
   set iterm [sta::sta_to_db_pin $pin]
@@ -257,14 +258,6 @@ dict for {name inst} [top_port_registers] {
   set offset [expr { [dict get $times slow] - [dict get $means slow] }]
   if { $offset < -30e-12 } {
     dict lappend early [list [[$iterm getNet] getName] [expr { round(-$offset / $stage) }]] $iterm
-  } elseif { $offset > 30e-12 } {
-    set driver [[$iterm getNet] getFirstOutput]
-    if { $driver != "NULL" && [regexp {^BUFx} [[[$driver getInst] getMaster] getName]] } {
-      set parent [[[$driver getInst] findITerm A] getNet]
-      $iterm disconnect
-      $iterm connect $parent
-      incr late
-    }
   }
 }
 set index 0
@@ -273,7 +266,7 @@ dict for {key loads} $early {
   top_delay_chain $delay_cell $loads $count clk_port_delay_$index
   incr index
 }
-utl::info FLW 934 "Port registers: [dict size $early] groups of early ones delayed, $late late ones moved up."
+utl::info FLW 934 "Port registers: [dict size $early] groups of early ones delayed."
 
 # Timing repair against the built tree
 set ::clock_tree_built 1
