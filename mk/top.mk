@@ -71,10 +71,13 @@ top-grt: top-cts
 	  --text "$(DONT_USE_BASE)" "$(TOP_GRT_REPAIR)" --out $(TOP_RESULTS)/5_1_grt.odb -- \
 	  $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" $(TOP_GRT_REPAIR) do-grt
 
+# The detailed router stops after 30 passes. What it leaves is counted and
+# goes to an ECO, rather than to hours more of routing.
+TOP_ROUTE_PASSES := DETAILED_ROUTE_END_ITERATION=30
 top-route: top-grt
 	@$(call STAMP,top) $(STAMPS)/top-route.stamp --in $(STAMPS)/top-grt.stamp $(TOP_SETTINGS) \
-	  --text "$(DONT_USE_BASE)" --out $(TOP_RESULTS)/5_route.odb -- \
-	  $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  --text "$(DONT_USE_BASE)" "$(TOP_ROUTE_PASSES)" --out $(TOP_RESULTS)/5_route.odb -- \
+	  $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" $(TOP_ROUTE_PASSES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The GDS merges the partition's own, so that is an input here.
 top-final: top-route
