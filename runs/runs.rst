@@ -100,6 +100,26 @@ is the detailed router's count. Records with the tool's lines are beside this ta
      - not run
      - 55,838
      - :doc:`08-top-cts` (58a0568, RTL a551cc3)
+   * - 09
+     - part
+     - routed, GDS, views, sign-off
+     - +30.6 (functional), -9.9 (flow's ``scan_en``)
+     - 0, -0.04
+     - +11.4 ps flow, +14.4 ps sign-off (FF)
+     - 0
+     - 0
+     - 29,841
+     - :doc:`09-part-route` (970d6e5)
+   * - 10
+     - top
+     - clock tree, global route
+     - -97
+     - -6.4
+     - -5.6 ps
+     - 0
+     - not run
+     - 55,438
+     - :doc:`10-top-cts` (9cf3cf6, 331c432; RTL 27a9f5b)
 
 Runs 02 and 05 are the flow of the landing that added this table; the
 partition is the same in both, since the Booth setting applies to the top
