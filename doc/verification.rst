@@ -494,3 +494,11 @@ above and top 30, which entered the draw with the port register and is
 listed with them. We also put that change by hand into a scratch copy and ran
 the bench from before the sweep, and it passed all twelve runs, so the new
 stimulus did not let it through. The partition's check was not run again.
+
+With the root gate enable flops moved into their own module (commit
+27a9f5b), both checks ran again in the landing checks on a clean checkout.
+The top's caught 28 of 30 and 17 of 20 (one control mutant proved equivalent
+and replaced), with survivors 5, 17, 95, 97 and 104 from the table above.
+The mutants listed above as top 25 and top 30 are not in this draw, whose
+numbers 25 and 30 are other, caught mutants. The partition's caught 27 of
+30 and 19 of 20, with survivors 11, 26, 27 and 109.

@@ -9,24 +9,26 @@ zero-forcing weights with a modified Gram-Schmidt unit and merges the four
 layer streams. Each partition buffers its PRBs in two ping-pong SRAM windows
 and combines them with its group's weights in four complex MAC lanes.
 
-![placed top level](runs/img/06-top-place.png)
+![routed partition](runs/img/09-part-route.png)
 
-*Top level after global placement (run 06): the four partitions in R0, MY, MX
-and R180 around the spine, SRS macros in the south half of the spine and the
-Gram-Schmidt macro in the north, 5 um clear of the NE partition's pins.*
+*The routed partition (run 09): the two window SRAMs (top) and the two weight
+banks (bottom) on the west edge, and the logic towards the pins on the east
+edge, which faces the spine.*
 
 ## Status
 
-The partition is routed, with a GDS, per-corner views and a whole sign-off
-run that ends SIGNOFF OPEN (25 checks pass, hold and slew open). The top is
-placed with setup met and has its clock tree and global route (run 08), with
-setup and hold still failing there; its detailed route, GDS and sign-off run
-are not recorded yet. Nothing is signed off: `signoff/pending` lists the open
-items of the partition's sign-off run and of the project's own checks, each
-with its figure.
+The partition was routed again from an empty build folder (run 09), with
+repair margins for the two misses of run 07. Hold now passes at every corner
+(+14.4 ps worst, at FF) and its sign-off run ends SIGNOFF FAIL with 25 checks
+passing and one miss: 14 to 21 scan-enable pins on one net reach 324 ps (SS)
+and 330 ps (FF) of slew against 320 ps. The top has its clock tree and
+global route again (run 10), with setup at -97 ps and hold at -5.6 ps there,
+against -247 ps and -145 ps in run 08. Nothing is signed off:
+`signoff/pending` lists every open item with its figure.
 
-The RTL is not frozen yet. Run 08 calls for two more top changes, in
-`clk_ctrl` and in the Gram-Schmidt unit's clock gate enable (see below).
+The RTL is not frozen. The root gates' enable flops now sit in a module of
+their own beside each gate (commit 27a9f5b), and run 10 points at one more
+top change, a local reset register in the Gram-Schmidt unit (see below).
 
 Measured figures come from the runs in `runs/` (the run table names the
 commit of each) and from the testbench at the commit that last changed this
@@ -34,21 +36,22 @@ table. "Not run" means no run has measured it yet.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| `clk` setup at SS, 5% OCV, 30 ps uncertainty, placed | WNS no worse than -45 ps | partition +76.4 ps (run 02); top +40.5 ps, TNS 0 (run 06) | runs 02, 06 |
-| `clk` setup at SS, routed | WNS 0 | partition +28.1 ps on functional paths; top -247 ps at global route, open | runs 07, 08 |
-| Hold at FF, routed | 0 | partition -0.96 ps at one SRAM input; top -145 ps at global route, open | run 07 sign-off, run 08 |
-| Port registers from the mean clock arrival (DR-9) | within 45 ps | top -429 to +148 ps after the tree, open | run 08 |
+| `clk` setup at SS, 5% OCV, 30 ps uncertainty, placed | WNS no worse than -45 ps | partition +76.4 ps (run 02); top +17.5 ps, TNS 0 (run 10's placement) | runs 02, 10 |
+| `clk` setup at SS, routed | WNS 0 | partition +30.0 ps (sign-off); top -97 ps at global route, open | runs 09, 10 |
+| Hold at FF, routed | 0 | partition +14.4 ps (sign-off); top -5.6 ps at global route, open | runs 09, 10 |
+| Port registers from the mean clock arrival (DR-9) | within 45 ps | top -446 ps (the root gate enable flops at the end of chain 19) to +83 ps after the tree, open | run 10 |
 | Sustained throughput, `symbol_cycles` | at most 39,245 | 27,648 | testbench `test=workload` |
 | Longest `tready` low at line rate, `ready_low_max` | stated, plan 631 | 595 (398 beats of source backlog) | testbench `test=workload` |
 | Weight refresh per group, `refresh_cycles` | at most 2,200 | 2,002; set ready 60,336 cycles after its last SRS estimate (limit 78,490) | testbench `test=workload` |
-| SLVT share of cells | at most 32% | partition 21.9% routed; top 19.3% placed | runs 07, 06 |
-| Partition outline and utilization | 2:1 at 53% | 94.608 x 190.080 um core (2.01), 52.2% placed, 55.4% routed | runs 02, 07 |
+| SLVT share of cells | at most 32% | partition 21.7% routed; top 19.5% placed | runs 09, 10 |
+| Partition outline and utilization | 2:1 at 53% | 94.608 x 190.080 um core (2.01), 52.2% placed, 55.4% routed | runs 02, 09 |
 | Channels between partitions | at most 12 um | 11.9 um | `scripts/check_floorplan.py` on the top floorplan |
-| Partition size | about 27,000 cells | 24,983 synthesized, 29,703 routed (with tree and hold buffers) | runs 01, 07 |
-| Top size | about 16,000 cells | 42,502 placed (39,882 without buffers and ties), open | run 06 |
+| Partition size | about 27,000 cells | 24,983 synthesized, 29,841 routed (with tree and hold buffers) | runs 01, 09 |
+| Top size | about 16,000 cells | 42,463 placed (39,891 without buffers and ties), open | run 10 |
 | Line and branch coverage | 90% | top 99.6% and 98.4%, partition 100% and 99.5% | sign-off coverage check |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | top 26, 17; partition 27, 19 | `signoff --only mutants`, `doc/verification.rst` |
-| Partition DRC, LVS, IR drop | clean, clean, 1% | 0 violations, clean, passed | run 07, sign-off |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | top 28, 17; partition 27, 19 | `signoff --only mutants`, `doc/verification.rst` |
+| Partition DRC, LVS, IR drop | clean, clean, 1% | 0 violations, clean, 0.23% | run 09 sign-off |
+| Partition power at TT | stated | 34.7 mW, 26.1 mW of it in the SRAMs | run 09 sign-off |
 | Top DRC, LVS, IR drop, idle power ratio | clean, clean, 2%, 15% | not run | |
 
 ## What is closed and what is open
@@ -57,30 +60,28 @@ Closed in this state: the specification and interface documents, the review
 table (DR-1 to DR-13), the bit-exact model and its vectors, the full RTL of
 both levels, the self-checking testbench (twelve runs pass, mutant and
 coverage bars met), the steering restructure check, constraints for `func`
-and `shift` at both levels, the partition from RTL to GDS with four
-stitched scan chains (1,016 to 1,017 flops each, flushed by the scan shift
-simulation), the top through placement with setup met, and the top's clock tree and
-global route with no overflow.
+and `shift` at both levels, the partition from RTL to GDS with hold met and
+four stitched scan chains (1,016 to 1,017 flops each, flushed by the scan
+shift simulation on the run 09 netlist), and the top through global route
+with no overflow.
 
 Open:
 
-- The partition misses hold at the fast corner by 0.96 ps at one SRAM
-  write-data input, and 14 scan-enable pins reach 325 ps of slew against
-  320 ps. Both need an ECO on the routed database (run 07).
-- The top misses setup by 247 ps and hold by 145 ps at global route (run
-  08). Synthesis merges the root gate enable flops `root_enable_q` with
-  `open_q`, which has the same next state, so an early root-branch flop also
-  drives leaf logic and ends scan chain 19; the two must stay apart. The
-  Gram-Schmidt unit's clock gate is clocked about 630 ps ahead of the leaves
-  that launch its enable, which needs the root gates' treatment (decision a
-  cycle ahead, enable flop beside the gate). The port registers spread from
-  -429 to +148 ps around the mean arrival, against 45 ps.
+- The partition's one sign-off miss is the slew on one `scan_en` net in
+  `u_mac_sum` (a `BUFx10` with 88 loads), 4 ps over at SS and 10 ps over at
+  FF. It needs an ECO on the routed database.
+- The top misses setup by 97 ps at global route (run 10), on the enables
+  of the Gram-Schmidt unit's clock gate clones. The path runs from the reset
+  synchronizer at the south edge, whose leaf is 159 ps slow, to the unit's
+  clear near the north end. A local reset register in `gs_unit` would take
+  the wire out of the path. The port registers reach +83 ps from the mean,
+  and the root gate enable flops, which drive `scan_out[19]`, -446 ps.
 - The top's detailed route, GDS and whole sign-off run are not recorded, so
   flat timing across the hierarchy, the top's scan shift simulation, its
   power and IR figures and the idle-power ratio have no figure from a routed
-  top. RTL freeze waits for the two RTL changes above.
+  top.
 - The top is 2.7 times its planned cell count, almost all of it in the
-  Gram-Schmidt unit (runs 01 and 06).
+  Gram-Schmidt unit (runs 01, 06 and 10).
 - The ECO revision (early gate close for cell DTX) is specified but not
   built. Its sent-recently count is already in the base, and the bench checks
   its rule in every run.
