@@ -73,13 +73,17 @@ started part-function signoff run signoff/bfc_part.toml --only lock,design,bench
 part_function_pid=$!
 started top-function signoff run signoff/bfc_top.toml --only lock,design,bench,mutants,coverage -j 3 --out build/ci/signoff-top
 top_function_pid=$!
-wait $part_function_pid $top_function_pid
-step part-function collected part-function
-step top-function collected top-function
-step gate-closing make bench
+started gate-closing make bench
+gate_closing_pid=$!
+started steering make steer-check
+steering_pid=$!
 step model make model-test
 step cases make cases-check
-step steering make steer-check
+wait $part_function_pid $top_function_pid $gate_closing_pid $steering_pid
+step part-function collected part-function
+step top-function collected top-function
+step gate-closing collected gate-closing
+step steering collected steering
 
 flow_status=0
 wait $flow_pid || flow_status=$?
