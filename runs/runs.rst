@@ -120,6 +120,16 @@ is the detailed router's count. Records with the tool's lines are beside this ta
      - not run
      - 55,438
      - :doc:`10-top-cts` (9cf3cf6, 331c432; RTL 27a9f5b)
+   * - 11
+     - part
+     - slew ECO, stopped in detailed route (DRT-1231)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 548 after pass 1
+     - n/a
+     - :doc:`11-part-eco` (3a00f9f)
 
 Runs 02 and 05 are the flow of the landing that added this table; the
 partition is the same in both, since the Booth setting applies to the top
