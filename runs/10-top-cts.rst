@@ -84,4 +84,34 @@ reset reaches the unit gate combinationally. A local reset register in
 ``gs_unit`` would take the wire out of the path, at the cost of one cycle of
 reset latency in the unit. That is an RTL change and waits for the next pass.
 
-Not run in this record: detailed route, GDS and sign-off of the top.
+Detailed route
+--------------
+
+Two detailed routes of this database were stopped. The first, at ten
+threads with the landing checks running beside it and at most 30 passes
+(commit 97bf462), ended its first pass after 44 minutes with 20,196
+violations, the same count as run 08's. Its second pass then stood at 10%
+for over seven minutes, as run 08's had. The second, at 14 threads on an
+otherwise idle machine, ended the first pass after 31 minutes with the same
+20,196 violations, and was meant to stop there with
+``TOP_ROUTE_PASSES=DETAILED_ROUTE_END_ITERATION=1``. That setting lets the
+router run its second pass as well, which was stopped after five minutes at
+10%.
+
+The first pass's violations by layer::
+
+    Viol/Layer      M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl        0      0      0      0    228      0    196      0     17      0     23      0
+    EOL              0    907      0    236      0    102      0     15      0      1      0      2
+    Metal Spacing  159    424      0   1101      0    283      0    261      0     26      0     41
+    Recheck         14   3452      0   2306      0    565      0     91      0      6      0      0
+    Short            0   1579     83    608      6    233     33    140      4     39      1      7
+    eolKeepOut       0   5646      0    822      0    428      0    102      0      3      0      6
+
+About 85% of them are on M2 and M3. The top's 55,438 cells, 7,297 of them
+hold buffers, stand in the spine and the channels. The partition had 7,182
+violations after its first pass in run 07, at 29,703 cells, and then
+converged. We take it that the spine needs less crowding before the top can
+be routed clean; where the violations sit was not looked at.
+
+Not run in this record: a complete detailed route, GDS and sign-off of the top.

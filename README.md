@@ -76,10 +76,13 @@ Open:
   clear near the north end. A local reset register in `gs_unit` would take
   the wire out of the path. The port registers reach +83 ps from the mean,
   and the root gate enable flops, which drive `scan_out[19]`, -446 ps.
-- The top's detailed route, GDS and whole sign-off run are not recorded, so
-  flat timing across the hierarchy, the top's scan shift simulation, its
-  power and IR figures and the idle-power ratio have no figure from a routed
-  top.
+- The top does not route clean yet. Its detailed router leaves 20,196
+  violations after the first pass, 85% of them on M2 and M3, and its second
+  pass moves too slowly to finish in a working day (run 10). The spine needs
+  less crowding. So the top has no complete route, GDS or whole sign-off
+  run, and flat timing across the hierarchy, the top's scan shift
+  simulation, its power and IR figures and the idle-power ratio have no
+  figure from a routed top.
 - The top is 2.7 times its planned cell count, almost all of it in the
   Gram-Schmidt unit (runs 01, 06 and 10).
 - The ECO revision (early gate close for cell DTX) is specified but not
