@@ -78,7 +78,7 @@ Open:
   and the root gate enable flops, which drive `scan_out[19]`, -446 ps.
 - The top does not route clean yet. Its detailed router leaves 20,196
   violations after the first pass, 85% of them on M2 and M3, and its second
-  pass moves too slowly to finish in a working day (run 10). The spine needs
+  pass did not get past 10% in five to seven minutes (run 10). The spine needs
   less crowding. So the top has no complete route, GDS or whole sign-off
   run, and flat timing across the hierarchy, the top's scan shift
   simulation, its power and IR figures and the idle-power ratio have no
