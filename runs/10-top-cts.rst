@@ -108,8 +108,8 @@ The first pass's violations by layer::
     Short            0   1579     83    608      6    233     33    140      4     39      1      7
     eolKeepOut       0   5646      0    822      0    428      0    102      0      3      0      6
 
-About 85% of them are on M2 and M3. The top's 55,438 cells, 7,297 of them
-hold buffers, stand in the spine and the channels. The partition had 7,182
+About 85% of them are on M2 and M3. The top's 51,794 cells without taps,
+7,297 of them hold buffers, stand in the spine and the channels. The partition had 7,182
 violations after its first pass in run 07, at 29,703 cells, and then
 converged. We take it that the spine needs less crowding before the top can
 be routed clean; where the violations sit was not looked at.

@@ -130,6 +130,16 @@ is the detailed router's count. Records with the tool's lines are beside this ta
      - 548 after pass 1
      - n/a
      - :doc:`11-part-eco` (3a00f9f)
+   * - 12
+     - top
+     - one routing pass, GDS, sign-off
+     - -81.2
+     - -7.6
+     - -29.6 ps flow, -33 ps sign-off (FF)
+     - 0
+     - 20,196
+     - 51,794
+     - :doc:`12-top-route` (0924d4d)
 
 Runs 02 and 05 are the flow of the landing that added this table; the
 partition is the same in both, since the Booth setting applies to the top

@@ -23,12 +23,20 @@ repair margins for the two misses of run 07. Hold now passes at every corner
 passing and one miss: 14 to 21 scan-enable pins on one net reach 324 ps (SS)
 and 330 ps (FF) of slew against 320 ps. The top has its clock tree and
 global route again (run 10), with setup at -97 ps and hold at -5.6 ps there,
-against -247 ps and -145 ps in run 08. Nothing is signed off:
-`signoff/pending` lists every open item with its figure.
+against -247 ps and -145 ps in run 08. Its detailed route does not converge,
+so it was taken through a single routing pass to GDS and sign-off (run 12),
+which gives the first complete list of the top's misses. Nothing is signed
+off: `signoff/pending` lists every open item with its figure.
 
 The RTL is not frozen. The root gates' enable flops now sit in a module of
 their own beside each gate (commit 27a9f5b), and run 10 points at one more
 top change, a local reset register in the Gram-Schmidt unit (see below).
+
+![routed top level](runs/img/12-top-route.png)
+
+*The top after one routing pass (run 12): the four partitions around the
+spine, the SRS macros in its south half and the Gram-Schmidt macro in the
+north. The route is not finished.*
 
 Measured figures come from the runs in `runs/` (the run table names the
 commit of each) and from the testbench at the commit that last changed this
@@ -37,9 +45,10 @@ table. "Not run" means no run has measured it yet.
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
 | `clk` setup at SS, 5% OCV, 30 ps uncertainty, placed | WNS no worse than -45 ps | partition +76.4 ps (run 02); top +17.5 ps, TNS 0 (run 10's placement) | runs 02, 10 |
-| `clk` setup at SS, routed | WNS 0 | partition +30.0 ps (sign-off); top -97 ps at global route, open | runs 09, 10 |
-| Hold at FF, routed | 0 | partition +14.4 ps (sign-off); top -5.6 ps at global route, open | runs 09, 10 |
-| Port registers from the mean clock arrival (DR-9) | within 45 ps | top -446 ps (the root gate enable flops at the end of chain 19) to +83 ps after the tree, open | run 10 |
+| `clk` setup at SS, routed | WNS 0 | partition +30.0 ps (sign-off); top -97 ps at global route, -271 ps in sign-off after one routing pass, open | runs 09, 10, 12 |
+| Hold at FF, routed | 0 | partition +14.4 ps (sign-off); top -5.6 ps at global route, -33 ps in sign-off after one routing pass, open | runs 09, 10, 12 |
+| Flat timing across the hierarchy | setup and hold met | func SS setup -271.4 ps, func FF hold -25.5 ps, after one routing pass, open | run 12, `make checks` |
+| Port registers from the mean clock arrival (DR-9) | within 45 ps | top -430 ps (the root gate enable flops at the end of chain 19) to +94 ps, five registers over, open | run 12 |
 | Sustained throughput, `symbol_cycles` | at most 39,245 | 27,648 | testbench `test=workload` |
 | Longest `tready` low at line rate, `ready_low_max` | stated, plan 631 | 595 (398 beats of source backlog) | testbench `test=workload` |
 | Weight refresh per group, `refresh_cycles` | at most 2,200 | 2,002; set ready 60,336 cycles after its last SRS estimate (limit 78,490) | testbench `test=workload` |
@@ -52,7 +61,7 @@ table. "Not run" means no run has measured it yet.
 | Mutants caught, all / control | 26 of 30, 14 of 20 | top 28, 17; partition 27, 19 | `signoff --only mutants`, `doc/verification.rst` |
 | Partition DRC, LVS, IR drop | clean, clean, 1% | 0 violations, clean, 0.23% | run 09 sign-off |
 | Partition power at TT | stated | 34.7 mW, 26.1 mW of it in the SRAMs | run 09 sign-off |
-| Top DRC, LVS, IR drop, idle power ratio | clean, clean, 2%, 15% | not run | |
+| Top DRC, LVS, IR drop, idle power ratio | clean, clean, 2%, 15% | 20,196 router violations and 990 LVS shorts after one routing pass; IR drop passed in sign-off; idle power not run | run 12 |
 
 ## What is closed and what is open
 
@@ -78,11 +87,14 @@ Open:
   and the root gate enable flops, which drive `scan_out[19]`, -446 ps.
 - The top does not route clean yet. Its detailed router leaves 20,196
   violations after the first pass, 85% of them on M2 and M3, and its second
-  pass did not get past 10% in five to seven minutes (run 10). The spine needs
-  less crowding. So the top has no complete route, GDS or whole sign-off
-  run, and flat timing across the hierarchy, the top's scan shift
-  simulation, its power and IR figures and the idle-power ratio have no
-  figure from a routed top.
+  pass did not get past 10% in five to seven minutes (run 10). The spine
+  needs less crowding. Run 12 took the top through that single pass to GDS
+  and a whole sign-off run, which lists its misses: setup -271 ps on a
+  shift-only path that `func` also times, hold -36 ps at an ingress port,
+  slew, port skew at the root gate enable flops, the placed partition LEF
+  that differs from the routed one, unlisted lock-up latch and constant
+  outputs, and the shorts of the unfinished route. The top's scan shift
+  simulation and the idle-power ratio have no figure yet.
 - The top is 2.7 times its planned cell count, almost all of it in the
   Gram-Schmidt unit (runs 01, 06 and 10).
 - The ECO revision (early gate close for cell DTX) is specified but not
