@@ -66,13 +66,16 @@ macros       the top was made with the placed partition's LEF, whose
 clocks       port skew: the root gate enable flops drive ``scan_out[19]``
              430 ps ahead of the mean at SS, and four more port registers
              are over 45 ps; clock slew 62 ps against 60 at 10 pins at TT
+rtl          1,558 of 9,186 registers' next states differ from the RTL,
+             starting with ``u_egr_merge``'s receiver ``packet_q``, and 335
+             registers of the final netlist have no partner; not analysed
 lvs          990 shorts, from the unfinished route
 routing      spacing and cut shorts on M2 to V6, from the unfinished route
 ===========  =====================================================================
 
 Passed by the time of this record: lock, placement, size, design, grid,
 parasitics, corners, equiv, bench, coverage, exceptions, constrained, sdc,
-gatesim, power and IR. The drc, rtl and mutants checks were still running.
+gatesim, power, IR and mutants. The drc check was still running.
 
 Own checks
 ----------
@@ -86,9 +89,12 @@ their SPEFs and every partition copy flat in the top, fails::
     FAIL flat_timing shift SS hold  WNS     -0.6 ps  TNS       -0.6 ps
 
 The four-state reset simulation passes on the RTL and on both synthesized
-netlists, and the partition's scan shift passes on its routed netlist. The
-top's scan shift simulation was still running when this record was
-written.
+netlists. The scan shift simulation passes on both routed netlists: all 21
+chains of the top, with the four partitions' chains in their copies, shift
+without a wrong bit (2,503 cycles). The implementation figures fail on the
+partition's utilization (55.4%, known) and on the top's escape channels,
+where the tree left a root gate, its enable flop and a few buffers. Over the
+whole design 20.3% of 171,158 cells are SLVT.
 
 Causes and next steps
 ---------------------

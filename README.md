@@ -71,8 +71,8 @@ both levels, the self-checking testbench (twelve runs pass, mutant and
 coverage bars met), the steering restructure check, constraints for `func`
 and `shift` at both levels, the partition from RTL to GDS with hold met and
 four stitched scan chains (1,016 to 1,017 flops each, flushed by the scan
-shift simulation on the run 09 netlist), and the top through global route
-with no overflow.
+shift simulation on the run 09 netlist), the top through global route
+with no overflow, and its 21 scan chains flushed on the run 12 netlist.
 
 Open:
 
@@ -93,8 +93,9 @@ Open:
   shift-only path that `func` also times, hold -36 ps at an ingress port,
   slew, port skew at the root gate enable flops, the placed partition LEF
   that differs from the routed one, unlisted lock-up latch and constant
-  outputs, and the shorts of the unfinished route. The top's scan shift
-  simulation and the idle-power ratio have no figure yet.
+  outputs, registers whose next states differ from the RTL in `egr_merge`
+  (not analysed yet), and the shorts of the unfinished route. The scan
+  shift simulation passes through all 21 chains of the routed top.
 - The top is 2.7 times its planned cell count, almost all of it in the
   Gram-Schmidt unit (runs 01, 06 and 10).
 - The ECO revision (early gate close for cell DTX) is specified but not
