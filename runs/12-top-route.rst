@@ -69,13 +69,20 @@ clocks       port skew: the root gate enable flops drive ``scan_out[19]``
 rtl          1,558 of 9,186 registers' next states differ from the RTL,
              starting with ``u_egr_merge``'s receiver ``packet_q``, and 335
              registers of the final netlist have no partner; not analysed
+drc          12 rules break, 521 shapes in the tool's list: M4.S.2 190,
+             V4.S.1-2-3 138, M4.AUX.3 86, M4.S.1 56, M5.S.2 26 and seven
+             more with 1 to 8 each, from the unfinished route
 lvs          990 shorts, from the unfinished route
 routing      spacing and cut shorts on M2 to V6, from the unfinished route
 ===========  =====================================================================
 
-Passed by the time of this record: lock, placement, size, design, grid,
-parasitics, corners, equiv, bench, coverage, exceptions, constrained, sdc,
-gatesim, power, IR and mutants. The drc check was still running.
+The run ended ``SIGNOFF FAIL`` with 18 checks passed: lock, placement,
+size, design, grid, parasitics, corners, equiv, bench, coverage, exceptions,
+constrained, sdc, gatesim, power, IR, mutants and goals. ``levels`` fails
+because the partition's own run fails. The static drop is 0.73% of VDD
+(5.1 mV) against the top's 2%, and power is 166.6 mW at TT, 159.1 mW of it in
+the four partitions and five SRAMs. The drc check took 52 minutes of the
+run. Its figures are in ``runs/signoff.csv``.
 
 Own checks
 ----------

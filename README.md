@@ -61,7 +61,8 @@ table. "Not run" means no run has measured it yet.
 | Mutants caught, all / control | 26 of 30, 14 of 20 | top 28, 17; partition 27, 19 | `signoff --only mutants`, `doc/verification.rst` |
 | Partition DRC, LVS, IR drop | clean, clean, 1% | 0 violations, clean, 0.23% | run 09 sign-off |
 | Partition power at TT | stated | 34.7 mW, 26.1 mW of it in the SRAMs | run 09 sign-off |
-| Top DRC, LVS, IR drop, idle power ratio | clean, clean, 2%, 15% | 20,196 router violations and 990 LVS shorts after one routing pass; IR drop passed in sign-off; idle power not run | run 12 |
+| Top DRC, LVS, IR drop, idle power ratio | clean, clean, 2%, 15% | 12 DRC rules broken and 990 LVS shorts after one routing pass; IR drop 0.73%; idle power not run | run 12 sign-off |
+| Power at TT | stated | top 166.6 mW with the four partitions (34.7 mW each) and the SRAMs | run 12 sign-off |
 
 ## What is closed and what is open
 
