@@ -141,18 +141,21 @@ Hand-off views
 Both revisions are handed over, the base revision and the ECO revision that
 reads ``s_axis_ant_tuser[20]``. They have the same ports and outline.
 
-=============  ===================================================  ===================
+=============  ===================================================  =========================
 View           Content                                              Status
-=============  ===================================================  ===================
-GDS            layout of ``bfc_top`` with the four partitions       not produced yet
+=============  ===================================================  =========================
+GDS            layout of ``bfc_top`` with the four partitions       draft, route unfinished
 LEF            abstract with the outline, pins and obstructions     not produced yet
 Liberty        timing model of the ports at SS and FF               not produced yet
-netlist        Verilog of the top and of ``bfc_part``               not produced yet
-SPEF           parasitics of both levels at the sign-off corners    not produced yet
-SDC            the block's constraints for ``func`` and ``shift``   not produced yet
-=============  ===================================================  ===================
+netlist        Verilog of the top and of ``bfc_part``               draft
+SPEF           parasitics of both levels at the sign-off corners    draft
+SDC            the block's constraints for ``func`` and ``shift``   in ``flow/constraints``
+=============  ===================================================  =========================
 
-No run has reached the end of the flow yet, so none of these exists. The views
-are built by ``make`` from a clean checkout once it does. The SRAM macros have
+The partition is routed, and its sign-off run fails only on one slew miss (run 09);
+its GDS, netlist, SPEF and views are built by ``make part-abstract``. The top
+has only been taken through one detailed routing pass to GDS (run 12), so
+its layout, netlist and parasitics are drafts that break DRC and LVS, and no
+view of the whole block has been written yet. The SRAM macros have
 typical timing views only, derated by 10%, so timing figures through a macro
 are estimates, and so is the Liberty model where it covers such a path.

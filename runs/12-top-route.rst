@@ -101,7 +101,12 @@ chains of the top, with the four partitions' chains in their copies, shift
 without a wrong bit (2,503 cycles). The implementation figures fail on the
 partition's utilization (55.4%, known) and on the top's escape channels,
 where the tree left a root gate, its enable flop and a few buffers. Over the
-whole design 20.3% of 171,158 cells are SLVT.
+whole design 20.3% of 171,158 cells are SLVT. The idle-power check passes:
+with the workload's idle and load windows simulated on both routed netlists,
+idle standard-cell power is 4.3 mW against 50.0 mW under load (8.7%, at most
+15%). The cell counts fail: the top has 39,910 cells without buffers and ties
+after synthesis and 40,601 routed, against the plan's 16,000, and the design
+has 171,158 placed cells against about 124,000.
 
 Causes and next steps
 ---------------------

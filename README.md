@@ -56,12 +56,13 @@ table. "Not run" means no run has measured it yet.
 | Partition outline and utilization | 2:1 at 53% | 94.608 x 190.080 um core (2.01), 52.2% placed, 55.4% routed | runs 02, 09 |
 | Channels between partitions | at most 12 um | 11.9 um | `scripts/check_floorplan.py` on the top floorplan |
 | Partition size | about 27,000 cells | 24,983 synthesized, 29,841 routed (with tree and hold buffers) | runs 01, 09 |
-| Top size | about 16,000 cells | 42,463 placed (39,891 without buffers and ties), open | run 10 |
+| Top size | about 16,000 cells | 40,601 routed without buffers and ties, open | run 12, `make checks` |
+| Design size | about 124,000 placed cells | 171,158, open | run 12, `make checks` |
 | Line and branch coverage | 90% | top 99.6% and 98.4%, partition 100% and 99.5% | sign-off coverage check |
 | Mutants caught, all / control | 26 of 30, 14 of 20 | top 28, 17; partition 27, 19 | `signoff --only mutants`, `doc/verification.rst` |
 | Partition DRC, LVS, IR drop | clean, clean, 1% | 0 violations, clean, 0.23% | run 09 sign-off |
 | Partition power at TT | stated | 34.7 mW, 26.1 mW of it in the SRAMs | run 09 sign-off |
-| Top DRC, LVS, IR drop, idle power ratio | clean, clean, 2%, 15% | 12 DRC rules broken and 990 LVS shorts after one routing pass; IR drop 0.73%; idle power not run | run 12 sign-off |
+| Top DRC, LVS, IR drop, idle power ratio | clean, clean, 2%, 15% | 12 DRC rules broken and 990 LVS shorts after one routing pass; IR drop 0.73%; idle power 8.7% | run 12 sign-off, `make checks` |
 | Power at TT | stated | top 166.6 mW with the four partitions (34.7 mW each) and the SRAMs | run 12 sign-off |
 
 ## What is closed and what is open
@@ -97,8 +98,9 @@ Open:
   outputs, registers whose next states differ from the RTL in `egr_merge`
   (not analysed yet), and the shorts of the unfinished route. The scan
   shift simulation passes through all 21 chains of the routed top.
-- The top is 2.7 times its planned cell count, almost all of it in the
-  Gram-Schmidt unit (runs 01, 06 and 10).
+- The top is 2.5 times its planned cell count without buffers and ties,
+  almost all of it in the Gram-Schmidt unit, and the whole design has
+  171,158 cells against about 124,000 (runs 01, 06 and 12).
 - The ECO revision (early gate close for cell DTX) is specified but not
   built. Its sent-recently count is already in the base, and the bench checks
   its rule in every run.
