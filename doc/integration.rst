@@ -152,8 +152,8 @@ SPEF           parasitics of both levels at the sign-off corners    draft
 SDC            the block's constraints for ``func`` and ``shift``   in ``flow/constraints``
 =============  ===================================================  =========================
 
-The partition is routed, and its sign-off run fails only on one slew miss (run 09);
-its GDS, netlist, SPEF and views are built by ``make part-abstract``. The top
+The partition is routed, and its sign-off run fails only on one slew miss (run 09).
+Its GDS, netlist, SPEF and views are built by ``make part-abstract``. The top
 has only been taken through one detailed routing pass to GDS (run 12), so
 its layout, netlist and parasitics are drafts that break DRC and LVS, and no
 view of the whole block has been written yet. The SRAM macros have
