@@ -13,7 +13,7 @@ PART_ORFS = $(ORFS) DESIGN_CONFIG=$(PART_CONFIG) \
 PART_SETTINGS := flow/settings.mk $(PART_CONFIG)
 
 .PHONY: part-synth part-outline part-floorplan part-place part-report part-cts part-grt part-route \
-  part-final part-final-report part-eco part-abstract part-abstract-place
+  part-final part-final-report part-abstract part-abstract-place
 part-synth:
 	@$(call STAMP,part) $(STAMPS)/part-synth.stamp --in $(PART_RTL) $(PART_SDC) $(PART_SETTINGS) flow/scripts/synth.tcl \
 	  --text "$(DONT_USE_SYNTH)" "$(TOOLS)" --out $(PART_RESULTS)/1_synth.odb -- \
@@ -50,10 +50,12 @@ part-cts: part-place
 	  $(PART_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-cts
 
 # We judge timing and overflow here before starting the detailed router.
+# The hook splits the largest scan enable leaves once global route has sized them.
+PART_GRT_HOOK := POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/grt_part.tcl
 part-grt: part-cts
-	@$(call STAMP,part) $(STAMPS)/part-grt.stamp --in $(STAMPS)/part-cts.stamp $(PART_SETTINGS) \
+	@$(call STAMP,part) $(STAMPS)/part-grt.stamp --in $(STAMPS)/part-cts.stamp $(PART_SETTINGS) flow/scripts/grt_part.tcl \
 	  --text "$(DONT_USE_BASE)" --out $(PART_RESULTS)/5_1_grt.odb -- \
-	  $(PART_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-grt
+	  $(PART_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" $(PART_GRT_HOOK) do-grt
 
 part-route: part-grt
 	@$(call STAMP,part) $(STAMPS)/part-route.stamp --in $(STAMPS)/part-grt.stamp $(PART_SETTINGS) \
@@ -71,16 +73,6 @@ part-final-report: part-final
 	  --out $(PART_REPORTS)/final_summary_slow.txt $(PART_REPORTS)/final_summary_fast.txt $(PART_REPORTS)/final.png -- \
 	  bash -c '$(PART_ORFS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/scripts/report_final.tcl RUN_LOG_NAME_STEM=6_summary_slow run && \
 	  $(PART_ORFS) CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/scripts/report_final.tcl RUN_LOG_NAME_STEM=6_summary_fast run'
-
-# Post-route ECO in a flow variant of its own. The script reads the base
-# variant's routed database and writes 6_1_fill.odb beside it, and the ORFS
-# finishing steps then extract, report and stream it.
-PART_ECO_RESULTS := $(WORK)/results/asap7/bfc_part/eco
-part-eco: part-final
-	@$(call STAMP,part) $(STAMPS)/part-eco.stamp --in $(STAMPS)/part-final.stamp flow/scripts/eco_part.tcl \
-	  --out $(addprefix $(PART_ECO_RESULTS)/6_final.,odb gds spef v) -- \
-	  bash -c '$(PART_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_part.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
-	  $(PART_ORFS) FLOW_VARIANT=eco do-6_report do-gds'
 
 # Views are written with one corner loaded and without driving cells, which
 # write_timing_model would count into every arc.
