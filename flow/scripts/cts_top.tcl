@@ -268,14 +268,16 @@ dict for {key loads} $early {
 }
 utl::info FLW 934 "Port registers: [dict size $early] groups of early ones delayed."
 
+# Scan chains by leaf
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # Timing repair against the built tree
 set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 estimate_parasitics -placement
 
-# Nearly every scan input needs hold delay, because chain neighbours sit on
-# different leaves. The platform bars the HB delay cells with every *xp* cell,
-# so we free them here, where one stands in for two or three BUFx2.
+# The platform bars the HB delay cells with every *xp* cell. We free them
+# here, where one stands in for two or three BUFx2 on a hold path.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
