@@ -72,7 +72,16 @@ module gs_unit (
   logic load_ok;
   logic core_enable;
 
-  assign clear       = ~rst_n | srs_start;
+  // The unit's gate clones are clocked early, and the reset from clk_ctrl
+  // reached their enables from across the die too late. A local copy takes
+  // that wire out of the path, so the unit leaves reset one cycle later.
+  logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
+  assign clear       = ~local_rst_n | srs_start;
   assign sub_rst_n   = ~clear;
   assign core_enable = clear | refresh_clear | active | load_ok;
 
@@ -858,7 +867,7 @@ module gs_unit (
   assign finished_count = refresh_count_q[pack_area_q] + TX_CYCLES;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       refresh_last <= '0;
       refresh_max  <= '0;
     end else if (pack_finished) begin
