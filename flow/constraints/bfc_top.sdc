@@ -122,20 +122,29 @@ set_output_delay {*}$cfg_arrival -min 0 [get_ports {scan_out[20]}]
 set_input_delay {*}$clk_arrival -max 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$clk_arrival -min 0 [get_ports {scan_en test_mode}]
 
-# Root gate enables, flow only
+# Root gate enables
 # The flops that drive the root gates' enables are clocked on the root branch,
 # ahead of the leaves, and end scan chain 19 behind a lock-up latch. Their
 # shift input is a half-cycle transfer from a leaf, which the flow would time
-# at the functional period with scan_en free and repair without end. It is a
-# shift-only path, and sign-off times it at the shift period.
-if {$mode eq "flow"} {
+# at the functional period with scan_en free and repair without end. Sign-off
+# times it in shift at 5 ns. In func the transfer never happens, since
+# scan_en is held low, and the exception is set only where the case analysis
+# above holds the flop's SE at 0, which stands as its proof.
+if {$mode in {flow func}} {
     foreach gate [get_cells -quiet -hierarchical *root_gate*] {
         set enable [get_pins -quiet [get_full_name $gate]/ENA]
         if {[llength $enable] == 0} {
             continue
         }
         foreach flop [get_fanin -to $enable -flat -startpoints_only -only_cells] {
-            set_false_path -setup -to [get_pins -quiet [get_full_name $flop]/SI] ;# shift-only, timed by sign-off at 5 ns
+            set scan_input [get_pins -quiet [get_full_name $flop]/SI]
+            if {[llength $scan_input] == 0} {
+                continue
+            }
+            if {$mode eq "func" && [sta::pin_sim_logic_value [get_pins [get_full_name $flop]/SE]] ne "0"} {
+                error "bfc_top.sdc: SE of [get_full_name $flop] is not held at 0 in func"
+            }
+            set_false_path -setup -to $scan_input ;# shift-only transfer, timed by sign-off at 5 ns
         }
     }
 }
