@@ -81,17 +81,13 @@ modes = ["shift"]
 output_ns = [0.0, 1.0]
 
 # Resets
+# Sign-off searches func only. In shift, test_mode bypasses the synchronizers
+# and the tester drives both resets directly.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously at the pins and released through sync_2ff in their own domains"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the tester drives both resets directly"
 
 # Register port handshake
 [[crossing]]
@@ -134,3 +130,18 @@ reason = "reserved tuser bits, zero by the interface"
 what = "constant_output"
 names = ["m_axis_lyr_tuser[19]", "m_axis_lyr_tuser[20]", "m_axis_lyr_tuser[21]", "m_axis_lyr_tuser[22]", "m_axis_lyr_tuser[23]"]
 reason = "reserved tuser bits, driven zero by the interface"
+
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[20]", "reg_rdata[21]", "reg_rdata[23]", "reg_rdata[24]", "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[31]"]
+reason = "above bit 19 only the chip identifier 0x42464301 is read, and these of its bits are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register port takes byte addresses of 32-bit words, so the two low bits select nothing"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_19_0"]
+reason = "scan lock-up latch in front of the root gate enable flops at the end of chain 19, which carries shift data only"
