@@ -12,13 +12,21 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) \
   RTL_DIRS="$(abspath $(TOP_RTL_DIRS))"
 TOP_SETTINGS := flow/settings.mk $(TOP_CONFIG)
 
-# The top reads the partition's views by content: synthesis, floorplan and
-# placement the placed views, the tree and later stages the routed ones. With
+# The top reads the partition's views by content. Every stage reads the routed
+# views, so that the top is placed against the LEF it is routed against. CI,
+# which places the partition but does not route it, gives TOP_EARLY_VIEWS=place
+# so that synthesis, floorplan and placement read the placed views. With
 # TOP_PART_STAGE or TOP_PART_PLACE_STAGE empty, make leaves the partition alone
-# and takes the views already in $(WORK), for example ones copied in.
-TOP_PART_PLACE_STAGE ?= part-abstract-place
+# and takes the views already in place, for example ones copied in.
+TOP_EARLY_VIEWS ?= routed
 TOP_PART_STAGE ?= part-abstract
-TOP_PLACE_VIEWS_DIR := $(WORK)/results/asap7/bfc_part/base/place_views
+ifeq ($(TOP_EARLY_VIEWS),place)
+TOP_PART_PLACE_STAGE ?= part-abstract-place
+TOP_PLACE_VIEWS_DIR ?= $(WORK)/results/asap7/bfc_part/base/place_views
+else
+TOP_PART_PLACE_STAGE ?= $(TOP_PART_STAGE)
+TOP_PLACE_VIEWS_DIR ?= $(WORK)/results/asap7/bfc_part/base
+endif
 TOP_PART_PLACE_VIEWS := $(addprefix $(TOP_PLACE_VIEWS_DIR)/,bfc_part.lef bfc_part_slow.lib bfc_part_fast.lib)
 TOP_PART_VIEWS := $(addprefix $(WORK)/results/asap7/bfc_part/base/,bfc_part.lef bfc_part_slow.lib bfc_part_fast.lib)
 TOP_PART_GDS := $(WORK)/results/asap7/bfc_part/base/6_final.gds
@@ -57,8 +65,8 @@ top-report: top-place
 
 top-cts: top-place $(TOP_PART_STAGE)
 	@$(call STAMP,top) $(STAMPS)/top-cts.stamp --in $(STAMPS)/top-place.stamp $(TOP_SETTINGS) $(TOP_SDC) $(TOP_PART_VIEWS) \
-	  flow/scripts/cts_prep_top.tcl flow/scripts/cts_top.tcl flow/scripts/clock_report_top.tcl \
-	  --text "$(DONT_USE_BASE)" --out $(TOP_RESULTS)/4_cts.odb -- \
+	  flow/scripts/cts_prep_top.tcl flow/scripts/cts_top.tcl flow/scripts/scan_reorder.tcl \
+	  flow/scripts/clock_report_top.tcl --text "$(DONT_USE_BASE)" --out $(TOP_RESULTS)/4_cts.odb -- \
 	  $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-cts
 
 # We judge overflow and timing here, before the long detailed route.

@@ -42,7 +42,7 @@ broken_floorplan() {
 flow_log=build/ci/flow.log
 mkdir -p build/ci
 (
-    make part-place NUM_CORES=8 && make top-floorplan NUM_CORES=8 &&
+    make part-place NUM_CORES=8 && make top-floorplan NUM_CORES=8 TOP_EARLY_VIEWS=place &&
     # Early sign-off of the top reads the partition's views where the routed
     # ones go; CI has only the placed ones.
     cp $part_results/place_views/bfc_part*.lib $part_results/place_views/bfc_part.lef $part_results/
