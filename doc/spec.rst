@@ -338,7 +338,10 @@ for at least 8 cycles. Each partition gets its own registered copy of
 ``core_rst_n`` on the spine and registers it once more inside. The stretch is
 longer than the gate's two-register enable path and these two reset registers
 together, so each partition sees several clocked cycles of reset even when
-its gate was shut.
+its gate was shut. The Gram-Schmidt unit also registers ``core_rst_n`` once
+before its gate enable, because its gate clones are clocked early in the
+tree and the reset comes from the far end of the spine. The unit therefore
+leaves reset one cycle after the rest of the top.
 
 What each reset alone does at the ports is specified in :doc:`interface`. In
 short, ``rst_n`` clears all ``clk`` state including the weight banks and the
