@@ -45,7 +45,7 @@ part-report: part-place
 
 part-cts: part-place
 	@$(call STAMP,part) $(STAMPS)/part-cts.stamp --in $(STAMPS)/part-place.stamp $(PART_SETTINGS) $(PART_SDC) \
-	  flow/scripts/cts_prep_part.tcl flow/scripts/cts_part.tcl \
+	  flow/scripts/cts_prep_part.tcl flow/scripts/cts_part.tcl flow/scripts/scan_reorder.tcl \
 	  --text "$(DONT_USE_BASE)" --out $(PART_RESULTS)/4_cts.odb -- \
 	  $(PART_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-cts
 

@@ -57,6 +57,9 @@ foreach entry $::macro_clocks {
 }
 global_connect
 
+# Scan chains by leaf
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # The SDC measures the port budgets from the mean register arrival once the tree exists.
 set ::clock_tree_built 1
 read_sdc $::env(CTS_SDC_FILE)
@@ -64,9 +67,8 @@ read_sdc $::env(CTS_SDC_FILE)
 log_cmd estimate_parasitics -placement
 
 # Timing repair
-# Nearly every scan input needs hold delay. The platform bars the HB delay
-# cells along with every *xp* cell, so we free them here, where one HB stands
-# in for two or three BUFx2 and the buffer count stays under the repair limit.
+# The platform bars the HB delay cells along with every *xp* cell. We free
+# them here, where one HB stands in for two or three BUFx2 on a hold path.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
