@@ -27,7 +27,9 @@ module egr_merge (
   // Link receivers and packet buffers
   // Each partition's buffer holds two packets of four beats, entry 4 x slot + beat.
   // We split the read mux per partition so that every array index is a constant,
-  // which the four-state simulation (Icarus) needs.
+  // which the four-state simulation (Icarus) needs. The buffer is a packed array
+  // because synthesis regrouped an unpacked one as a memory of two wide words,
+  // and its flops then no longer carried the RTL's register names.
   logic [3:0]                 request;
   logic [3:0]                 claim;
   logic [31:0]                read_select_q;
@@ -37,7 +39,7 @@ module egr_merge (
     logic                 rx_valid_q;
     logic                 rx_last_q;
     logic [WORD_BITS-1:0] rx_word_q;
-    logic [WORD_BITS-1:0] packet_q [8];
+    logic [7:0][WORD_BITS-1:0] packet_q;
     logic                 write_slot_q;
     logic [1:0]           write_beat_q;
     logic [1:0]           packets_q;
