@@ -52,11 +52,15 @@ top-floorplan: top-outline
 	  --text "$(DONT_USE_BASE)" --out $(TOP_RESULTS)/2_floorplan.odb -- \
 	  $(TOP_EARLY_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-floorplan
 
+# The shared density of 0.62 packed the Gram-Schmidt unit's end of the spine
+# to 54 to 71% of its rows, and the detailed router left 18,626 of its 20,196
+# first-pass violations there (run 12). The south end stood at 3 to 39%.
+TOP_PLACE_DENSITY := PLACE_DENSITY=0.55
 top-place: top-floorplan
 	@$(call STAMP,top) $(STAMPS)/top-place.stamp --in $(STAMPS)/top-floorplan.stamp $(TOP_SETTINGS) \
 	  flow/scripts/scan_stitch.tcl flow/scripts/post_place.tcl flow/scripts/clear_blockages.tcl \
-	  --text "$(DONT_USE_BASE)" --out $(TOP_RESULTS)/3_place.odb -- \
-	  $(TOP_EARLY_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-place
+	  --text "$(DONT_USE_BASE)" "$(TOP_PLACE_DENSITY)" --out $(TOP_RESULTS)/3_place.odb -- \
+	  $(TOP_EARLY_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" $(TOP_PLACE_DENSITY) do-place
 
 top-report: top-place
 	@$(call STAMP,top) $(STAMPS)/top-report.stamp --in $(STAMPS)/top-place.stamp flow/scripts/report_place.tcl \
