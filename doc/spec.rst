@@ -326,6 +326,27 @@ The idle target is measured with the carrier idle and the slot strobe running,
 when all four root gates and the unit gates are shut and only this free-clock
 logic and the root of the tree still switch.
 
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+The partition has none. The top's are listed here with their reasons, and
+each stands beside its command in the top's SDC.
+
+==========================================  ===========================================================
+Exception                                   Reason
+==========================================  ===========================================================
+no setup check into the ``SI`` of the       The transfer from the lock-up latch is a shift-only path
+root gate enable flops, flow and ``func``   of half a cycle. In ``func`` it is set only where the case
+                                            analysis holds the flop's ``SE`` at 0, which is its proof,
+                                            and sign-off times it in ``shift`` at 5 ns.
+``set_max_delay`` of 0.909 ns between       The clocks are asynchronous. Each direction is bounded to
+``clk`` and ``cfg_clk``, no hold check      one ``clk`` period, well inside the synchronizers'
+                                            latency, and the data is held while its request or
+                                            acknowledge travels.
+``set_max_delay`` of 0.909 ns from          Both resets are asserted asynchronously and released
+``rst_n`` and ``cfg_rst_n``, no hold check  through ``sync_2ff`` in their own domain.
+==========================================  ===========================================================
+
 Reset
 -----
 
