@@ -143,5 +143,5 @@ reason = "the register port takes byte addresses of 32-bit words, so the two low
 
 [[allow]]
 what = "latch"
-names = ["scan_lockup_19_0"]
-reason = "scan lock-up latch in front of the root gate enable flops at the end of chain 19, which carries shift data only"
+names = ["scan_lockup_19_0", "scan_lockup_19_1"]
+reason = "scan lock-up latches before and after the root gate enable flops near the end of chain 19, which carry shift data only"

@@ -271,6 +271,64 @@ utl::info FLW 934 "Port registers: [dict size $early] groups of early ones delay
 # Scan chains by leaf
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
+# Chain 19 ends on a leaf flop
+# The enable flops that end chain 19 are clocked 400 ps ahead of the mean, and
+# as its last flops they drove scan_out[19] far outside the 45 ps port rule
+# (run 12). The chain's free flop nearest to them moves behind them, after a
+# second lock-up latch on the root branch, which holds the shifted bit until
+# the leaf flop has captured the one before.
+set chain_elements {}
+set element [$block findInst scan_in_buffer_19]
+while { [dict exists $next $element] } {
+  set element [dict get $next $element]
+  lappend chain_elements $element
+}
+set tail_start [lsearch -glob [lmap inst $chain_elements { $inst getName }] scan_lockup_*]
+if { $tail_start < 1 || ![string match scan_out_buffer_* [[lindex $chain_elements end] getName]] } {
+  utl::error FLW 935 "Chain 19 has no lock-up latch and tail ahead of scan_out\[19\]."
+}
+set last_enable [lindex $chain_elements end-1]
+lassign [$last_enable getLocation] enable_x enable_y
+set best -1
+set best_distance 0
+for { set index 0 } { $index < $tail_start } { incr index } {
+  set inst [lindex $chain_elements $index]
+  if { [regexp $sync_first [$inst getName]] } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set distance [expr { abs($x - $enable_x) + abs($y - $enable_y) }]
+  if { $best < 0 || $distance < $best_distance } {
+    set best $index
+    set best_distance $distance
+  }
+}
+set moved [lindex $chain_elements $best]
+if { $best == 0 } {
+  set before [[[$block findInst scan_in_buffer_19] findITerm Y] getNet]
+} else {
+  set before [[reorder_output [lindex $chain_elements [expr { $best - 1 }]]] getNet]
+}
+set after_input [reorder_input [lindex $chain_elements [expr { $best + 1 }]]]
+$after_input disconnect
+$after_input connect $before
+
+set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] scan_lockup_19_1]
+[$latch findITerm D] connect [[reorder_output $last_enable] getNet]
+[$latch findITerm CLK] connect [[$last_enable findITerm CLK] getNet]
+set latch_net [odb::dbNet_create $block scan_lockup_19_1_q]
+[$latch findITerm Q] connect $latch_net
+$latch setLocation $enable_x $enable_y
+$latch setPlacementStatus PLACED
+set moved_input [$moved findITerm SI]
+$moved_input disconnect
+$moved_input connect $latch_net
+set out_input [[lindex $chain_elements end] findITerm A]
+$out_input disconnect
+$out_input connect [[reorder_output $moved] getNet]
+utl::info FLW 936 [format "Chain 19 now ends on %s, %.1f um from the last enable flop." [$moved getName] \
+  [expr { $best_distance / double($units) }]]
+
 # Timing repair against the built tree
 set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
