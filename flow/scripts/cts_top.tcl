@@ -341,5 +341,21 @@ repair_timing_helper -max_buffer_percent 40
 detailed_placement
 global_connect
 
+# Wiring rules of the gated trees
+# The builder gives the root nets of every gated subtree a double-spacing
+# rule of their own. Forty-one such nets of the merge's gates crossed one edge
+# in the spine, and the global router stopped on that edge (GRT-0229). Only
+# the main tree from the clk port keeps its rule.
+set main_rule [[$block findNet clknet_0_clk] getNonDefaultRule]
+set cleared 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if { $rule != "NULL" && $rule != $main_rule } {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+utl::info FLW 937 "Wiring rule cleared on $cleared gated tree nets."
+
 estimate_parasitics -placement
 top_report_clocks $::env(REPORTS_DIR)/4_clock_arrivals.rpt
