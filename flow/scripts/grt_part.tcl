@@ -59,7 +59,7 @@ foreach net [$block getNets] {
   set count [llength $moved]
   set location [list [expr { double($sum_x) / $count / $units }] [expr { double($sum_y) / $count / $units }]]
   insert_buffer -buffer_cell BUFx10_ASAP7_75t_L -net [$net getName] -load_pins $pins -location $location \
-    -buffer_name scan_en_split -net_name scan_en_split
+    -buffer_name scan_en_split -net_name scan_en_split_net
   puts "Split [$net getName]: $count of [llength $loads] SE loads to a buffer at $location"
   incr split
 }
