@@ -140,6 +140,26 @@ is the detailed router's count. Records with the tool's lines are beside this ta
      - 20,196
      - 51,794
      - :doc:`12-top-route` (0924d4d)
+   * - 13
+     - part
+     - GDS, sign-off
+     - +27.8 (sign-off)
+     - 0
+     - +14.9 ps (sign-off, FF)
+     - 0
+     - 0
+     - 29,519
+     - :doc:`13-part-route` (c073e51, SIGNOFF PASS)
+   * - 14
+     - top
+     - global route, detailed route started
+     - -51.2 (func, estimate)
+     - -2.37
+     - -18.0 ps (func, estimate)
+     - 0
+     - 18,667 after the first pass, 2,579 after the second
+     - 48,624
+     - :doc:`14-top-grt` (ed8ef94; RTL 3b83704)
 
 Runs 02 and 05 are the flow of the landing that added this table; the
 partition is the same in both, since the Booth setting applies to the top
