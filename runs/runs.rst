@@ -152,14 +152,14 @@ is the detailed router's count. Records with the tool's lines are beside this ta
      - :doc:`13-part-route` (c073e51, SIGNOFF PASS)
    * - 14
      - top
-     - global route, detailed route started
-     - -51.2 (func, estimate)
-     - -2.37
-     - -18.0 ps (func, estimate)
+     - GDS, sign-off without DRC and mutants
+     - -51.2 at global route (func estimate); -27.4 routed (flow, without ``scan_en``)
+     - -2.37, -1.12
+     - -18.0 ps at global route (func estimate), -30.1 ps routed (flow, FF)
      - 0
-     - 18,667 after the first pass, 2,579 after the second
+     - 0 (18,667 after the first pass)
      - 48,624
-     - :doc:`14-top-grt` (ed8ef94; RTL 3b83704)
+     - :doc:`14-top-route` (ed8ef94; RTL 3b83704)
 
 Runs 02 and 05 are the flow of the landing that added this table; the
 partition is the same in both, since the Booth setting applies to the top

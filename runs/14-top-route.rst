@@ -1,13 +1,13 @@
 Run 14: top with chains by leaf, a lighter spine and the routed views
 =====================================================================
 
-The top from synthesis to global route, and its detailed route started,
-with the partition of run 13. Synthesis, floorplan and placement ran with
+The top from synthesis to GDS with the partition of run 13. Synthesis, floorplan and placement ran with
 four threads and the tree and global route with eight (commit ed8ef94 and
 the RTL of 3b83704)::
 
     make top-grt NUM_CORES=8
     make top-route NUM_CORES=7
+    make top-final top-final-report NUM_CORES=14
 
 It carries every change that runs 10 and 12 pointed at:
 
@@ -76,6 +76,14 @@ The first is a port that reaches a merge clock gate's enable without a
 register in between, and the gate is clocked early. The others are the
 unit's MAC datapath.
 
+The scan shift simulation of our own checks ran on a netlist written from
+``5_1_grt.odb`` (physical-only cells left out, as the final stage does)
+with run 13's partition netlist. All 21 chains shifted their patterns with no
+bit wrong, chain 19 with its two lock-up latches included::
+
+    scan_shift: chain 19, 2246 flops, 2246 inverting stages, 0 of 257 bits wrong
+    scan_shift: PASS, 21 chains shifted 2503 cycles
+
 Detailed route
 --------------
 
@@ -94,8 +102,78 @@ pattern on M2 and M3 is the same as before. Crowding alone therefore does
 not explain it.
 
 The second pass then took the count to 2,579 in 35 minutes, with CI and the
-partition's sign-off running beside it. Run 10's second pass had stood at
+partition's sign-off running beside it, and the router finished clean
+after six passes::
+
+    18,667   2,579   1,890   90   5   0
+
+It took 1 hour 35 minutes at seven threads. Run 10's second pass had stood at
 10% for over five minutes, and both earlier attempts were stopped there, so
-the earlier records judged convergence too early. The route was still
-running in its third pass when this record was written, and the GDS, the
-final report and sign-off of this top are not run.
+the earlier records judged convergence too early. ``make top-final
+top-final-report NUM_CORES=14`` then filled, extracted and streamed the top
+with the partition's GDS merged in.
+
+.. image:: img/14-top-route.png
+
+==================================  =======================  =======================
+Figure (flow's final report)        Slow                     Fast
+==================================  =======================  =======================
+Setup WNS, ``scan_en`` free         -50.2 ps                 +227.7 ps
+Setup WNS without ``scan_en``       -27.4 ps                 +227.7 ps
+Setup TNS without ``scan_en``       -1.12 ns                 0
+Hold WNS                            -33.4 ps                 -30.1 ps
+Port registers from the mean        -24.8 to +72.1 ps        -1.2 to +54.3 ps
+Partition pins ahead of the mean    240 to 247 ps            146 to 152 ps
+==================================  =======================  =======================
+
+The routed top has 48,624 cells without taps and fillers, 17.2% of them
+SLVT. Routing cost hold about 12 ps at the fast corner against the global
+route estimate.
+
+Sign-off
+--------
+
+Two sign-off runs of our choosing, each into a folder of its own, since a
+whole run of the top takes over an hour with its DRC deck (52 minutes in
+run 12). The first left out the bench, coverage and mutants, which CI runs
+on the same RTL, as well as ``rtl`` and ``drc``. The second ran ``rtl`` alone::
+
+    signoff run signoff/bfc_top.toml --only lock,design,size,equiv,gatesim,structure,crossings,placement,macros,grid,routing,lvs,power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels -j 6 --out build/signoff-top14
+    signoff run signoff/bfc_top.toml --only rtl -j 2 --out build/signoff-top14-rtl
+
+The structure, crossings, macros, routing, LVS and levels checks now pass.
+They failed only on their pending rows, which are gone. The misses that
+remain::
+
+    OPEN  slack        setup/func/SS: -0.027422 ns, u_gs_unit/u_mac/a_re[2]$_DFF_P_/QN to u_gs_unit/u_mac/ri_part[37]$_DFF_P_/D; 104 of 19851 endpoints miss, by 1.118 ns in all
+                       hold/func/SS: -0.033409 ns, u_srs_store/group_full[0]$_SDFF_PP0_/QN to u_srs_store/srs_ready$_SDFF_PP0_/D; 24 endpoints
+                       hold/func/FF: -0.030147 ns, u_srs_store/group_full[9]$_SDFF_PP0_/QN to u_srs_store/srs_ready$_SDFF_PP0_/D; 84 endpoints
+    OPEN  clocks       port_skew/func/SS/clk: 0.072068 ns, u_clk_ctrl/stretch_q[3]$_SDFF_PN0_/CLK; 2 of 213 port registers over
+                       slew/func/TT: 74.34 ps (at most 60), u_egr_merge/g_receiver[0].packet_q[307]$_DFFE_PP_/CLK; 95 of 9035 pins over
+    OPEN  electrical   slew/func/SS: 38 pins over; worst u_egr_merge/g_receiver[0].rx_word_q[40]$_DFF_P_/SI 0.5621 ns
+    OPEN  rtl          registers: 1060 of 9189 registers' next states differ from the RTL: u_gs_unit.read_target_q[1], ...
+
+What they point at:
+
+* Setup is now 27 ps short, all in the Gram-Schmidt MAC, and the setup
+  check into the enable flops' scan input is gone from ``func``.
+* Hold misses on short paths inside ``srs_store``. The flow repaired hold to
+  a 10 ps margin on estimated parasitics, and routing took about 40 ps.
+* The clock slew misses sit on the merge's gated trees, whose double-spacing
+  rule the flow now clears so that global route runs. Those trees need a
+  buffer more, or the rule back on their longest nets.
+* The worst data slew is on scan inputs. The reorder joins one leaf's last
+  flop to the next leaf's first, and a few of those links are long
+  unbuffered wires that no later stage repairs, since the top's global
+  route skips repair.
+* ``rtl`` no longer starts at the merge's packet buffers. Its first
+  registers are ``u_gs_unit.read_target_q``, whose bits do not pair up
+  between RTL and netlist. That was not analysed.
+
+Power is 166.6 mW at TT and the static drop passes. Our own flat timing
+across all five netlists gives func SS setup -27.4 ps, func SS hold -33.4 ps,
+func FF hold -30.1 ps and shift FF hold -7.7 ps.
+
+Not run on this top: DRC, the bench, coverage and mutants in sign-off (CI
+ran the last three at c073e51), the idle power figure, and the whole run
+that alone could sign it off.

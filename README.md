@@ -23,24 +23,23 @@ split after global route, and its whole sign-off run ended SIGNOFF PASS
 (commit c073e51). Its implementation figures still miss one target of our
 own: 55.3% utilization against 53 +- 2.
 
-The top is not signed off. Run 14 took it to global route with the chains
-reordered there too (1,757 hold-named buffers against 5,786), a lighter
-Gram-Schmidt end of the spine, and the routed partition views at every
-stage. Global route has no overflow, and its estimate is -51.2 ps of setup
-and -18.0 ps of hold in `func`. Its detailed route was still running at
-the end of this record. The last whole sign-off run of the top is run 12's,
-after a single routing pass, and `signoff/pending` lists each of its misses
-with its figure and what has changed since.
+The top is not signed off, but it now routes clean. Run 14 took it to GDS
+with the chains reordered there too (1,757 hold-named buffers against
+5,786), a lighter Gram-Schmidt end of the spine and the routed partition
+views at every stage. The detailed router ended with no violations after
+six passes. Sign-off without its DRC deck, bench, coverage and mutants
+leaves setup at -27.4 ps (the Gram-Schmidt MAC), hold at -33.4 ps, slew,
+clock slew and port skew misses, and registers whose next states do not
+match the RTL. `signoff/pending` lists each with its figure.
 
 The RTL is not frozen. Since run 12 the Gram-Schmidt unit registers its
 reset locally (b35a771) and the merge keeps its packet buffers in a packed
 array (3b83704).
 
-![routed top level](runs/img/12-top-route.png)
+![routed top level](runs/img/14-top-route.png)
 
-*The top after one routing pass (run 12): the four partitions around the
-spine, the SRS macros in its south half and the Gram-Schmidt macro in the
-north. The route is not finished.*
+*The routed top (run 14): the four partitions around the spine, the SRS
+macros in its south half and the Gram-Schmidt macro in the north.*
 
 Measured figures come from the runs in `runs/` (the run table names the
 commit of each) and from the testbench at the commit that last changed this
@@ -49,10 +48,10 @@ table. "Not run" means no run has measured it yet.
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
 | `clk` setup at SS, 5% OCV, 30 ps uncertainty, placed | WNS no worse than -45 ps | partition +76.4 ps (run 02); top +22.6 ps, TNS 0 (run 14's placement) | runs 02, 14 |
-| `clk` setup at SS, routed | WNS 0 | partition +27.8 ps (sign-off, passed); top -51.2 ps at global route (func estimate), -271 ps in sign-off after one routing pass (run 12), open | runs 13, 14, 12 |
-| Hold at FF, routed | 0 | partition +14.9 ps (sign-off, passed); top -18.0 ps at global route (func estimate), -33 ps in sign-off after one routing pass (run 12), open | runs 13, 14, 12 |
-| Flat timing across the hierarchy | setup and hold met | func SS setup -271.4 ps, func FF hold -25.5 ps, after one routing pass, open | run 12, `make checks` |
-| Port registers from the mean clock arrival (DR-9) | within 45 ps | top -12 to +82 ps after the tree (run 14), -430 to +94 ps routed (run 12), open | runs 14, 12 |
+| `clk` setup at SS, routed | WNS 0 | partition +27.8 ps (sign-off, passed); top -27.4 ps (sign-off), open | runs 13, 14 |
+| Hold at FF, routed | 0 | partition +14.9 ps (sign-off, passed); top -30.1 ps (sign-off, -33.4 ps at SS), open | runs 13, 14 |
+| Flat timing across the hierarchy | setup and hold met | func SS setup -27.4 ps, func FF hold -30.1 ps, shift FF hold -7.7 ps, open | run 14, flat timing check |
+| Port registers from the mean clock arrival (DR-9) | within 45 ps | top 72 ps at SS in sign-off (`stretch_q[3]`), two registers over, open | run 14 sign-off |
 | Sustained throughput, `symbol_cycles` | at most 39,245 | 27,648 | testbench `test=workload` |
 | Longest `tready` low at line rate, `ready_low_max` | stated, plan 631 | 595 (398 beats of source backlog) | testbench `test=workload` |
 | Weight refresh per group, `refresh_cycles` | at most 2,200 | 2,002; set ready 60,336 cycles after its last SRS estimate (limit 78,490) | testbench `test=workload` |
@@ -66,8 +65,8 @@ table. "Not run" means no run has measured it yet.
 | Mutants caught, all / control | 26 of 30, 14 of 20 | top 28, 17; partition 27, 19 | `signoff --only mutants`, `doc/verification.rst` |
 | Partition DRC, LVS, IR drop | clean, clean, 1% | 0 violations, clean, 0.22% | run 13 sign-off |
 | Partition power at TT | stated | 34.7 mW, 26.1 mW of it in the SRAMs | run 13 sign-off |
-| Top DRC, LVS, IR drop, idle power ratio | clean, clean, 2%, 15% | 12 DRC rules broken and 990 LVS shorts after one routing pass; IR drop 0.73%; idle power 8.7% | run 12 sign-off, `make checks` |
-| Power at TT | stated | top 166.6 mW with the four partitions (34.7 mW each) and the SRAMs | run 12 sign-off |
+| Top DRC, LVS, IR drop, idle power ratio | clean, clean, 2%, 15% | router clean, DRC deck not run; LVS clean; IR drop passes; idle power 8.7% (run 12) | run 14 sign-off, run 12 |
+| Power at TT | stated | top 166.6 mW with the four partitions (34.7 mW each) and the SRAMs | run 14 sign-off |
 
 ## What is closed and what is open
 
@@ -77,26 +76,27 @@ both levels, the self-checking testbench (twelve runs pass, mutant and
 coverage bars met), the steering restructure check, constraints for `func`
 and `shift` at both levels, and the partition from RTL to GDS, signed off
 (run 13) with four scan chains of 1,016 to 1,017 flops flushed by the scan
-shift simulation. The top reaches global route with no overflow, and its 21
-chains were flushed on the run 12 netlist.
+shift simulation. The top routes clean (run 14), and its 21 chains were
+flushed on a netlist of its global route.
 
 Open:
 
 - The partition's utilization is 55.3% routed against our figure of
   53 +- 2, because its hold margin of 20 ps puts a buffer on most scan
   links (3,682 hold buffers).
-- The top's timing at global route (run 14) misses setup by 51 ps on a merge
-  clock gate's enable, which `m_axis_lyr_tready` reaches without a register,
-  and by up to 46 ps in the Gram-Schmidt MAC; hold misses by 18 ps at FF.
-- The top's detailed route now converges (18,667 violations after the first
-  pass, 2,579 after the second, run 14). It was not finished within this
-  record, so the top has no routed database or sign-off run newer than run
-  12's single routing pass. The misses of that run stand in
-  `signoff/pending`, each with what has changed since: the lock-up latch, the
-  constant `reg_rdata` bits and `reg_addr[1:0]` are listed now, the `func`
-  setup check into the enable flops' scan input is dropped where scan is
-  held off, the packet buffers keep the RTL's register names, and the top
-  is placed against the routed partition LEF.
+- The top (run 14) misses setup by 27 ps in the Gram-Schmidt MAC and hold
+  by 33 ps inside `srs_store`, which routing took from a 10 ps margin. The
+  slew misses are on scan links that the reorder made long and that the
+  top's global route does not repair, the clock slew misses on the merge's
+  gated trees since their double-spacing rule is cleared, and the port
+  skew on the reset stretcher (72 ps). The `rtl` check finds 1,060
+  registers whose next states differ, starting with a register in
+  `gs_unit` whose bits do not pair up. Its DRC deck and a whole sign-off run
+  were not run.
+- Global route of the top estimated 51 ps short on a merge clock gate's
+  enable, which `m_axis_lyr_tready` reaches without a register, since
+  synthesis made the output slice's load select a clock gate. Whether that
+  endpoint is among the 104 that miss in the routed top was not looked at.
 - The top is 2.5 times its planned cell count without buffers and ties,
   almost all of it in the Gram-Schmidt unit, and the whole design has
   171,158 cells against about 124,000 (runs 01, 06 and 12).
