@@ -170,10 +170,15 @@ What they point at:
   registers are ``u_gs_unit.read_target_q``, whose bits do not pair up
   between RTL and netlist. That was not analysed.
 
-Power is 166.6 mW at TT and the static drop passes. Our own flat timing
-across all five netlists gives func SS setup -27.4 ps, func SS hold -33.4 ps,
-func FF hold -30.1 ps and shift FF hold -7.7 ps.
+Power is 166.6 mW at TT and the static drop passes. Our own checks on the
+routed top (run one by one, not through ``make checks``, into a folder of
+their own)::
+
+    FAIL flat_timing        func SS setup -27.4 ps, func SS hold -33.4 ps, func FF hold -30.1 ps, shift FF hold -7.7 ps
+    PASS scan_shift_top     21 chains, 25,293 scan flops, 0 bits wrong
+    FAIL floorplan_figures  partition utilization 55.3%; top macro_pins: root gates, enable flops and a few cells in the escape channels
+    FAIL cell_counts        top 40,431 routed without buffers and ties against 16,000; design 166,700 against 124,000
 
 Not run on this top: DRC, the bench, coverage and mutants in sign-off (CI
-ran the last three at c073e51), the idle power figure, and the whole run
-that alone could sign it off.
+ran the last three at c073e51), the idle power check and the reset X check,
+and the whole run that alone could sign it off.

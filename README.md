@@ -59,8 +59,8 @@ table. "Not run" means no run has measured it yet.
 | Partition outline and utilization | 2:1 at 53% | 94.608 x 190.080 um core (2.01), 52.2% placed, 55.3% routed, open | runs 02, 13 |
 | Channels between partitions | at most 12 um | 11.9 um | `scripts/check_floorplan.py` on the top floorplan |
 | Partition size | about 27,000 cells | 24,983 synthesized, 29,519 routed (with tree and hold buffers) | runs 01, 13 |
-| Top size | about 16,000 cells | 39,728 placed without buffers and ties (run 14), 40,601 routed (run 12), open | runs 14, 12, `make checks` |
-| Design size | about 124,000 placed cells | 171,158, open | run 12, `make checks` |
+| Top size | about 16,000 cells | 40,431 routed without buffers and ties, open | run 14, cell count check |
+| Design size | about 124,000 placed cells | 166,700, open | run 14, cell count check |
 | Line and branch coverage | 90% | top 99.6% and 98.4%, partition 100% and 99.5% | sign-off coverage check |
 | Mutants caught, all / control | 26 of 30, 14 of 20 | top 28, 17; partition 27, 19 | `signoff --only mutants`, `doc/verification.rst` |
 | Partition DRC, LVS, IR drop | clean, clean, 1% | 0 violations, clean, 0.22% | run 13 sign-off |
@@ -97,9 +97,9 @@ Open:
   enable, which `m_axis_lyr_tready` reaches without a register, since
   synthesis made the output slice's load select a clock gate. Whether that
   endpoint is among the 104 that miss in the routed top was not looked at.
-- The top is 2.5 times its planned cell count without buffers and ties,
-  almost all of it in the Gram-Schmidt unit, and the whole design has
-  171,158 cells against about 124,000 (runs 01, 06 and 12).
+- The top is 2.5 times its planned cell count without buffers and ties
+  (40,431 routed against 16,000), almost all of it in the Gram-Schmidt unit,
+  and the whole design has 166,700 cells against about 124,000 (run 14).
 - The ECO revision (early gate close for cell DTX) is specified but not
   built. Its sent-recently count is already in the base, and the bench checks
   its rule in every run.
