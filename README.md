@@ -77,7 +77,7 @@ coverage bars met), the steering restructure check, constraints for `func`
 and `shift` at both levels, and the partition from RTL to GDS, signed off
 (run 13) with four scan chains of 1,016 to 1,017 flops flushed by the scan
 shift simulation. The top routes clean (run 14), and its 21 chains were
-flushed on a netlist of its global route.
+flushed on its routed netlist.
 
 Open:
 
