@@ -220,8 +220,11 @@ def macros(report, db, block):
         facing = [boxes[other] for other in names
                   if other != name and overlaps(strip(box, side, FACING_RANGE_UM), boxes[other])]
         for other in facing:
-            gap = {"west": (other[2], box[1], box[0], box[3]), "east": (box[2], box[1], other[0], box[3]),
-                   "south": (box[0], other[3], box[2], box[1]), "north": (box[0], box[3], box[2], other[1])}[side]
+            # The channel runs only where the two macros face each other.
+            low_y, high_y = max(box[1], other[1]), min(box[3], other[3])
+            low_x, high_x = max(box[0], other[0]), min(box[2], other[2])
+            gap = {"west": (other[2], low_y, box[0], high_y), "east": (box[2], low_y, other[0], high_y),
+                   "south": (low_x, other[3], high_x, box[1]), "north": (low_x, box[3], high_x, other[1])}[side]
             crowded = [cell for box, cell in cells if overlaps(box, gap)]
             if crowded:
                 problems.append(f"{', '.join(crowded[:3])} in the escape channel of {name}")

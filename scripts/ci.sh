@@ -24,17 +24,34 @@ step() {
     fi
 }
 
-# The checker must reject the broken partition, with exactly the planted faults.
-broken_floorplan() {
+# A floorplan case from tests/cases/floorplan, checked against the partition
+# settings that miss their targets; it must fail, and its lines go to the log.
+floorplan_case() {
     local output
-    output=$(openroad -python -exit -no_splash scripts/check_floorplan.py tests/cases/floorplan/broken_part.def \
+    output=$(openroad -python -exit -no_splash scripts/check_floorplan.py "tests/cases/floorplan/$1" \
         --config tests/cases/floorplan/broken_config.mk --pending "" \
         --lef "$platform/lef/asap7_tech_1x_201209.lef" "$platform/lef/asap7sc7p5t_28_R_1x_220121a.lef" \
         "$platform/lef/fakeram_256x128.lef" 2>&1)
     local status=$?
     echo "$output" | grep -E '^(PASS|FAIL|note|check_floorplan)'
-    [ $status -eq 1 ] || return 1
+    [ $status -eq 1 ]
+}
+
+# The checker must reject the broken partition, with exactly the planted faults.
+broken_floorplan() {
+    local output
+    output=$(floorplan_case broken_part.def) || return 1
+    echo "$output"
     echo "$output" | grep -qx 'check_floorplan: bfc_part FAILED util_setting, outline, utilization, macro_pins, pin_sides, route_setting, route_layers, supplies, scan_flops, chains'
+}
+
+# The escape channel between two macros runs only where they face each other:
+# the cell beside u_win0 but below u_win1 must not be named.
+crowded_floorplan() {
+    local output
+    output=$(floorplan_case crowded_part.def) || return 1
+    echo "$output"
+    echo "$output" | grep -qx 'FAIL  macro_pins     u_in in the escape channel of u_win0; u_win1 (R0) has its pins on the west, away from the logic'
 }
 
 # Partition through placement and top through floorplan, in the background
@@ -99,6 +116,7 @@ step top-early signoff run signoff/bfc_top.toml --early $top_results/2_floorplan
 step part-targets openroad -python -exit -no_splash scripts/check_floorplan.py $part_results/3_place.odb --chains
 step top-targets openroad -python -exit -no_splash scripts/check_floorplan.py $top_results/2_floorplan.odb
 step broken-targets broken_floorplan
+step crowded-channel crowded_floorplan
 step own-checks-reject make checks-selftest
 
 echo "ci: failed steps: ${failed[*]:-none}"
