@@ -458,6 +458,10 @@ module gs_unit (
     end
   end
 
+  // Kept in its binary code: Yosys took it for a state machine and recoded it
+  // one-hot, and the rtl comparison found no partner for its bits, nor then
+  // for the 1,060 registers that it selects.
+  (* fsm_encoding = "none" *)
   read_t      read_target_q;
   logic [2:0] read_word_q;
   logic       x_bypass_q;
