@@ -74,14 +74,17 @@ top-cts: top-place $(TOP_PART_STAGE)
 	  $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-cts
 
 # We judge overflow and timing here, before the long detailed route.
-# Timing is repaired in the tree's hook only. At global route, repair_design
-# put long-wire buffers in the channels, beyond the legalizer's reach of 500
-# sites from the spine (DPL-0036), so this stage skips the incremental repair.
+# At global route, repair_design put long-wire buffers in the channels,
+# beyond the legalizer's reach of 500 sites from the spine (DPL-0036), so
+# this stage skips the stock incremental repair, and grt_top.tcl repairs
+# setup by sizing and hold by buffers beside their loads.
 TOP_GRT_REPAIR := SKIP_INCREMENTAL_REPAIR=1
+TOP_GRT_HOOK := POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/grt_top.tcl
 top-grt: top-cts
-	@$(call STAMP,top) $(STAMPS)/top-grt.stamp --in $(STAMPS)/top-cts.stamp $(TOP_SETTINGS) \
+	@$(call STAMP,top) $(STAMPS)/top-grt.stamp --in $(STAMPS)/top-cts.stamp $(TOP_SETTINGS) flow/scripts/grt_top.tcl \
+	  flow/scripts/clock_report_top.tcl \
 	  --text "$(DONT_USE_BASE)" "$(TOP_GRT_REPAIR)" --out $(TOP_RESULTS)/5_1_grt.odb -- \
-	  $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" $(TOP_GRT_REPAIR) do-grt
+	  $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" $(TOP_GRT_REPAIR) $(TOP_GRT_HOOK) do-grt
 
 # The detailed router stops after 30 passes. What it leaves is counted and
 # goes to an ECO, rather than to hours more of routing.

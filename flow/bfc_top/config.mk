@@ -63,7 +63,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # is split into clones of at most 128 sinks before the tree is built.
 export TOP_CLONE_GATES = u_gs_unit/u_core_gate/*
 export TOP_CLONE_SINKS = 128
-export HOLD_SLACK_MARGIN = 10
+# Margins for repair after the tree and after global route. Run 14 repaired
+# with 10 ps of hold margin after the tree only, and sign-off read hold 15 ps
+# worse than its global route estimate (-33.4 against -18.0 ps) and setup
+# -27.4 ps in the Gram-Schmidt MAC.
+export HOLD_SLACK_MARGIN = 25
+export SETUP_SLACK_MARGIN = 20
 export TOP_SDC_FILE = $(SDC_FILE)
 export TOP_PART_SLOW_LIB = $(PART_VIEWS)/bfc_part_slow.lib
 export TOP_PART_FAST_LIB = $(PART_VIEWS)/bfc_part_fast.lib

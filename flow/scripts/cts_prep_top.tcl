@@ -67,7 +67,7 @@ foreach pattern $clone_patterns {
     expr { [string match ICG* [[$inst getMaster] getName]] && [string match $pattern [$inst getName]] ? $inst : [continue] }
   }]
   if { [llength $gates] != 1 } {
-    utl::error FLW 940 "Clone pattern $pattern matches [llength $gates] clock gates, not one."
+    utl::error FLW 955 "Clone pattern $pattern matches [llength $gates] clock gates, not one."
   }
   set gate [lindex $gates 0]
   set output [[$gate findITerm GCLK] getNet]
@@ -129,7 +129,7 @@ foreach pattern $clone_patterns {
     lappend entries $entry
   }
   set ::top_macro_clocks $entries
-  utl::info FLW 941 "Clock gate [$gate getName] split into [llength $groups] clones over [llength $sinks] sinks."
+  utl::info FLW 956 "Clock gate [$gate getName] split into [llength $groups] clones over [llength $sinks] sinks."
 }
 if { [llength $clone_patterns] } {
   # The enable nets now reach every clone.

@@ -237,36 +237,81 @@ foreach gate $gates {
   utl::info FLW 932 "Added $count delay buffers ahead of the root gate of $partition."
 }
 
-# Port registers
-# Every register on a port path must be clocked within 45 ps of the mean. We
-# aim at 30 ps, so that routing has room, and give each early register delay
-# buffers of its own. Late ones are left where they are: moved up onto the
-# net above their leaf, they loaded long trunk nets and slowed whole leaves
-# by up to 220 ps.
-lassign [::clock_arrival::measure clk] name registers means
-set early {}
-dict for {name inst} [top_port_registers] {
-  set pin [top_clock_pin $inst]
+# Slow clock leaves
+# In run 14, 95 clock pins of the merge's gated trees reached 74 ps at TT
+# against 60, on leaves that spread 49 to 57 um. The placement estimate at
+# the slow corner, here, read 55 to 71 ps on those leaves, and every leaf
+# that sign-off read over 60 ps read over 48 ps here. A leaf whose slowest
+# clock pin estimates over 42 ps gets a second buffer, a copy of its own on
+# the same input net, which takes the half of its loads beyond the median of
+# the longer spread. Each buffer then stands amid its own loads.
+proc top_split_leaf { net index } {
+  set block [ord::get_db_block]
+  set driver [[$net getFirstOutput] getInst]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  set xs [lsort -integer [lmap load $loads { lindex $load 0 }]]
+  set ys [lsort -integer [lmap load $loads { lindex $load 1 }]]
+  set axis [expr { [lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1 }]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr { [llength $sorted] / 2 }]
+  set kept [lrange $sorted 0 [expr { $half - 1 }]]
+  set moved [lrange $sorted $half end]
+
+  set clone [odb::dbInst_create $block [$driver getMaster] clkbuf_leaf_split_$index]
+  set output [odb::dbNet_create $block clknet_leaf_split_$index]
+  $output setSigType CLOCK
+  [$clone findITerm A] connect [[$driver findITerm A] getNet]
+  [$clone findITerm Y] connect $output
+  foreach load $moved {
+    set iterm [lindex $load 2]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  foreach inst [list $driver $clone] group [list $kept $moved] {
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      incr sum_x [lindex $load 0]
+      incr sum_y [lindex $load 1]
+    }
+    $inst setLocation [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]
+    $inst setPlacementStatus PLACED
+  }
+}
+
+estimate_parasitics -placement
+set leaf_slews {}
+foreach pin [get_pins -hierarchical */CLK] {
   set iterm [sta::sta_to_db_pin $pin]
-  if { [$iterm getNet] == $branch || [$iterm getInst] in $enables } {
+  set net [$iterm getNet]
+  if { $net == "NULL" || $net == $branch } {
     continue
   }
-  set times [top_arrival $pin]
-  if { ![dict exists $times slow] } {
+  set slew [get_property $pin slew_max]
+  if { ![dict exists $leaf_slews $net] || $slew > [dict get $leaf_slews $net] } {
+    dict set leaf_slews $net $slew
+  }
+}
+set split 0
+dict for {net slew} $leaf_slews {
+  set driver [$net getFirstOutput]
+  if { $slew <= 42.0 || $driver == "NULL" } {
     continue
   }
-  set offset [expr { [dict get $times slow] - [dict get $means slow] }]
-  if { $offset < -30e-12 } {
-    dict lappend early [list [[$iterm getNet] getName] [expr { round(-$offset / $stage) }]] $iterm
+  if { ![regexp {^BUFx} [[[$driver getInst] getMaster] getName]] || [llength [$net getITerms]] < 3 } {
+    utl::warn FLW 953 [format "Clock leaf %s estimates %.1f ps and has no buffer to copy." [$net getName] $slew]
+    continue
   }
+  top_split_leaf $net $split
+  incr split
 }
-set index 0
-dict for {key loads} $early {
-  lassign $key net_name count
-  top_delay_chain $delay_cell $loads $count clk_port_delay_$index
-  incr index
-}
-utl::info FLW 934 "Port registers: [dict size $early] groups of early ones delayed."
+utl::info FLW 954 "Clock leaves split: $split over 42 ps at the slow corner."
 
 # Scan chains by leaf
 source [file join [file dirname [info script]] scan_reorder.tcl]
@@ -328,6 +373,192 @@ $out_input disconnect
 $out_input connect [[reorder_output $moved] getNet]
 utl::info FLW 936 [format "Chain 19 now ends on %s, %.1f um from the last enable flop." [$moved getName] \
   [expr { $best_distance / double($units) }]]
+
+# Port registers
+# They are judged after the reorder, which picks the last flop of each
+# chain, and that flop drives a scan_out port: in run 14 the reorder ended
+# chain 17 on u_clk_ctrl/stretch_q[3], 72 ps late at sign-off.
+# Every register on a port path must be clocked within 45 ps of the mean. We
+# aim at 30 ps, so that routing has room, and give each early register delay
+# buffers of its own.
+estimate_parasitics -placement
+lassign [::clock_arrival::measure clk] name registers means
+set early {}
+dict for {name inst} [top_port_registers] {
+  set pin [top_clock_pin $inst]
+  set iterm [sta::sta_to_db_pin $pin]
+  if { [$iterm getNet] == $branch || [$iterm getInst] in $enables } {
+    continue
+  }
+  set times [top_arrival $pin]
+  if { ![dict exists $times slow] } {
+    continue
+  }
+  set offset [expr { [dict get $times slow] - [dict get $means slow] }]
+  if { $offset < -30e-12 } {
+    dict lappend early [list [[$iterm getNet] getName] [expr { round(-$offset / $stage) }]] $iterm
+  }
+}
+set index 0
+dict for {key loads} $early {
+  lassign $key net_name count
+  top_delay_chain $delay_cell $loads $count clk_port_delay_$index
+  incr index
+}
+utl::info FLW 934 "Port registers: [dict size $early] groups of early ones delayed."
+
+# Late port registers move to an earlier leaf of their own tree. Moved up
+# onto the net above their own leaf instead, they loaded long trunk nets and
+# slowed whole leaves by up to 220 ps (run 08). In run 14 the tail of chain
+# 17 was 82 ps late here already, on a leaf of its own. A register over 30 ps
+# late goes to the nearest leaf that clocks registers within 15 ps of the
+# mean, hangs below the same clock gate, or the same free tree, and is driven
+# from within 25 um; the leaf gains one load and at most 25 um of wire. A
+# register with no such leaf stays, and is listed.
+proc top_clock_origin { net } {
+  while { 1 } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return port
+    }
+    set inst [$driver getInst]
+    if { ![regexp {^BUFx} [[$inst getMaster] getName]] } {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+estimate_parasitics -placement
+lassign [::clock_arrival::measure clk] name registers means
+set mean [dict get $means slow]
+set leaf_pins {}
+foreach inst [all_registers -cells] {
+  set pin [top_clock_pin $inst]
+  if { $pin eq "" } {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if { [$iterm getNet] == "NULL" || [[[$iterm getInst] getMaster] isBlock] } {
+    continue
+  }
+  dict lappend leaf_pins [$iterm getNet] $pin
+}
+set leaves {}
+dict for {net pins} $leaf_pins {
+  set driver [$net getFirstOutput]
+  set times [top_arrival [lindex $pins 0]]
+  if { $driver == "NULL" || ![dict exists $times slow] } {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] x y
+  lappend leaves [list $net [top_clock_origin $net] [expr { [dict get $times slow] - $mean }] $x $y]
+}
+set late_reach [expr { 25 * $units }]
+set moved 0
+dict for {name inst} [top_port_registers] {
+  set pin [top_clock_pin $inst]
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if { $net == $branch || [$iterm getInst] in $enables } {
+    continue
+  }
+  set times [top_arrival $pin]
+  if { ![dict exists $times slow] || [dict get $times slow] - $mean <= 30e-12 } {
+    continue
+  }
+  set origin [top_clock_origin $net]
+  lassign [[$iterm getInst] getLocation] x y
+  set best "NULL"
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf leaf_net leaf_origin offset leaf_x leaf_y
+    if { $leaf_net == $net || $leaf_origin ne $origin || abs($offset) > 15e-12 } {
+      continue
+    }
+    set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+    if { $distance > $late_reach } {
+      continue
+    }
+    if { $best == "NULL" || $distance < $best_distance } {
+      set best $leaf_net
+      set best_distance $distance
+    }
+  }
+  set late [format %.1f [expr { ([dict get $times slow] - $mean) * 1e12 }]]
+  if { $best == "NULL" } {
+    utl::warn FLW 949 "Port register $name is $late ps late and has no earlier leaf of its own tree near it."
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $best
+  incr moved
+  utl::info FLW 950 [format "Port register %s, %s ps late, moved to leaf %s %.1f um away." $name $late \
+    [$best getName] [expr { $best_distance / double($units) }]]
+}
+utl::info FLW 951 "Port registers: $moved late ones moved to earlier leaves."
+
+# Long scan links
+# Links between leaves can run the length of the spine: in run 14 one ran
+# 214 um from a flop's QN to the next one's SI and reached 562 ps of slew at
+# SS, and scan_in_buffer_16 drove 170 um. A link over 60 um gets a buffer
+# every 60 um or less, in front of its scan input only, on the straight line
+# between its ends. Both ends stand in the spine, which is a rectangle, so the
+# line does too; a point over a macro moves off it, to its nearest side, and
+# detailed placement legalizes the rest. The buffers add shift delay, which
+# the 5 ns shift clock has to spare, and hold repair sees them.
+set link_cell BUFx4_ASAP7_75t_L
+set link_step [expr { 60 * $units }]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc top_off_macros { x y boxes } {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if { $x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1 } {
+      continue
+    }
+    set sides [list [list [expr { $x - $x0 }] [expr { $x0 - 1000 }] $y] [list [expr { $x1 - $x }] [expr { $x1 + 1000 }] $y] \
+      [list [expr { $y - $y0 }] $x [expr { $y0 - 1000 }]] [list [expr { $y1 - $y }] $x [expr { $y1 + 1000 }]]]
+    lassign [lindex [lsort -real -index 0 $sides] 0] gap x y
+  }
+  return [list $x $y]
+}
+set links 0
+set link_buffers 0
+dict for {source inst} [reorder_successors $block] {
+  set output [reorder_output $source]
+  set input [reorder_input $inst]
+  lassign [$output getAvgXY] found x0 y0
+  lassign [$input getAvgXY] found x1 y1
+  set length [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
+  if { $length <= $link_step } {
+    continue
+  }
+  set count [expr { int(ceil(double($length) / $link_step)) - 1 }]
+  set net [$output getNet]
+  for { set index 1 } { $index <= $count } { incr index } {
+    set fraction [expr { double($index) / ($count + 1) }]
+    lassign [top_off_macros [expr { round($x0 + ($x1 - $x0) * $fraction) }] \
+      [expr { round($y0 + ($y1 - $y0) * $fraction) }] $macro_boxes] x y
+    set name scan_link_buf_${links}_$index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $link_cell] $name]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr link_buffers
+  }
+  $input disconnect
+  $input connect $net
+  incr links
+}
+utl::info FLW 952 "Long scan links: $links buffered with $link_buffers buffers."
 
 # Timing repair against the built tree
 set ::clock_tree_built 1
