@@ -160,6 +160,16 @@ is the detailed router's count. Records with the tool's lines are beside this ta
      - 0 (18,667 after the first pass)
      - 48,624
      - :doc:`14-top-route` (ed8ef94; RTL 3b83704)
+   * - 15
+     - top
+     - GDS, whole sign-off run
+     - -31.0 at global route (func estimate); -9.6 routed (sign-off)
+     - -0.07, -0.026
+     - -35.8 ps at global route (func estimate), -36.8 ps routed (sign-off, FF)
+     - 0
+     - 0 (18,414 after the first pass)
+     - 55,106
+     - :doc:`15-top-route` (17e51a3; RTL c2a705f)
 
 Runs 02 and 05 are the flow of the landing that added this table; the
 partition is the same in both, since the Booth setting applies to the top

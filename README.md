@@ -23,22 +23,24 @@ split after global route, and its whole sign-off run ended SIGNOFF PASS
 (commit c073e51). Its implementation figures still miss one target of our
 own: 55.3% utilization against 53 +- 2.
 
-The top is not signed off, but it now routes clean. Run 14 took it to GDS
-with the chains reordered there too (1,757 hold-named buffers against
-5,786), a lighter Gram-Schmidt end of the spine and the routed partition
-views at every stage. The detailed router ended with no violations after
-six passes. Sign-off without its DRC deck, bench, coverage and mutants
-leaves setup at -27.4 ps (the Gram-Schmidt MAC), hold at -33.4 ps, slew,
-clock slew and port skew misses, and registers whose next states do not
-match the RTL. `signoff/pending` lists each with its figure.
+The top is not signed off. Run 15 took it to GDS again with a new set of
+fixes in the flow: slow clock leaves split, long scan links buffered, late
+port registers moved or given a clock buffer of their own, and setup and
+hold repaired once more at global route. Its whole sign-off run (commit
+17e51a3) leaves setup at -9.6 ps on three endpoints, hold at -36.8 ps on
+24 endpoints at FF (`srs_store`'s `srs_ready` first), one clock pin at
+82.5 ps of slew against 60 and 30 data pins over the slew limit at SS.
+The registers now match the RTL, and no port register is beyond 45 ps of
+the mean. `signoff/pending` lists each miss with its figure.
 
 The RTL is not frozen. Since run 12 the Gram-Schmidt unit registers its
-reset locally (b35a771) and the merge keeps its packet buffers in a packed
-array (3b83704).
+reset locally (b35a771), the merge keeps its packet buffers in a packed
+array (3b83704), and the unit's `read_target_q` keeps its binary code in
+synthesis (c2a705f).
 
-![routed top level](runs/img/14-top-route.png)
+![routed top level](runs/img/15-top-route.png)
 
-*The routed top (run 14): the four partitions around the spine, the SRS
+*The routed top (run 15): the four partitions around the spine, the SRS
 macros in its south half and the Gram-Schmidt macro in the north.*
 
 Measured figures come from the runs in `runs/` (the run table names the
@@ -48,25 +50,25 @@ table. "Not run" means no run has measured it yet.
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
 | `clk` setup at SS, 5% OCV, 30 ps uncertainty, placed | WNS no worse than -45 ps | partition +76.4 ps (run 02); top +22.6 ps, TNS 0 (run 14's placement) | runs 02, 14 |
-| `clk` setup at SS, routed | WNS 0 | partition +27.8 ps (sign-off, passed); top -27.4 ps (sign-off), open | runs 13, 14 |
-| Hold at FF, routed | 0 | partition +14.9 ps (sign-off, passed); top -30.1 ps (sign-off, -33.4 ps at SS), open | runs 13, 14 |
-| Flat timing across the hierarchy | setup and hold met | func SS setup -27.4 ps, func FF hold -30.1 ps, shift FF hold -7.7 ps, open | run 14, flat timing check |
-| Port registers from the mean clock arrival (DR-9) | within 45 ps | top 72 ps at SS in sign-off (`stretch_q[3]`), two registers over, open | run 14 sign-off |
+| `clk` setup at SS, routed | WNS 0 | partition +27.8 ps (sign-off, passed); top -9.6 ps on 3 endpoints (sign-off), open | runs 13, 15 |
+| Hold at FF, routed | 0 | partition +14.9 ps (sign-off, passed); top -36.8 ps on 24 endpoints (sign-off, -12.1 ps at SS), open | runs 13, 15 |
+| Flat timing across the hierarchy | setup and hold met | func SS setup -9.6 ps, func FF hold -36.8 ps, shift FF hold -17.8 ps, open | run 15, flat timing check |
+| Port registers from the mean clock arrival (DR-9) | within 45 ps | top -16.4 to +41.3 ps at SS (flow's final report); sign-off passes | run 15 |
 | Sustained throughput, `symbol_cycles` | at most 39,245 | 27,648 | testbench `test=workload` |
 | Longest `tready` low at line rate, `ready_low_max` | stated, plan 631 | 595 (398 beats of source backlog) | testbench `test=workload` |
 | Weight refresh per group, `refresh_cycles` | at most 2,200 | 2,002; set ready 60,336 cycles after its last SRS estimate (limit 78,490) | testbench `test=workload` |
-| SLVT share of cells | at most 32% | partition 22.0% routed; top 18.6% placed | runs 13, 14 |
+| SLVT share of cells | at most 32% | partition 22.0% routed; top 14.4% routed | runs 13, 15 |
 | Partition outline and utilization | 2:1 at 53% | 94.608 x 190.080 um core (2.01), 52.2% placed, 55.3% routed, open | runs 02, 13 |
 | Channels between partitions | at most 12 um | 11.9 um | `scripts/check_floorplan.py` on the top floorplan |
 | Partition size | about 27,000 cells | 24,983 synthesized, 29,519 routed (with tree and hold buffers) | runs 01, 13 |
-| Top size | about 16,000 cells | 40,431 routed without buffers and ties, open | run 14, cell count check |
-| Design size | about 124,000 placed cells | 166,700, open | run 14, cell count check |
-| Line and branch coverage | 90% | top 99.6% and 98.4%, partition 100% and 99.5% | sign-off coverage check |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | top 28, 17; partition 27, 19 | `signoff --only mutants`, `doc/verification.rst` |
+| Top size | about 16,000 cells | 40,656 routed without buffers and ties, open | run 15, cell count check |
+| Design size | about 124,000 placed cells | 173,182, open | run 15, cell count check |
+| Line and branch coverage | 90% | top 99.6% and 98.4% (run 15 sign-off), partition 100% and 99.5% | sign-off coverage check |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | top 28, 17 (run 15 sign-off); partition 27, 19 | sign-off mutants check, `doc/verification.rst` |
 | Partition DRC, LVS, IR drop | clean, clean, 1% | 0 violations, clean, 0.22% | run 13 sign-off |
 | Partition power at TT | stated | 34.7 mW, 26.1 mW of it in the SRAMs | run 13 sign-off |
-| Top DRC, LVS, IR drop, idle power ratio | clean, clean, 2%, 15% | router clean, DRC deck not run; LVS clean; IR drop passes; idle power 8.7% (run 12) | run 14 sign-off, run 12 |
-| Power at TT | stated | top 166.6 mW with the four partitions (34.7 mW each) and the SRAMs | run 14 sign-off |
+| Top DRC, LVS, IR drop, idle power ratio | clean, clean, 2%, 15% | DRC deck clean (258 rules on 216 of the die's 1,080 windows, the deck's sample); LVS clean (metal traced to the pins, no LVS deck for the kit); IR drop 0.71% VDD, 0.73% VSS; idle power 8.7% (run 12) | run 15 sign-off, run 12 |
+| Power at TT | stated | top 166.8 mW with the four partitions (34.7 mW each) and the SRAMs | run 15 sign-off |
 
 ## What is closed and what is open
 
@@ -76,7 +78,8 @@ both levels, the self-checking testbench (twelve runs pass, mutant and
 coverage bars met), the steering restructure check, constraints for `func`
 and `shift` at both levels, and the partition from RTL to GDS, signed off
 (run 13) with four scan chains of 1,016 to 1,017 flops flushed by the scan
-shift simulation. The top routes clean (run 14), and its 21 chains were
+shift simulation. The top routes clean (run 15), its registers match the
+RTL in sign-off, its port registers meet DR-9, and its 21 chains were
 flushed on its routed netlist.
 
 Open:
@@ -84,22 +87,25 @@ Open:
 - The partition's utilization is 55.3% routed against our figure of
   53 +- 2, because its hold margin of 20 ps puts a buffer on most scan
   links (3,682 hold buffers).
-- The top (run 14) misses setup by 27 ps in the Gram-Schmidt MAC and hold
-  by 33 ps inside `srs_store`, which routing took from a 10 ps margin. The
-  slew misses are on scan links that the reorder made long and that the
-  top's global route does not repair, the clock slew misses on the merge's
-  gated trees since their double-spacing rule is cleared, and the port
-  skew on the reset stretcher (72 ps). The `rtl` check finds 1,060
-  registers whose next states differ, starting with a register in
-  `gs_unit` whose bits do not pair up. Its DRC deck and a whole sign-off run
-  were not run.
-- Global route of the top estimated 51 ps short on a merge clock gate's
-  enable, which `m_axis_lyr_tready` reaches without a register, since
-  synthesis made the output slice's load select a clock gate. Whether that
-  endpoint is among the 104 that miss in the routed top was not looked at.
+- The top (run 15) misses setup by 9.6 ps on three endpoints, from the
+  Gram-Schmidt unit's local reset to the enables of its gate clones. Hold
+  misses by up to 36.8 ps at FF on 24 endpoints: `srs_store`'s
+  `srs_ready`, whose setup leaves no room for a delay cell; `port_valid`;
+  and write data bits of the Gram-Schmidt SRAM, which asks for 50 ps of
+  both setup and hold. 30 pins exceed the slew limit at SS, most of them
+  `wgt_tx` drivers of long nets, since the top repairs no slew after
+  placement. The clock buffer that global route gave the reset stretcher's
+  last flop (the tail of scan chain 17) stands 118 um from it, and that
+  flop's clock edge takes 82.5 ps at TT against 60. Giving it and
+  `slot_timer`'s `strobe_q` an earlier clock after hold repair left a
+  17.8 ps hold miss in shift at FF in flat timing (`strobe_q` to the next
+  flop of its chain).
+- Global route of the top still estimates the merge clock gate's enable
+  from `m_axis_lyr_tready` 31 ps short (run 15), since synthesis made the
+  output slice's load select a clock gate; the routed top meets it.
 - The top is 2.5 times its planned cell count without buffers and ties
-  (40,431 routed against 16,000), almost all of it in the Gram-Schmidt unit,
-  and the whole design has 166,700 cells against about 124,000 (run 14).
+  (40,656 routed against 16,000), almost all of it in the Gram-Schmidt unit,
+  and the whole design has 173,182 cells against about 124,000 (run 15).
 - The ECO revision (early gate close for cell DTX) is specified but not
   built. Its sent-recently count is already in the base, and the bench checks
   its rule in every run.
