@@ -160,6 +160,8 @@ Our own checks (``make checks``, on the same databases)::
     PASS reset_x_rtl, reset_x_synth
     PASS scan_shift_part, scan_shift_top (21 chains shifted 2,503 cycles, PASS)
     FAIL floorplan_figures  partition utilization 55.3% (known); the top meets all nine of its targets
+    PASS idle_power         idle standard-cell power 8.9% of load (4.46 against 50.06 mW), at most 15%
+    FAIL cell_counts        top 39,961 synthesized and 40,656 routed without buffers and ties against 16,000; design 173,182 against 124,000
 
 The shift miss in flat timing comes from the late-register step of
 ``grt_top.tcl``: it runs after hold repair, so the earlier clock that it

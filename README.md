@@ -67,7 +67,7 @@ table. "Not run" means no run has measured it yet.
 | Mutants caught, all / control | 26 of 30, 14 of 20 | top 28, 17 (run 15 sign-off); partition 27, 19 | sign-off mutants check, `doc/verification.rst` |
 | Partition DRC, LVS, IR drop | clean, clean, 1% | 0 violations, clean, 0.22% | run 13 sign-off |
 | Partition power at TT | stated | 34.7 mW, 26.1 mW of it in the SRAMs | run 13 sign-off |
-| Top DRC, LVS, IR drop, idle power ratio | clean, clean, 2%, 15% | DRC deck clean (258 rules on 216 of the die's 1,080 windows, the deck's sample); LVS clean (metal traced to the pins, no LVS deck for the kit); IR drop 0.71% VDD, 0.73% VSS; idle power 8.7% (run 12) | run 15 sign-off, run 12 |
+| Top DRC, LVS, IR drop, idle power ratio | clean, clean, 2%, 15% | DRC deck clean (258 rules on 216 of the die's 1,080 windows, the deck's sample); LVS clean (metal traced to the pins, no LVS deck for the kit); IR drop 0.71% VDD, 0.73% VSS; idle power 8.9% of load (standard cells) | run 15 sign-off and idle power check |
 | Power at TT | stated | top 166.8 mW with the four partitions (34.7 mW each) and the SRAMs | run 15 sign-off |
 
 ## What is closed and what is open
