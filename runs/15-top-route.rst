@@ -131,7 +131,11 @@ the RTL, the deck found no violation (258 rules on 216 of the die's 1,080
 windows, the deck's sample), and every port register is within 45 ps of the
 mean. The rows are gone. ``levels`` failed because the partition's report
 predates c2a705f: ``rtl/top/gs_unit.sv`` is among the files that the
-partition's run reads, although the partition does not use it. What remains::
+partition's run reads, although the partition does not use it. A whole
+partition run afterwards (``signoff run signoff/bfc_part.toml -j 8``) ended
+SIGNOFF PASS again, its recorded figures unchanged, and ``levels`` then
+passed on its own (``--only levels --out build/signoff-top15-levels``).
+What remains::
 
     OPEN  slack        setup/func/SS: -0.009624 ns, u_gs_unit/local_rst_n$_DFF_P_/QN to u_gs_unit_u_core_gate_u_icg_clone_10/ENA; 3 of 19847 endpoints miss, by 0.02598 ns in all
                        hold/func/SS: -0.012115 ns, u_srs_store/group_full[13]$_SDFF_PP0_/QN to u_srs_store/srs_ready$_SDFF_PP0_/D; 2 of 19844 endpoints

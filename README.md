@@ -20,7 +20,8 @@ edge, which faces the spine.*
 The partition is signed off. Run 13 routed it again with its scan chains
 reordered by clock leaf after the tree and its largest scan enable nets
 split after global route, and its whole sign-off run ended SIGNOFF PASS
-(commit c073e51). Its implementation figures still miss one target of our
+(commit c073e51), and again on the same layout at e7a88d4. Its
+implementation figures still miss one target of our
 own: 55.3% utilization against 53 +- 2.
 
 The top is not signed off. Run 15 took it to GDS again with a new set of
