@@ -32,7 +32,7 @@ TOP_PART_VIEWS := $(addprefix $(WORK)/results/asap7/bfc_part/base/,bfc_part.lef 
 TOP_PART_GDS := $(WORK)/results/asap7/bfc_part/base/6_final.gds
 TOP_EARLY_ORFS = $(TOP_ORFS) PART_VIEWS=$(abspath $(TOP_PLACE_VIEWS_DIR))
 
-.PHONY: top-synth top-outline top-floorplan top-place top-report top-cts top-grt top-route top-final \
+.PHONY: top-synth top-outline top-floorplan top-place top-report top-cts top-grt top-route top-eco top-final \
   top-final-report
 top-synth: $(TOP_PART_PLACE_STAGE)
 	@$(call STAMP,top) $(STAMPS)/top-synth.stamp --in $(TOP_RTL) $(TOP_SDC) $(TOP_SETTINGS) flow/scripts/synth.tcl \
@@ -94,11 +94,22 @@ top-route: top-grt
 	  --text "$(DONT_USE_BASE)" "$(TOP_ROUTE_PASSES)" --out $(TOP_RESULTS)/5_route.odb -- \
 	  $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" $(TOP_ROUTE_PASSES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Post-route ECO (eco_top.tcl), in place of the stock density fill, which
+# does nothing on this platform: 5_route.odb in, 6_1_fill.odb out. It times
+# the typical corner too, since run 15 missed hold at TT by 27.6 ps.
+TOP_TYP_LIBS = $(TYP_LIBS) $(NLDM)/fakeram7_64x256.lib $(WORK)/results/asap7/bfc_part/base/bfc_part_typ.lib
+top-eco: top-route
+	@$(call STAMP,top) $(STAMPS)/top-eco.stamp --in $(STAMPS)/top-route.stamp $(TOP_SETTINGS) $(TOP_SDC) \
+	  flow/scripts/eco_top.tcl $(TOP_PART_VIEWS) $(WORK)/results/asap7/bfc_part/base/bfc_part_typ.lib \
+	  --text "$(DONT_USE_BASE)" --out $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc -- \
+	  bash -c '$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" CORNERS="slow typ fast" TYP_LIB_FILES="$(TOP_TYP_LIBS)" \
+	    $(TOP_ROUTE_PASSES) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_top.tcl RUN_LOG_NAME_STEM=5_4_eco run && $(TOP_ORFS) do-6_1_fill.sdc'
+
 # The GDS merges the partition's own, so that is an input here.
-top-final: top-route
-	@$(call STAMP,top) $(STAMPS)/top-final.stamp --in $(STAMPS)/top-route.stamp $(TOP_SETTINGS) $(TOP_PART_GDS) \
+top-final: top-eco
+	@$(call STAMP,top) $(STAMPS)/top-final.stamp --in $(STAMPS)/top-eco.stamp $(TOP_SETTINGS) $(TOP_PART_GDS) \
 	  --text "$(DONT_USE_BASE)" --out $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds -- \
-	  $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-finish do-gds
+	  $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-6_final.sdc do-6_report do-gds
 
 top-final-report: top-final
 	@$(call STAMP,top) $(STAMPS)/top-final-report.stamp --in $(STAMPS)/top-final.stamp flow/scripts/report_final.tcl \

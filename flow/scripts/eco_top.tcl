@@ -1,0 +1,451 @@
+# Top ECO on the routed database, before the final views
+#
+# Run 15 reached sign-off routed clean but with four kinds of miss left,
+# each on a few pins: hold on short paths whose endpoint had no setup room
+# (srs_ready, port_valid, Gram-Schmidt SRAM write data), slew on the long
+# weight nets to the four partitions, one late port register's clock slew
+# through a clock buffer 118 um away, and setup on three clock-gate enables.
+# Each round here extracts the routed layout with sign-off's rules and cut
+# resistances, times it in flow mode (scan_en and test_mode free, so shift
+# paths count too) at the slow, typical and fast corners, edits only what
+# misses, legalizes the new and changed cells alone, brings the global
+# route of their nets up to date, and routes the top again in detail. A
+# round that finds nothing to do ends the stage.
+#
+# Reads 5_route.odb, writes 6_1_fill.odb, in place of the stock density fill,
+# which does nothing on this platform.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+
+# The platform bars the HB delay cells (its DONT_USE takes every *xp* cell).
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set units [$block getDbUnitsPerMicron]
+
+# Margins, in ps. Setup and hold are judged against the same SDC as sign-off
+# (its uncertainty included), so a few ps cover the extraction of the nets
+# that an edit makes before they are routed.
+set eco_setup_margin 5.0
+set eco_hold_margin 8.0
+# A delay cell must leave this much setup slack at its pin, estimated before
+# its new net is routed.
+set eco_hold_setup_floor 10.0
+# Slew: the cell libraries' limit is 320 ps; a pin over 90% of it is repaired.
+set eco_slew_limit 288.0
+# Each round routes the whole top again (about an hour), so one is the default.
+set eco_rounds [expr { [info exists ::env(TOP_ECO_ROUNDS)] ? $::env(TOP_ECO_ROUNDS) : 1 }]
+
+# Cut resistances (ohms a cut), as sign-off's extraction sets them before
+# it extracts; the database's own values are put back before it is written.
+set eco_cuts {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+set eco_spef $::env(RESULTS_DIR)/5_4_eco.spef
+define_process_corner -ext_model_index 0 X
+
+proc eco_time {} {
+  set saved {}
+  dict for {layer ohms} $::eco_cuts {
+    set cut [$::tech findLayer $layer]
+    dict set saved $layer [$cut getResistance]
+    $cut setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::eco_spef
+  dict for {layer ohms} $saved {
+    [$::tech findLayer $layer] setResistance $ohms
+  }
+  set ::clock_tree_built 1
+  source $::env(TOP_SDC_FILE)
+  sta::set_analysis_type_cmd on_chip_variation
+  sta::set_gated_clk_checks_enabled 1
+  # The SPEF is read after the SDC, since an SDC that asks for clock
+  # arrivals leaves each net's reduced model behind, and once for each
+  # corner, since the others would otherwise keep no parasitics.
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::eco_spef
+  }
+}
+
+proc eco_summary { label } {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set slews [llength [eco_slew_pins]]
+  utl::info FLW 970 [format "ECO %s: worst setup %.1f ps, worst hold %.1f ps, %d pins over %.0f ps of slew." \
+    $label $setup $hold $slews $::eco_slew_limit]
+  return [list $setup $hold $slews]
+}
+
+# Data pins whose slew at any corner is over the ECO's limit
+proc eco_slew_pins {} {
+  set pins {}
+  foreach pin [get_pins -hierarchical *] {
+    set slew [get_property $pin slew_max]
+    if { $slew ne "" && $slew > $::eco_slew_limit && ![get_property $pin is_clock] } {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if { $net != "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} } {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+# The worst slew over the pins of a net
+proc eco_net_slew { net } {
+  set worst 0.0
+  foreach pin [eco_net_pins $net] {
+    set worst [expr { max($worst, [get_property $pin slew_max]) }]
+  }
+  return $worst
+}
+
+# The pins of a net, for the timer
+proc eco_net_pins { net } {
+  lmap iterm [$net getITerms] { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+}
+
+# Cells edited in this round; their nets are routed again.
+set eco_touched {}
+proc eco_touch { inst } {
+  dict set ::eco_touched $inst 1
+}
+
+# Sizes of one function, smallest first, from the same Vt library
+proc eco_stronger { inst } {
+  set master [[$inst getMaster] getName]
+  if { ![regexp {^([A-Za-z0-9]+?)x([0-9p]+)(f?)_ASAP7_75t_([A-Z]+)$} $master -> family size fast vt] } {
+    return {}
+  }
+  set sizes {}
+  foreach cell [get_lib_cells */${family}x*_ASAP7_75t_$vt] {
+    set name [get_name $cell]
+    if { [regexp "^${family}x(\[0-9p\]+)(f?)_ASAP7_75t_$vt\$" $name -> other] } {
+      set value [string map {p .} $other]
+      if { $value > [string map {p .} $size] } {
+        lappend sizes [list $value $name]
+      }
+    }
+  }
+  return [lmap entry [lsort -real -index 0 $sizes] { lindex $entry 1 }]
+}
+
+# 1. Port registers' own clock buffers stand beside the leaf they copy, which
+# left u_clk_ctrl/stretch_q[3] at the end of a 118 um clock wire (clock slew
+# 82.5 ps at TT against 60, run 15). Such a buffer moves to the midpoint
+# between its driver and its register, which halves each wire.
+proc eco_port_clocks {} {
+  set moved 0
+  foreach inst [$::block getInsts] {
+    if { ![string match clkbuf_port_* [$inst getName]] } {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set input [[$inst findITerm A] getNet]
+    set sinks [lmap iterm [$output getITerms] { expr { [$iterm getIoType] eq "INPUT" ? $iterm : [continue] } }]
+    set driver [$input getFirstOutput]
+    if { [llength $sinks] != 1 || $driver == "NULL" } {
+      continue
+    }
+    lassign [[[lindex $sinks 0] getInst] getLocation] sink_x sink_y
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    lassign [$inst getLocation] x y
+    set distance [expr { (abs($sink_x - $x) + abs($sink_y - $y)) / double($::units) }]
+    if { $distance <= 40.0 } {
+      continue
+    }
+    set mid_x [expr { ($sink_x + $driver_x) / 2 }]
+    set mid_y [expr { ($sink_y + $driver_y) / 2 }]
+    $inst setLocation $mid_x $mid_y
+    eco_touch $inst
+    incr moved
+    utl::info FLW 971 [format "Clock buffer %s, %.1f um from its register, moved to %.1f %.1f." [$inst getName] \
+      $distance [expr { $mid_x / double($::units) }] [expr { $mid_y / double($::units) }]]
+  }
+  return $moved
+}
+
+# 2. Setup by sizing and threshold swaps alone, with no new buffers
+proc eco_setup {} {
+  if { [sta::time_sta_ui [sta::worst_slack_cmd max]] >= $::eco_setup_margin } {
+    return 0
+  }
+  set before [dict create]
+  foreach inst [$::block getInsts] {
+    dict set before $inst [[$inst getMaster] getName]
+  }
+  repair_timing -setup -setup_margin $::eco_setup_margin -skip_buffering -skip_gate_cloning \
+    -skip_pin_swap -skip_buffer_removal -skip_last_gasp
+  set changed 0
+  dict for {inst master} $before {
+    if { [[$inst getMaster] getName] ne $master } {
+      eco_touch $inst
+      incr changed
+    }
+  }
+  utl::info FLW 972 "Setup: $changed cells resized."
+  return $changed
+}
+
+# 3. Slew: a driver over the limit takes the next size up of its own kind
+# until every pin of its net is within it. The weight nets from u_wgt_tx
+# reach all four partitions (about 400 um) on an INVx2 or INVx3.
+proc eco_slew {} {
+  set drivers {}
+  foreach pin [eco_slew_pins] {
+    set dnet [[sta::sta_to_db_pin $pin] getNet]
+    set driver [$dnet getFirstOutput]
+    if { $driver != "NULL" } {
+      dict set drivers [$driver getInst] $dnet
+    }
+  }
+  set resized 0
+  dict for {inst dnet} $drivers {
+    set from [[$inst getMaster] getName]
+    set best $from
+    set best_slew [eco_net_slew $dnet]
+    foreach master [eco_stronger $inst] {
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
+      set worst [eco_net_slew $dnet]
+      if { $worst < $best_slew } {
+        set best $master
+        set best_slew $worst
+      }
+      if { $worst <= $::eco_slew_limit } {
+        break
+      }
+    }
+    # With no size within the limit, the one with the least slew stays.
+    if { [[$inst getMaster] getName] ne $best } {
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$best] 0]
+    }
+    if { $best eq $from } {
+      utl::warn FLW 974 [format "Slew: %s %s has no larger size with less slew, %.1f ps." [$inst getName] $from $best_slew]
+      continue
+    }
+    eco_touch $inst
+    incr resized
+    utl::info FLW 973 [format "Slew: %s %s -> %s, worst pin %.1f ps." [$inst getName] $from $best $best_slew]
+  }
+  return $resized
+}
+
+# 4. Hold: delay cells in front of the last pin of the worst short path that
+# leaves setup room for them. Run 15 put them at the endpoint alone and left
+# srs_ready, whose own setup slack was 20 ps, although the pin two gates
+# back had 720 ps. Each cell is the smallest that covers the shortfall at
+# the fast corner, where it gains least. Gains at the fast corner and setup
+# costs at the slow one, in ps, as measured on run 15's routed layout before
+# u_srs_store/_4898_/A1 with early and late derates (hold gains of 11, 18, 26
+# and 35 ps at FF, 23, 37, 54 and 71 at SS); the cost adds the late derate
+# and a tenth.
+set eco_hold_cells {
+  HB1xp67_ASAP7_75t_R 11 30
+  HB2xp67_ASAP7_75t_R 18 45
+  HB3xp67_ASAP7_75t_R 26 65
+  HB4xp67_ASAP7_75t_R 35 85
+}
+set eco_hold_count 0
+
+# Take a delay cell out again: its load goes back on the cell's input net.
+proc eco_unbuffer { buffer } {
+  set name [$buffer getName]
+  set input [get_full_name [get_nets -of_objects [get_pins $name/A]]]
+  set output [get_nets -of_objects [get_pins $name/Y]]
+  set loads [lmap pin [get_pins -of_objects $output] { expr { [get_property $pin direction] eq "input" ? $pin : [continue] } }]
+  foreach load $loads {
+    disconnect_pin [get_full_name $output] $load
+    connect_pin $input $load
+  }
+  delete_instance $name
+  delete_net [get_full_name $output]
+}
+
+proc eco_hold {} {
+  set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $::eco_hold_margin]
+  # scan_en and test_mode are static in both sign-off modes; the flow times
+  # them only to keep their fanout trees in shape.
+  set endpoints {}
+  foreach path $paths {
+    if { [get_full_name [get_property $path startpoint]] in {scan_en test_mode} } {
+      continue
+    }
+    lappend endpoints [get_property $path endpoint]
+  }
+  set cells 0
+  set left 0
+  foreach endpoint $endpoints {
+    for { set step 0 } { $step < 4 } { incr step } {
+      set path [lindex [find_timing_paths -to $endpoint -path_delay min] 0]
+      set slack [get_property $path slack]
+      if { $slack >= $::eco_hold_margin
+           || [get_full_name [get_property $path startpoint]] in {scan_en test_mode} } {
+        break
+      }
+      set need [expr { $::eco_hold_margin - $slack }]
+      set choice {}
+      foreach {cell gain cost} $::eco_hold_cells {
+        set choice [list $cell $cost]
+        if { $gain >= $need } {
+          break
+        }
+      }
+      lassign $choice cell cost
+      # The cell goes in front of the pin nearest the endpoint where setup
+      # still holds with it in place. Its delay depends on what it drives:
+      # an HB1xp67 takes about 94 ps at SS in front of an SRAM input (5 fF),
+      # three times its cost in front of a gate. So each pin is tried in
+      # place, and the cell taken out again where setup fails.
+      set placed 0
+      foreach point [lreverse [get_property $path points]] {
+        set pin [get_property $point pin]
+        if { [get_property $pin direction] ne "input" || [get_property $pin is_port] } {
+          continue
+        }
+        set setup [get_property $pin slack_max]
+        if { $setup ne "INF" && $setup < $cost + $::eco_hold_setup_floor } {
+          continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if { [[$iterm getNet] getSigType] eq "CLOCK" } {
+          continue
+        }
+        set name eco_hold_${::eco_round}_$::eco_hold_count
+        insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
+          -buffer_name $name -net_name ${name}_net
+        incr ::eco_hold_count
+        # insert_buffer puts the hierarchy in front of the name and a number
+        # after it, so the new cell is found as the pin's driver.
+        set buffer [[[$iterm getNet] getFirstOutput] getInst]
+        set setup [get_property $pin slack_max]
+        if { $setup ne "INF" && $setup < $::eco_hold_setup_floor } {
+          eco_unbuffer $buffer
+          continue
+        }
+        eco_touch $buffer
+        eco_touch [$iterm getInst]
+        incr cells
+        set placed 1
+        utl::info FLW 976 [format "Hold at %s: %.1f ps, %s before %s, setup there %.1f ps." \
+          [get_full_name $endpoint] $slack $cell [get_full_name $pin] $setup]
+        break
+      }
+      if { !$placed } {
+        utl::warn FLW 975 [format "Hold at %s: %.1f ps, and no pin of its path keeps setup with %s in front." \
+          [get_full_name $endpoint] $slack $cell]
+        incr left
+        break
+      }
+    }
+  }
+  utl::info FLW 977 "Hold: [llength $endpoints] endpoints under $::eco_hold_margin ps, $cells delay cells, $left left."
+  return $cells
+}
+
+# Legalize the new and changed cells alone, then route their nets again.
+proc eco_route {} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if { ![dict exists $::eco_touched $inst] && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  global_connect
+  set nets {}
+  dict for {inst -} $::eco_touched {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+        dict set nets $net 1
+      }
+    }
+  }
+  dict for {net -} $nets {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 978 "[dict size $::eco_touched] cells moved or changed, on [dict size $nets] nets."
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  # The detailed router takes the guides of every net and routes them all
+  # again: with the other nets' wires left in place, its first pass in run
+  # 16's first try had 720,151 violations at 40% (the original route: 3,847)
+  # and was stopped. So every signal wire goes, once global route has
+  # brought the guides of the changed nets up to date.
+  foreach net [$::block getNets] {
+    if { [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set arguments {}
+  foreach {variable flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer
+                           DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
+    if { [info exists ::env($variable)] && $::env($variable) ne "" } {
+      lappend arguments $flag $::env($variable)
+    }
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 {*}$arguments
+}
+
+# Timing between the steps. This also brings the timer up to date after the
+# edits: in one trial without it, the worst setup read -938.8 ps after the
+# hold step and -3.1 ps with it.
+proc eco_note { label } {
+  utl::info FLW 979 [format "ECO, %s: worst setup %.1f ps, worst hold %.1f ps." $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+set eco_round 0
+eco_time
+eco_summary start
+while { $eco_round < $eco_rounds } {
+  set eco_touched {}
+  remove_fillers
+  global_route -start_incremental
+  set edits 0
+  if { $eco_round == 0 } {
+    incr edits [eco_port_clocks]
+  }
+  incr edits [eco_setup]
+  eco_note "after setup"
+  incr edits [eco_slew]
+  eco_note "after slew"
+  incr edits [eco_hold]
+  eco_note "after hold"
+  if { [info exists ::env(TOP_ECO_DRY)] } {
+    eco_summary "dry round, new nets unextracted"
+    set vertex [sta::worst_slack_vertex max]
+    catch { puts "worst vertex [get_full_name [$vertex pin]]" }
+    catch { report_checks -through [$vertex pin] -path_delay max -digits 1 -fields {slew cap} }
+    report_worst_slack -max -digits 1
+    report_check_types -max_delay -violators -format end -max_count 5
+    report_check_types -clock_gating_setup -violators -max_count 5
+    report_checks -path_delay max -fields {slew cap fanout} -digits 1 -group_path_count 3
+    report_checks -path_delay min -fields {slew cap fanout} -digits 1
+    exit
+  }
+  if { $edits == 0 } {
+    global_route -end_incremental
+    filler_placement $::env(FILL_CELLS)
+    break
+  }
+  eco_route
+  filler_placement $::env(FILL_CELLS)
+  incr eco_round
+  eco_time
+  eco_summary "round $eco_round"
+}
+check_placement
+if { ![design_is_routed] } {
+  error "ECO left unrouted nets."
+}
+file delete $eco_spef
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
