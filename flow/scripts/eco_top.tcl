@@ -440,12 +440,20 @@ while { $eco_round < $eco_rounds } {
   eco_route
   filler_placement $::env(FILL_CELLS)
   incr eco_round
+  # The database is written before it is extracted again: extract_parasitics
+  # drops the router's patches, and run 16 was written after it, with 11,427
+  # M2 minimum area violations and 17 shapes missing from its GDS at sign-off.
+  check_placement
+  if { ![design_is_routed] } {
+    error "ECO left unrouted nets."
+  }
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   eco_time
   eco_summary "round $eco_round"
 }
-check_placement
-if { ![design_is_routed] } {
-  error "ECO left unrouted nets."
+# With nothing changed, the routed database goes on as it came, since the
+# extraction at the start has dropped the patches of the one in memory.
+if { $eco_round == 0 } {
+  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
 }
 file delete $eco_spef
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
