@@ -170,6 +170,16 @@ is the detailed router's count. Records with the tool's lines are beside this ta
      - 0 (18,414 after the first pass)
      - 55,106
      - :doc:`15-top-route` (17e51a3; RTL c2a705f)
+   * - 16
+     - top
+     - post-route ECO on run 15, GDS, whole sign-off run
+     - -4.0 routed (sign-off)
+     - -0.012
+     - -12.9 ps routed (sign-off, FF)
+     - 0
+     - 0 (18,224 after the first pass); sign-off's routing and DRC checks fail on the dropped patches
+     - 55,204
+     - :doc:`16-top-eco` (9aa05c8; RTL c2a705f)
 
 Runs 02 and 05 are the flow of the landing that added this table; the
 partition is the same in both, since the Booth setting applies to the top

@@ -24,24 +24,26 @@ split after global route, and its whole sign-off run ended SIGNOFF PASS
 implementation figures still miss one target of our
 own: 55.3% utilization against 53 +- 2.
 
-The top is not signed off. Run 15 took it to GDS again with a new set of
-fixes in the flow: slow clock leaves split, long scan links buffered, late
-port registers moved or given a clock buffer of their own, and setup and
-hold repaired once more at global route. Its whole sign-off run (commit
-17e51a3) leaves setup at -9.6 ps on three endpoints, hold at -36.8 ps on
-24 endpoints at FF (`srs_store`'s `srs_ready` first), one clock pin at
-82.5 ps of slew against 60 and 30 data pins over the slew limit at SS.
-The registers now match the RTL, and no port register is beyond 45 ps of
-the mean. `signoff/pending` lists each miss with its figure.
+The top is not signed off. Run 16 put run 15's routed top through a new
+post-route ECO stage (`top-eco`): hold delay cells on the short paths
+rather than at their endpoints, larger drivers for the long weight nets,
+the late port registers' clock buffers moved to the middle of their wires,
+and setup repaired by sizing, then the whole top routed again. Its whole
+sign-off run (commit 9aa05c8) leaves setup at -4.0 ps on four endpoints
+and hold at -12.9 ps at FF on four; slew, clock slew and port skew now
+pass. It also failed routing, DRC and LVS, which run 15 had passed: the stage
+wrote its database after its closing extraction, which drops the router's
+patches. Commit ccc113b writes it before; that fix has not been through
+sign-off yet. `signoff/pending` lists each miss with its figure.
 
 The RTL is not frozen. Since run 12 the Gram-Schmidt unit registers its
 reset locally (b35a771), the merge keeps its packet buffers in a packed
 array (3b83704), and the unit's `read_target_q` keeps its binary code in
 synthesis (c2a705f).
 
-![routed top level](runs/img/15-top-route.png)
+![routed top level](runs/img/16-top-eco.png)
 
-*The routed top (run 15): the four partitions around the spine, the SRS
+*The routed top (run 16): the four partitions around the spine, the SRS
 macros in its south half and the Gram-Schmidt macro in the north.*
 
 Measured figures come from the runs in `runs/` (the run table names the
@@ -51,25 +53,25 @@ table. "Not run" means no run has measured it yet.
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
 | `clk` setup at SS, 5% OCV, 30 ps uncertainty, placed | WNS no worse than -45 ps | partition +76.4 ps (run 02); top +22.6 ps, TNS 0 (run 14's placement) | runs 02, 14 |
-| `clk` setup at SS, routed | WNS 0 | partition +27.8 ps (sign-off, passed); top -9.6 ps on 3 endpoints (sign-off), open | runs 13, 15 |
-| Hold at FF, routed | 0 | partition +14.9 ps (sign-off, passed); top -36.8 ps on 24 endpoints (sign-off, -12.1 ps at SS), open | runs 13, 15 |
-| Flat timing across the hierarchy | setup and hold met | func SS setup -9.6 ps, func FF hold -36.8 ps, shift FF hold -17.8 ps, open | run 15, flat timing check |
-| Port registers from the mean clock arrival (DR-9) | within 45 ps | top -16.4 to +41.3 ps at SS (flow's final report); sign-off passes | run 15 |
+| `clk` setup at SS, routed | WNS 0 | partition +27.8 ps (sign-off, passed); top -4.0 ps on 4 endpoints (sign-off), open | runs 13, 16 |
+| Hold at FF, routed | 0 | partition +14.9 ps (sign-off, passed); top -12.9 ps on 4 endpoints (sign-off; SS and TT pass), open | runs 13, 16 |
+| Flat timing across the hierarchy | setup and hold met | func SS setup -4.0 ps, func FF hold -12.9 ps, shift FF hold -5.3 ps, open | run 16, flat timing check |
+| Port registers from the mean clock arrival (DR-9) | within 45 ps | top -17.3 to +45.0 ps at SS (flow's final report); sign-off passes | run 16 |
 | Sustained throughput, `symbol_cycles` | at most 39,245 | 27,648 | testbench `test=workload` |
 | Longest `tready` low at line rate, `ready_low_max` | stated, plan 631 | 595 (398 beats of source backlog) | testbench `test=workload` |
 | Weight refresh per group, `refresh_cycles` | at most 2,200 | 2,002; set ready 60,336 cycles after its last SRS estimate (limit 78,490) | testbench `test=workload` |
-| SLVT share of cells | at most 32% | partition 22.0% routed; top 14.4% routed | runs 13, 15 |
+| SLVT share of cells | at most 32% | partition 22.0% routed; top 14.4% routed | runs 13, 16 |
 | Partition outline and utilization | 2:1 at 53% | 94.608 x 190.080 um core (2.01), 52.2% placed, 55.3% routed, open | runs 02, 13 |
 | Channels between partitions | at most 12 um | 11.9 um | `scripts/check_floorplan.py` on the top floorplan |
 | Partition size | about 27,000 cells | 24,983 synthesized, 29,519 routed (with tree and hold buffers) | runs 01, 13 |
-| Top size | about 16,000 cells | 40,656 routed without buffers and ties, open | run 15, cell count check |
-| Design size | about 124,000 placed cells | 173,182, open | run 15, cell count check |
-| Line and branch coverage | 90% | top 99.6% and 98.4% (run 15 sign-off), partition 100% and 99.5% | sign-off coverage check |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | top 28, 17 (run 15 sign-off); partition 27, 19 | sign-off mutants check, `doc/verification.rst` |
+| Top size | about 16,000 cells | 40,656 routed without buffers and ties, open | runs 15 and 16, cell count check |
+| Design size | about 124,000 placed cells | 173,280, open | run 16, cell count check |
+| Line and branch coverage | 90% | top 99.6% and 98.4% (run 16 sign-off), partition 100% and 99.5% | sign-off coverage check |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | top 28, 17 (run 16 sign-off); partition 27, 19 | sign-off mutants check, `doc/verification.rst` |
 | Partition DRC, LVS, IR drop | clean, clean, 1% | 0 violations, clean, 0.22% | run 13 sign-off |
 | Partition power at TT | stated | 34.7 mW, 26.1 mW of it in the SRAMs | run 13 sign-off |
-| Top DRC, LVS, IR drop, idle power ratio | clean, clean, 2%, 15% | DRC deck clean (258 rules on 216 of the die's 1,080 windows, the deck's sample); LVS clean (metal traced to the pins, no LVS deck for the kit); IR drop 0.71% VDD, 0.73% VSS; idle power 8.9% of load (standard cells) | run 15 sign-off and idle power check |
-| Power at TT | stated | top 166.8 mW with the four partitions (34.7 mW each) and the SRAMs | run 15 sign-off |
+| Top DRC, LVS, IR drop, idle power ratio | clean, clean, 2%, 15% | run 16 fails DRC (39,165 V1 enclosure and 3,461 corner spacing markers on the deck's sample of 216 of 1,080 windows) after its ECO stage dropped the router's patches, and LVS (17 M2 shapes missing from the GDS, cause not yet known); run 15 was clean in both. IR drop 0.71% VDD, 0.73% VSS; idle power 8.9% of load (standard cells) | runs 15 and 16 sign-off, idle power check |
+| Power at TT | stated | top 166.8 mW with the four partitions (34.7 mW each) and the SRAMs | run 16 sign-off |
 
 ## What is closed and what is open
 
@@ -79,28 +81,34 @@ both levels, the self-checking testbench (twelve runs pass, mutant and
 coverage bars met), the steering restructure check, constraints for `func`
 and `shift` at both levels, and the partition from RTL to GDS, signed off
 (run 13) with four scan chains of 1,016 to 1,017 flops flushed by the scan
-shift simulation. The top routes clean (run 15), its registers match the
-RTL in sign-off, its port registers meet DR-9, and its 21 chains were
-flushed on its routed netlist.
+shift simulation. The top's registers match the RTL in sign-off, its port
+registers meet DR-9, its slew and clock slew pass since run 16's ECO, and
+its 21 chains were flushed on its routed netlist.
 
 Open:
 
 - The partition's utilization is 55.3% routed against our figure of
   53 +- 2, because its hold margin of 20 ps puts a buffer on most scan
   links (3,682 hold buffers).
-- The top (run 15) misses setup by 9.6 ps on three endpoints, from the
-  Gram-Schmidt unit's local reset to the enables of its gate clones. Hold
-  misses by up to 36.8 ps at FF on 24 endpoints: `srs_store`'s
-  `srs_ready`, whose setup leaves no room for a delay cell; `port_valid`;
-  and write data bits of the Gram-Schmidt SRAM, which asks for 50 ps of
-  both setup and hold. 30 pins exceed the slew limit at SS, most of them
-  `wgt_tx` drivers of long nets, since the top repairs no slew after
-  placement. The clock buffer that global route gave the reset stretcher's
-  last flop (the tail of scan chain 17) stands 118 um from it, and that
-  flop's clock edge takes 82.5 ps at TT against 60. Giving it and
-  `slot_timer`'s `strobe_q` an earlier clock after hold repair left a
-  17.8 ps hold miss in shift at FF in flat timing (`strobe_q` to the next
-  flop of its chain).
+- The top (run 16) misses setup by 4.0 ps on four endpoints: the
+  Gram-Schmidt unit's local reset to the enables of three of its gate
+  clones, whose path spends 55 ps in two long wires of the reset's buffer
+  tree, and one SRAM write data bit behind two of the ECO's delay cells.
+  Hold misses by 12.9 ps at FF on four endpoints: `srs_ready`, whose many
+  short paths from `group_full` took four delay cells, the most the ECO
+  gives one endpoint in a round, and left one; and the three reset
+  stretcher flops fed by `stretch_q[3]`, whose own clock buffer, moved to
+  the middle of its wire, now clocks it 100 ps ahead of them at FF. Flat
+  timing shows the same, and 5.3 ps of hold in shift at FF.
+- Run 16's sign-off failed routing (11,427 M2 minimum area and 5,108
+  corner spacing violations), DRC (39,165 V1 enclosure markers and 3,461
+  corner spacing markers on the deck's sample) and LVS (17 database shapes
+  on M2 missing from the GDS), which run 15 passed. Its ECO stage wrote the
+  database after its closing extraction, which drops the router's patches;
+  ccc113b writes it first, not yet through sign-off. Whether the 17
+  missing shapes have the same cause is not known yet.
+- Each ECO round routes the whole top again (about an hour), since the
+  detailed router re-routes every net with a guide.
 - Global route of the top still estimates the merge clock gate's enable
   from `m_axis_lyr_tready` 31 ps short (run 15), since synthesis made the
   output slice's load select a clock gate; the routed top meets it.
