@@ -180,6 +180,16 @@ is the detailed router's count. Records with the tool's lines are beside this ta
      - 0 (18,224 after the first pass); sign-off's routing and DRC checks fail on the dropped patches
      - 55,204
      - :doc:`16-top-eco` (9aa05c8; RTL c2a705f)
+   * - 17
+     - top
+     - the ECO again, database written before extraction; sign-off partly read
+     - -4.0 routed (sign-off)
+     - -0.012
+     - -12.9 ps routed (sign-off, FF)
+     - 0
+     - 0; sign-off's routing and LVS checks pass
+     - 55,204
+     - :doc:`17-top-eco` (ccc113b; RTL c2a705f)
 
 Runs 02 and 05 are the flow of the landing that added this table; the
 partition is the same in both, since the Booth setting applies to the top

@@ -33,8 +33,11 @@ sign-off run (commit 9aa05c8) leaves setup at -4.0 ps on four endpoints
 and hold at -12.9 ps at FF on four; slew, clock slew and port skew now
 pass. It also failed routing, DRC and LVS, which run 15 had passed: the stage
 wrote its database after its closing extraction, which drops the router's
-patches. Commit ccc113b writes it before; that fix has not been through
-sign-off yet. `signoff/pending` lists each miss with its figure.
+patches. Commit ccc113b writes it before. Run 17, the same stage at
+ccc113b on the same input (the same edits and timing), passes sign-off's
+routing, LVS, slew and clock checks; its DRC check had not finished when
+this was written, and its run is not recorded. `signoff/pending` lists
+each miss with its figure.
 
 The RTL is not frozen. Since run 12 the Gram-Schmidt unit registers its
 reset locally (b35a771), the merge keeps its packet buffers in a packed
@@ -105,8 +108,8 @@ Open:
   corner spacing markers on the deck's sample) and LVS (17 database shapes
   on M2 missing from the GDS), which run 15 passed. Its ECO stage wrote the
   database after its closing extraction, which drops the router's patches;
-  ccc113b writes it first, not yet through sign-off. Whether the 17
-  missing shapes have the same cause is not known yet.
+  ccc113b writes it first. Run 17 (ccc113b) passes routing and LVS, the
+  17 shapes included; its DRC result is still to come.
 - Each ECO round routes the whole top again (about an hour), since the
   detailed router re-routes every net with a guide.
 - Global route of the top still estimates the merge clock gate's enable
