@@ -31,5 +31,20 @@ So writing the database before the extraction brings back the router's
 patches, and with them the 17 M2 shapes that run 16's GDS lacked. Both
 rows are gone. Lock, placement, size, design, grid, structure, parasitics,
 corners, crossings, exceptions, constrained, sdc, coverage, macros and
-power had passed too. DRC, equivalence, gate simulation, the bench, the
-mutants and the rest of the run had not finished.
+power had passed too.
+
+The run went on until the session that started it ended, about 50 minutes
+in, and was stopped then. Its log (read afterwards) shows these items
+finished as well::
+
+    PASS  bench        16 of 16
+    PASS  equiv        6 of 6
+    PASS  ir           2 of 2
+    PASS  gatesim      24 of 24
+    PASS  rtl          7 of 7
+    PASS  mutants      2 of 2 (the same five survivors as run 16)
+
+DRC had not finished: 102 of its 216 sampled windows had a report, 8 more
+had started, and the run left no ``report.json``. DRC on the ECO stage's route
+is judged in run 18, and the two DRC rows of ``signoff/pending`` stay until
+then.

@@ -182,7 +182,7 @@ is the detailed router's count. Records with the tool's lines are beside this ta
      - :doc:`16-top-eco` (9aa05c8; RTL c2a705f)
    * - 17
      - top
-     - the ECO again, database written before extraction; sign-off partly read
+     - the ECO again, database written before extraction; sign-off stopped before its DRC ended
      - -4.0 routed (sign-off)
      - -0.012
      - -12.9 ps routed (sign-off, FF)
