@@ -31,12 +31,24 @@ set units [$block getDbUnitsPerMicron]
 set eco_setup_margin 5.0
 set eco_hold_margin 8.0
 # A delay cell must leave this much setup slack at its pin, estimated before
-# its new net is routed.
-set eco_hold_setup_floor 10.0
+# its new net is routed. Run 17 took a second HB1xp67 in front of
+# u_gs_unit/_10832_/B at 17.1 ps by this estimate, and sign-off read -3.1 ps
+# at u_gs_unit/u_work/u_macro/wd_in[114] behind it: the new nets' wires and
+# the moved cells cost about 20 ps there.
+set eco_hold_setup_floor 25.0
+# Delay cells for one endpoint in one round. Run 17 gave srs_ready four
+# HB4xp67, each in front of another input of the cone into it, and each
+# gained 3 to 6 ps (-36.8 to -23.0 ps); sign-off read -12.9 ps.
+set eco_hold_steps 8
 # Slew: the cell libraries' limit is 320 ps; a pin over 90% of it is repaired.
 set eco_slew_limit 288.0
-# Each round routes the whole top again (about an hour), so one is the default.
-set eco_rounds [expr { [info exists ::env(TOP_ECO_ROUNDS)] ? $::env(TOP_ECO_ROUNDS) : 1 }]
+# Each round routes the whole top again (about an hour). The first round's
+# own new nets are timed before they are routed, and its clock moves change
+# the timing of registers beside them (run 17: the moved buffer of
+# u_clk_ctrl/stretch_q[3] clocked it 100 ps earlier at FF, and the three
+# stretcher flops it feeds missed hold by up to 5.3 ps), so a second round
+# judges the first on a fresh extraction.
+set eco_rounds [expr { [info exists ::env(TOP_ECO_ROUNDS)] ? $::env(TOP_ECO_ROUNDS) : 2 }]
 
 # Cut resistances (ohms a cut), as sign-off's extraction sets them before
 # it extracts; the database's own values are put back before it is written.
@@ -106,8 +118,10 @@ proc eco_net_pins { net } {
   lmap iterm [$net getITerms] { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
 }
 
-# Cells edited in this round; their nets are routed again.
+# Cells edited in this round; their nets are routed again, as are the nets
+# that lost a pin.
 set eco_touched {}
+set eco_touched_nets {}
 proc eco_touch { inst } {
   dict set ::eco_touched $inst 1
 }
@@ -166,7 +180,49 @@ proc eco_port_clocks {} {
   return $moved
 }
 
-# 2. Setup by sizing and threshold swaps alone, with no new buffers
+# 1b. Launch registers moved to an earlier leaf of the same tree. Run 16 and
+# 17 missed setup by 4.0 ps at SS on the enables of Gram-Schmidt gate clones
+# 10, 13 and 14, from u_gs_unit/local_rst_n, whose leaf clknet_leaf_52_clk_regs
+# (722 ps at SS) is the latest near it, while the gates sit at the clock root
+# (about 280 ps) 200 um away. Sizing left the path as it was. The leaf
+# clknet_leaf_51_clk_regs, 17 um away, clocks 33 ps earlier at SS and 27 ps at
+# FF; that register's output had 64.7 ps of hold slack at FF and its input 579
+# ps of setup slack at SS (run 17's layout, sign-off's parasitics). The
+# names are those of run 15's route, which this stage reads; with another
+# route the stage stops here.
+set eco_reclock {
+  {u_gs_unit/local_rst_n$_DFF_P_} CLK clknet_leaf_52_clk_regs clknet_leaf_51_clk_regs
+}
+proc eco_reclock {} {
+  set moved 0
+  foreach {name pin from to} $::eco_reclock {
+    set inst [$::block findInst $name]
+    set target [$::block findNet $to]
+    if { $inst == "NULL" || $target == "NULL" } {
+      utl::error FLW 980 "Reclock: $name or $to is not in this database."
+    }
+    set iterm [$inst findITerm $pin]
+    set source [$iterm getNet]
+    if { $source == "NULL" || [$source getName] ne $from } {
+      utl::error FLW 981 "Reclock: $name/$pin is not on $from."
+    }
+    set sta_pin [get_pins $name/$pin]
+    disconnect_pin $from $sta_pin
+    connect_pin $to $sta_pin
+    eco_touch $inst
+    dict set ::eco_touched_nets $source 1
+    incr moved
+    utl::info FLW 982 "Reclock: $name/$pin from $from to $to."
+  }
+  return $moved
+}
+
+# 2. Setup by sizing, threshold and pin swaps, with no new cells. With
+# buffering allowed, repair_timing on the routed top stopped with RSZ-0074
+# (no tree from the global routes of u_gs_unit/net5935). Once local_rst_n is
+# on its new leaf, the worst path left (-3.1 ps at SS in a trial without the
+# new nets extracted) runs through eleven levels of small gates from
+# u_gs_unit/load_group_q[1] to the same gate enables.
 proc eco_setup {} {
   if { [sta::time_sta_ui [sta::worst_slack_cmd max]] >= $::eco_setup_margin } {
     return 0
@@ -176,16 +232,20 @@ proc eco_setup {} {
     dict set before $inst [[$inst getMaster] getName]
   }
   repair_timing -setup -setup_margin $::eco_setup_margin -skip_buffering -skip_gate_cloning \
-    -skip_pin_swap -skip_buffer_removal -skip_last_gasp
-  set changed 0
-  dict for {inst master} $before {
-    if { [[$inst getMaster] getName] ne $master } {
+    -skip_buffer_removal
+  set resized 0
+  set added 0
+  foreach inst [$::block getInsts] {
+    if { ![dict exists $before $inst] } {
       eco_touch $inst
-      incr changed
+      incr added
+    } elseif { [[$inst getMaster] getName] ne [dict get $before $inst] } {
+      eco_touch $inst
+      incr resized
     }
   }
-  utl::info FLW 972 "Setup: $changed cells resized."
-  return $changed
+  utl::info FLW 972 "Setup: $resized cells resized, $added buffers added."
+  return [expr { $resized + $added }]
 }
 
 # 3. Slew: a driver over the limit takes the next size up of its own kind
@@ -277,7 +337,7 @@ proc eco_hold {} {
   set cells 0
   set left 0
   foreach endpoint $endpoints {
-    for { set step 0 } { $step < 4 } { incr step } {
+    for { set step 0 } { $step < $::eco_hold_steps } { incr step } {
       set path [lindex [find_timing_paths -to $endpoint -path_delay min] 0]
       set slack [get_property $path slack]
       if { $slack >= $::eco_hold_margin
@@ -368,6 +428,9 @@ proc eco_route {} {
       }
     }
   }
+  dict for {net -} $::eco_touched_nets {
+    dict set nets $net 1
+  }
   dict for {net -} $nets {
     if { [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
@@ -408,11 +471,13 @@ eco_time
 eco_summary start
 while { $eco_round < $eco_rounds } {
   set eco_touched {}
+  set eco_touched_nets {}
   remove_fillers
   global_route -start_incremental
   set edits 0
   if { $eco_round == 0 } {
     incr edits [eco_port_clocks]
+    incr edits [eco_reclock]
   }
   incr edits [eco_setup]
   eco_note "after setup"
