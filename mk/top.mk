@@ -105,11 +105,14 @@ top-eco: top-route
 	  bash -c '$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" CORNERS="slow typ fast" TYP_LIB_FILES="$(TOP_TYP_LIBS)" \
 	    $(TOP_ROUTE_PASSES) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_top.tcl RUN_LOG_NAME_STEM=5_4_eco run && $(TOP_ORFS) do-6_1_fill.sdc'
 
-# The GDS merges the partition's own, so that is an input here.
+# The GDS merges the partition's own, so that is an input here. The final
+# report first swaps a few cells' threshold flavor (final_top.tcl), which
+# leaves the routing as it is.
+TOP_FINAL_HOOK := PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/final_top.tcl
 top-final: top-eco
 	@$(call STAMP,top) $(STAMPS)/top-final.stamp --in $(STAMPS)/top-eco.stamp $(TOP_SETTINGS) $(TOP_PART_GDS) \
-	  --text "$(DONT_USE_BASE)" --out $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds -- \
-	  $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-6_final.sdc do-6_report do-gds
+	  flow/scripts/final_top.tcl --text "$(DONT_USE_BASE)" --out $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds -- \
+	  $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" $(TOP_FINAL_HOOK) do-6_final.sdc do-6_report do-gds
 
 top-final-report: top-final
 	@$(call STAMP,top) $(STAMPS)/top-final-report.stamp --in $(STAMPS)/top-final.stamp flow/scripts/report_final.tcl \
