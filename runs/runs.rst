@@ -190,6 +190,16 @@ is the detailed router's count. Records with the tool's lines are beside this ta
      - 0; sign-off's routing and LVS checks pass
      - 55,204
      - :doc:`17-top-eco` (ccc113b; RTL c2a705f)
+   * - 18
+     - top
+     - the ECO in two rounds on run 15's route, with a clock pin moved to an earlier leaf; sign-off stopped before DRC ended
+     - -8.3 routed (sign-off)
+     - -0.024
+     - passes (sign-off, every corner)
+     - 0
+     - 0; sign-off's routing and LVS checks pass
+     - 55,221
+     - :doc:`18-top-eco` (a2ca806; RTL c2a705f)
 
 Runs 02 and 05 are the flow of the landing that added this table; the
 partition is the same in both, since the Booth setting applies to the top
