@@ -200,6 +200,16 @@ is the detailed router's count. Records with the tool's lines are beside this ta
      - 0; sign-off's routing and LVS checks pass
      - 55,221
      - :doc:`18-top-eco` (a2ca806; RTL c2a705f)
+   * - 19
+     - top
+     - run 18's route with ten threshold swaps in the final step; whole sign-off, SIGNOFF PASS
+     - +3.7 routed (sign-off)
+     - 0
+     - +7.1 ps routed (sign-off, FF)
+     - 0
+     - 0; sign-off's DRC, routing and LVS checks pass
+     - 55,221
+     - :doc:`19-top-final` (d849180; RTL c2a705f)
 
 Runs 02 and 05 are the flow of the landing that added this table; the
 partition is the same in both, since the Booth setting applies to the top

@@ -27,16 +27,16 @@ bfc_top,bench_ready_low_max,595
 bfc_top,bench_refresh_cycles,2002
 bfc_top,bench_source_backlog_max,398
 bfc_top,bench_symbol_cycles,27648
-bfc_top,cell_area_um2,8204.85
+bfc_top,cell_area_um2,8207.87
 bfc_top,core_area_um2,103578
 bfc_top,die_area_um2,105003
 bfc_top,excepted_endpoints,954
 bfc_top,exceptions,9
-bfc_top,hold_slack_ns,-0.01286
+bfc_top,hold_slack_ns,0.007134
 bfc_top,max_delays_ns,0.909
 bfc_top,period_ns,0.909
-bfc_top,power_mw,166.811
-bfc_top,setup_slack_ns,-0.004007
+bfc_top,power_mw,166.816
+bfc_top,setup_slack_ns,0.003725
 bfc_top,synth_cells,43276
 bfc_top,timed_endpoints,39960
-bfc_top,wire_length_um,458249
+bfc_top,wire_length_um,458221

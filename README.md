@@ -24,29 +24,35 @@ split after global route, and its whole sign-off run ended SIGNOFF PASS
 implementation figures still miss one target of our
 own: 55.3% utilization against 53 +- 2.
 
-The top is not signed off. Run 16 put run 15's routed top through a new
-post-route ECO stage (`top-eco`): hold delay cells on the short paths
-rather than at their endpoints, larger drivers for the long weight nets,
-the late port registers' clock buffers moved to the middle of their wires,
-and setup repaired by sizing, then the whole top routed again. Its whole
-sign-off run (commit 9aa05c8) leaves setup at -4.0 ps on four endpoints
-and hold at -12.9 ps at FF on four; slew, clock slew and port skew now
-pass. It also failed routing, DRC and LVS, which run 15 had passed: the stage
-wrote its database after its closing extraction, which drops the router's
-patches. Commit ccc113b writes it before. Run 17, the same stage at
-ccc113b on the same input (the same edits and timing), passes sign-off's
-routing, LVS, slew and clock checks; its DRC check had not finished when
-this was written, and its run is not recorded. `signoff/pending` lists
-each miss with its figure.
+The top is signed off. Run 18 put run 15's routed top through the post-route ECO stage
+(`top-eco`) in two rounds: hold delay cells on the short paths rather than
+at their endpoints, larger drivers for the long weight nets, the late port
+registers' clock buffers moved to the middle of their wires, one reset
+register moved to an earlier clock leaf, and setup repaired by sizing, with
+the whole top routed again after each round. Hold then passed at every
+corner, but the second route left setup at -8.3 ps on three Gram-Schmidt
+gate enables, and the moved register's leaf took the port register
+`port_valid` 0.3 ps past the port skew limit. Run 19 (commit d849180) adds
+a final step that swaps ten cells' threshold flavor without touching the
+routing (`flow/scripts/final_top.tcl`): setup is +3.7 ps at SS and hold
++7.1 ps at FF in sign-off, and flat timing across the hierarchy passes.
+Its whole sign-off run ended SIGNOFF PASS (`signoff run
+signoff/bfc_top.toml --record`, run 19), with DRC on the deck's sample of 216
+of 1,080 windows, LVS, IR drop, equivalence, gate simulation, the bench,
+coverage and mutants. `signoff/pending` lists what remains of our own
+targets.
 
-The RTL is not frozen. Since run 12 the Gram-Schmidt unit registers its
-reset locally (b35a771), the merge keeps its packet buffers in a packed
-array (3b83704), and the unit's `read_target_q` keeps its binary code in
-synthesis (c2a705f).
+The RTL is not frozen. The top is signed off on the RTL of c2a705f, and no
+commit since the partition's run 13 (c073e51) has changed `rtl/part` or
+`rtl/common` (since run 12 the Gram-Schmidt unit registers its reset locally, b35a771,
+the merge keeps its packet buffers in a packed array, 3b83704, and the
+unit's `read_target_q` keeps its binary code in synthesis, c2a705f), but
+the top's cell count is 2.5 times the plan's, almost all of it in the
+Gram-Schmidt unit, and bringing it down would change that unit's RTL.
 
-![routed top level](runs/img/16-top-eco.png)
+![routed top level](runs/img/19-top-final.png)
 
-*The routed top (run 16): the four partitions around the spine, the SRS
+*The routed top (run 19): the four partitions around the spine, the SRS
 macros in its south half and the Gram-Schmidt macro in the north.*
 
 Measured figures come from the runs in `runs/` (the run table names the
@@ -56,25 +62,25 @@ table. "Not run" means no run has measured it yet.
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
 | `clk` setup at SS, 5% OCV, 30 ps uncertainty, placed | WNS no worse than -45 ps | partition +76.4 ps (run 02); top +22.6 ps, TNS 0 (run 14's placement) | runs 02, 14 |
-| `clk` setup at SS, routed | WNS 0 | partition +27.8 ps (sign-off, passed); top -4.0 ps on 4 endpoints (sign-off), open | runs 13, 16 |
-| Hold at FF, routed | 0 | partition +14.9 ps (sign-off, passed); top -12.9 ps on 4 endpoints (sign-off; SS and TT pass), open | runs 13, 16 |
-| Flat timing across the hierarchy | setup and hold met | func SS setup -4.0 ps, func FF hold -12.9 ps, shift FF hold -5.3 ps, open | run 16, flat timing check |
-| Port registers from the mean clock arrival (DR-9) | within 45 ps | top -17.3 to +45.0 ps at SS (flow's final report); sign-off passes | run 16 |
+| `clk` setup at SS, routed | WNS 0 | partition +27.8 ps (sign-off, passed); top +3.7 ps (sign-off, passed) | runs 13, 19 |
+| Hold at FF, routed | 0 | partition +14.9 ps (sign-off, passed); top +7.1 ps (sign-off, passed; SS +17.6, TT +14.0) | runs 13, 19 |
+| Flat timing across the hierarchy | setup and hold met | func SS setup +3.7 ps, func FF hold +7.1 ps, shift FF hold +13.1 ps, passed | run 19, flat timing check |
+| Port registers from the mean clock arrival (DR-9) | within 45 ps | top -12.1 to +39.8 ps at SS (flow's final report); sign-off passes | run 19 |
 | Sustained throughput, `symbol_cycles` | at most 39,245 | 27,648 | testbench `test=workload` |
 | Longest `tready` low at line rate, `ready_low_max` | stated, plan 631 | 595 (398 beats of source backlog) | testbench `test=workload` |
 | Weight refresh per group, `refresh_cycles` | at most 2,200 | 2,002; set ready 60,336 cycles after its last SRS estimate (limit 78,490) | testbench `test=workload` |
-| SLVT share of cells | at most 32% | partition 22.0% routed; top 14.4% routed | runs 13, 16 |
+| SLVT share of cells | at most 32% | partition 22.0% routed; top 14.4% routed | runs 13, 19 |
 | Partition outline and utilization | 2:1 at 53% | 94.608 x 190.080 um core (2.01), 52.2% placed, 55.3% routed, open | runs 02, 13 |
 | Channels between partitions | at most 12 um | 11.9 um | `scripts/check_floorplan.py` on the top floorplan |
 | Partition size | about 27,000 cells | 24,983 synthesized, 29,519 routed (with tree and hold buffers) | runs 01, 13 |
-| Top size | about 16,000 cells | 40,656 routed without buffers and ties, open | runs 15 and 16, cell count check |
-| Design size | about 124,000 placed cells | 173,280, open | run 16, cell count check |
-| Line and branch coverage | 90% | top 99.6% and 98.4% (run 16 sign-off), partition 100% and 99.5% | sign-off coverage check |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | top 28, 17 (run 16 sign-off); partition 27, 19 | sign-off mutants check, `doc/verification.rst` |
+| Top size | about 16,000 cells | 40,656 routed without buffers and ties, open | run 19, cell count check |
+| Design size | about 124,000 placed cells | 173,297, open | run 19, cell count check |
+| Line and branch coverage | 90% | top 99.6% and 98.4% (run 19 sign-off), partition 100% and 99.5% | sign-off coverage check |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | top 28, 17 (run 19 sign-off); partition 27, 19 | sign-off mutants check, `doc/verification.rst` |
 | Partition DRC, LVS, IR drop | clean, clean, 1% | 0 violations, clean, 0.22% | run 13 sign-off |
 | Partition power at TT | stated | 34.7 mW, 26.1 mW of it in the SRAMs | run 13 sign-off |
-| Top DRC, LVS, IR drop, idle power ratio | clean, clean, 2%, 15% | run 16 fails DRC (39,165 V1 enclosure and 3,461 corner spacing markers on the deck's sample of 216 of 1,080 windows) after its ECO stage dropped the router's patches, and LVS (17 M2 shapes missing from the GDS, cause not yet known); run 15 was clean in both. IR drop 0.71% VDD, 0.73% VSS; idle power 8.9% of load (standard cells) | runs 15 and 16 sign-off, idle power check |
-| Power at TT | stated | top 166.8 mW with the four partitions (34.7 mW each) and the SRAMs | run 16 sign-off |
+| Top DRC, LVS, IR drop, idle power ratio | clean, clean, 2%, 15% | DRC passes on the deck's sample (216 of 1,080 windows; sign-off does not judge 85,043 markers in 16 rules that stock blocks break too), LVS passes (metal and vias traced to the cells' pins; the kit has no device extraction), IR drop 0.71% VDD and 0.73% VSS; idle power 8.9% of load (standard cells) | run 19 sign-off, idle power check |
+| Power at TT | stated | top 166.8 mW with the four partitions (34.7 mW each) and the SRAMs | run 19 sign-off |
 
 ## What is closed and what is open
 
@@ -84,40 +90,33 @@ both levels, the self-checking testbench (twelve runs pass, mutant and
 coverage bars met), the steering restructure check, constraints for `func`
 and `shift` at both levels, and the partition from RTL to GDS, signed off
 (run 13) with four scan chains of 1,016 to 1,017 flops flushed by the scan
-shift simulation. The top's registers match the RTL in sign-off, its port
-registers meet DR-9, its slew and clock slew pass since run 16's ECO, and
-its 21 chains were flushed on its routed netlist.
+shift simulation. The top from RTL to GDS, signed off (run 19), with its
+21 chains flushed on its routed netlist and flat timing across the
+hierarchy met in both modes at SS and FF.
 
 Open:
 
 - The partition's utilization is 55.3% routed against our figure of
   53 +- 2, because its hold margin of 20 ps puts a buffer on most scan
   links (3,682 hold buffers).
-- The top (run 16) misses setup by 4.0 ps on four endpoints: the
-  Gram-Schmidt unit's local reset to the enables of three of its gate
-  clones, whose path spends 55 ps in two long wires of the reset's buffer
-  tree, and one SRAM write data bit behind two of the ECO's delay cells.
-  Hold misses by 12.9 ps at FF on four endpoints: `srs_ready`, whose many
-  short paths from `group_full` took four delay cells, the most the ECO
-  gives one endpoint in a round, and left one; and the three reset
-  stretcher flops fed by `stretch_q[3]`, whose own clock buffer, moved to
-  the middle of its wire, now clocks it 100 ps ahead of them at FF. Flat
-  timing shows the same, and 5.3 ps of hold in shift at FF.
-- Run 16's sign-off failed routing (11,427 M2 minimum area and 5,108
-  corner spacing violations), DRC (39,165 V1 enclosure markers and 3,461
-  corner spacing markers on the deck's sample) and LVS (17 database shapes
-  on M2 missing from the GDS), which run 15 passed. Its ECO stage wrote the
-  database after its closing extraction, which drops the router's patches;
-  ccc113b writes it first. Run 17 (ccc113b) passes routing and LVS, the
-  17 shapes included; its DRC result is still to come.
-- Each ECO round routes the whole top again (about an hour), since the
-  detailed router re-routes every net with a guide.
+- Each ECO round routes the whole top again (about an hour at 12
+  threads), since the detailed router re-routes every net that has a guide,
+  and that moves each path by several ps: run 18's second round estimated
+  +3.3 ps of setup before its route and read -8.3 ps after it. The final
+  threshold swaps (`flow/scripts/final_top.tcl`) and the moved clock pin in
+  the ECO stage name cells and nets of this route; on any other route those
+  steps stop, and the list has to be chosen again.
+- The top's worst setup path (+3.7 ps at SS) runs from a register behind
+  the Gram-Schmidt unit's own clock gate through eleven levels of gates to
+  the enables of that gate's clones at the clock root, which see the clock
+  360 to 400 ps before that register does at SS. A route that moves it by more
+  than its margin misses again.
 - Global route of the top still estimates the merge clock gate's enable
   from `m_axis_lyr_tready` 31 ps short (run 15), since synthesis made the
   output slice's load select a clock gate; the routed top meets it.
 - The top is 2.5 times its planned cell count without buffers and ties
   (40,656 routed against 16,000), almost all of it in the Gram-Schmidt unit,
-  and the whole design has 173,182 cells against about 124,000 (run 15).
+  and the whole design has 173,297 cells against about 124,000 (run 19).
 - The ECO revision (early gate close for cell DTX) is specified but not
   built. Its sent-recently count is already in the base, and the bench checks
   its rule in every run.
