@@ -2,11 +2,11 @@ Integration notes
 =================
 
 ``bfc_top`` combines one carrier, so the gateway places one copy per carrier.
-Each copy is a hard macro of about 246 x 384 um with a single supply, its ports
-on three edges and its own clock tree. The ports and registers are specified
-in :doc:`interface`, and the design behind them in :doc:`spec`. The figures of
-size and timing below are planned ones until the run records give measured
-values.
+Each copy is a hard macro of 263.304 x 398.79 um (run 19) with a single
+supply, its ports on three edges and its own clock tree. The ports and
+registers are specified in :doc:`interface`, and the design behind them in
+:doc:`spec`. A figure below that names a run or the testbench is measured,
+and the others are planned.
 
 Placement and supply
 --------------------
@@ -97,19 +97,18 @@ Stream interfaces
 -----------------
 
 The antenna source must keep the beat order of :doc:`interface` and must be
-able to buffer the stall at each symbol boundary. With the planned 4 lanes per
-partition, ``s_axis_ant_tready`` is low for up to 631 cycles once per symbol,
-and a source at line rate builds up about 420 beats (about 30 kbit of
-``tdata`` and ``tuser``) in that time. We recommend a 512-beat buffer. With 5
-lanes the stall is about 17 cycles. The lane count is fixed after the first
-synthesis, and the testbench's ``ready_low_max`` figure in the run records
-gives the measured stall. The block accepts a beat every cycle when it is not
+able to buffer the stall at each symbol boundary. With 4 lanes per partition
+(fixed after the first synthesis, run 01), ``s_axis_ant_tready`` is low for
+up to 631 cycles once per symbol by the plan and 595 in the testbench's
+workload run, and a source at line rate builds up about 420 beats (about 30
+kbit of ``tdata`` and ``tuser``) in that time, 398 in that run. We recommend
+a 512-beat buffer. The block accepts a beat every cycle when it is not
 stalled, so the backlog drains within about 1,300 cycles.
 
 The egress sink takes 13,104 beats a symbol, a third of the cycles on average,
-and up to one beat in two while all four partitions combine (0.625 beats a
-cycle with 5 lanes). It may hold ``m_axis_lyr_tready`` low at any time. A
-long hold stalls the partitions and then the ingress, and loses no data.
+and up to one beat in two while all four partitions combine. It may hold
+``m_axis_lyr_tready`` low at any time. A long hold stalls the partitions and
+then the ingress, and loses no data.
 
 ``slot_strobe`` is a one-cycle pulse in ``clk`` every 0.5 ms, timed like the
 other ``clk`` inputs.
@@ -139,23 +138,31 @@ Hand-off views
 --------------
 
 Both revisions are handed over, the base revision and the ECO revision that
-reads ``s_axis_ant_tuser[20]``. They have the same ports and outline.
+reads ``s_axis_ant_tuser[20]``. They have the same ports and outline. The
+ECO revision is not built yet. ``make handoff`` collects the base
+revision's views in ``build/handoff``, with a ``SHA256SUMS`` list. They come
+from the databases that ended SIGNOFF PASS, run 19 for the top and run 13 for
+the partition.
 
-=============  ===================================================  =========================
-View           Content                                              Status
-=============  ===================================================  =========================
-GDS            layout of ``bfc_top`` with the four partitions       draft, route unfinished
-LEF            abstract with the outline, pins and obstructions     not produced yet
-Liberty        timing model of the ports at SS and FF               not produced yet
-netlist        Verilog of the top and of ``bfc_part``               draft
-SPEF           parasitics of both levels at the sign-off corners    draft
-SDC            the block's constraints for ``func`` and ``shift``   in ``flow/constraints``
-=============  ===================================================  =========================
+======================================  ===========================================================
+File                                    Content
+======================================  ===========================================================
+``bfc_top.gds``                         layout of the top with the four partitions merged in
+``bfc_top.lef``                         abstract of 263.304 x 398.79 um, signal pins on M4 and M5,
+                                        supply pins on M7, blockages on M1 to M7
+``bfc_top_slow.lib``, ``_typ``, ``_fast``  timing model of the ports at SS, TT and FF
+``bfc_top.v``, ``bfc_part.v``           routed netlists of the top and of the partition
+``bfc_top.spef``, ``bfc_part.spef``     extracted parasitics of both levels
+``bfc_top_func.sdc``, ``_shift.sdc``    the block's constraints in each mode
+======================================  ===========================================================
 
-The partition is routed, and its sign-off run fails only on one slew miss (run 09).
-Its GDS, netlist, SPEF and views are built by ``make part-abstract``. The top
-has only been taken through one detailed routing pass to GDS (run 12), so
-its layout, netlist and parasitics are drafts that break DRC and LVS, and no
-view of the whole block has been written yet. The SRAM macros have
-typical timing views only, derated by 10%, so timing figures through a macro
-are estimates, and so is the Liberty model where it covers such a path.
+Each Liberty view is written with its corner alone loaded and without the
+driving cells of the block's own constraints, so the chip's drivers and wires
+come on top of its arcs. The arcs count from the block's clock pins, and the
+built tree inside adds about 400 ps at SS, so the hold times at the inputs
+are large and positive (441 ps at SS for ``s_axis_ant_tvalid``). Timing
+through a macro rests on the SRAMs' typical-only views with a 10% derate, so
+those arcs are estimates. The kit's extraction rules have one corner, and
+sign-off read the same parasitics at SS, TT and FF (run 19). In the two SDC
+files the port delays refer to the register clock pin nearest the mean
+arrival of the tree, so they hold for the routed netlist only.
