@@ -2,6 +2,14 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
+
+# Placement and routing repeat exactly only at a fixed thread count, so
+# those stages run at the counts that built the signed-off databases
+# (runs 09 and 13 for the partition, run 15 on for the top), whatever
+# NUM_CORES says.
+PART_THREADS := 8
+TOP_PLACE_THREADS := 8
+TOP_ROUTE_THREADS := 12
 WORK ?= build/flow
 STAMPS := $(WORK)/stamps
 

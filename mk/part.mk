@@ -8,7 +8,7 @@ PART_SDC := flow/constraints/bfc_part.sdc
 PART_RESULTS := $(WORK)/results/asap7/bfc_part/base
 PART_REPORTS := $(WORK)/reports/asap7/bfc_part/base
 PART_OUTLINE := $(addprefix $(WORK)/objects/asap7/bfc_part/base/,outline.mk macros.tcl pins.tcl)
-PART_ORFS = $(ORFS) DESIGN_CONFIG=$(PART_CONFIG) \
+PART_ORFS = $(ORFS) NUM_CORES=$(PART_THREADS) DESIGN_CONFIG=$(PART_CONFIG) \
   RTL_DIRS="$(abspath $(PART_RTL_DIRS))"
 PART_SETTINGS := flow/settings.mk $(PART_CONFIG)
 

@@ -8,7 +8,7 @@ TOP_SDC := flow/constraints/bfc_top.sdc
 TOP_RESULTS := $(WORK)/results/asap7/bfc_top/base
 TOP_REPORTS := $(WORK)/reports/asap7/bfc_top/base
 TOP_OUTLINE := $(addprefix $(WORK)/objects/asap7/bfc_top/base/,outline.mk macros.tcl pins.tcl)
-TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) \
+TOP_ORFS = $(ORFS) NUM_CORES=$(TOP_PLACE_THREADS) DESIGN_CONFIG=$(TOP_CONFIG) \
   RTL_DIRS="$(abspath $(TOP_RTL_DIRS))"
 TOP_SETTINGS := flow/settings.mk $(TOP_CONFIG)
 
@@ -92,7 +92,7 @@ TOP_ROUTE_PASSES := DETAILED_ROUTE_END_ITERATION=30
 top-route: top-grt
 	@$(call STAMP,top) $(STAMPS)/top-route.stamp --in $(STAMPS)/top-grt.stamp $(TOP_SETTINGS) \
 	  --text "$(DONT_USE_BASE)" "$(TOP_ROUTE_PASSES)" --out $(TOP_RESULTS)/5_route.odb -- \
-	  $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" $(TOP_ROUTE_PASSES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) DONT_USE_CELLS="$(DONT_USE_BASE)" $(TOP_ROUTE_PASSES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Post-route ECO (eco_top.tcl), in place of the stock density fill, which
 # does nothing on this platform: 5_route.odb in, 6_1_fill.odb out. It times
@@ -102,7 +102,7 @@ top-eco: top-route
 	@$(call STAMP,top) $(STAMPS)/top-eco.stamp --in $(STAMPS)/top-route.stamp $(TOP_SETTINGS) $(TOP_SDC) \
 	  flow/scripts/eco_top.tcl $(TOP_PART_VIEWS) $(WORK)/results/asap7/bfc_part/base/bfc_part_typ.lib \
 	  --text "$(DONT_USE_BASE)" --out $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc -- \
-	  bash -c '$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" CORNERS="slow typ fast" TYP_LIB_FILES="$(TOP_TYP_LIBS)" \
+	  bash -c '$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) DONT_USE_CELLS="$(DONT_USE_BASE)" CORNERS="slow typ fast" TYP_LIB_FILES="$(TOP_TYP_LIBS)" \
 	    $(TOP_ROUTE_PASSES) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_top.tcl RUN_LOG_NAME_STEM=5_4_eco run && $(TOP_ORFS) do-6_1_fill.sdc'
 
 # The GDS merges the partition's own, so that is an input here. The final
@@ -112,7 +112,7 @@ TOP_FINAL_HOOK := PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/final_top.tcl
 top-final: top-eco
 	@$(call STAMP,top) $(STAMPS)/top-final.stamp --in $(STAMPS)/top-eco.stamp $(TOP_SETTINGS) $(TOP_PART_GDS) \
 	  flow/scripts/final_top.tcl --text "$(DONT_USE_BASE)" --out $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds -- \
-	  $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" $(TOP_FINAL_HOOK) do-6_final.sdc do-6_report do-gds
+	  $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) DONT_USE_CELLS="$(DONT_USE_BASE)" $(TOP_FINAL_HOOK) do-6_final.sdc do-6_report do-gds
 
 top-final-report: top-final
 	@$(call STAMP,top) $(STAMPS)/top-final-report.stamp --in $(STAMPS)/top-final.stamp flow/scripts/report_final.tcl \
