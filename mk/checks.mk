@@ -19,6 +19,7 @@ define check_steps
 @$(CHECK_STEP) floorplan_figures $(1) -- $(OPENROAD_PYTHON) scripts/checks/floorplan_figures.py
 @$(CHECK_STEP) idle_power $(1) -- python3 scripts/checks/idle_power.py
 @$(CHECK_STEP) cell_counts $(1) -- $(OPENROAD_PYTHON) scripts/checks/cell_counts.py
+@$(CHECK_STEP) rtl_freeze $(1) -- python3 scripts/checks/rtl_freeze.py
 endef
 
 checks:
@@ -50,6 +51,8 @@ checks-selftest:
 	  $(OPENROAD_PYTHON) scripts/checks/cell_counts.py --lef $(CHECK_LEFS) \
 	  --part tests/cases/checks/cells/bfc_part.def tests/cases/checks/cells/bfc_part.def \
 	  --top tests/cases/checks/cells/bfc_top.def tests/cases/checks/cells/bfc_top.def
+	@$(CHECK_STEP) rtl_freeze $(SELFTEST)/verdicts.txt --reject '^FAIL rtl_freeze: rtl/top/gs_mac.sv differs' -- \
+	  python3 scripts/checks/rtl_freeze.py --manifest tests/cases/checks/rtl_freeze/changed.sha256
 	@scripts/checks/summary.sh $(SELFTEST)/verdicts.txt
 
 # Every level to GDS, then signoff on each level and the own checks. A step
@@ -63,4 +66,5 @@ signoff:
 	@$(CHECK_STEP) signoff_bfc_top $(CHECKS)/signoff_verdicts.txt -- \
 	  signoff run signoff/bfc_top.toml --out build/signoff/bfc_top
 	$(call check_steps,$(CHECKS)/signoff_verdicts.txt)
+	@$(CHECK_STEP) handoff $(CHECKS)/signoff_verdicts.txt -- $(MAKE) --no-print-directory handoff
 	@scripts/checks/summary.sh $(CHECKS)/signoff_verdicts.txt

@@ -95,6 +95,7 @@ gate_closing_pid=$!
 started steering make steer-check
 steering_pid=$!
 step model make model-test
+step rtl-freeze python3 scripts/checks/rtl_freeze.py
 step cases make cases-check
 wait $part_function_pid $top_function_pid $gate_closing_pid $steering_pid
 step part-function collected part-function

@@ -17,38 +17,38 @@ edge, which faces the spine.*
 
 ## Status
 
-The partition is signed off. Run 13 routed it again with its scan chains
-reordered by clock leaf after the tree and its largest scan enable nets
-split after global route, and its whole sign-off run ended SIGNOFF PASS
-(commit c073e51), and again on the same layout at e7a88d4. Its
-implementation figures still miss one target of our
-own: 55.3% utilization against 53 +- 2.
+Both levels end SIGNOFF PASS, each in a whole `signoff run --record`: the
+partition in run 13 (commit c073e51, and again on the same layout at
+e7a88d4) and the top in run 19 (commit d849180). The design is not signed
+off in full, because two targets of our own still miss and stand in
+`signoff/pending`: the partition's utilization is 55.3% against 53 +- 2,
+and the top has 2.5 times its planned cells. The databases were also built
+stage by stage over runs 09 to 19, and `make signoff` has not yet been run
+from a clean checkout end to end.
 
-The top is signed off. Run 18 put run 15's routed top through the post-route ECO stage
-(`top-eco`) in two rounds: hold delay cells on the short paths rather than
-at their endpoints, larger drivers for the long weight nets, the late port
+The RTL is frozen at commit c2a705f, which is the RTL that both sign-off
+runs read (`rtl/part` and `rtl/common` have not changed since c073e51).
+`signoff/rtl_freeze.sha256` holds its checksums, and CI fails on any change
+under `rtl/`. A later change goes into `eco/` as a patch on a copy.
+
+The top closed in three post-route steps. Run 18 put run 15's routed top
+through the ECO stage (`top-eco`) in two rounds: hold delay cells on the
+short paths, larger drivers for the long weight nets, the late port
 registers' clock buffers moved to the middle of their wires, one reset
 register moved to an earlier clock leaf, and setup repaired by sizing, with
 the whole top routed again after each round. Hold then passed at every
 corner, but the second route left setup at -8.3 ps on three Gram-Schmidt
-gate enables, and the moved register's leaf took the port register
-`port_valid` 0.3 ps past the port skew limit. Run 19 (commit d849180) adds
-a final step that swaps ten cells' threshold flavor without touching the
-routing (`flow/scripts/final_top.tcl`): setup is +3.7 ps at SS and hold
-+7.1 ps at FF in sign-off, and flat timing across the hierarchy passes.
-Its whole sign-off run ended SIGNOFF PASS (`signoff run
-signoff/bfc_top.toml --record`, run 19), with DRC on the deck's sample of 216
-of 1,080 windows, LVS, IR drop, equivalence, gate simulation, the bench,
-coverage and mutants. `signoff/pending` lists what remains of our own
-targets.
+gate enables, and port register `port_valid` 0.3 ps past the port skew
+limit. Run 19 adds a final step that swaps ten cells' threshold flavor
+without touching the routing (`flow/scripts/final_top.tcl`): setup is
++3.7 ps at SS and hold +7.1 ps at FF in sign-off, and flat timing across
+the hierarchy passes. Sign-off ran DRC on the deck's sample of 216 of 1,080
+windows.
 
-The RTL is not frozen. The top is signed off on the RTL of c2a705f, and no
-commit since the partition's run 13 (c073e51) has changed `rtl/part` or
-`rtl/common` (since run 12 the Gram-Schmidt unit registers its reset locally, b35a771,
-the merge keeps its packet buffers in a packed array, 3b83704, and the
-unit's `read_target_q` keeps its binary code in synthesis, c2a705f), but
-the top's cell count is 2.5 times the plan's, almost all of it in the
-Gram-Schmidt unit, and bringing it down would change that unit's RTL.
+`make handoff` collects the hand-off views of these databases in
+`build/handoff`: the GDS, the LEF, Liberty at SS, TT and FF, the netlists
+and parasitics of both levels, and the constraints of `func` and `shift`
+(`doc/integration.rst`).
 
 ![routed top level](runs/img/19-top-final.png)
 
@@ -86,16 +86,21 @@ table. "Not run" means no run has measured it yet.
 
 Closed in this state: the specification and interface documents, the review
 table (DR-1 to DR-13), the bit-exact model and its vectors, the full RTL of
-both levels, the self-checking testbench (twelve runs pass, mutant and
-coverage bars met), the steering restructure check, constraints for `func`
-and `shift` at both levels, and the partition from RTL to GDS, signed off
-(run 13) with four scan chains of 1,016 to 1,017 flops flushed by the scan
-shift simulation. The top from RTL to GDS, signed off (run 19), with its
-21 chains flushed on its routed netlist and flat timing across the
-hierarchy met in both modes at SS and FF.
+both levels, frozen at c2a705f, the self-checking testbench (twelve runs
+pass, mutant and coverage bars met), the steering restructure check,
+constraints for `func` and `shift` at both levels, the partition from RTL to
+GDS with SIGNOFF PASS (run 13) and four scan chains of 1,016 to 1,017 flops
+flushed by the scan shift simulation, the top from RTL to GDS with SIGNOFF
+PASS (run 19), its 21 chains flushed on its routed netlist and flat timing
+across the hierarchy met in both modes at SS and FF, and the hand-off views
+of both (`make handoff`).
 
 Open:
 
+- `make signoff` has not been run from a clean checkout end to end. The
+  signed-off databases were built stage by stage, each stage skipped when
+  the content of its inputs was unchanged, and the placement and routing
+  stages are now pinned to the thread counts of those runs.
 - The partition's utilization is 55.3% routed against our figure of
   53 +- 2, because its hold margin of 20 ps puts a buffer on most scan
   links (3,682 hold buffers).
@@ -125,11 +130,12 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command): RTL and testbench through `signoff` with mutants and coverage, the gate-closing check, model tests, steering check, the partition through global placement and the top through floorplan, early sign-off of both levels, floorplan and scan targets, and each own check rejecting its bad input |
+| `make ci` | the landing checks (the test command): RTL and testbench through `signoff` with mutants and coverage, the gate-closing check, the RTL freeze check, model tests, steering check, the partition through global placement and the top through floorplan, early sign-off of both levels, floorplan and scan targets, and each own check rejecting its bad input |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then the own checks (`make checks`); it takes hours |
 | `make part`, `make top` | the flow of one level; each stage has its own target (`part-synth` to `part-final-report`, `part-abstract`, and `top-` alike) |
 | `make bench` | the testbench with the gate-closing check bound in |
 | `make checks`, `make checks-selftest` | the own checks on the final databases, and each one on its bad input |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and the SDC of each mode, in `build/handoff` with checksums |
 | `make steer-check` | the restructured steering against the one-cycle reference, cycle for cycle over the sustained workload |
 | `make cases`, `make cases-check` | write, or check, the vector files in `tests/cases` from the model |
 | `make model-test` | pytest of the model |
