@@ -21,13 +21,13 @@ HANDOFF_FILES := $(addprefix $(HANDOFF)/,bfc_top.gds bfc_top.lef bfc_top_slow.li
   bfc_top.v bfc_part.v bfc_top.spef bfc_part.spef bfc_top_func.sdc bfc_top_shift.sdc)
 handoff: top-abstract part-abstract
 	@$(call STAMP,top) $(STAMPS)/handoff.stamp --in $(STAMPS)/top-abstract.stamp $(STAMPS)/part-abstract.stamp \
-	  $(TOP_SDC) flow/scripts/mode_sdc.tcl --out $(HANDOFF_FILES) $(HANDOFF)/SHA256SUMS -- \
+	  $(TOP_SDC) flow/scripts/mode_sdc.tcl flow/scripts/load_routed.tcl --out $(HANDOFF_FILES) $(HANDOFF)/SHA256SUMS -- \
 	  bash -c 'rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) && \
 	  cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/bfc_top.gds && cp $(TOP_VIEW_FILES) $(HANDOFF) && \
 	  cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/bfc_top.v && cp $(PART_RESULTS)/6_final.v $(HANDOFF)/bfc_part.v && \
 	  cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/bfc_top.spef && cp $(PART_RESULTS)/6_final.spef $(HANDOFF)/bfc_part.spef && \
-	  $(TOP_ORFS) CORNERS=slow HANDOFF_MODE=func HANDOFF_DIR=$(abspath $(HANDOFF)) \
+	  $(TOP_ORFS) CORNERS=slow SIGNOFF_MODE=func HANDOFF_DIR=$(abspath $(HANDOFF)) \
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/mode_sdc.tcl RUN_LOG_NAME_STEM=7_sdc_func run && \
-	  $(TOP_ORFS) CORNERS=slow HANDOFF_MODE=shift HANDOFF_DIR=$(abspath $(HANDOFF)) \
+	  $(TOP_ORFS) CORNERS=slow SIGNOFF_MODE=shift HANDOFF_DIR=$(abspath $(HANDOFF)) \
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/mode_sdc.tcl RUN_LOG_NAME_STEM=7_sdc_shift run && \
 	  cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_FILES)) > SHA256SUMS'

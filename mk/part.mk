@@ -13,7 +13,7 @@ PART_ORFS = $(ORFS) NUM_CORES=$(PART_THREADS) DESIGN_CONFIG=$(PART_CONFIG) \
 PART_SETTINGS := flow/settings.mk $(PART_CONFIG)
 
 .PHONY: part-synth part-outline part-floorplan part-place part-report part-cts part-grt part-route \
-  part-final part-final-report part-abstract part-abstract-place
+  part-final part-final-report part-hold-report part-abstract part-abstract-place
 part-synth:
 	@$(call STAMP,part) $(STAMPS)/part-synth.stamp --in $(PART_RTL) $(PART_SDC) $(PART_SETTINGS) flow/scripts/synth.tcl \
 	  --text "$(DONT_USE_SYNTH)" "$(TOOLS)" --out $(PART_RESULTS)/1_synth.odb -- \
@@ -73,6 +73,15 @@ part-final-report: part-final
 	  --out $(PART_REPORTS)/final_summary_slow.txt $(PART_REPORTS)/final_summary_fast.txt $(PART_REPORTS)/final.png -- \
 	  bash -c '$(PART_ORFS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/scripts/report_final.tcl RUN_LOG_NAME_STEM=6_summary_slow run && \
 	  $(PART_ORFS) CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/scripts/report_final.tcl RUN_LOG_NAME_STEM=6_summary_fast run'
+
+# Hold buffers of the routed partition with their delay and worst slack at
+# FF. Only func is timed here: with scan_en held at 1, OpenSTA passes no edge
+# through the clock gates, so most shift paths would go untimed.
+part-hold-report: part-final
+	@$(call STAMP,part) $(STAMPS)/part-hold-report.stamp --in $(STAMPS)/part-final.stamp flow/scripts/report_hold_buffers.tcl \
+	  flow/scripts/load_routed.tcl --out $(PART_REPORTS)/hold_buffers_func.tsv -- \
+	  $(PART_ORFS) CORNERS=fast SIGNOFF_MODE=func RUN_SCRIPT=$(CURDIR)/flow/scripts/report_hold_buffers.tcl \
+	    RUN_LOG_NAME_STEM=6_hold_func run
 
 # Views are written with one corner loaded and without driving cells, which
 # write_timing_model would count into every arc.

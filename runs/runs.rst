@@ -210,8 +210,19 @@ is the detailed router's count. Records with the tool's lines are beside this ta
      - 0; sign-off's DRC, routing and LVS checks pass
      - 55,221
      - :doc:`19-top-final` (d849180; RTL c2a705f)
+   * - 21
+     - part
+     - report on run 13's routed database: hold buffers and their slack
+     - n/a
+     - n/a
+     - +21.7 ps worst through a hold buffer, +59.4 ps median (FF, func)
+     - n/a
+     - n/a
+     - 29,519
+     - :doc:`21-part-hold-buffers` (c073e51's layout, report of this landing)
 
 Runs 02 and 05 are the flow of the landing that added this table; the
 partition is the same in both, since the Booth setting applies to the top
 only. Area: the partition's core is 94.608 x 190.080 um at 52.2%
-utilization, the top's die 262.008 x 398.790 um.
+utilization, the top's die 263.304 x 398.790 um from run 06 on (run 19's
+LEF).

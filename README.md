@@ -102,8 +102,12 @@ Open:
   the content of its inputs was unchanged, and the placement and routing
   stages are now pinned to the thread counts of those runs.
 - The partition's utilization is 55.3% routed against our figure of
-  53 +- 2, because its hold margin of 20 ps puts a buffer on most scan
-  links (3,682 hold buffers).
+  53 +- 2, because the tree stage's hold repair (20 ps on placement
+  parasitics) put a buffer on most scan links (3,682 hold buffers). Routed,
+  the median buffer has 59 ps of hold slack at FF, and swapping 2,651
+  HB4xp67 cells to HB1xp67 would leave each at least 20 ps and bring the
+  utilization near 54.6% (run 21, an estimate). That ECO changes the
+  partition's views, so the top would be built again from its tree.
 - Each ECO round routes the whole top again (about an hour at 12
   threads), since the detailed router re-routes every net that has a guide,
   and that moves each path by several ps: run 18's second round estimated
