@@ -144,17 +144,17 @@ revision's views in ``build/handoff``, with a ``SHA256SUMS`` list. They come
 from the databases that ended SIGNOFF PASS, run 19 for the top and run 13 for
 the partition.
 
-======================================  ===========================================================
-File                                    Content
-======================================  ===========================================================
-``bfc_top.gds``                         layout of the top with the four partitions merged in
-``bfc_top.lef``                         abstract of 263.304 x 398.79 um, signal pins on M4 and M5,
-                                        supply pins on M7, blockages on M1 to M7
-``bfc_top_slow.lib``, ``_typ``, ``_fast``  timing model of the ports at SS, TT and FF
-``bfc_top.v``, ``bfc_part.v``           routed netlists of the top and of the partition
-``bfc_top.spef``, ``bfc_part.spef``     extracted parasitics of both levels
-``bfc_top_func.sdc``, ``_shift.sdc``    the block's constraints in each mode
-======================================  ===========================================================
+=============================================  ===================================================
+File                                           Content
+=============================================  ===================================================
+``bfc_top.gds``                                layout of the top with the four partitions merged in
+``bfc_top.lef``                                abstract of 263.304 x 398.79 um, signal pins on M4
+                                               and M5, supply pins on M7, blockages on M1 to M7
+``bfc_top_slow.lib``, ``_typ``, ``_fast``      timing model of the ports at SS, TT and FF
+``bfc_top.v``, ``bfc_part.v``                  routed netlists of the top and of the partition
+``bfc_top.spef``, ``bfc_part.spef``            extracted parasitics of both levels
+``bfc_top_func.sdc``, ``bfc_top_shift.sdc``    the block's constraints in each mode
+=============================================  ===================================================
 
 Each Liberty view is written with its corner alone loaded and without the
 driving cells of the block's own constraints, so the chip's drivers and wires

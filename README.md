@@ -73,7 +73,7 @@ table. "Not run" means no run has measured it yet.
 | Partition outline and utilization | 2:1 at 53% | 94.608 x 190.080 um core (2.01), 52.2% placed, 55.3% routed, open | runs 02, 13 |
 | Channels between partitions | at most 12 um | 11.9 um | `scripts/check_floorplan.py` on the top floorplan |
 | Partition size | about 27,000 cells | 24,983 synthesized, 29,519 routed (with tree and hold buffers) | runs 01, 13 |
-| Top size | about 16,000 cells | 40,656 routed without buffers and ties, open | run 19, cell count check |
+| Top size | about 16,000 cells | 40,656 routed without buffers and ties, open; 33,456 synthesized at best in run 20's attempts, not on main | runs 19, 20, cell count check |
 | Design size | about 124,000 placed cells | 173,297, open | run 19, cell count check |
 | Line and branch coverage | 90% | top 99.6% and 98.4% (run 19 sign-off), partition 100% and 99.5% | sign-off coverage check |
 | Mutants caught, all / control | 26 of 30, 14 of 20 | top 28, 17 (run 19 sign-off); partition 27, 19 | sign-off mutants check, `doc/verification.rst` |
@@ -126,6 +126,11 @@ Open:
 - The top is 2.5 times its planned cell count without buffers and ties
   (40,656 routed against 16,000), almost all of it in the Gram-Schmidt unit,
   and the whole design has 173,297 cells against about 124,000 (run 19).
+  Three attempts at synthesis (run 20) missed the plan and the 32,000
+  ceiling: a MAC with three real products and a sequential reciprocal
+  square root, both bit-exact and on branches of their own, bring it to
+  33,456 together, and ABC's area script raises it. The RTL stays frozen,
+  and the two changes wait for the next rebuild of the top.
 - The ECO revision (early gate close for cell DTX) is specified but not
   built. Its sent-recently count is already in the base, and the bench checks
   its rule in every run.
