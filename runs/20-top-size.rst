@@ -6,22 +6,23 @@ the plan's 16,000 and the 32,000 that the specification's limits give as a
 ceiling (sign-off's own bar is 1.5 times that, and passes). With the RTL
 frozen at 08e7e07, we tried three ways to bring it down, to see whether the
 freeze should be undone. Each was judged at synthesis with ``make
-top-synth`` on the routed partition's views. The two RTL changes stand on
-branches of their own and are not on main.
+top-synth`` on the routed partition's views. The two RTL changes are kept
+as patches beside this record (``runs/20-top-size``, for ``git apply`` on
+08e7e07) and are not on main.
 
-=======================  =======================  ===============================================
-Attempt                  Where                    What changed
-=======================  =======================  ===============================================
-MAC with three products  branch ``size/mac``      ``gs_mac``: k1 = b_re (a_re + a_im),
-                         (0fc46a2)                k2 = a_re (b_im - b_re), k3 = a_im (b_re + b_im)
-                                                  in carry-save form, a narrower rounding shifter,
-                                                  narrower registers, still seven stages
-Sequential root          branch ``size/rsqrt``    ``gs_rsqrt``: one work register and one 25 x 9
-                         (53cb33f)                multiplier take the Newton step's three products
-                                                  in turn, still 8 cycles from start to result
-Area mapping             main (08e7e07),          ABC's area script in place of the speed script
+=======================  ============================  ================================================
+Attempt                  Where                         What changed
+=======================  ============================  ================================================
+MAC with three products  ``mac-three-products.patch``  ``gs_mac``: k1 = b_re (a_re + a_im),
+                                                       k2 = a_re (b_im - b_re), k3 = a_im (b_re + b_im)
+                                                       in carry-save form, a narrower rounding shifter,
+                                                       narrower registers, still seven stages
+Sequential root          ``rsqrt-sequential.patch``    ``gs_rsqrt``: one work register and one 25 x 9
+                                                       multiplier take the Newton step's three products
+                                                       in turn, still 8 cycles from start to result
+Area mapping             main (08e7e07),               ABC's area script in place of the speed script
                          ``ABC_AREA=1``
-=======================  =======================  ===============================================
+=======================  ============================  ================================================
 
 Results
 -------
@@ -35,7 +36,7 @@ Netlist                                ``bfc_top``  ``gs_unit``  Change    Bench
 Main, frozen RTL                       39,961       28,073       n/a       pass
 MAC with three products                35,804       23,915       -4,157    pass
 Sequential root                        37,347       25,357       -2,614    pass
-Both (branch ``size/both``, 85b18de)   33,456       21,421       -6,505    pass
+Both patches                           33,456       21,421       -6,505    pass
 Area mapping                           47,479       33,827       +7,518    main's RTL
 =====================================  ===========  ===========  ========  ==============
 
@@ -71,9 +72,9 @@ root. The unit also holds its operand rows, the back substitution's
 control, the weight pack and the SRS load, 21,421 cells with both changes,
 and the merge keeps four receivers' packets in flops (5,879 cells). So the
 RTL stays frozen as it signed off (c2a705f), the cell count stays in
-``signoff/pending`` with its figure, and the two branches are kept for the
+``signoff/pending`` with its figure, and the two patches are kept for the
 next rebuild of the top. Taking them would reopen the RTL and need the top
 routed and closed again from synthesis.
 
-Not run on the branches: placement, routing, sign-off, mutants, coverage,
+Not run on the patched RTL: placement, routing, sign-off, mutants, coverage,
 gate-level simulation and the model tests.

@@ -212,14 +212,14 @@ is the detailed router's count. Records with the tool's lines are beside this ta
      - :doc:`19-top-final` (d849180; RTL c2a705f)
    * - 20
      - top
-     - synthesis only: three attempts to shrink the top (two RTL branches, one mapping setting)
+     - synthesis only: three attempts to shrink the top (two RTL patches, one mapping setting)
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
      - 33,456 at best, against 39,961 (without buffers and ties)
-     - :doc:`20-top-size` (branches ``size/mac``, ``size/rsqrt``, ``size/both``; main 08e7e07)
+     - :doc:`20-top-size` (patches in ``runs/20-top-size`` on 08e7e07)
    * - 21
      - part
      - report on run 13's routed database: hold buffers and their slack

@@ -70,7 +70,7 @@ table. "Not run" means no run has measured it yet.
 | Longest `tready` low at line rate, `ready_low_max` | stated, plan 631 | 595 (398 beats of source backlog) | testbench `test=workload` |
 | Weight refresh per group, `refresh_cycles` | at most 2,200 | 2,002; set ready 60,336 cycles after its last SRS estimate (limit 78,490) | testbench `test=workload` |
 | SLVT share of cells | at most 32% | partition 22.0% routed; top 14.4% routed | runs 13, 19 |
-| Partition outline and utilization | 2:1 at 53% | 94.608 x 190.080 um core (2.01), 52.2% placed, 55.3% routed, open | runs 02, 13 |
+| Partition outline and utilization | 2:1 at 53% | 94.608 x 190.080 um core (2.01), 52.2% placed, 55.3% routed, open; about 54.6% with 2,651 hold cells a size smaller (estimate, not applied) | runs 02, 13, 21 |
 | Channels between partitions | at most 12 um | 11.9 um | `scripts/check_floorplan.py` on the top floorplan |
 | Partition size | about 27,000 cells | 24,983 synthesized, 29,519 routed (with tree and hold buffers) | runs 01, 13 |
 | Top size | about 16,000 cells | 40,656 routed without buffers and ties, open; 33,456 synthesized at best in run 20's attempts, not on main | runs 19, 20, cell count check |
@@ -128,7 +128,7 @@ Open:
   and the whole design has 173,297 cells against about 124,000 (run 19).
   Three attempts at synthesis (run 20) missed the plan and the 32,000
   ceiling: a MAC with three real products and a sequential reciprocal
-  square root, both bit-exact and on branches of their own, bring it to
+  square root, both bit-exact and kept as patches with the record, bring it to
   33,456 together, and ABC's area script raises it. The RTL stays frozen,
   and the two changes wait for the next rebuild of the top.
 - The ECO revision (early gate close for cell DTX) is specified but not
