@@ -3,10 +3,11 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 
-# Placement and routing repeat exactly only at a fixed thread count, so
-# those stages run at the counts that built the signed-off databases
-# (runs 09 and 13 for the partition, run 15 on for the top), whatever
-# NUM_CORES says.
+# Placement, the tree and global route repeat exactly only at a fixed
+# thread count, so those stages run at the counts that built the signed-off
+# databases (runs 09 and 13 for the partition, run 15 on for the top),
+# whatever NUM_CORES says. Detailed routing differs between runs even so
+# (run 22).
 PART_THREADS := 8
 TOP_PLACE_THREADS := 8
 TOP_ROUTE_THREADS := 12

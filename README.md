@@ -24,7 +24,8 @@ off in full, because two targets of our own still miss and stand in
 `signoff/pending`: the partition's utilization is 55.3% against 53 +- 2,
 and the top has 2.5 times its planned cells. The databases were also built
 stage by stage over runs 09 to 19, and `make signoff` has not yet been run
-from a clean checkout end to end.
+from a clean checkout end to end (a clean rebuild repeats them up to global
+route, run 22).
 
 The RTL is frozen at commit c2a705f, which is the RTL that both sign-off
 runs read (`rtl/part` and `rtl/common` have not changed since c073e51).
@@ -99,8 +100,11 @@ Open:
 
 - `make signoff` has not been run from a clean checkout end to end. The
   signed-off databases were built stage by stage, each stage skipped when
-  the content of its inputs was unchanged, and the placement and routing
-  stages are now pinned to the thread counts of those runs.
+  the content of its inputs was unchanged. A clean rebuild (run 22) gave
+  the same databases up to global route at both levels, at the pinned
+  thread counts, but detailed routing came out different, so a rebuilt
+  layout is not the signed-off one and has to be signed off again. The
+  hand-off is taken from the signed-off databases.
 - The partition's utilization is 55.3% routed against our figure of
   53 +- 2, because the tree stage's hold repair (20 ps on placement
   parasitics) put a buffer on most scan links (3,682 hold buffers). Routed,
