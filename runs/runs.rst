@@ -240,6 +240,16 @@ is the detailed router's count. Records with the tool's lines are beside this ta
      - 0 at both levels; the layouts differ from the signed-off ones
      - 29,519 and 55,106 (the netlists of runs 13 and 15)
      - :doc:`22-rebuild` (08e7e07)
+   * - 23
+     - top
+     - trial: 40 buffers routed on run 19's top with the other wires kept; stopped in the second pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 165 after the first pass (run 16's try: 720,151 at 40%)
+     - 55,261
+     - :doc:`23-eco-route-trial` (run 19's database, settings of 1563fd0)
 
 Runs 02 and 05 are the flow of the landing that added this table; the
 partition is the same in both, since the Booth setting applies to the top

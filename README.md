@@ -113,9 +113,12 @@ Open:
   utilization near 54.6% (run 21, an estimate). That ECO changes the
   partition's views, so the top would be built again from its tree.
 - Each ECO round routes the whole top again (about an hour at 12
-  threads), since the detailed router re-routes every net that has a guide,
-  and that moves each path by several ps: run 18's second round estimated
-  +3.3 ps of setup before its route and read -8.3 ps after it. The final
+  threads), and that moves each path by several ps: run 18's second round
+  estimated +3.3 ps of setup before its route and read -8.3 ps after it.
+  A trial without extraction in the editing session (run 23) kept the
+  other wires and met 165 violations after the first pass around 40 new
+  cells, where run 16's try with extraction had 720,151; it was stopped
+  before the count reached zero. The final
   threshold swaps (`flow/scripts/final_top.tcl`) and the moved clock pin in
   the ECO stage name cells and nets of this route; on any other route those
   steps stop, and the list has to be chosen again.
