@@ -118,10 +118,11 @@ Open:
   A trial without extraction in the editing session (run 23) kept the
   other wires and met 165 violations after the first pass around 40 new
   cells, where run 16's try with extraction had 720,151; it was stopped
-  before the count reached zero. The final
-  threshold swaps (`flow/scripts/final_top.tcl`) and the moved clock pin in
-  the ECO stage name cells and nets of this route; on any other route those
-  steps stop, and the list has to be chosen again.
+  before the count reached zero. The final threshold swaps
+  (`flow/scripts/final_top.tcl`) and the moved clock pin in the ECO stage
+  name cells and nets of the clock tree, which a rebuild repeats (run 22),
+  but they were chosen on run 18's route and may not suit another one; a
+  missing name stops the step.
 - The top's worst setup path (+3.7 ps at SS) runs from a register behind
   the Gram-Schmidt unit's own clock gate through eleven levels of gates to
   the enables of that gate's clones at the clock root, which see the clock
