@@ -4,7 +4,8 @@ Run 22: both levels rebuilt from a clean checkout
 Two clean clones of commit 08e7e07, each with an empty build folder, at the
 pinned thread counts (eight for the partition and for the top up to global
 route, twelve from detailed route on). The partition ran ``make
-part-abstract part-final-report``. The top ran ``make top-final`` against
+part-abstract part-final-report``. The top ran ``make top-final
+top-final-report`` against
 the signed-off partition (run 13's results and stamps copied into its build
 folder, so that only the top was rebuilt). Each stage's database was
 compared with the signed-off one of main as DEF text: components, pins,
@@ -60,7 +61,30 @@ For the top this also means that the final step's swap list, which was
 chosen on run 18's route, may not be the right one, although every cell it
 names comes from the clock tree and so exists in the rebuilt top.
 
+The rebuilt top went on through the ECO stage and the final step
+(``make top-final`` then ``make top-final-report``). The ECO found the moved
+clock pin's nets, the final step found all ten cells of its swap list, and
+the flow's final report, which read the same +3.7 ps as sign-off on run
+19's top, read this:
+
+=========================================  ===================  ===================
+Figure (flow's final report)               Signed off (run 19)  Rebuilt
+=========================================  ===================  ===================
+ECO start: setup, hold                     -10.3, -39.0 ps      -8.7, -38.5 ps
+After round 1: setup, hold                 -0.8, -4.8 ps        -1.4, +0.8 ps
+After round 2: setup, hold                 -8.3, +1.9 ps        -7.4, +2.8 ps
+Final setup WNS, SS                        +3.7 ps              -4.8 ps
+Final hold WNS, SS                         +13.8 ps             +9.1 ps
+Final hold WNS, FF (flow, ``scan_en``      -3.5 ps              -0.9 ps
+free)
+=========================================  ===================  ===================
+
+The rebuilt top's worst setup path is another one, inside the weight pack
+(``u_gs_unit/u_pack/drop_q[0]`` to ``shifted_q[36]``), so the rebuilt top
+would miss setup by 4.8 ps where the signed-off one passes by 3.7. Both
+routes leave the top within a few ps of its limit, and which path binds
+depends on the route.
+
 The hand-off therefore comes from the signed-off databases (``make
 handoff`` with their checksums), and the README says that the layout does
-not repeat bit for bit. Not run: sign-off on either rebuilt level. The rebuilt top's ECO stage was
-still running when this record was written.
+not repeat bit for bit. Not run: sign-off on either rebuilt level.

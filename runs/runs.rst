@@ -232,13 +232,13 @@ is the detailed router's count. Records with the tool's lines are beside this ta
      - :doc:`21-part-hold-buffers` (c073e51's layout, report of this landing)
    * - 22
      - part, top
-     - clean rebuild at the pinned thread counts: partition to its views, top to detailed route
-     - -16.1 (partition, flow mode), top not timed
-     - -0.178 (partition)
-     - +10.5 ps (partition, flow, FF)
+     - clean rebuild at the pinned thread counts: partition to its views, top to its final step
+     - -16.1 (partition, flow mode); -4.8 (top, flow's final report)
+     - -0.178 (partition), -0.005 (top)
+     - +10.5 ps (partition, flow, FF); -0.9 ps (top, flow, FF)
      - 0
      - 0 at both levels; the layouts differ from the signed-off ones
-     - 29,519 and 55,106 (the netlists of runs 13 and 15)
+     - 29,519 and 55,106 before the top's ECO (the netlists of runs 13 and 15)
      - :doc:`22-rebuild` (08e7e07)
    * - 23
      - top

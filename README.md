@@ -104,7 +104,10 @@ Open:
   the same databases up to global route at both levels, at the pinned
   thread counts, but detailed routing came out different, so a rebuilt
   layout is not the signed-off one and has to be signed off again. The
-  hand-off is taken from the signed-off databases.
+  rebuilt top, through its ECO and final step, read -4.8 ps of setup in the
+  flow's final report on another path (in the weight pack), where the
+  signed-off one reads +3.7 ps. The hand-off is taken from the signed-off
+  databases.
 - The partition's utilization is 55.3% routed against our figure of
   53 +- 2, because the tree stage's hold repair (20 ps on placement
   parasitics) put a buffer on most scan links (3,682 hold buffers). Routed,
