@@ -179,3 +179,36 @@ answered by the specification and the RTL, and DR-11 to DR-13 changed both.
        the request to ``clk`` is withdrawn, and ``reg_ack`` stays high until
        ``reg_req`` falls, so ``rst_n`` cannot repeat the access.
      - ``test=reg_reset_ack``
+
+Retimed unit gate
+-----------------
+
+The enable of the Gram-Schmidt unit's clock gate is to be decided a cycle
+ahead and held in a flop. This changes which single-cycle pulses the unit
+can see while it is gated, and the change was reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 28 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-18
+     - The unit has written groups 0 to 4 and waits with its gate closed for
+       the estimates of group 5. Software writes ``START``, which reaches the
+       unit as the one-cycle pulse ``srs_start``. With the enable decided a
+       cycle earlier, the gate gives no edge in the cycle of the pulse and
+       the unit never restarts. Groups 5 to 34 are then computed from the new
+       set while groups 0 to 4 keep the old one, which is the mixed set of
+       DR-10. A clear of ``REFRESH_MAX`` (``refresh_clear``) is lost the same
+       way.
+     - serious
+     - The enable flop takes the sources of both pulses in ``reg_if``, which
+       are known a cycle earlier, so the gate is open in the cycle of each
+       pulse. The RTL of this revision has no such flop and takes both
+       pulses into the enable in their own cycle.
+     - ``test=start_while_gated``, which fails on a copy of the RTL whose
+       gate misses both pulses (``tests/cases/faults/gs_gate_no_pulses.patch``)

@@ -245,7 +245,22 @@ Run                     What it does and checks                                 
                         offered SRS beats wait. Later accesses work, and a write
                         raised during a 40-cycle ``rst_n`` is acknowledged after it
                         and lands once.
+``start_while_gated``   ``typical`` stops after group 4, so the Gram-Schmidt unit        DR-18
+                        writes five groups and waits for group 5 with its clock gate
+                        closed. ``START`` is written then. ``GS_STATUS`` must show 0
+                        groups at once and ``REFRESH_MAX`` must keep its count. A
+                        write to ``REFRESH_MAX``, while the unit waits for group 0 of
+                        ``illcond`` with its gate closed again, must read back 0.
+                        After the first group of ``illcond`` it must equal
+                        ``REFRESH_LAST``, and after the whole set lie between
+                        ``REFRESH_LAST`` and 2,200. Symbol 0 after the swap must
+                        match ``illcond`` in every group, so no group of
+                        ``typical`` may be left in the bank.
 ======================  ===============================================================  =============
+
+The specification allows at most 12 runs, and the sign-off's design check
+fails on these thirteen with ``bench/runs: 13 runs (at most 12)``. Two runs
+have to be merged before that check can pass again, which has not been done.
 
 Every run also checks the rule of DR-11, which the ECO's early close relies
 on: no beat and no weight row is sent to a partition in the 12 cycles before
@@ -264,7 +279,7 @@ Signal in ``bfc_top``                Meaning
 
 The sign-off bench must see the design at its ports alone, and it also runs
 on netlists in which these names are gone. The check is therefore compiled
-by ``make bench``, which runs all twelve runs with it,
+by ``make bench``, which runs all thirteen runs with it,
 and not by the sign-off's own bench build. Each run prints how many closings
 it checked, from 10 in ``short_group_muted`` to 148 in ``workload``. To see
 it fire, we forced ``root_enable_q[0]`` low for three cycles, two cycles
@@ -277,26 +292,38 @@ bench. The run stopped at the first closing with this message::
 We also ran ``muted_symbol0`` and ``reg_reset_ack`` on the RTL before the
 fixes of DR-12 and DR-13. ``srs_restart`` passed there too, since DR-10 was
 already answered, so we ran it on a copy of the current RTL whose
-``gs_unit`` never sees ``START``. Each failed with the first message below,
-and each passes on the RTL as it stands.
+``gs_unit`` never sees ``START``. ``start_while_gated`` passes on the current
+RTL, whose unit gate takes ``srs_start`` and ``refresh_clear`` into its enable
+in the cycle of the pulse, so we ran it on a copy with
+``tests/cases/faults/gs_gate_no_pulses.patch`` applied (``patch -p1`` from the
+repository root). That patch leaves both pulses out of ``core_enable``, and
+with them ``clear``, so the gate opens only for reset, work in hand and a
+possible load. Each run failed with the first message below, and each passes
+on the RTL as it stands.
 
-=================  =========================  ==============================================
-Run                RTL                        First message
-=================  =========================  ==============================================
-``muted_symbol0``  before the DR-12 fix       ``data: PRB 0 subcarrier 0 symbol 1 pair 0
-                                              expected 0284f959fcc7fbc5 got
-                                              0000000000000000``
-``reg_reset_ack``  before the DR-13 fix       ``CTRL after rst_n behind its acknowledged
-                                              write: register 0004 reads 00000005``, and
-                                              after the third case ``srs_ready high before
-                                              START was written``
-``srs_restart``    ``START`` not wired to     ``group count after START in mid-set: register
-                   ``gs_unit``                0010 reads 00000005``, then data errors from
-                                              PRB 0 on
-``srs_restart``    ``srs_store`` before the   ``group 0 not written 4400 cycles after group 1
-                   fix of the lost read       came in with a pause of 11 cycles``, and the
-                                              same with pauses of 17, 18 and 24
-=================  =========================  ==============================================
+=====================  ===========================  ==============================================
+Run                    RTL                          First message
+=====================  ===========================  ==============================================
+``muted_symbol0``      before the DR-12 fix         ``data: PRB 0 subcarrier 0 symbol 1 pair 0
+                                                    expected 0284f959fcc7fbc5 got
+                                                    0000000000000000``
+``reg_reset_ack``      before the DR-13 fix         ``CTRL after rst_n behind its acknowledged
+                                                    write: register 0004 reads 00000005``, and
+                                                    after the third case ``srs_ready high before
+                                                    START was written``
+``srs_restart``        ``START`` not wired to       ``group count after START in mid-set: register
+                       ``gs_unit``                  0010 reads 00000005``, then data errors from
+                                                    PRB 0 on
+``start_while_gated``  ``gs_unit`` with             ``group count after START while the unit
+                       ``gs_gate_no_pulses.patch``  waits for group 5: register 0010 reads
+                                                    00000005``, then ``REFRESH_MAX written
+                                                    while the unit waits for the new set:
+                                                    register 0018 reads 000007d2`` and data
+                                                    errors from PRB 0 on
+``srs_restart``        ``srs_store`` before the     ``group 0 not written 4400 cycles after group 1
+                       fix of the lost read         came in with a pause of 11 cycles``, and the
+                                                    same with pauses of 17, 18 and 24
+=====================  ===========================  ==============================================
 
 The last row is a fault that the bench first missed. In ``srs_store`` a read
 of the Gram-Schmidt unit's group load that waited behind the last two rows of
@@ -322,6 +349,20 @@ current RTL we bound a probe into ``srs_store`` that flags a read request
 arriving while the previous one still waits. It fired in those four passes and
 nowhere else in the twelve runs, so with seed 1 the random pauses alone do not
 reach the case, and the sweep is what catches it.
+
+On the copy with ``gs_gate_no_pulses.patch``, ``regs`` fails as well, at its
+own clear of ``REFRESH_MAX`` (``REFRESH_MAX cleared by a write: register 0018
+reads 000007cd``), which it writes while the unit waits for group 2. The
+other eleven runs pass. ``srs_restart`` passes because its restart sweep only
+waits for a nonzero group count, and a lost ``START`` leaves the count of the
+previous pass in place. Before ``start_while_gated``, the clear was covered
+while the unit is gated but ``START`` was not. We also built the copy with one
+pulse left out at a time and ran ``regs``, ``srs_restart`` and
+``start_while_gated``. Without ``srs_start`` alone, ``start_while_gated``
+fails at the group count as in the table and the other two pass. Without
+``refresh_clear`` alone, it fails first with ``REFRESH_MAX written while the
+unit waits for the new set: register 0018 reads 000007d2``, ``regs`` fails as
+above and ``srs_restart`` passes.
 
 DR-8 (scan-shift hold) and DR-9 (port budgets) are not covered by these runs.
 They are judged by the sign-off timing run and the scan shift simulation.
@@ -398,7 +439,11 @@ beats in the second pass, a window is overwritten and the data check fails.
 The three passes add about 110,000 cycles to ``workload``. The restart sweep
 of ``srs_restart`` adds about 64,000 cycles (0.7 s) more, and the twelve runs
 now take about 17 s together in Verilator, one after the other, on the shared
-build machine.
+build machine. ``start_while_gated`` adds 102,070 cycles (0.6 to 1.0 s). With
+it the thirteen runs took 12.4 s one after the other, and 18.9 s of run time
+two at a time under ``make bench``, and both figures move with the load of
+the machine.
+The coverage and mutant checks have not been run with ``start_while_gated``.
 
 No port can show the other survivors, for the reasons below.
 

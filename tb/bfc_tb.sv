@@ -974,6 +974,7 @@ module bfc_tb;
       "srs_restart": test_srs_restart();
       "muted_symbol0": test_muted_symbol0();
       "reg_reset_ack": test_reg_reset_ack();
+      "start_while_gated": test_start_while_gated();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (packets_seen == 0 && test_name != "regs" && test_name != "reset_cfg" && test_name != "reg_reset_ack") begin

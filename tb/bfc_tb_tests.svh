@@ -691,3 +691,66 @@ task automatic test_reg_reset_ack();
   expect_reg(ADDR_CTRL, '1, 32'hB, "write that arrived during rst_n");
   expect_reg(ADDR_SRS_STATUS, '1, 32'h0, "SRS after the second reset");
 endtask
+
+// START and a REFRESH_MAX clear while the Gram-Schmidt unit is gated
+// The old set stops after group 4, so the unit finishes what it has and its gate
+// closes while it waits for group 5. Both register writes are single-cycle pulses
+// inside the block and must still reach the unit's flops.
+task automatic test_start_while_gated();
+  logic [31:0] status;
+  logic [31:0] refresh_last;
+  logic [31:0] refresh_max;
+  logic [31:0] old_max;
+  longint ready_cycle;
+
+  write_reg(ADDR_CTRL, set_shift[SET_ILLCOND]);
+  start_srs();
+
+  // groups 0 to 4 of the old set
+  send_srs(SET_TYPICAL, 0, 5 * 64);
+  wait_srs_done(2000);
+  wait_groups(5, 6 * REFRESH_LIMIT, status);
+  wait_cycles(300);
+  expect_reg(ADDR_GS_STATUS, 32'h0000_033F, 32'h0000_0005, "waiting for group 5 of the old set");
+  read_reg(ADDR_REFRESH_MAX, old_max);
+  if (old_max == 0 || old_max > REFRESH_LIMIT) fail($sformatf("REFRESH_MAX %0d after five groups", old_max));
+
+  // START while the unit waits
+  start_srs();
+  expect_reg(ADDR_GS_STATUS, 32'h0000_033F, 32'h0, "group count after START while the unit waits for group 5");
+  expect_reg(ADDR_SRS_STATUS, '1, 32'h0001_0000, "SRS count after START while the unit waits for group 5");
+  expect_reg(ADDR_REFRESH_MAX, '1, old_max, "REFRESH_MAX kept across START");
+
+  // REFRESH_MAX clear while the unit waits for group 0 of the new set
+  write_reg(ADDR_REFRESH_MAX, 32'h1);
+  expect_reg(ADDR_REFRESH_MAX, '1, 32'h0, "REFRESH_MAX written while the unit waits for the new set");
+
+  // The first group of the new set must be the only one counted. REFRESH_LAST
+  // is read between two GS_STATUS reads, so that no group can end in between.
+  send_srs(SET_ILLCOND, 0, SRS_BEATS);
+  wait_groups(1, 3 * REFRESH_LIMIT, status);
+  read_reg(ADDR_REFRESH_LAST, refresh_last);
+  read_reg(ADDR_REFRESH_MAX, refresh_max);
+  expect_reg(ADDR_GS_STATUS, 32'h0000_013F, 32'h0000_0001, "one group of the new set while its counts are read");
+  if (refresh_max != refresh_last || refresh_last == 0 || refresh_last > REFRESH_LIMIT) begin
+    fail($sformatf("REFRESH_MAX %0d after the first group of the new set, whose count is %0d", refresh_max, refresh_last));
+  end
+
+  wait_srs_done(20000);
+  wait_set_ready(3 * SYMBOL_LIMIT, SET_ILLCOND, ready_cycle);
+  read_reg(ADDR_REFRESH_LAST, refresh_last);
+  read_reg(ADDR_REFRESH_MAX, refresh_max);
+  if (refresh_max < refresh_last || refresh_max == 0 || refresh_max > REFRESH_LIMIT) begin
+    fail($sformatf("REFRESH_MAX %0d after the new set, with REFRESH_LAST %0d", refresh_max, refresh_last));
+  end
+  $display("REFRESH_MAX %0d after five groups of the old set, %0d after the new set", old_max, refresh_max);
+
+  // symbol 0 after the swap must use the new set in every group
+  strobe();
+  egress_mode = EGRESS_RANDOM;
+  wait_cycles(200);
+  queue_symbol(0, SOURCE_FULL);
+  run_symbols(2 * SYMBOL_LIMIT);
+  expect_swapped(1, 1, "swap of the set sent after START");
+  if (swaps_marked != 1) fail($sformatf("%0d swaps expected by the bench, not 1", swaps_marked));
+endtask
