@@ -28,7 +28,6 @@
       "+test=srs_overlap",
       "+test=srs_restart",
       "+test=muted_symbol0",
-      "+test=reg_reset_ack",
       "+test=start_while_gated"
     ]
   },

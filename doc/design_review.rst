@@ -178,7 +178,7 @@ answered by the specification and the RTL, and DR-11 to DR-13 changed both.
      - The acknowledged state is kept in ``cfg_clk``. Once ``reg_ack`` rises
        the request to ``clk`` is withdrawn, and ``reg_ack`` stays high until
        ``reg_req`` falls, so ``rst_n`` cannot repeat the access.
-     - ``test=reg_reset_ack``
+     - ``test=regs`` (its second half)
 
 Retimed unit gate
 -----------------

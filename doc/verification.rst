@@ -193,11 +193,20 @@ Run                     What it does and checks                                 
                         beat 0 of ``fullscale``, which must wait for ``START``. That
                         set is checked through the outputs after its swap. Both sets
                         arrive with pauses.
-``regs``                Reset values, read and write, address bits [1:0] ignored,        none
+``regs``                Reset values, read and write, address bits [1:0] ignored,        DR-13
                         read-only registers and unused addresses, ``SRS_CTRL`` written
                         0 and 1, the beat count, ``SLOT_CYCLES`` with a five-cycle
                         strobe, strobes with an incomplete set, ``REFRESH_LAST`` and
-                        the clearing of ``REFRESH_MAX``.
+                        the clearing of ``REFRESH_MAX``. Then, in the same run, an
+                        acknowledged write with ``reg_req`` held high while the
+                        requester shows other inputs (``SRS_CTRL`` with ``START``
+                        after a ``CTRL`` write, another ``OUT_SHIFT``, ``CTRL`` after a
+                        ``START``), then ``rst_n`` for 8 ``clk`` cycles. ``reg_ack``
+                        must stay high for 40 ``cfg_clk`` cycles and fall after
+                        ``reg_req``. ``CTRL`` reads 0, no ``START`` takes effect and
+                        offered SRS beats wait. Later accesses work, and a write
+                        raised during a 40-cycle ``rst_n`` is acknowledged after it
+                        and lands once.
 ``egress_hold``         ``m_axis_lyr_tready`` held low for 6,000 cycles in mid-traffic   DR-3
                         (the ingress must have stopped), and again for 3,640 cycles
                         right after the last beat of a symbol, far beyond the 32-cycle
@@ -236,15 +245,6 @@ Run                     What it does and checks                                 
                         1 leaves it on ``typical``, and so does symbol 4, which
                         follows a fully muted slot with a rising number. Symbol 2
                         then swaps to ``fullscale``.
-``reg_reset_ack``       An acknowledged write with ``reg_req`` held high while the       DR-13
-                        requester shows other inputs (``SRS_CTRL`` with ``START``
-                        after a ``CTRL`` write, another ``OUT_SHIFT``, ``CTRL`` after a
-                        ``START``), then ``rst_n`` for 8 ``clk`` cycles. ``reg_ack``
-                        must stay high for 40 ``cfg_clk`` cycles and fall after
-                        ``reg_req``. ``CTRL`` reads 0, no ``START`` takes effect and
-                        offered SRS beats wait. Later accesses work, and a write
-                        raised during a 40-cycle ``rst_n`` is acknowledged after it
-                        and lands once.
 ``start_while_gated``   ``typical`` stops after group 4, so the Gram-Schmidt unit        DR-18
                         writes five groups and waits for group 5 with its clock gate
                         closed. ``START`` is written then. ``GS_STATUS`` must show 0
@@ -259,8 +259,9 @@ Run                     What it does and checks                                 
 ======================  ===============================================================  =============
 
 The specification allows at most 12 runs, and the sign-off's design check
-fails on these thirteen with ``bench/runs: 13 runs (at most 12)``. Two runs
-have to be merged before that check can pass again, which has not been done.
+counts them. The register port's two cases share the run ``regs``, which
+ends with the case that was once the run ``reg_reset_ack``, so that
+``start_while_gated`` fits.
 
 Every run also checks the rule of DR-11, which the ECO's early close relies
 on: no beat and no weight row is sent to a partition in the 12 cycles before
@@ -279,7 +280,7 @@ Signal in ``bfc_top``                Meaning
 
 The sign-off bench must see the design at its ports alone, and it also runs
 on netlists in which these names are gone. The check is therefore compiled
-by ``make bench``, which runs all thirteen runs with it,
+by ``make bench``, which runs all twelve runs with it,
 and not by the sign-off's own bench build. Each run prints how many closings
 it checked, from 10 in ``short_group_muted`` to 148 in ``workload``. To see
 it fire, we forced ``root_enable_q[0]`` low for three cycles, two cycles
@@ -289,7 +290,7 @@ bench. The run stopped at the first closing with this message::
   %Error: gate_close_check.sv:30: Assertion failed in bfc_tb.dut.u_gate_close_check.unnamedblk1:
   partition 0: root gate enable fell 0 cycles after a beat or weight row was sent to it
 
-We also ran ``muted_symbol0`` and ``reg_reset_ack`` on the RTL before the
+We also ran ``muted_symbol0`` and the ``reg_reset_ack`` case on the RTL before the
 fixes of DR-12 and DR-13. ``srs_restart`` passed there too, since DR-10 was
 already answered, so we ran it on a copy of the current RTL whose
 ``gs_unit`` never sees ``START``. ``start_while_gated`` passes on the current
@@ -440,7 +441,8 @@ The three passes add about 110,000 cycles to ``workload``. The restart sweep
 of ``srs_restart`` adds about 64,000 cycles (0.7 s) more, and the twelve runs
 now take about 17 s together in Verilator, one after the other, on the shared
 build machine. ``start_while_gated`` adds 102,070 cycles (0.6 to 1.0 s). With
-it the thirteen runs took 12.4 s one after the other, and 18.9 s of run time
+it, and before the two register runs were merged into one, the thirteen
+runs took 12.4 s one after the other, and 18.9 s of run time
 two at a time under ``make bench``, and both figures move with the load of
 the machine.
 The coverage and mutant checks have not been run with ``start_while_gated``.

@@ -966,18 +966,20 @@ module bfc_tb;
       "reset_clk": test_reset_clk();
       "reset_cfg": test_reset_cfg();
       "srs_reset": test_srs_reset();
-      "regs": test_regs();
+      "regs": begin
+        test_regs();
+        test_reg_reset_ack();
+      end
       "egress_hold": test_egress_hold();
       "short_group_muted": test_short_group_muted();
       "strobe_cases": test_strobe_cases();
       "srs_overlap": test_srs_overlap();
       "srs_restart": test_srs_restart();
       "muted_symbol0": test_muted_symbol0();
-      "reg_reset_ack": test_reg_reset_ack();
       "start_while_gated": test_start_while_gated();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    if (packets_seen == 0 && test_name != "regs" && test_name != "reset_cfg" && test_name != "reg_reset_ack") begin
+    if (packets_seen == 0 && test_name != "regs" && test_name != "reset_cfg") begin
       fail("no egress packet seen");
     end
     $display("run %s: %0d of %0d packets checked, %0d beats in, %0d swaps, %0d cycles", test_name, packets_seen,
