@@ -50,12 +50,14 @@ part-cts: part-place
 	  $(PART_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-cts
 
 # We judge timing and overflow here before starting the detailed router.
-# The hook splits the largest scan enable leaves once global route has sized them.
+# The hook repairs design rules, setup and hold in place of the stock
+# incremental repair, and then splits the largest scan enable leaves.
+PART_GRT_REPAIR := SKIP_INCREMENTAL_REPAIR=1
 PART_GRT_HOOK := POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/grt_part.tcl
 part-grt: part-cts
 	@$(call STAMP,part) $(STAMPS)/part-grt.stamp --in $(STAMPS)/part-cts.stamp $(PART_SETTINGS) flow/scripts/grt_part.tcl \
-	  --text "$(DONT_USE_BASE)" --out $(PART_RESULTS)/5_1_grt.odb -- \
-	  $(PART_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" $(PART_GRT_HOOK) do-grt
+	  flow/scripts/hold_repair.tcl --text "$(DONT_USE_BASE)" "$(PART_GRT_REPAIR)" --out $(PART_RESULTS)/5_1_grt.odb -- \
+	  $(PART_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" $(PART_GRT_REPAIR) $(PART_GRT_HOOK) do-grt
 
 part-route: part-grt
 	@$(call STAMP,part) $(STAMPS)/part-route.stamp --in $(STAMPS)/part-grt.stamp $(PART_SETTINGS) \

@@ -82,7 +82,7 @@ TOP_GRT_REPAIR := SKIP_INCREMENTAL_REPAIR=1
 TOP_GRT_HOOK := POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/grt_top.tcl
 top-grt: top-cts
 	@$(call STAMP,top) $(STAMPS)/top-grt.stamp --in $(STAMPS)/top-cts.stamp $(TOP_SETTINGS) flow/scripts/grt_top.tcl \
-	  flow/scripts/clock_report_top.tcl \
+	  flow/scripts/hold_repair.tcl flow/scripts/clock_report_top.tcl \
 	  --text "$(DONT_USE_BASE)" "$(TOP_GRT_REPAIR)" --out $(TOP_RESULTS)/5_1_grt.odb -- \
 	  $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" $(TOP_GRT_REPAIR) $(TOP_GRT_HOOK) do-grt
 

@@ -41,9 +41,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_part.tcl
 export CTS_SDC_FILE = $(SDC_FILE)
 
 # Timing repair
-# The top times the partition flat with up to 6 ps less hold, and the flow's
-# parasitics differ from sign-off's by a few more.
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired at global route (grt_part.tcl). On run 13's partition the
+# global route's estimate of hold at FF was up to 12.2 ps above the routed
+# extraction (sign-off's figure) on every input it put under 30 ps, and the
+# top times the partition flat with up to 6 ps less hold.
+export HOLD_SLACK_MARGIN = 18
 # The scan_en tree was repaired to Liberty's 320 ps with no margin and came
 # out at 325 ps after routing (run 07), so repair aims 5% below the limit.
 export SLEW_MARGIN = 5

@@ -66,11 +66,11 @@ read_sdc $::env(CTS_SDC_FILE)
 
 log_cmd estimate_parasitics -placement
 
-# Timing repair
-# The platform bars the HB delay cells along with every *xp* cell. We free
-# them here, where one HB stands in for two or three BUFx2 on a hold path.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing_helper -max_buffer_percent 40
+# Setup repair
+# Hold waits for global route, whose parasitics are close to the routed ones
+# on the short scan links, where the placement estimate took a delay cell on
+# most of them (run 21).
+repair_timing_helper -setup -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 log_cmd estimate_parasitics -placement

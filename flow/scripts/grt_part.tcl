@@ -1,5 +1,27 @@
-# Scan enable leaves split after global route
+# Partition timing repair after global route
 
+# The stock incremental repair stays off here (SKIP_INCREMENTAL_REPAIR),
+# because repair_timing's hold repair uses one cell for every case, the one
+# with the best delay per area (HB4xp67), where most scan links need a few
+# ps. This hook repairs design rules and setup on the global route's
+# parasitics, then hold with the smallest delay cell that covers each
+# shortfall.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design_helper
+repair_timing_helper -setup
+
+# Hold
+# Run 13 repaired hold after the tree, on placement parasitics, against
+# 20 ps, and 3,682 buffers went in. Routed, their median slack at FF was
+# +59 ps (run 21). The global route's estimate is within a few ps of the
+# routed extraction on these links (run 25), so hold is repaired here.
+source [file join [file dirname [info script]] hold_repair.tcl]
+repair_hold_inputs $::env(HOLD_SLACK_MARGIN) hold_grt
+detailed_placement
+global_route -end_incremental
+
+# Scan enable leaves
 # A BUFx10 leaf of 86 SE loads passed the flow's slew estimate and reached
 # 330 ps after extraction (run 09). Leaves over the cap move their farther
 # half, cut at the median of the longer spread, onto a buffer of their own.

@@ -15,50 +15,14 @@ estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper -setup -skip_buffering -skip_gate_cloning
 
-# Hold by hand. In run 15's first global route, repair_timing -hold
-# stalled on one scan input, u_gs_unit/refresh_count_q[1][11]/SI at -64 ps,
-# whose driver also feeds functional logic, and added over 300 buffers
-# without moving its slack. Each register, latch, clock gate or macro input
-# short of the hold margin now gets delay cells of its own in front of it
-# alone, one for each 30 ps of shortfall (an HB4xp67 takes about 45 ps at the
-# fast corner), where setup keeps 150 ps for each cell (about 115 ps at the
-# slow corner). A pin without that room is listed and left.
-set hold_margin $::env(HOLD_SLACK_MARGIN)
-set hold_cell HB4xp67_ASAP7_75t_R
-set hold_pins {}
-foreach cell [concat [all_registers -cells] [get_cells -hierarchical -filter "ref_name =~ ICG*"] \
-    [get_cells -hierarchical -filter "ref_name =~ fakeram*"]] {
-  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-    if { ![get_property $pin is_clock] && [lindex [split [get_full_name $pin] /] end] ni {SE CLK clk} } {
-      lappend hold_pins $pin
-    }
-  }
-}
-set held 0
-set hold_cells 0
-set left 0
-foreach pin $hold_pins {
-  set hold [get_property $pin slack_min]
-  if { $hold eq "INF" || $hold >= $hold_margin } {
-    continue
-  }
-  set count [expr { int(ceil(($hold_margin - $hold) / 30.0)) }]
-  set setup [get_property $pin slack_max]
-  if { $setup ne "INF" && $setup < 150.0 * $count } {
-    utl::warn FLW 958 [format "Hold at %s: %.1f ps, setup %.1f ps, no room for %d delay cells." \
-      [get_full_name $pin] $hold $setup $count]
-    incr left
-    continue
-  }
-  for { set index 0 } { $index < $count } { incr index } {
-    set net [get_nets -of_objects $pin]
-    insert_buffer -buffer_cell $hold_cell -net [get_full_name $net] -load_pins $pin \
-      -buffer_name hold_grt_${held}_$index -net_name hold_grt_${held}_${index}_net
-    incr hold_cells
-  }
-  incr held
-}
-utl::info FLW 959 "Hold at global route: $held pins took $hold_cells delay cells, $left left."
+# Hold by delay cells
+# In run 15's first global route, repair_timing -hold stalled on one scan
+# input, u_gs_unit/refresh_count_q[1][11]/SI at -64 ps, whose driver also
+# feeds functional logic, and added over 300 buffers without moving its
+# slack. Each short input now gets delay cells of its own in front of it
+# alone.
+source [file join [file dirname [info script]] hold_repair.tcl]
+repair_hold_inputs $::env(HOLD_SLACK_MARGIN) hold_grt
 
 # Late port registers on their own clock buffer
 # After run 15's tree the tail of scan chain 17, u_clk_ctrl/stretch_q[3],

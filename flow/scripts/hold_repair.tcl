@@ -1,0 +1,61 @@
+# Hold repair by delay cells in front of each short input, after global route
+
+# Every register, latch, clock gate or macro input short of the margin gets
+# the smallest HB cell whose delay covers its shortfall, or the largest and
+# another pass. Delays are the fast corner's for a scan link's load and slew
+# (Liberty, 1 fF and 20 ps) less 3 ps for the wire and slew that the cell
+# changes. A pin is left, and listed, when its setup slack would not keep
+# about 2.5 times that delay at the slow corner and 30 ps for the new wires.
+# Called inside global_route -start_incremental, which it leaves open.
+proc repair_hold_inputs { margin prefix } {
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  set cells {HB1xp67_ASAP7_75t_R 15.0 HB2xp67_ASAP7_75t_R 23.0 HB3xp67_ASAP7_75t_R 31.0 HB4xp67_ASAP7_75t_R 39.0}
+
+  set pins {}
+  foreach cell [concat [all_registers -cells] [get_cells -hierarchical -filter "ref_name =~ ICG*"] \
+      [get_cells -hierarchical -filter "ref_name =~ fakeram*"]] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if { ![get_property $pin is_clock] && [lindex [split [get_full_name $pin] /] end] ni {SE CLK clk} } {
+        lappend pins $pin
+      }
+    }
+  }
+
+  set inserted 0
+  for { set pass 1 } { $pass <= 4 } { incr pass } {
+    set short 0
+    set left 0
+    foreach pin $pins {
+      set hold [get_property $pin slack_min]
+      if { $hold eq "INF" || $hold >= $margin } {
+        continue
+      }
+      incr short
+      foreach {master delay} $cells {
+        if { $delay >= $margin - $hold } {
+          break
+        }
+      }
+      set setup [get_property $pin slack_max]
+      if { $setup ne "INF" && $setup < 3.0 * $delay + 30.0 } {
+        utl::warn FLW 930 [format "Hold at %s: %.1f ps, setup %.1f ps, no room for %s." \
+          [get_full_name $pin] $hold $setup $master]
+        incr left
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      insert_buffer -buffer_cell $master -net [get_full_name $net] -load_pins $pin \
+        -buffer_name ${prefix}_$inserted -net_name ${prefix}_${inserted}_net
+      incr inserted
+    }
+    utl::info FLW 931 "Hold pass $pass: $short pins under $margin ps, $left left without setup room."
+    if { $short == $left } {
+      break
+    }
+    detailed_placement
+    global_route -end_incremental
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+  }
+  utl::info FLW 932 "Hold at global route: $inserted delay cells."
+}
