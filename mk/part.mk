@@ -105,13 +105,21 @@ part-abstract: part-final
 # Views from the placed database, in a folder of their own. The top is
 # synthesized, floorplanned and placed against them, so that it can start
 # while the partition routes; its tree and later stages read the routed views.
+# CI waits for them, so the three corners run side by side at two threads
+# each, and each session's log is shown once all have ended.
 PART_PLACE_VIEWS := $(PART_RESULTS)/place_views
+PART_LOGS := $(WORK)/logs/asap7/bfc_part/base
+PART_PLACE_VIEW = $(PART_ORFS) NUM_CORES=2 VIEW_STAGE=3_place VIEW_DIR=$(abspath $(PART_PLACE_VIEWS)) \
+  RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl
+PART_PLACE_VIEW_LOGS := $(foreach corner,slow fast typ,$(PART_LOGS)/4_abstract_$(corner).log)
 part-abstract-place: part-place
 	@$(call STAMP,part) $(STAMPS)/part-abstract-place.stamp --in $(STAMPS)/part-place.stamp flow/scripts/abstract.tcl \
 	  --out $(PART_PLACE_VIEWS)/bfc_part.lef $(PART_PLACE_VIEWS)/bfc_part_slow.lib $(PART_PLACE_VIEWS)/bfc_part_fast.lib \
 	  $(PART_PLACE_VIEWS)/bfc_part_typ.lib -- \
-	  bash -c 'mkdir -p $(PART_PLACE_VIEWS) && sed "/set_driving_cell/d" $(PART_RESULTS)/3_place.sdc > $(PART_RESULTS)/3_place_abstract.sdc && \
-	  $(PART_ORFS) VIEW_STAGE=3_place VIEW_DIR=$(abspath $(PART_PLACE_VIEWS)) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=4_abstract_slow run && \
-	  $(PART_ORFS) VIEW_STAGE=3_place VIEW_DIR=$(abspath $(PART_PLACE_VIEWS)) CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=4_abstract_fast run && \
-	  $(PART_ORFS) VIEW_STAGE=3_place VIEW_DIR=$(abspath $(PART_PLACE_VIEWS)) CORNERS=typ TYP_LIB_FILES="$(TYP_LIBS)" RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
-	    RUN_LOG_NAME_STEM=4_abstract_typ run'
+	  bash -c 'mkdir -p $(PART_PLACE_VIEWS) && rm -f $(PART_PLACE_VIEW_LOGS) && \
+	  sed "/set_driving_cell/d" $(PART_RESULTS)/3_place.sdc > $(PART_RESULTS)/3_place_abstract.sdc || exit 1; \
+	  $(PART_PLACE_VIEW) CORNERS=slow RUN_LOG_NAME_STEM=4_abstract_slow run > /dev/null & \
+	  $(PART_PLACE_VIEW) CORNERS=fast RUN_LOG_NAME_STEM=4_abstract_fast run > /dev/null & \
+	  $(PART_PLACE_VIEW) CORNERS=typ TYP_LIB_FILES="$(TYP_LIBS)" RUN_LOG_NAME_STEM=4_abstract_typ run > /dev/null & \
+	  status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	  cat $(PART_PLACE_VIEW_LOGS); exit $$status'

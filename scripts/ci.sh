@@ -6,29 +6,16 @@ cd "$(dirname "$0")/.."
 part_results=build/flow/results/asap7/bfc_part/base
 top_results=build/flow/results/asap7/bfc_top/base
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
-passed=0
-failed=()
-
-# Every step runs, so one landing shows all that broke.
-step() {
-    local name=$1
-    shift
-    echo "=== $name: $*"
-    local start=$SECONDS
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "=== $name passed in $((SECONDS - start)) s"
-    else
-        failed+=("$name")
-        echo "=== $name FAILED in $((SECONDS - start)) s"
-    fi
-}
+floorplan_check="openroad -threads 1 -python -exit -no_splash scripts/check_floorplan.py"
+ci=build/ci
+mkdir -p $ci
+rm -f $ci/*.log $ci/*.status
 
 # A floorplan case from tests/cases/floorplan, checked against the partition
 # settings that miss their targets; it must fail, and its lines go to the log.
 floorplan_case() {
     local output
-    output=$(openroad -python -exit -no_splash scripts/check_floorplan.py "tests/cases/floorplan/$1" \
+    output=$($floorplan_check "tests/cases/floorplan/$1" \
         --config tests/cases/floorplan/broken_config.mk --pending "" \
         --lef "$platform/lef/asap7_tech_1x_201209.lef" "$platform/lef/asap7sc7p5t_28_R_1x_220121a.lef" \
         "$platform/lef/fakeram_256x128.lef" 2>&1)
@@ -54,72 +41,114 @@ crowded_floorplan() {
     echo "$output" | grep -qx 'FAIL  macro_pins     u_in in the escape channel of u_win0; u_win1 (R0) has its pins on the west, away from the logic'
 }
 
-# Partition through placement and top through floorplan, in the background
-# beside the benches, since the flow is the longest step
-flow_log=build/ci/flow.log
-mkdir -p build/ci
-(
-    make part-place NUM_CORES=8 && make top-floorplan NUM_CORES=8 TOP_EARLY_VIEWS=place &&
-    # Early sign-off of the top reads the partition's views where the routed
-    # ones go; CI has only the placed ones.
+# Placed partition views, then the top through floorplan. Early sign-off of
+# the top reads the partition's views where the routed ones go, and CI has
+# only the placed ones.
+top_flow() {
+    make top-floorplan NUM_CORES=8 TOP_EARLY_VIEWS=place &&
     cp $part_results/place_views/bfc_part*.lib $part_results/place_views/bfc_part.lef $part_results/
-) > "$flow_log" 2>&1 &
-flow_pid=$!
+}
 
-# Sources and benches, the two levels side by side. Each writes its own log,
-# which is shown when its step is collected.
-started() {
+# Every step runs whatever failed before it, so one landing shows all that
+# broke. Each leaves its log and "exit start seconds" in build/ci.
+ci_step() {
     local name=$1
     shift
-    (
-        start=$SECONDS
-        "$@" > "build/ci/$name.log" 2>&1
-        echo "$? $((SECONDS - start))" > "build/ci/$name.status"
-    ) &
+    local start=$SECONDS
+    "$@" > "$ci/$name.log" 2>&1
+    local status=$?
+    echo "$status $start $((SECONDS - start))" > "$ci/$name.status"
+    local verdict=passed
+    [ $status -eq 0 ] || verdict=FAILED
+    echo "--- $SECONDS s: $name $verdict in $((SECONDS - start)) s"
 }
-collected() {
-    local name=$1
-    cat "build/ci/$name.log"
-    [ -s "build/ci/$name.status" ] || { echo "$name left no status"; return 1; }
-    read -r status seconds < "build/ci/$name.status"
-    echo "$name ran for $seconds s"
-    return "$status"
+
+# Wait for a step of the flow lane, or for that lane to end
+after() {
+    while [ ! -e "$ci/$1.status" ] && kill -0 "$flow_lane" 2>/dev/null; do
+        sleep 5
+    done
 }
-rm -f build/ci/*.status
-started part-function signoff run signoff/bfc_part.toml --only lock,design,bench,mutants,coverage -j 3 --out build/ci/signoff-part
-part_function_pid=$!
-started top-function signoff run signoff/bfc_top.toml --only lock,design,bench,mutants,coverage -j 3 --out build/ci/signoff-top
-top_function_pid=$!
-started gate-closing make bench
-gate_closing_pid=$!
-started steering make steer-check
-steering_pid=$!
-step model make model-test
-step rtl-freeze python3 scripts/checks/rtl_freeze.py
-step cases make cases-check
-wait $part_function_pid $top_function_pid $gate_closing_pid $steering_pid
-step part-function collected part-function
-step top-function collected top-function
-step gate-closing collected gate-closing
-step steering collected steering
 
-flow_status=0
-wait $flow_pid || flow_status=$?
-tail -n 40 "$flow_log"
-step flow test $flow_status -eq 0
+# Four lanes side by side, 15 threads in all. The flow is the longest chain
+# and holds 8, which its stages are pinned to in the Makefile. The top's
+# function step takes 3, the partition's lane and the bench lane 2 each.
+# At the end the flow lane's 8 go to the top's early sign-off (6) and its
+# targets (1).
+(
+    ci_step part-flow make part-place NUM_CORES=8
+    ci_step top-flow top_flow
+    ci_step top-targets $floorplan_check $top_results/2_floorplan.odb &
+    ci_step top-early signoff run signoff/bfc_top.toml --early $top_results/2_floorplan.odb -j 6
+    wait
+) &
+flow_lane=$!
 
-# Constraints and taps on what was built
-step part-early signoff run signoff/bfc_part.toml --early $part_results/3_place.odb
-step top-early signoff run signoff/bfc_top.toml --early $top_results/2_floorplan.odb
+ci_step top-function signoff run signoff/bfc_top.toml --only lock,design,bench,mutants,coverage -j 3 \
+    --out $ci/signoff-top &
 
-# Floorplan and scan targets
-# The top's own chains are stitched after global placement, so they are not counted here.
-step part-targets openroad -python -exit -no_splash scripts/check_floorplan.py $part_results/3_place.odb --chains
-step top-targets openroad -python -exit -no_splash scripts/check_floorplan.py $top_results/2_floorplan.odb
-step broken-targets broken_floorplan
-step crowded-channel crowded_floorplan
-step own-checks-reject make checks-selftest
+(
+    ci_step part-function signoff run signoff/bfc_part.toml --only lock,design,bench,mutants,coverage -j 2 \
+        --out $ci/signoff-part
+    after part-flow
+    ci_step part-early signoff run signoff/bfc_part.toml --early $part_results/3_place.odb -j 2
+    # The top's own chains are stitched after global placement, so only the
+    # partition's are counted.
+    ci_step part-targets $floorplan_check $part_results/3_place.odb --chains
+) &
 
+(
+    # numpy's BLAS would otherwise start a thread for every core.
+    ci_step model env OPENBLAS_NUM_THREADS=1 make model-test
+    ci_step rtl-freeze python3 scripts/checks/rtl_freeze.py
+    ci_step cases env OPENBLAS_NUM_THREADS=1 make cases-check
+    ci_step gate-closing make bench BENCH_THREADS=2
+    ci_step steering make steer-check
+    ci_step broken-targets broken_floorplan
+    ci_step crowded-channel crowded_floorplan
+    ci_step own-checks-reject make checks-selftest
+) &
+wait
+
+# Logs
+steps=(model rtl-freeze cases gate-closing steering part-function top-function part-flow top-flow
+    part-early top-early part-targets top-targets broken-targets crowded-channel own-checks-reject)
+passed=0
+failed=()
+table=()
+for name in "${steps[@]}"; do
+    echo "=== $name"
+    case $name in
+        part-flow | top-flow)
+            tail -n 40 "$ci/$name.log"
+            echo "(the last 40 lines of $ci/$name.log)"
+            ;;
+        *)
+            cat "$ci/$name.log"
+            ;;
+    esac
+    if [ -s "$ci/$name.status" ] && read -r status start seconds < "$ci/$name.status"; then
+        if [ "$status" -eq 0 ]; then
+            verdict=passed
+            passed=$((passed + 1))
+        else
+            verdict=FAILED
+            failed+=("$name")
+        fi
+        echo "=== $name $verdict in $seconds s"
+        table+=("$(printf '%-18s %6s %8s  %s' "$name" "$start" "$seconds" "$verdict")")
+    else
+        echo "=== $name FAILED, it left no status"
+        failed+=("$name")
+        table+=("$(printf '%-18s %6s %8s  %s' "$name" - - "FAILED, no status")")
+    fi
+done
+
+# Times
+echo "=== times (s)"
+printf '%-18s %6s %8s  %s\n' step start seconds result
+printf '%s\n' "${table[@]}"
+echo "ci: $SECONDS s in all"
 echo "ci: failed steps: ${failed[*]:-none}"
 echo "$passed passed, ${#failed[@]} failed"
 [ ${#failed[@]} -eq 0 ]
