@@ -150,7 +150,7 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command): RTL and testbench through `signoff` with mutants and coverage, the gate-closing check, the RTL freeze check, model tests, steering check, the partition through global placement and the top through floorplan, early sign-off of both levels, floorplan and scan targets, and each own check rejecting its bad input |
+| `make ci` | the landing checks (the test command): RTL and testbench through `signoff` with mutants and coverage, the gate-closing check, the RTL freeze check, model tests, steering check, the partition through placement and the top through floorplan, early sign-off of both levels, floorplan and scan targets, and each own check rejecting its bad input |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then the own checks (`make checks`); it takes hours |
 | `make part`, `make top` | the flow of one level; each stage has its own target (`part-synth` to `part-final-report`, `part-abstract`, and `top-` alike) |
 | `make bench` | the testbench with the gate-closing check bound in |
@@ -166,6 +166,31 @@ with numpy and pytest, and the sign-off command `signoff`, which is the
 project's sign-off: only its SIGNOFF PASS counts. Build results go to
 `build/`, which may be a link to a cache folder. A stage runs again only when
 the content of its inputs changes.
+
+## CI
+
+CI runs `.ci/run` on a clean clone, which installs its packages and then
+runs `make ci` (`scripts/ci.sh`). The steps run in four lanes side by side,
+with 15 threads in all:
+
+| Lane | Threads | Steps, in order |
+|---|---|---|
+| flow | 8 | `part-flow` (the partition through placement), `top-flow` (the placed partition's views, the top through floorplan), then `top-early` (6 threads) beside `top-targets` (1) |
+| top function | 3 | `top-function` (lock, design, bench, mutants and coverage in sign-off) |
+| partition | 2 | `part-function`, then `part-early` and `part-targets` once the partition is placed |
+| benches | 2 | `model`, `rtl-freeze`, `cases`, `gate-closing`, `steering`, `broken-targets`, `crowded-channel`, `own-checks-reject` |
+
+The flow lane is the longest chain, and its stages run at the thread counts
+pinned in the `Makefile`, so it sets the time of CI. Every step runs even
+when an earlier one has failed, each writes its log to `build/ci`, and the
+output ends with the logs and a table of each step's start and time.
+
+A dry run at commit f2573f4 passed all 16 steps in 1,363 s, beside other
+layout runs that kept the machine's one-minute load average, this run
+included, between 19 and 32 on its 15 cores. The flow lane took
+1,356 s of it, with 871 s for the partition, 372 s for its views and the top
+and 113 s for the top's early sign-off. Synthesis and floorplan of the
+partition got only 68 to 80% of a core in that run.
 
 ## Where things are
 
