@@ -1,5 +1,7 @@
 # Partition power grid: M1 and M2 rails, M5 and M6 straps, supply pins on M6
 
+source [file join [file dirname [info script]] tap_order.tcl]
+
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect

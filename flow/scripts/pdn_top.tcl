@@ -1,5 +1,7 @@
 # Top power grid: rails and M5/M6 straps in the spine, M7 straps over the whole die
 
+source [file join [file dirname [info script]] tap_order.tcl]
+
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
