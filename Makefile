@@ -35,7 +35,7 @@ part: part-report part-abstract
 top: top-report
 
 include mk/part.mk mk/top.mk
--include mk/checks.mk mk/bench.mk mk/handoff.mk
+-include mk/checks.mk mk/bench.mk mk/handoff.mk mk/eco.mk
 
 # Checks
 .PHONY: ci steer-check cases cases-check model-test
