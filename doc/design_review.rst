@@ -179,3 +179,48 @@ answered by the specification and the RTL, and DR-11 to DR-13 changed both.
        the request to ``clk`` is withdrawn, and ``reg_ack`` stays high until
        ``reg_req`` falls, so ``rst_n`` cannot repeat the access.
      - ``test=reg_reset_ack``
+
+Review of the ECO plan
+----------------------
+
+The plan for the ECO revision was reviewed against the requirements and the
+specification as built, before its RTL was written. Each finding below
+changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 28 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-14
+     - A symbol's last beat is PRB 272, port 15, pair 5, in group 34, and its
+       PRB bits [4:3] are 2. The muted bit therefore only ever reaches
+       partition 2, and the other partitions close after the hang as in the
+       base revision. A test that expects every partition to close early
+       fails on a correct ECO, and the saving is that of one partition, not
+       four.
+     - serious for the ECO's tests and power record
+     - The rule stays as the requirements state it. The specification says
+       that only partition 2 closes early under this interface and gives the
+       expected saving, about 32 cycles of one partition's clock per muted
+       symbol.
+     - ECO runs in ``eco/tb.patch``, which check partition 2 early and the
+       others unchanged, and the ECO's DTX power record. Neither exists yet.
+   * - DR-15
+     - The base input slice keeps ``tdata`` and ``tuser[19:0]`` only, and
+       both ``tlast`` and ``tuser[20]`` are listed as unread, so the ECO
+       needs a new flop fed from the ports. Placed in ``clk_ctrl``'s region
+       on the nearest leaf, it is a port register far from the mean clock
+       arrival (run 14 saw 72 ps on a flop there), and port skew fails.
+     - serious
+     - A new port register beside the input slice takes ``tlast`` and
+       ``tuser[20]`` through one AND gate and passes the one bit on. It has
+       its own port clock buffer in layout, counted in the 300 cells. The
+       base configuration keeps its unread-input entries, and the ECO's own
+       configuration leaves them out.
+     - The port skew and unread-input items of the ECO's sign-off run, which
+       has no configuration yet, and the ECO runs in ``eco/tb.patch``

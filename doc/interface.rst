@@ -81,7 +81,7 @@ tuser bits    Field
 [12:9]        beamspace port, 0 to 15
 [15:13]       subcarrier pair k within the PRB, 0 to 5 (subcarriers 2k, 2k+1)
 [19:16]       symbol within the slot, 0 to 13
-[20]          next symbol muted (read only by the ECO revision)
+[20]          next symbol muted, read only by the ECO revision and only with tlast
 [23:21]       zero
 ============  ===========================================================
 
@@ -102,6 +102,27 @@ cycles in the plan's cycle model, so the source must be able to buffer about
 420 beats. The testbench measures it as ``ready_low_max``. With the source
 never idle, each symbol after the first is accepted within 39,245 cycles (a
 normal-CP symbol), measured as ``symbol_cycles``.
+
+ECO revision
+~~~~~~~~~~~~
+
+The ECO revision reads ``tuser[20]`` on the beat that carries ``tlast``, and
+on no other beat. When it is set there, the next symbol is muted, and the
+partition that took the beat stops its clock as soon as it has drained. That
+is partition 2, because a symbol's last beat is PRB 272. The data at the
+ports is that of the base revision. Only the timing of
+``s_axis_ant_tready`` and the interleaving of egress packets can differ,
+and both depend on timing in the base revision already.
+
+A beat for a partition whose clock has stopped waits in the ingress FIFO
+while the partition wakes, and reaches it 7 cycles after it was accepted,
+against at least 4 while the clock runs. The base revision does the same
+once a partition has been idle for about 34 cycles, and the ECO revision
+also does it from about 3 cycles after partition 2 has drained behind a
+muted symbol. The FIFO holds 8 beats, so ``tready`` falls during a wake only when
+it already holds several. In the beat order above, the beat after a muted
+symbol is PRB 0 of a later symbol, which goes to partition 0, so ``tready``
+is the same in both revisions.
 
 Layer egress (east edge)
 ------------------------

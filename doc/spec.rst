@@ -574,13 +574,79 @@ too); the ECO's early close is allowed only once the count has run out. The
 testbench asserts, in both revisions, that no beat or weight row is sent to
 a partition in the 12 cycles before its root gate enable falls.
 
-``clk_ctrl`` already sees the steering's pop, the head beat's partition and
-``tlast``. The ECO therefore needs a capture of the muted bit on the ``tlast``
-beat and of its partition, and the early close, which is about 60 gates and 3
-flops. It is a patch in ``eco/`` to the top's RTL and a script on the routed
-top database, within 300 cells added or moved. The partitions stay frozen, so
-``busy`` must already be complete in the base revision, and new flops join
-existing clock leaves and scan chains. Both revisions ship.
+A symbol's last beat is PRB 272, port 15, pair 5. PRB 272 is group 34 and
+PRB bits [4:3] are 2, so under this interface the rule only ever closes
+partition 2 early. Partitions 0, 1 and 3 close after the hang as in the base
+revision. We keep the rule as the requirements state it, for whichever
+partition takes the beat, and a test of the ECO must expect partition 2 to
+close early and the others not. The expected saving is about 32 cycles of
+partition 2's clock per muted symbol, which the ECO's DTX power record
+measures. Against the 39,245 cycles of the muted symbol that is under 0.1%.
+
+Muted flag
+~~~~~~~~~~
+
+The base input slice keeps ``tuser[19:0]`` and ``tdata`` only. The ECO adds a
+port register beside it that takes ``s_axis_ant_tlast`` and
+``s_axis_ant_tuser[20]`` through one AND gate, and passes that one bit on. It
+is a port register like the slice, so it must lie within 45 ps of the mean
+clock arrival. A leaf in ``clk_ctrl``'s region is too far off (run 14 saw 72
+ps on a flop there), so the flop is placed with the slice on a port clock
+buffer of its own, which counts among the ECO's cells.
+
+Behind it the steering keeps a flag for the last beat it accepted: whether
+that beat ended a symbol with the next one muted, and the beat's partition
+(PRB bits [4:3]). ``clk_ctrl`` sees the flag as one bit per partition
+(``muted_part``). The next beat accepted replaces it, whatever its partition,
+so the early close applies only until traffic resumes. Weight rows written
+to partition 2 during the muted symbol therefore end with the early close as
+well, still after their sent-recently count.
+
+Early close
+~~~~~~~~~~~
+
+While ``muted_part`` is set for a partition, its hang no longer holds the gate
+open from the second cycle without a wake (the hang count has then left its
+reload value). The open decision falls in that cycle, or once the
+sent-recently count runs out if that is later. When ``busy`` is the last wake
+to fall, the root gate enable falls 3 cycles after the registered ``busy``
+(``busy_q`` in ``bfc_top``), against 34 cycles in the base revision, so 31
+cycles are saved.
+
+``gate_ready`` needs a change as well. In the base revision it asks for at
+least three hang cycles ahead, which keep the gate open for the decisions
+that an item sent on ``gate_ready`` needs. When the hang can be skipped this
+promise is void, so while ``muted_part`` is set ``gate_ready`` also asks for a
+wake in the cycle it is decided, or a sent-recently count of at least two.
+Either keeps the decision open in that cycle and the next, which is also why
+the close waits for a second cycle without a wake. A beat that arrives as
+the gate closes waits for the two-cycle wake, as it does when the hang runs
+out in the base revision. The wake takes the same time in both revisions:
+the enable rises 4 cycles after the beat is accepted, ``gate_ready`` 2
+cycles later, and the beat is on the link 7 cycles after it was accepted.
+
+Size and build
+~~~~~~~~~~~~~~
+
+The ECO adds 4 flops (the port register, the flag and its 2-bit partition)
+and 46 other cells in synthesis, 50 cells against the 300 that may be added
+or moved. A fresh synthesis of the patched top also maps some unchanged
+units differently (by -138 to +105 cells each in our run), so the ECO's
+netlist is made by changing these two units only. The RTL change is ``eco/rtl.patch`` against the frozen ``rtl/``.
+The routed top gets the same change from a script, which must be proved
+equivalent to the patched RTL. The partitions stay frozen, so ``busy`` must
+already be complete in the base revision, and the new flops join existing
+clock leaves and scan chains. Both revisions ship.
+
+``make eco-src`` copies ``rtl/``, ``tb/``, ``tests/`` and ``design.json`` to
+``build/eco/src`` and applies ``eco/rtl.patch`` and then ``eco/tb.patch``,
+which holds the ECO revision's own bench runs. A patch is applied without
+fuzz, so a hunk whose context lines have changed fails the target, while a
+hunk that has only moved still applies. ``make eco-bench`` builds the bench in that copy
+and runs every run that the copy's ``design.json`` lists. Because the ECO
+reads ``s_axis_ant_tlast`` and ``s_axis_ant_tuser[20]``, its own sign-off
+configuration has no unread-input entries for them, while the base
+configuration keeps both.
 
 Verification plan
 -----------------

@@ -171,6 +171,30 @@ Signal                 Dir  Width  Description
 ``slot_cycles``        out  20
 =====================  ===  =====  ==================================================
 
+ECO revision
+------------
+
+The ECO revision adds one signal, from ``ing_steer`` to ``clk_ctrl``.
+
+=====================  =====  ==================================================
+Signal                 Width  Description
+=====================  =====  ==================================================
+``muted_part``         4      partition p took the last beat accepted, and that
+                              beat had ``tlast`` and ``tuser[20]`` set
+=====================  =====  ==================================================
+
+``ing_steer`` takes ``s_axis_ant_tlast`` and ``s_axis_ant_tuser[20]`` into one
+port register beside its input slice. With every beat that leaves the slice
+it stores that bit and the beat's partition, and drives ``muted_part`` from
+them, so the next beat clears it.
+
+``clk_ctrl`` changes in two places for partition p while ``muted_part[p]`` is
+set. The hang no longer keeps the gate open once the hang count is below 32,
+that is from the second cycle without a wake. ``gate_ready[p]`` also needs a
+wake or a sent-recently count of at least 2 in the cycle in which it is
+decided. The specification explains both. The partitions, ``wgt_tx`` and the
+rest of the top are unchanged.
+
 Wrappers
 --------
 
