@@ -43,7 +43,8 @@ and added to this table.
      - The synchronized reset forces all root and unit gates open and is
        held for at least 8 cycles. ``bfc_part`` registers its ``rst_n``.
      - ``test=reset_clk`` (a reset with every gate shut), and the four-state
-       reset simulation, which is not written yet
+       reset simulation, which is not written yet. In the ECO revision,
+       ``test=eco_reset`` resets with partition 2 shut early
    * - DR-3
      - The last products of a symbol finish while ``m_axis_lyr_tready`` is low
        for 200 cycles. The gate shuts about 34 cycles later with packets still
@@ -55,8 +56,8 @@ and added to this table.
        packets not yet accepted by the merge and weight writes in flight, in
        the base revision. A pop or write towards a partition restarts its
        32-cycle count.
-     - ``test=egress_hold``. The ECO revision's own muted-symbol run is not
-       written yet.
+     - ``test=egress_hold``, and in the ECO revision ``test=eco_muted``,
+       which holds the egress after a symbol with the muted bit
    * - DR-4
      - With 5 lanes a window is 1,228.8 cycles of products, so its last cycle
        waited for products of the next window. That window belongs to the
@@ -159,7 +160,9 @@ answered by the specification and the RTL, and DR-11 to DR-13 changed both.
        restarted by every beat and weight row sent to it, and keeps the gate
        open while it runs. The ECO may close early only once it has run out.
      - An assertion in every bench run that nothing is sent to a partition
-       in the 12 cycles before its root gate enable falls
+       in the 12 cycles before its root gate enable falls. In the ECO
+       revision, ``test=eco_muted`` sends weight rows to partition 2 after it
+       drained before a muted symbol
    * - DR-12
      - Cell DTX mutes symbol 0 of every slot. Only symbol 0 carried the swap
        mark, so a ready set was never swapped in, and ``gs_unit`` could not
@@ -168,7 +171,8 @@ answered by the specification and the RTL, and DR-11 to DR-13 changed both.
      - The swap marks the first symbol after the strobe that starts a new
        slot, which is a symbol whose number does not rise over the one before
        it. A late strobe still waits for the next slot.
-     - ``test=muted_symbol0``
+     - ``test=muted_symbol0``, and in the ECO revision ``test=eco_muted``
+       with partition 2 shut early before the muted symbol 0
    * - DR-13
      - A write is acknowledged and the requester changes ``reg_addr`` and
        ``reg_wdata`` while ``reg_req`` is still high. An 8-cycle ``rst_n``

@@ -346,6 +346,131 @@ Figure                  Meaning                                                 
 ``load_end_ns``
 ======================  =======================================================  ================
 
+ECO revision runs
+-----------------
+
+The ECO revision is tested with this testbench and ``eco/tb.patch``, which is
+applied with ``patch -p1`` to the ECO's copy of the repository, beside
+``eco/rtl.patch``. The patch adds two runs, ``eco_muted`` and ``eco_reset``, and a
+second bound check, ``muted_close_check``, in ``tb/gate_close_check.sv``. The
+twelve runs above stay as they are and run on the ECO's RTL too, and the base
+revision's own ``tb/`` keeps its twelve runs.
+
+The new runs judge the root gates, which no port shows, so they need the bound
+check and run only in a build that has it. In the copy, ``tb/run_bench.py``
+adds them to the runs of ``design.json``. They are kept out of
+``design.json`` itself, because the sign-off bench allows twelve runs and sees
+the ports alone. The check writes its counts into the bench and marks itself
+present, so a run built without it fails. Built as the sign-off bench is,
+without ``tb/gate_close_check.sv``, both runs fail with ``muted_close_check
+is not bound into bfc_top, so the ECO rule goes unchecked``.
+
+Besides the signals of ``gate_close_check``, the check probes these, so the
+ECO must keep their names:
+
+=========================================  ==========================================
+Signal in ``bfc_top``                      Meaning
+=========================================  ==========================================
+``busy_q``                                 ``busy`` of each partition, as the top
+                                           sees it
+``steer_wake``, ``wgt_wake``               a beat or weight row waits for the
+                                           partition
+``shift_changed``                          a ``CTRL`` write (``ctl_wake``)
+``part_clk``                               the partitions' gated clocks
+``ctl_shift_q``                            ``OUT_SHIFT`` as sent to the partitions
+``u_part<p>.u_part_ctl.out_shift``         ``OUT_SHIFT`` inside partition p
+``s_axis_ant_*``                           accepted beats, their ``tlast`` and
+                                           ``tuser``
+=========================================  ==========================================
+
+The check follows the muted state of each partition. A partition is muted
+from the pop of a symbol's last beat (``tlast``) that carries
+``s_axis_ant_tuser[20]`` until the next beat popped to it. That beat is PRB
+272, in group 34, so only partition 2 is ever muted (DR-14). A partition is
+quiet in a cycle in which it is not ``busy``, has no beat or row waiting, gets
+no pop and sees no ``ctl_`` change. The check applies these rules in both
+runs, on top of the DR-11 rule of ``gate_close_check``:
+
+==============  ==================================================================
+Rule            Check
+==============  ==================================================================
+early close     The root gate of a muted partition stays open for at most 4 quiet
+                cycles after its last wake, and at most 15 cycles after the last
+                beat or row sent to it. The base's decision path without the hang
+                gives 2 and 13, so this leaves the ECO two cycles.
+hang            The gate of any other partition stays open for 32 to 36 quiet
+                cycles after its last wake. The base gives 34.
+wake            A beat or row is sent only once the enable has been high in the
+                two cycles before the send was decided. The first beat to a
+                muted partition that is shut leaves at most 5 cycles after it
+                asked, as in the base.
+``ctl_``        A shut partition holds the top's ``ctl_shift`` again within 4
+                cycles, so a change must reach it through its own opening.
+reset           Every partition gets at least 3 clock edges while ``core_rst_n``
+                is low.
+==============  ==================================================================
+
+======================  ===============================================================  =============
+Run                     What it does and checks                                          Finding
+======================  ===============================================================  =============
+``eco_muted``           ``typical`` is swapped in at symbol 0, with ``fullscale``        DR-3, DR-11,
+                        sent right behind it. Symbol 1 carries the muted bit, and the    DR-12, DR-14
+                        egress is held for 3,640 cycles after its last beat. Once the
+                        egress drains, partition 2 must close early and the others
+                        after the hang. Rows of ``fullscale`` must then reach partition
+                        2 while it is drained and muted, in the cycles in which the
+                        close would otherwise be decided, and symbol 3 wakes it. With
+                        ``fullscale`` ready, symbol 13 carries the muted bit, a
+                        ``CTRL`` write changes ``OUT_SHIFT`` from 0 to 3 while
+                        partition 2 is shut early, and a strobe arms the swap. Symbol
+                        1 (symbol 0 muted) must be the first on ``fullscale``, at the
+                        new shift.
+``eco_reset``           ``typical`` is swapped in at symbol 0, and symbol 1 carries      DR-2, DR-14
+                        the muted bit. 500 cycles after partition 2 has shut early,
+                        ``rst_n`` alone is low for 20 cycles, with symbol 4 offered
+                        during it, so its first beat is taken in the first cycle
+                        after the reset. The registers must read their reset values
+                        and symbol 4's outputs must be zero. Symbol 4 also carries
+                        the muted bit, and partition 2 must close early after it.
+======================  ===============================================================  =============
+
+These runs have not yet been run on the ECO's RTL. To see what they catch, we
+ran them on the base RTL and on scratch copies of the RTL that hold a small
+model of the ECO of our own (a muted flag per partition in ``clk_ctrl`` that
+drops the hang from the open decision). The model passes both runs, and the
+base and five faulty versions of the model fail as below. In the fourth, the
+muted flag has no reset and the early close masks the enable behind the
+reset's force, so partition 2 stays shut through ``rst_n``.
+
+=================================================  ==================================================  ==================================================
+RTL                                                ``eco_muted``                                       ``eco_reset``
+=================================================  ==================================================  ==================================================
+base                                               ``partition 2: gate open 4 cycles after it          the same
+                                                   drained before a muted symbol``
+early close without the sent-recently term         ``partition 2: root gate enable fell 3 cycles       passes
+                                                   after a beat or weight row was sent to it``
+                                                   (``gate_close_check``)
+gate ready after one open cycle while muted        ``partition 2: weight row sent after fewer than     passes
+                                                   two open cycles``
+``ctl_`` change left out of the wake while muted   ``partition 2: shut with OUT_SHIFT 0 while the      passes
+                                                   top holds 3``
+early close masking the reset's force              passes                                              ``partition 2: 0 clock edges during reset``
+muted flag without reset                           passes                                              ``partition 2: gate closed 2 cycles after it went
+                                                                                                       quiet, inside the 32-cycle hang``
+=================================================  ==================================================  ==================================================
+
+On the model, partition 2 closed 2 quiet cycles after each muted symbol
+drained and the other partitions after 34. Its first beat left 5 cycles after
+it asked, the ``CTRL`` write reached it in an opening of exactly one clock
+edge, 20 weight rows were sent to it while it was drained and muted, and every
+partition got 26 clock edges during the reset. ``eco_muted`` takes 215,509
+cycles and ``eco_reset`` 150,368, which is 1.8 s and 1.1 s in Verilator. The
+twelve runs above also pass on the model.
+
+The faulty wake shows only on weight rows. A beat for a shut partition
+reaches the head of the steering three cycles after it asks for the gate, so
+even a gate that is ready after one open cycle sends it after two.
+
 Coverage
 --------
 
