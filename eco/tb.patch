@@ -1,10 +1,9 @@
-Bench runs of the ECO revision (eco_muted, eco_reset) and their bound check, for patch -p1 from the repository root. Written with git diff from an edited tb/.
+Bench runs of the ECO revision (eco_muted, eco_reset) and their bound check, for patch -p1 from the repository root. Written with diff -ruN from an edited copy of tb/.
 
-diff --git a/tb/bfc_tb.sv b/tb/bfc_tb.sv
-index 13930d9..02c2a25 100644
+diff -ruN a/tb/bfc_tb.sv b/tb/bfc_tb.sv
 --- a/tb/bfc_tb.sv
 +++ b/tb/bfc_tb.sv
-@@ -875,7 +875,7 @@ module bfc_tb;
+@@ -875,7 +875,7 @@
  
    // Whatever was in flight when rst_n fell is dropped from the expected
    // streams, and the next symbol, if any, is offered during the reset.
@@ -13,7 +12,7 @@ index 13930d9..02c2a25 100644
      @(negedge clk);
      rst_n = 1'b0;
      reset_window = 1'b1;
-@@ -898,7 +898,7 @@ module bfc_tb;
+@@ -898,7 +898,7 @@
      out_shift = 0;
      marking_end_beat = 0;
      previous_symbol = -1;
@@ -22,22 +21,21 @@ index 13930d9..02c2a25 100644
      source_hold = 1'b0;
  
      if (low_cycles > 4) repeat (low_cycles - 4) @(negedge clk);
-@@ -974,6 +974,8 @@ module bfc_tb;
+@@ -977,6 +977,8 @@
        "srs_restart": test_srs_restart();
        "muted_symbol0": test_muted_symbol0();
-       "reg_reset_ack": test_reg_reset_ack();
+       "start_while_gated": test_start_while_gated();
 +      "eco_muted": test_eco_muted();
 +      "eco_reset": test_eco_reset();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
-     if (packets_seen == 0 && test_name != "regs" && test_name != "reset_cfg" && test_name != "reg_reset_ack") begin
-diff --git a/tb/bfc_tb_tests.svh b/tb/bfc_tb_tests.svh
-index aca6656..a19c28c 100644
+     if (packets_seen == 0 && test_name != "regs" && test_name != "reset_cfg") begin
+diff -ruN a/tb/bfc_tb_tests.svh b/tb/bfc_tb_tests.svh
 --- a/tb/bfc_tb_tests.svh
 +++ b/tb/bfc_tb_tests.svh
-@@ -691,3 +691,171 @@ task automatic test_reg_reset_ack();
-   expect_reg(ADDR_CTRL, '1, 32'hB, "write that arrived during rst_n");
-   expect_reg(ADDR_SRS_STATUS, '1, 32'h0, "SRS after the second reset");
+@@ -754,3 +754,171 @@
+   expect_swapped(1, 1, "swap of the set sent after START");
+   if (swaps_marked != 1) fail($sformatf("%0d swaps expected by the bench, not 1", swaps_marked));
  endtask
 +
 +// ECO revision runs
@@ -207,11 +205,10 @@ index aca6656..a19c28c 100644
 +  wait_source_done(2 * SYMBOL_LIMIT);
 +  expect_drain_closes(1'b1, "symbol 4 after rst_n, next muted");
 +endtask
-diff --git a/tb/gate_close_check.sv b/tb/gate_close_check.sv
-index 7d4b76b..4680bc1 100644
+diff -ruN a/tb/gate_close_check.sv b/tb/gate_close_check.sv
 --- a/tb/gate_close_check.sv
 +++ b/tb/gate_close_check.sv
-@@ -48,3 +48,184 @@ bind bfc_top gate_close_check u_gate_close_check (
+@@ -48,3 +48,184 @@
    .row_send      (u_wgt_tx.send),
    .row_partition (u_wgt_tx.partition)
  );
@@ -396,11 +393,10 @@ index 7d4b76b..4680bc1 100644
 +  .part_setting  ({u_part3.u_part_ctl.out_shift, u_part2.u_part_ctl.out_shift,
 +                   u_part1.u_part_ctl.out_shift, u_part0.u_part_ctl.out_shift})
 +);
-diff --git a/tb/run_bench.py b/tb/run_bench.py
-index 0141f20..14bcca2 100755
+diff -ruN a/tb/run_bench.py b/tb/run_bench.py
 --- a/tb/run_bench.py
 +++ b/tb/run_bench.py
-@@ -10,6 +10,12 @@ import time
+@@ -10,6 +10,12 @@
  from pathlib import Path
  
  
@@ -413,7 +409,7 @@ index 0141f20..14bcca2 100755
  def run_name(plusargs):
      return ",".join(word.lstrip("+") for word in plusargs.split())
  
-@@ -60,7 +66,7 @@ def main():
+@@ -60,7 +66,7 @@
  
      logs = Path(args.logs)
      logs.mkdir(parents=True, exist_ok=True)

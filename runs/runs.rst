@@ -250,6 +250,16 @@ is the detailed router's count. Records with the tool's lines are beside this ta
      - 165 after the first pass (run 16's try: 720,151 at 40%)
      - 55,261
      - :doc:`23-eco-route-trial` (run 19's database, settings of 1563fd0)
+   * - 24
+     - part
+     - detailed route, first two passes, of one global route in two processes
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 7,650 and 838 in both, as in run 13; the two databases are byte-identical
+     - 29,519
+     - :doc:`24-route-repeat` (run 13's database, settings of 1a974e8)
 
 Runs 02 and 05 are the flow of the landing that added this table; the
 partition is the same in both, since the Booth setting applies to the top
