@@ -243,10 +243,61 @@ keeps the largest. A clear in the same cycle as an update leaves the update.
 are dropped, ``groups_done`` returns to 0 and the next group is group 0 of a
 new set. Rows already handed to ``wgt_tx`` are still written.
 
-The unit sits behind its own clock gate, with ``scan_en`` on the test enable.
-The gate is open while any part of the unit holds work, during reset and
-``srs_start``, for a ``REFRESH_MAX`` clear, and whenever the next load could
-start.
+Clock gate
+----------
+
+The unit sits behind its own clock gate ``u_core_gate``, with ``scan_en`` on
+the test enable. The gate is open while any part of the unit holds work,
+during reset and ``srs_start``, for a ``REFRESH_MAX`` clear, and whenever the
+next load could start. We call this condition ``core_needed``.
+
+The flow splits the gate into clones of at most 128 flops, and each clone
+still sees the clock 360 to 400 ps before the unit's leaves do. An enable
+computed by logic on the leaves had only the rest of the period, and in the
+signed-off top the worst setup path ran through eleven levels of gates from
+``load_group_q`` to the clones' enables. The enable therefore comes straight
+from a flop on the free clock, ``core_enable_q``, with no logic after it, and
+the decision is made one cycle ahead, as for the partitions' root gates.
+
+In the cycle after ``core_needed`` is seen, the flop opens the gate. Each term
+of ``core_needed`` was checked for what that cycle of delay can cost.
+
+==============================  ==================================================
+Term                            Why a cycle of delay loses nothing
+==============================  ==================================================
+reset (``~local_rst_n``)        The flop takes ``~rst_n``, a cycle ahead of the
+                                unit's local copy, so the gate is open in every
+                                cycle of the unit's reset.
+``srs_start``,                  One-cycle pulses from outside. The flop takes
+``refresh_clear``               their sources in ``reg_if`` (``srs_start_early``,
+                                ``refresh_clear_early``), so the gate is open in
+                                the cycle of the pulse.
+activity of the unit            Registers on the gated clock. One can only rise
+                                at an edge of that clock taken while
+                                ``core_needed`` was high, so the gate is still
+                                open in the cycle after.
+``load_ok``                     Rises with ``group_full`` or ``write_ok`` while
+                                the unit is idle and gated. Both stay high until
+                                the unit loads the group or finishes the set, or
+                                until ``srs_start``, so the load starts one cycle
+                                later and is not lost.
+==============================  ==================================================
+
+The registered pulses themselves are also kept in the decision, which holds
+the gate open for the cycle after a clear. When ``core_needed`` falls, the
+gate stays open for one more cycle. Nothing of the unit's state changes in
+that cycle, because every register of the unit changes only on a term of
+``core_needed``. The slot counter moves on, which is harmless since an idle
+unit starts its next group at whatever boundary comes, and registers without
+a valid flag of their own, such as the MAC operands, take values that nothing
+reads.
+
+The early sources matter in this case. While the unit waits, gated, for the
+estimates of group 5, software writes ``START``. If the flop took the
+registered ``srs_start``, the gate would open only in the cycle after the
+pulse. The unit would not restart, it would go on with group 5 from the new
+set, and the swapped set would mix the two. A ``REFRESH_MAX`` clear would be
+lost in the same way.
 
 SRS store
 ---------

@@ -13,25 +13,28 @@ Unit ports
 
 ``reg_if`` (``cfg_clk`` side: the register port pins; ``clk`` side below)
 
-=====================  ===  =====  ==================================================
-Signal                 Dir  Width  Description
-=====================  ===  =====  ==================================================
-``out_shift``          out  4      ``CTRL.OUT_SHIFT``
-``shift_changed``      out  1      pulse on every write to ``CTRL``
-``srs_start``          out  1      pulse on a write of 1 to ``SRS_CTRL.START``
-``refresh_clear``      out  1      pulse on a write to ``REFRESH_MAX``
-``srs_position``       in   12     ``SRS_STATUS`` [11:0]
-``srs_enabled``        in   1      ``SRS_STATUS`` [16]
-``groups_done``        in   6      ``GS_STATUS`` [5:0]
-``set_ready``          in   1      ``GS_STATUS`` [8], level
-``swap_armed``         in   1      ``GS_STATUS`` [9]
-``weights_valid``      in   1      ``GS_STATUS`` [12]
-``bank_active``        in   4      ``GS_STATUS`` [19:16]
-``refresh_last``       in   12
-``refresh_max``        in   12
-``slot_cycles``        in   20
-``swap_count``         in   16
-=====================  ===  =====  ==================================================
+=========================  ===  =====  ==================================================
+Signal                     Dir  Width  Description
+=========================  ===  =====  ==================================================
+``out_shift``              out  4      ``CTRL.OUT_SHIFT``
+``shift_changed``          out  1      pulse on every write to ``CTRL``
+``srs_start``              out  1      pulse on a write of 1 to ``SRS_CTRL.START``
+``srs_start_early``        out  1      the same pulse a cycle earlier, ahead of its
+                                       register
+``refresh_clear``          out  1      pulse on a write to ``REFRESH_MAX``
+``refresh_clear_early``    out  1      the same pulse a cycle earlier
+``srs_position``           in   12     ``SRS_STATUS`` [11:0]
+``srs_enabled``            in   1      ``SRS_STATUS`` [16]
+``groups_done``            in   6      ``GS_STATUS`` [5:0]
+``set_ready``              in   1      ``GS_STATUS`` [8], level
+``swap_armed``             in   1      ``GS_STATUS`` [9]
+``weights_valid``          in   1      ``GS_STATUS`` [12]
+``bank_active``            in   4      ``GS_STATUS`` [19:16]
+``refresh_last``           in   12
+``refresh_max``            in   12
+``slot_cycles``            in   20
+``swap_count``             in   16
+=========================  ===  =====  ==================================================
 
 ``srs_store``
 
@@ -58,26 +61,28 @@ Signal                 Dir  Width  Description
 
 ``gs_unit``
 
-=====================  ===  =====  ==================================================
-Signal                 Dir  Width  Description
-=====================  ===  =====  ==================================================
-``srs_start``          in   1      drops the group in progress, restarts at group 0
-``group_full``         in   35
-``hrd_*``                           see ``srs_store``
-``hload_done``                      see ``srs_store``
-``write_ok``           in   1      from ``swap_ctrl``: a new set may be written
-``wrow_valid``         out  1      weight row to ``wgt_tx``
-``wrow_ready``         in   1
-``wrow_group``         out  6
-``wrow_index``         out  5      0 to 21
-``wrow_data``          out  128    row as written into the partition
-``set_done``           out  1      pulse: the last row of group 34 was taken
-``groups_done``        out  6
-``refresh_last``       out  12
-``refresh_max``        out  12     ``refresh_clear`` clears it; an update in the same
-                                   cycle wins
-``refresh_clear``      in   1
-=====================  ===  =====  ==================================================
+=========================  ===  =====  ==================================================
+Signal                     Dir  Width  Description
+=========================  ===  =====  ==================================================
+``srs_start``              in   1      drops the group in progress, restarts at group 0
+``srs_start_early``        in   1      from ``reg_if``, for the clock gate's decision
+``group_full``             in   35
+``hrd_*``                               see ``srs_store``
+``hload_done``                          see ``srs_store``
+``write_ok``               in   1      from ``swap_ctrl``: a new set may be written
+``wrow_valid``             out  1      weight row to ``wgt_tx``
+``wrow_ready``             in   1
+``wrow_group``             out  6
+``wrow_index``             out  5      0 to 21
+``wrow_data``              out  128    row as written into the partition
+``set_done``               out  1      pulse: the last row of group 34 was taken
+``groups_done``            out  6
+``refresh_last``           out  12
+``refresh_max``            out  12     ``refresh_clear`` clears it; an update in the same
+                                       cycle wins
+``refresh_clear``          in   1
+``refresh_clear_early``    in   1      from ``reg_if``, for the clock gate's decision
+=========================  ===  =====  ==================================================
 
 ``gs_unit`` starts group 0 of a set only while ``write_ok`` is high, so the
 refresh count of a group never includes a wait for the swap.

@@ -58,7 +58,9 @@ module bfc_top (
   // Register port and slot timer
   logic [3:0]  out_shift;
   logic        srs_start;
+  logic        srs_start_early;
   logic        refresh_clear;
+  logic        refresh_clear_early;
   logic [11:0] srs_position;
   logic        srs_enabled;
   logic [5:0]  groups_done;
@@ -74,32 +76,34 @@ module bfc_top (
   logic        slot_pulse;
 
   reg_if u_reg_if (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .test_mode     (test_mode),
-    .cfg_clk       (cfg_clk),
-    .cfg_rst_n     (cfg_rst_n),
-    .reg_req       (reg_req),
-    .reg_we        (reg_we),
-    .reg_addr      (reg_addr),
-    .reg_wdata     (reg_wdata),
-    .reg_ack       (reg_ack),
-    .reg_rdata     (reg_rdata),
-    .out_shift     (out_shift),
-    .shift_changed (shift_changed),
-    .srs_start     (srs_start),
-    .refresh_clear (refresh_clear),
-    .srs_position  (srs_position),
-    .srs_enabled   (srs_enabled),
-    .groups_done   (groups_done),
-    .set_ready     (set_ready),
-    .swap_armed    (swap_armed),
-    .weights_valid (weights_valid),
-    .bank_active   (bank_active_q),
-    .refresh_last  (refresh_last),
-    .refresh_max   (refresh_max),
-    .slot_cycles   (slot_cycles),
-    .swap_count    (swap_count)
+    .clk                 (clk),
+    .rst_n               (core_rst_n),
+    .test_mode           (test_mode),
+    .cfg_clk             (cfg_clk),
+    .cfg_rst_n           (cfg_rst_n),
+    .reg_req             (reg_req),
+    .reg_we              (reg_we),
+    .reg_addr            (reg_addr),
+    .reg_wdata           (reg_wdata),
+    .reg_ack             (reg_ack),
+    .reg_rdata           (reg_rdata),
+    .out_shift           (out_shift),
+    .shift_changed       (shift_changed),
+    .srs_start           (srs_start),
+    .srs_start_early     (srs_start_early),
+    .refresh_clear       (refresh_clear),
+    .refresh_clear_early (refresh_clear_early),
+    .srs_position        (srs_position),
+    .srs_enabled         (srs_enabled),
+    .groups_done         (groups_done),
+    .set_ready           (set_ready),
+    .swap_armed          (swap_armed),
+    .weights_valid       (weights_valid),
+    .bank_active         (bank_active_q),
+    .refresh_last        (refresh_last),
+    .refresh_max         (refresh_max),
+    .slot_cycles         (slot_cycles),
+    .swap_count          (swap_count)
   );
 
   slot_timer u_slot_timer (
@@ -177,28 +181,30 @@ module bfc_top (
   );
 
   gs_unit u_gs_unit (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
-    .srs_start     (srs_start),
-    .group_full    (group_full),
-    .hrd_req       (hrd_req),
-    .hrd_group     (hrd_group),
-    .hrd_row       (hrd_row),
-    .hrd_valid     (hrd_valid),
-    .hrd_data      (hrd_data),
-    .hload_done    (hload_done),
-    .write_ok      (write_ok),
-    .wrow_valid    (wrow_valid),
-    .wrow_ready    (wrow_ready),
-    .wrow_group    (wrow_group),
-    .wrow_index    (wrow_index),
-    .wrow_data     (wrow_data),
-    .set_done      (set_done),
-    .groups_done   (groups_done),
-    .refresh_last  (refresh_last),
-    .refresh_max   (refresh_max),
-    .refresh_clear (refresh_clear)
+    .clk                 (clk),
+    .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
+    .srs_start           (srs_start),
+    .srs_start_early     (srs_start_early),
+    .group_full          (group_full),
+    .hrd_req             (hrd_req),
+    .hrd_group           (hrd_group),
+    .hrd_row             (hrd_row),
+    .hrd_valid           (hrd_valid),
+    .hrd_data            (hrd_data),
+    .hload_done          (hload_done),
+    .write_ok            (write_ok),
+    .wrow_valid          (wrow_valid),
+    .wrow_ready          (wrow_ready),
+    .wrow_group          (wrow_group),
+    .wrow_index          (wrow_index),
+    .wrow_data           (wrow_data),
+    .set_done            (set_done),
+    .groups_done         (groups_done),
+    .refresh_last        (refresh_last),
+    .refresh_max         (refresh_max),
+    .refresh_clear       (refresh_clear),
+    .refresh_clear_early (refresh_clear_early)
   );
 
   wgt_tx u_wgt_tx (

@@ -13,6 +13,7 @@ module gs_unit (
   input  logic         scan_en,
 
   input  logic         srs_start,
+  input  logic         srs_start_early,
   input  logic [34:0]  group_full,
   output logic         hrd_req,
   output logic [5:0]   hrd_group,
@@ -31,7 +32,8 @@ module gs_unit (
   output logic [5:0]   groups_done,
   output logic [11:0]  refresh_last,
   output logic [11:0]  refresh_max,
-  input  logic         refresh_clear
+  input  logic         refresh_clear,
+  input  logic         refresh_clear_early
 );
 
   localparam logic [5:0] LAST_GROUP = 6'd34;
@@ -70,11 +72,12 @@ module gs_unit (
   logic core_clk;
   logic active;
   logic load_ok;
-  logic core_enable;
+  logic core_needed;
+  logic core_enable_q;
 
-  // The unit's gate clones are clocked early, and the reset from clk_ctrl
-  // reached their enables from across the die too late. A local copy takes
-  // that wire out of the path, so the unit leaves reset one cycle later.
+  // The clear of the whole unit comes from a local copy of rst_n, which keeps
+  // the long wire from clk_ctrl off the unit's reset paths. The unit leaves
+  // reset one cycle after the rest of the top.
   logic local_rst_n;
 
   always_ff @(posedge clk) begin
@@ -83,11 +86,24 @@ module gs_unit (
 
   assign clear       = ~local_rst_n | srs_start;
   assign sub_rst_n   = ~clear;
-  assign core_enable = clear | refresh_clear | active | load_ok;
+  assign core_needed = clear | refresh_clear | active | load_ok;
+
+  // Enable flop
+  // The gate clones are clocked well ahead of the unit's leaves, so their
+  // enable comes straight from this flop, and the decision is made a cycle
+  // early. Pulses that come from outside while the gate is closed would miss
+  // that cycle, so the flop also takes the reset and both reg_if pulses a
+  // cycle before they arrive here. Everything else in core_needed either
+  // stays up until the unit uses it or was made by an edge of the unit
+  // itself. The extra open cycle when core_needed falls leaves the state as
+  // it is.
+  always_ff @(posedge clk) begin
+    core_enable_q <= ~rst_n | srs_start_early | refresh_clear_early | core_needed;
+  end
 
   clock_gate u_core_gate (
     .clk     (clk),
-    .en      (core_enable),
+    .en      (core_enable_q),
     .test_en (scan_en),
     .gclk    (core_clk)
   );
@@ -723,6 +739,9 @@ module gs_unit (
 
   assign gen_near_end = ((gen_state == GEN_SOLVE) | (gen_state == GEN_AXPY)) & (gen_k <= LOAD_AHEAD_K);
 
+  // group_full and write_ok can rise while the unit is gated. Both stay up
+  // until the unit itself acts (hload_done, set_done) or srs_start clears it,
+  // so the enable flop opens the gate a cycle later and the load starts then.
   always_comb begin
     load_ok = ~load_busy & ~load_done & ~ready_q & group_full[load_group_q] & ((gen_state == GEN_IDLE) | gen_near_end);
     if (load_group_q == 6'd0) begin
@@ -900,6 +919,9 @@ module gs_unit (
   end
 
   // Activity that keeps the unit clock running
+  // Every term is a register on core_clk. It can only rise at an edge taken
+  // while core_needed was high, so the enable flop keeps the gate open in the
+  // cycle after. The MAC and the root are empty once prev_op is NO_OP.
   assign active = (gen_state != GEN_IDLE) | ready_q | load_busy | load_done | hload_done | pack_busy | pack_finished
                 | (prev_op.kind != OP_NONE) | (cur_op.kind != OP_NONE) | (next_op.kind != OP_NONE)
                 | flush_pending | set_done;

@@ -19,7 +19,9 @@ module reg_if (
   output logic [3:0]  out_shift,
   output logic        shift_changed,
   output logic        srs_start,
+  output logic        srs_start_early,
   output logic        refresh_clear,
+  output logic        refresh_clear_early,
   input  logic [11:0] srs_position,
   input  logic        srs_enabled,
   input  logic [5:0]  groups_done,
@@ -128,6 +130,11 @@ module reg_if (
   assign write_srs_ctrl    = serve & access_we_q & (access_word_q == 14'h2);
   assign write_refresh_max = serve & access_we_q & (access_word_q == 14'h6);
 
+  // The Gram-Schmidt unit's gate decides a cycle ahead, so it also takes both
+  // pulses a cycle before they are registered here.
+  assign srs_start_early     = write_srs_ctrl & access_data_q[0];
+  assign refresh_clear_early = write_refresh_max;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_shift     <= 4'd0;
@@ -139,8 +146,8 @@ module reg_if (
         out_shift <= access_data_q[3:0];
       end
       shift_changed <= write_ctrl;
-      srs_start     <= write_srs_ctrl & access_data_q[0];
-      refresh_clear <= write_refresh_max;
+      srs_start     <= srs_start_early;
+      refresh_clear <= refresh_clear_early;
     end
   end
 
