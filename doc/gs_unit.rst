@@ -215,10 +215,18 @@ converts two words per cycle as above, in two stages. The first shifts by d - 1
 result, and the second rounds with the last bit and saturates. Three pairs make
 a row and row 21 takes the last pair alone. The next W row is asked for while
 the last pair of the current one converts, so one register holds the row being
-converted. The request does not look at ``wrow_ready``, which comes from
-``wgt_tx`` late in the cycle. It waits a cycle instead while a finished row is
-still offered to ``wgt_tx``, which only happens when a partition gate was slow
-to open.
+converted.
+
+The shift stage has a clock gate of its own (``u_shift_gate``), which sits a
+subtree above the stage's flops, so its enable ``convert_q`` is a flop
+decided a cycle ahead from the next state of the pair flow. That decision
+cannot see ``wrow_ready``, which comes from ``wgt_tx`` late in the cycle, so a
+pair does not convert while the completing pair of the next row waits behind a
+row still offered to ``wgt_tx``, even in the cycle in which that row leaves.
+The memory request follows the same rule. This only happens when a partition
+gate was slow to open, about once a group, and it moves the rest of the pack
+by a cycle against the working memory's fixed access pattern. In the bench
+that makes some groups 7 cycles longer (2,009 against 2,002).
 
 ``wgt_tx`` takes a row only while the gate of its partition is ready, so the
 row never waits behind a closed gate, and passes it through its output register

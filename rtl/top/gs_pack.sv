@@ -8,6 +8,7 @@
 module gs_pack (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         start,
   input  logic [5:0]   group,
   input  logic [4:0]   exponent,
@@ -43,30 +44,75 @@ module gs_pack (
   logic signed [6:0] drop_q;
 
   // Pair flow: raw row, shifted pair, row assembly
+  // A pair converts when the shift stage is empty or its pair moves on. The
+  // decision is registered a cycle ahead in convert_q, because it drives the
+  // shift stage's clock gate, which sits above the stage's flops. So it cannot
+  // use wrow_ready of its own cycle, and a completing pair behind a row still
+  // offered to wgt_tx blocks the conversion for that cycle even if the row
+  // leaves. That costs a cycle only after a partition gate was slow to open.
   logic       completing;
   logic       stall;
   logic       shifted_valid_q;
   logic       advance;
-  logic       convert;
+  logic       convert_q;
   logic       last_pair;
 
   assign completing = (row_pair_q == 2'd2) | (out_row_q == LAST_ROW);
   assign stall      = completing & wrow_valid & ~wrow_ready;
   assign advance    = shifted_valid_q & ~stall;
-  assign convert    = raw_valid_q & (~shifted_valid_q | ~stall);
   assign last_pair  = pair_q == 2'd3;
+
+  // Next state of the pair flow
+  logic       raw_valid_next;
+  logic       shifted_valid_next;
+  logic       wrow_valid_next;
+  logic [1:0] row_pair_next;
+  logic [4:0] out_row_next;
+  logic       completing_next;
+
+  always_comb begin
+    raw_valid_next = raw_valid_q;
+    if (mem_rvalid) begin
+      raw_valid_next = 1'b1;
+    end else if (convert_q && last_pair) begin
+      raw_valid_next = 1'b0;
+    end
+    shifted_valid_next = convert_q | (shifted_valid_q & ~advance);
+
+    wrow_valid_next = wrow_valid & ~wrow_ready;
+    row_pair_next   = row_pair_q;
+    out_row_next    = out_row_q;
+    if (start) begin
+      row_pair_next = '0;
+      out_row_next  = '0;
+    end
+    if (advance) begin
+      if (completing) begin
+        wrow_valid_next = 1'b1;
+        row_pair_next   = '0;
+        out_row_next    = out_row_q + 5'd1;
+      end else begin
+        row_pair_next = row_pair_q + 2'd1;
+      end
+    end
+    completing_next = (row_pair_next == 2'd2) | (out_row_next == LAST_ROW);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      convert_q <= 1'b0;
+    end else begin
+      convert_q <= raw_valid_next & ~(shifted_valid_next & completing_next & wrow_valid_next);
+    end
+  end
 
   // Row reads
   // The next row is asked for while the last pair of the current one converts,
-  // so it cannot land before the register is free. The request leaves out
-  // wrow_ready and waits a cycle while a finished row is still offered to wgt_tx,
-  // because wrow_ready arrives late and the request drives the port arbitration
-  // and the working memory pins.
-  logic last_pair_leaves;
-
-  assign last_pair_leaves = last_pair & ~(shifted_valid_q & completing & wrow_valid);
-  assign mem_req          = busy & ~read_row_q[4] & ~in_flight_q & (~raw_valid_q | last_pair_leaves);
-  assign mem_addr         = W_BASE + {2'b00, read_row_q[3:0]};
+  // so it cannot land before the register is free. convert_q leaves out
+  // wrow_ready, which arrives late, and the request drives the port
+  // arbitration and the working memory pins.
+  assign mem_req  = busy & ~read_row_q[4] & ~in_flight_q & (~raw_valid_q | (last_pair & convert_q));
+  assign mem_addr = W_BASE + {2'b00, read_row_q[3:0]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -84,11 +130,9 @@ module gs_pack (
       end
       if (mem_rvalid) begin
         in_flight_q <= 1'b0;
-        raw_valid_q <= 1'b1;
-      end else if (convert && last_pair) begin
-        raw_valid_q <= 1'b0;
       end
-      if (convert) begin
+      raw_valid_q <= raw_valid_next;
+      if (convert_q) begin
         pair_q <= pair_q + 2'd1;
       end
     end
@@ -123,25 +167,29 @@ module gs_pack (
 
   logic [63:0]      pair_words;
   logic [3:0][12:0] shifted_q;
+  logic             shift_clk;
 
   assign pair_words = raw_q[64 * pair_q +: 64];
 
-  always_ff @(posedge clk) begin
-    if (convert) begin
-      shifted_q[0] <= shift_value(17'(signed'(pair_words[15:0])), drop_q);
-      shifted_q[1] <= shift_value(-17'(signed'(pair_words[31:16])), drop_q);
-      shifted_q[2] <= shift_value(17'(signed'(pair_words[47:32])), drop_q);
-      shifted_q[3] <= shift_value(-17'(signed'(pair_words[63:48])), drop_q);
-    end
+  clock_gate u_shift_gate (
+    .clk     (clk),
+    .en      (convert_q),
+    .test_en (scan_en),
+    .gclk    (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk) begin
+    shifted_q[0] <= shift_value(17'(signed'(pair_words[15:0])), drop_q);
+    shifted_q[1] <= shift_value(-17'(signed'(pair_words[31:16])), drop_q);
+    shifted_q[2] <= shift_value(17'(signed'(pair_words[47:32])), drop_q);
+    shifted_q[3] <= shift_value(-17'(signed'(pair_words[63:48])), drop_q);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       shifted_valid_q <= 1'b0;
-    end else if (convert) begin
-      shifted_valid_q <= 1'b1;
-    end else if (advance) begin
-      shifted_valid_q <= 1'b0;
+    end else begin
+      shifted_valid_q <= shifted_valid_next;
     end
   end
 
@@ -197,31 +245,22 @@ module gs_pack (
       exponent_q <= '0;
       drop_q     <= '0;
     end else begin
-      finished <= 1'b0;
+      finished   <= 1'b0;
+      wrow_valid <= wrow_valid_next;
+      row_pair_q <= row_pair_next;
+      out_row_q  <= out_row_next;
       if (start) begin
         busy       <= 1'b1;
         wrow_group <= group;
         exponent_q <= exponent;
         drop_q     <= drop;
-        row_pair_q <= '0;
-        out_row_q  <= '0;
       end
-      if (wrow_valid && wrow_ready) begin
-        wrow_valid <= 1'b0;
-        if (wrow_index == LAST_ROW) begin
-          busy     <= 1'b0;
-          finished <= 1'b1;
-        end
+      if (wrow_valid && wrow_ready && wrow_index == LAST_ROW) begin
+        busy     <= 1'b0;
+        finished <= 1'b1;
       end
-      if (advance) begin
-        if (completing) begin
-          wrow_valid <= 1'b1;
-          wrow_index <= out_row_q;
-          row_pair_q <= '0;
-          out_row_q  <= out_row_q + 5'd1;
-        end else begin
-          row_pair_q <= row_pair_q + 2'd1;
-        end
+      if (advance && completing) begin
+        wrow_index <= out_row_q;
       end
     end
   end

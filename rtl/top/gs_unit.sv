@@ -842,6 +842,7 @@ module gs_unit (
   gs_pack u_pack (
     .clk        (core_clk),
     .rst_n      (sub_rst_n),
+    .scan_en    (scan_en),
     .start      (pack_start),
     .group      (area_group_q[prev_op.area]),
     .exponent   (exponent),
