@@ -30,7 +30,7 @@ R[i][j], i < j     16          in the units of V
 norm n[k]          36, real    sum of \|v\|^2 over the column, exact
 y[k] = 1/r[k][k]   15 + 5      mantissa m (15 fraction bits) and t, 1/sqrt(n) = m x 2^-(15+t)
 Z = conj(W)        16          W x 2^(13 + t_min) for the scaled H
-accumulator        40          exact dot product
+accumulator        37          exact dot product of 16 words
 W mantissa         10          real weight = x x 2^-(E+12)
 E                  5, 0..31    one per group
 =================  ==========  ===================================================
@@ -107,17 +107,24 @@ Schedule
 
 An op slot is 16 cycles. Word w of the current op enters the MAC in cycle w,
 and its result reaches the result row 7 cycles later. The MAC stages are the
-operands, the partial products, the four real products, the complex sum with
-the rounding bias, the rounding shift, the accumulate or subtract, and the
-saturation. The operand rows of the next op are fetched during the current one.
+operands, the pre-adds, the three real products, the complex sum, the rounding
+shift, the accumulate or subtract, and the saturation. The operand rows of the
+next op are fetched during the current one.
 
-The multiplier operand op_b is radix-4 Booth coded, and one partial product
-covers two digits (four bits of op_b), so each real product is the sum of four
-20-bit partial products 4 bits apart. A negative digit selects the ones' complement of its row and adds
-its 1 inside the partial product. The complex sum subtracts its product as the
-ones' complement, so the 1 of that subtraction is folded into the rounding
-bias, which is prepared a stage earlier (2 for a shift of 1, since both sit in
-bit 0). This keeps every MAC stage to one short multiplier or one adder.
+With a = op_a and b = op_b, the MAC forms a complex product from three real
+products
+
+  k1 = b_re (a_re + a_im),  k2 = a_re (b_im - b_re),  k3 = a_im (b_re + b_im),
+
+and takes re = k1 - k3 and im = k1 + k2. For conj(op_a), a_im changes sign in
+the pre-add and in k3. Each product is radix-4 Booth coded on its 16-bit factor
+(b_re, a_re or a_im), whose digits are coded in the pre-add stage, and its
+eight rows are reduced to a sum and a carry word. The complex sum adds four of
+these words, with k3 already negated where re needs it. The rounding shift
+keeps the last bit shifted out, and the next stage adds it as a carry, which
+rounds half up without a bias. On the way the shifted value is clipped to 17
+bits, which cannot change a saturated result. This keeps every MAC stage to
+one adder, or one row select and four carry-save levels.
 
 =====  =====================================================
 Cycle  Working memory access

@@ -1,11 +1,13 @@
 // Complex multiply-accumulate of the Gram-Schmidt unit.
 //
 // Each cycle takes one complex product op_a * op_b, or conj(op_a) * op_b, through
-// seven register stages: operands, partial products (two radix-4 Booth digits of
-// op_b each), real products, the complex sum with the rounding bias, the rounding
-// shift, the accumulate or subtract, and saturation. A dot product accumulates into acc over
-// the words of an op. The other ops give one word per input, round(product >>
-// shift) or addend minus that, saturated to 16-bit I and Q.
+// seven register stages: operands, pre-adds, three real products in carry-save
+// form, the complex sum, the rounding shift, the accumulate or subtract, and
+// saturation. We use k1 = b_re (a_re + a_im), k2 = a_re (b_im - b_re) and
+// k3 = a_im (b_re + b_im), so that re = k1 - k3 and im = k1 + k2, and conj only
+// changes the sign of a_im. A dot product accumulates into acc over the words of
+// an op. The other ops give one word per input, round(product >> shift) or addend
+// minus that, saturated to 16-bit I and Q.
 module gs_mac (
   input  logic        clk,
   input  logic        rst_n,
@@ -43,10 +45,26 @@ module gs_mac (
   } tag_t;
 
   tag_t tag_op;
+  tag_t tag_pre;
   tag_t tag_mul;
-  tag_t tag_real;
   tag_t tag_sum;
   tag_t tag_shift;
+
+  // Only valid is reset, since it qualifies the rest.
+  always_ff @(posedge clk) begin
+    tag_op    <= '{in_valid, in_dot, in_conj, in_subtract, in_first, in_last, in_shift, in_index};
+    tag_pre   <= tag_op;
+    tag_mul   <= tag_pre;
+    tag_sum   <= tag_mul;
+    tag_shift <= tag_sum;
+    if (!rst_n) begin
+      tag_op.valid    <= 1'b0;
+      tag_pre.valid   <= 1'b0;
+      tag_mul.valid   <= 1'b0;
+      tag_sum.valid   <= 1'b0;
+      tag_shift.valid <= 1'b0;
+    end
+  end
 
   // Operand registers
   logic signed [15:0] a_re;
@@ -56,21 +74,6 @@ module gs_mac (
   logic [31:0]        addend_op;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tag_op <= '0;
-    end else begin
-      tag_op.valid    <= in_valid;
-      tag_op.dot      <= in_dot;
-      tag_op.conj     <= in_conj;
-      tag_op.subtract <= in_subtract;
-      tag_op.first    <= in_first;
-      tag_op.last     <= in_last;
-      tag_op.shift    <= in_shift;
-      tag_op.index    <= in_index;
-    end
-  end
-
-  always_ff @(posedge clk) begin
     a_re      <= in_a[15:0];
     a_im      <= in_a[31:16];
     b_re      <= in_b[15:0];
@@ -78,177 +81,208 @@ module gs_mac (
     addend_op <= in_addend;
   end
 
-  // Partial products
-  // op_b is radix-4 Booth coded, and each partial product takes two digits, so a
-  // real product is four partial products four bits apart. A negative digit
-  // selects the ones' complement of its row, and its 1 goes in with the other
-  // digit's row.
-  function automatic logic [19:0] booth_row(logic signed [15:0] value, logic [2:0] bits);
-    logic       one;
-    logic       two;
-    logic [19:0] row;
-    one = bits[1] ^ bits[0];
-    two = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
-    row = '0;
-    if (one) begin
-      row = 20'(value);
-    end else if (two) begin
-      row = 20'(value) << 1;
+  // Pre-adds and Booth coding
+  // Each real product is radix-4 Booth coded on its 16-bit factor. The digits are
+  // coded here and registered, since a product that selected its rows straight
+  // from the coding logic came out of synthesis about 40% larger. With conj, a_im
+  // changes sign, in the pre-add and in every digit of k3.
+  typedef struct packed {
+    logic [7:0] one;
+    logic [7:0] two;
+    logic [7:0] negative;
+  } booth_t;
+
+  function automatic booth_t booth_code(logic [15:0] factor, logic negate);
+    logic [16:0] bits;
+    logic [7:0]  one;
+    logic [7:0]  two;
+    logic [7:0]  negative;
+    bits = {factor, 1'b0};
+    for (int digit = 0; digit < 8; digit++) begin
+      one[digit]      = bits[2 * digit + 1] ^ bits[2 * digit];
+      two[digit]      = (bits[2 * digit + 2] & ~bits[2 * digit + 1] & ~bits[2 * digit])
+                      | (~bits[2 * digit + 2] & bits[2 * digit + 1] & bits[2 * digit]);
+      negative[digit] = bits[2 * digit + 2] ^ negate;
     end
-    return bits[2] ? ~row : row;
+    return {one, two, negative};
   endfunction
 
-  function automatic logic signed [19:0] booth_pair(logic signed [15:0] value, logic [4:0] bits);
-    return booth_row(value, bits[2:0]) + (booth_row(value, bits[4:2]) << 2) + {17'd0, bits[4], 1'b0, bits[2]};
-  endfunction
-
-  logic [16:0] b_re_coded;
-  logic [16:0] b_im_coded;
-
-  assign b_re_coded = {b_re, 1'b0};
-  assign b_im_coded = {b_im, 1'b0};
-
-  logic signed [3:0][19:0] rr_part;
-  logic signed [3:0][19:0] ii_part;
-  logic signed [3:0][19:0] ri_part;
-  logic signed [3:0][19:0] ir_part;
-  logic [31:0]             addend_mul;
+  logic signed [16:0] a_pre;
+  logic signed [16:0] b_diff;
+  logic signed [16:0] b_sum;
+  booth_t             b_re_code;
+  booth_t             a_re_code;
+  booth_t             a_im_code;
+  logic [31:0]        addend_pre;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tag_mul <= '0;
-    end else begin
-      tag_mul <= tag_op;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int n = 0; n < 4; n++) begin
-      rr_part[n] <= booth_pair(a_re, b_re_coded[4 * n +: 5]);
-      ii_part[n] <= booth_pair(a_im, b_im_coded[4 * n +: 5]);
-      ri_part[n] <= booth_pair(a_re, b_im_coded[4 * n +: 5]);
-      ir_part[n] <= booth_pair(a_im, b_re_coded[4 * n +: 5]);
-    end
-    addend_mul <= addend_op;
+    a_pre      <= 17'(a_re) + 17'(tag_op.conj ? ~a_im : a_im) + 17'(tag_op.conj);
+    b_diff     <= 17'(b_im) - 17'(b_re);
+    b_sum      <= 17'(b_re) + 17'(b_im);
+    b_re_code  <= booth_code(b_re, 1'b0);
+    a_re_code  <= booth_code(a_re, 1'b0);
+    a_im_code  <= booth_code(a_im, ~tag_op.conj);
+    addend_pre <= addend_op;
   end
 
   // Real products
-  function automatic logic signed [35:0] join_parts(logic signed [3:0][19:0] part);
-    return 36'(signed'(part[0])) + (36'(signed'(part[1])) <<< 4)
-         + (36'(signed'(part[2])) <<< 8) + (36'(signed'(part[3])) <<< 12);
+  // The eight rows of a product are reduced to a sum and a carry word, kept
+  // modulo 2^33 like every later sum. A negative digit selects the ones'
+  // complement of its row and adds its 1 in the spare row. Each row is taken
+  // with its sign bit inverted, which adds 2^17 at the row's weight, and
+  // ROW_SIGNS in the spare row takes those back off.
+  typedef struct packed {
+    logic [32:0] sum;
+    logic [32:0] carry;
+  } carry_save_t;
+
+  localparam logic [32:0] ROW_SIGNS = ~(33'h5555 << 17) + 33'd1;
+
+  function automatic carry_save_t compress(logic [32:0] x, logic [32:0] y, logic [32:0] z);
+    carry_save_t result;
+    result.sum   = x ^ y ^ z;
+    result.carry = {(x[31:0] & y[31:0]) | (x[31:0] & z[31:0]) | (y[31:0] & z[31:0]), 1'b0};
+    return result;
   endfunction
 
-  logic signed [35:0] rr;
-  logic signed [35:0] ii;
-  logic signed [35:0] ri;
-  logic signed [35:0] ir;
-  logic [35:0]        offset_re;
-  logic [35:0]        offset_im;
-  logic [31:0]        addend_real;
+  function automatic carry_save_t booth_product(logic signed [16:0] value, booth_t code);
+    logic [7:0]  one;
+    logic [7:0]  two;
+    logic [7:0]  negative;
+    logic [17:0] row;
+    logic [32:0] rows [9];
+    carry_save_t low;
+    carry_save_t middle;
+    carry_save_t high;
+    carry_save_t left;
+    carry_save_t right;
+    carry_save_t last;
+
+    {one, two, negative} = code;
+    rows[8] = ROW_SIGNS;
+    for (int digit = 0; digit < 8; digit++) begin
+      row = '0;
+      if (one[digit]) begin
+        row = 18'(value);
+      end else if (two[digit]) begin
+        row = 18'(value) << 1;
+      end
+      if (negative[digit]) begin
+        row = ~row;
+      end
+      rows[digit]        = 33'({~row[17], row[16:0]}) << (2 * digit);
+      rows[8][2 * digit] = negative[digit];
+    end
+
+    // Nine rows to two in four levels
+    low    = compress(rows[0], rows[1], rows[2]);
+    middle = compress(rows[3], rows[4], rows[5]);
+    high   = compress(rows[6], rows[7], rows[8]);
+    left   = compress(low.sum, low.carry, middle.sum);
+    right  = compress(middle.carry, high.sum, high.carry);
+    last   = compress(left.sum, left.carry, right.sum);
+    return compress(last.sum, last.carry, right.carry);
+  endfunction
+
+  carry_save_t k1;
+  carry_save_t k2;
+  carry_save_t k3;
+  logic [31:0] addend_mul;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tag_real <= '0;
-    end else begin
-      tag_real <= tag_mul;
-    end
-  end
-
-  // Rounding bias and the 1 of a subtraction
-  // The complex sum subtracts one of its products as the ones' complement, so the
-  // missing 1 is set up here with the rounding bias. The two meet only in bit 0,
-  // for a shift of 1, and then make 2.
-  logic [35:0] bias;
-
-  always_comb begin
-    bias = '0;
-    if (!tag_mul.dot && tag_mul.shift != 6'd0) begin
-      bias[tag_mul.shift - 6'd1] = 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    rr          <= join_parts(rr_part);
-    ii          <= join_parts(ii_part);
-    ri          <= join_parts(ri_part);
-    ir          <= join_parts(ir_part);
-    addend_real <= addend_mul;
-    offset_re   <= bias;
-    offset_im   <= bias;
-    if (tag_mul.conj) begin
-      offset_im <= bias[0] ? 36'd2 : bias | 36'd1;
-    end else begin
-      offset_re <= bias[0] ? 36'd2 : bias | 36'd1;
-    end
+    k1         <= booth_product(a_pre, b_re_code);
+    k2         <= booth_product(b_diff, a_re_code);
+    k3         <= booth_product(b_sum, a_im_code);
+    addend_mul <= addend_pre;
   end
 
   // Complex sum
-  logic signed [35:0] sum_re;
-  logic signed [35:0] sum_im;
+  // k3 already carries the sign that re needs, -k3 or +k3 with conj. k1 goes last
+  // in both sums, because Yosys merges a shared k1.sum + k1.carry into a carry
+  // propagate adder ahead of the rest, which made this stage about 230 ps longer
+  // in a trial synthesis.
+  logic signed [32:0] sum_re;
+  logic signed [32:0] sum_im;
   logic [31:0]        addend_sum;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tag_sum <= '0;
-    end else begin
-      tag_sum <= tag_real;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    sum_re     <= rr + (tag_real.conj ? ii : ~ii) + signed'(offset_re);
-    sum_im     <= ri + (tag_real.conj ? ~ir : ir) + signed'(offset_im);
-    addend_sum <= addend_real;
+    sum_re     <= k3.sum + k3.carry + k1.sum + k1.carry;
+    sum_im     <= k2.sum + k2.carry + k1.sum + k1.carry;
+    addend_sum <= addend_mul;
   end
 
   // Rounding shift
-  // The shifted value is clipped to 18 bits, which is exact for the 16-bit
-  // subtraction that follows.
-  function automatic logic signed [35:0] shift_clip(logic signed [35:0] value, logic [5:0] shift);
-    logic signed [35:0] shifted;
-    shifted = value >>> shift;
-    if (shifted > 36'sd131071) begin
-      return 36'sd131071;
+  // A shift of h gives the sum >> h and the round bit, bit h-1 of the sum, which
+  // the next stage adds as a carry. The shifted value is clipped to 17 bits, which
+  // cannot change the saturated result with or without the subtraction. A shift
+  // above 32 gives 0, as in the model.
+  function automatic logic [17:0] shift_round(logic signed [32:0] value, logic [5:0] shift);
+    logic signed [33:0] shifted;
+    shifted = {value, 1'b0};
+    for (int level = 5; level >= 0; level--) begin
+      if (shift[level]) begin
+        shifted = shifted >>> (1 << level);
+      end
     end
-    if (shifted < -36'sd131072) begin
-      return -36'sd131072;
-    end
-    return shifted;
+    return shifted[17:0];
   endfunction
 
-  logic signed [35:0] shift_re;
-  logic signed [35:0] shift_im;
-  logic [31:0]        addend_shift;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tag_shift <= '0;
-    end else begin
-      tag_shift <= tag_sum;
+  function automatic logic clipped(logic signed [32:0] value, logic [5:0] shift);
+    logic found;
+    found = 1'b0;
+    for (int position = 0; position < 16; position++) begin
+      if (value[16 + position] != value[32] && shift <= 6'(position)) begin
+        found = 1'b1;
+      end
     end
-  end
+    return found;
+  endfunction
+
+  // The upper bits keep the sum whatever the op, since only a dot product reads them.
+  logic signed [32:0] value_re;
+  logic signed [32:0] value_im;
+  logic               round_re;
+  logic               round_im;
+  logic [31:0]        addend_shift;
+  logic [17:0]        rounded_re;
+  logic [17:0]        rounded_im;
+
+  assign rounded_re = shift_round(sum_re, tag_sum.shift);
+  assign rounded_im = shift_round(sum_im, tag_sum.shift);
 
   always_ff @(posedge clk) begin
+    value_re[32:17] <= sum_re[32:17];
+    value_im[32:17] <= sum_im[32:17];
+    round_re        <= rounded_re[0];
+    round_im        <= rounded_im[0];
     if (tag_sum.dot) begin
-      shift_re <= sum_re;
-      shift_im <= sum_im;
+      value_re[16:0] <= sum_re[16:0];
+      value_im[16:0] <= sum_im[16:0];
     end else begin
-      shift_re <= shift_clip(sum_re, tag_sum.shift);
-      shift_im <= shift_clip(sum_im, tag_sum.shift);
+      value_re[16:0] <= clipped(sum_re, tag_sum.shift) ? {sum_re[32], {16{~sum_re[32]}}} : rounded_re[17:1];
+      value_im[16:0] <= clipped(sum_im, tag_sum.shift) ? {sum_im[32], {16{~sum_im[32]}}} : rounded_im[17:1];
     end
     addend_shift <= addend_sum;
   end
 
   // Accumulate or subtract
-  logic signed [35:0] addend_re;
-  logic signed [35:0] addend_im;
-  logic signed [18:0] diff_re;
-  logic signed [18:0] diff_im;
+  // addend - value - round is formed as addend + ~value + ~round. The accumulator
+  // holds 37 bits, enough for the 16 words of a dot product.
+  logic signed [17:0] base_re;
+  logic signed [17:0] base_im;
+  logic signed [16:0] term_re;
+  logic signed [16:0] term_im;
+  logic signed [17:0] diff_re;
+  logic signed [17:0] diff_im;
   logic               diff_valid;
   logic [3:0]         diff_index;
+  logic signed [36:0] total_re;
+  logic signed [36:0] total_im;
 
-  assign addend_re = tag_shift.subtract ? 36'(signed'(addend_shift[15:0])) : '0;
-  assign addend_im = tag_shift.subtract ? 36'(signed'(addend_shift[31:16])) : '0;
+  assign base_re = tag_shift.subtract ? 18'(signed'(addend_shift[15:0])) : '0;
+  assign base_im = tag_shift.subtract ? 18'(signed'(addend_shift[31:16])) : '0;
+  assign term_re = value_re[16:0] ^ {17{tag_shift.subtract}};
+  assign term_im = value_im[16:0] ^ {17{tag_shift.subtract}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -262,25 +296,28 @@ module gs_mac (
 
   always_ff @(posedge clk) begin
     diff_index <= tag_shift.index;
-    diff_re    <= 19'(tag_shift.subtract ? addend_re - shift_re : shift_re);
-    diff_im    <= 19'(tag_shift.subtract ? addend_im - shift_im : shift_im);
+    diff_re    <= base_re + 18'(term_re) + 18'(round_re ^ tag_shift.subtract);
+    diff_im    <= base_im + 18'(term_im) + 18'(round_im ^ tag_shift.subtract);
     if (tag_shift.valid && tag_shift.dot) begin
       if (tag_shift.first) begin
-        acc_re <= 40'(shift_re);
-        acc_im <= 40'(shift_im);
+        total_re <= 37'(value_re);
+        total_im <= 37'(value_im);
       end else begin
-        acc_re <= acc_re + 40'(shift_re);
-        acc_im <= acc_im + 40'(shift_im);
+        total_re <= total_re + 37'(value_re);
+        total_im <= total_im + 37'(value_im);
       end
     end
   end
 
+  assign acc_re = 40'(total_re);
+  assign acc_im = 40'(total_im);
+
   // Saturation
-  function automatic logic [15:0] saturate16(logic signed [18:0] value);
-    if (value > 19'sd32767) begin
+  function automatic logic [15:0] saturate16(logic signed [17:0] value);
+    if (value > 18'sd32767) begin
       return 16'h7FFF;
     end
-    if (value < -19'sd32768) begin
+    if (value < -18'sd32768) begin
       return 16'h8000;
     end
     return value[15:0];
