@@ -71,17 +71,37 @@ and Y, which starts as a unit vector at 2^14, has a factor of 2.
 Reciprocal square root
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``gs_rsqrt`` takes n and gives m and t in 8 register stages:
+``gs_rsqrt`` takes n and gives m and t 8 cycles after its start:
 
 1. t = (bit length of n - 1) div 2, and u = n shifted by 14 - 2t, so that
    2^14 <= u < 2^16. For n = 0 the result is m = 0, t = 0.
 2. The top 7 bits of u (32 to 127) select a seed c = round(512 / sqrt((i + 0.5)
-   / 32)) and its square from a 96-entry table.
+   / 32)) from a 96-entry table.
 3. One Newton step: a = (u x c^2) >> 16, then m = (c x (3 x 2^16 - a) +
    2^10) >> 11, clipped to 32,767.
 
 The relative error of m x 2^-(15+t) against 1/sqrt(n) is below 2^-12 for
 every n up to 2^36.
+
+A group needs only 8 roots, so the unit is sequential. One work register and
+one 25 x 9 multiplier, whose second factor is always c, take the steps in turn:
+
+=====  ===============================================
+Cycle  Work register at the end of the cycle
+=====  ===============================================
+0      n (the start cycle), with t in its own register
+1      u
+2      u, while c is loaded
+3      u c
+4      a = u c^2 >> 16
+5      c a
+6      m
+=====  ===============================================
+
+``done`` is high in cycle 8, and m and t hold until the next start. A start
+must come at least 8 cycles after the one before. The program keeps them much
+further apart, because a root starts only on the result of a NORM and two
+NORMs are at least 6 slots (96 cycles) apart.
 
 Exponent and row format
 ~~~~~~~~~~~~~~~~~~~~~~~
