@@ -1,10 +1,10 @@
 // Conversion of a group's weights to the partition row format.
 //
 // The 16 working rows of conj(W) are read in order and converted two words per
-// cycle in two stages: the shift to the group's exponent, then rounding and
-// saturation to 10-bit I and Q, with Q negated back. Three pairs make a partition
-// row, row 21 gets the last pair alone, and every row carries the exponent in
-// bits [124:120].
+// cycle in three stages: the pair's selection with Q negated back, the shift to
+// the group's exponent, then rounding and saturation to 10-bit I and Q. Three
+// pairs make a partition row, row 21 gets the last pair alone, and every row
+// carries the exponent in bits [124:120].
 module gs_pack (
   input  logic         clk,
   input  logic         rst_n,
@@ -43,17 +43,20 @@ module gs_pack (
   logic [4:0]        exponent_q;
   logic signed [6:0] drop_q;
 
-  // Pair flow: raw row, shifted pair, row assembly
-  // A pair converts when the shift stage is empty or its pair moves on. The
-  // decision is registered a cycle ahead in convert_q, because it drives the
-  // shift stage's clock gate, which sits above the stage's flops. So it cannot
-  // use wrow_ready of its own cycle, and a completing pair behind a row still
-  // offered to wgt_tx blocks the conversion for that cycle even if the row
-  // leaves. That costs a cycle only after a partition gate was slow to open.
+  // Pair flow: raw row, operand pair, shifted pair, row assembly
+  // A pair is selected from the raw row when the operand stage is free or its
+  // pair converts, and converts when the shift stage is free or its pair moves
+  // on. Both decisions are registered a cycle ahead, in select_q and convert_q,
+  // because they drive clock gates that sit above their stages' flops. So they
+  // cannot use wrow_ready of their own cycle, and a completing pair behind a
+  // row still offered to wgt_tx blocks the conversion for that cycle even if
+  // the row leaves. That happens only after a partition gate was slow to open.
   logic       completing;
   logic       stall;
+  logic       operand_valid_q;
   logic       shifted_valid_q;
   logic       advance;
+  logic       select_q;
   logic       convert_q;
   logic       last_pair;
 
@@ -64,19 +67,22 @@ module gs_pack (
 
   // Next state of the pair flow
   logic       raw_valid_next;
+  logic       operand_valid_next;
   logic       shifted_valid_next;
   logic       wrow_valid_next;
   logic [1:0] row_pair_next;
   logic [4:0] out_row_next;
   logic       completing_next;
+  logic       convert_next;
 
   always_comb begin
     raw_valid_next = raw_valid_q;
     if (mem_rvalid) begin
       raw_valid_next = 1'b1;
-    end else if (convert_q && last_pair) begin
+    end else if (select_q && last_pair) begin
       raw_valid_next = 1'b0;
     end
+    operand_valid_next = select_q | (operand_valid_q & ~convert_q);
     shifted_valid_next = convert_q | (shifted_valid_q & ~advance);
 
     wrow_valid_next = wrow_valid & ~wrow_ready;
@@ -96,30 +102,35 @@ module gs_pack (
       end
     end
     completing_next = (row_pair_next == 2'd2) | (out_row_next == LAST_ROW);
+    convert_next    = operand_valid_next & ~(shifted_valid_next & completing_next & wrow_valid_next);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      select_q  <= 1'b0;
       convert_q <= 1'b0;
     end else begin
-      convert_q <= raw_valid_next & ~(shifted_valid_next & completing_next & wrow_valid_next);
+      select_q  <= raw_valid_next & (~operand_valid_next | convert_next);
+      convert_q <= convert_next;
     end
   end
 
   // Row reads
-  // The next row is asked for while the last pair of the current one converts,
-  // so it cannot land before the register is free. convert_q leaves out
-  // wrow_ready, which arrives late, and the request drives the port
+  // The next row is asked for while the last pair of the current one is
+  // selected, so it cannot land before the register is free. select_q leaves
+  // out wrow_ready, which arrives late, and the request drives the port
   // arbitration and the working memory pins.
-  assign mem_req  = busy & ~read_row_q[4] & ~in_flight_q & (~raw_valid_q | (last_pair & convert_q));
+  assign mem_req  = busy & ~read_row_q[4] & ~in_flight_q & (~raw_valid_q | (last_pair & select_q));
   assign mem_addr = W_BASE + {2'b00, read_row_q[3:0]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_row_q  <= '0;
-      in_flight_q <= 1'b0;
-      raw_valid_q <= 1'b0;
-      pair_q      <= '0;
+      read_row_q      <= '0;
+      in_flight_q     <= 1'b0;
+      raw_valid_q     <= 1'b0;
+      pair_q          <= '0;
+      operand_valid_q <= 1'b0;
+      shifted_valid_q <= 1'b0;
     end else begin
       if (start) begin
         read_row_q <= '0;
@@ -131,8 +142,10 @@ module gs_pack (
       if (mem_rvalid) begin
         in_flight_q <= 1'b0;
       end
-      raw_valid_q <= raw_valid_next;
-      if (convert_q) begin
+      raw_valid_q     <= raw_valid_next;
+      operand_valid_q <= operand_valid_next;
+      shifted_valid_q <= shifted_valid_next;
+      if (select_q) begin
         pair_q <= pair_q + 2'd1;
       end
     end
@@ -144,32 +157,56 @@ module gs_pack (
     end
   end
 
+  // Operand pair, with Q negated back
+  logic [63:0]      pair_words;
+  logic [3:0][16:0] operand_q;
+
+  assign pair_words = raw_q[64 * pair_q +: 64];
+
+  always_ff @(posedge clk) begin
+    if (select_q) begin
+      operand_q[0] <= 17'(signed'(pair_words[15:0]));
+      operand_q[1] <= -17'(signed'(pair_words[31:16]));
+      operand_q[2] <= 17'(signed'(pair_words[47:32]));
+      operand_q[3] <= -17'(signed'(pair_words[63:48]));
+    end
+  end
+
   // Shift to the group exponent
   // A right shift by d is done as d - 1 here and the last bit with the rounding.
   // Values are clipped to 12 bits, which cannot change the saturated result, and a
-  // left shift of 10 already saturates any nonzero value.
-  function automatic logic [12:0] shift_value(logic signed [16:0] value, logic signed [6:0] shift);
+  // left shift of 10 already saturates any nonzero value. The shift is decoded
+  // from drop_q into registers of its own, which settle long before the first
+  // pair of a group arrives, so drop_q's decode is off the shifter's path. A
+  // right shift of 16 or more leaves only the sign of a 17-bit value.
+  logic       shift_right_q;
+  logic [4:0] right_amount_q;
+  logic [3:0] left_amount_q;
+
+  always_ff @(posedge clk) begin
+    shift_right_q  <= drop_q > 7'sd0;
+    right_amount_q <= (drop_q > 7'sd17) ? 5'd16 : 5'(drop_q - 7'sd1);
+    left_amount_q  <= (drop_q < -7'sd10) ? 4'd10 : 4'(-drop_q);
+  end
+
+  function automatic logic [12:0] shift_value(logic signed [16:0] value, logic right, logic [4:0] right_amount,
+                                              logic [3:0] left_amount);
     logic signed [26:0] wide;
-    if (shift > 7'sd0) begin
-      wide = 27'(value >>> (shift - 7'sd1));
-    end else if (shift < -7'sd10) begin
-      wide = 27'(value) <<< 10;
+    if (right) begin
+      wide = 27'(value >>> right_amount);
     end else begin
-      wide = 27'(value) <<< (-shift);
+      wide = 27'(value) <<< left_amount;
     end
     if (wide > 27'sd2047) begin
       wide = 27'sd2047;
     end else if (wide < -27'sd2048) begin
       wide = -27'sd2048;
     end
-    return {shift > 7'sd0, wide[11:0]};
+    return {right, wide[11:0]};
   endfunction
 
-  logic [63:0]      pair_words;
   logic [3:0][12:0] shifted_q;
   logic             shift_clk;
-
-  assign pair_words = raw_q[64 * pair_q +: 64];
 
   clock_gate u_shift_gate (
     .clk     (clk),
@@ -179,17 +216,8 @@ module gs_pack (
   );
 
   always_ff @(posedge shift_clk) begin
-    shifted_q[0] <= shift_value(17'(signed'(pair_words[15:0])), drop_q);
-    shifted_q[1] <= shift_value(-17'(signed'(pair_words[31:16])), drop_q);
-    shifted_q[2] <= shift_value(17'(signed'(pair_words[47:32])), drop_q);
-    shifted_q[3] <= shift_value(-17'(signed'(pair_words[63:48])), drop_q);
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      shifted_valid_q <= 1'b0;
-    end else begin
-      shifted_valid_q <= shifted_valid_next;
+    for (int value = 0; value < 4; value++) begin
+      shifted_q[value] <= shift_value(operand_q[value], shift_right_q, right_amount_q, left_amount_q);
     end
   end
 
