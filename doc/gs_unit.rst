@@ -149,11 +149,11 @@ one adder, or one row select and four carry-save levels.
 =====  =====================================================
 Cycle  Working memory access
 =====  =====================================================
-0      read second Y row of the current op
+5      read second Y row of the current op
 6      read second X row of the current op
 7      write second result row of the previous op
-8      read first Y row of the next op
 10     read the R entry of the next op (AXPY only)
+13     read first Y row of the next op
 14     read first X row of the next op
 15     write first result row of the current op
 =====  =====================================================
@@ -161,11 +161,18 @@ Cycle  Working memory access
 X is the column that enters the multiplier (v or q), Y is the second column (v
 of a projection, or the column being updated). The other 9 cycles of a slot are
 free for the R row writes, the pack reads and the load writes, in that order of
-priority. A dot product is complete in cycle 5 of the next slot. Consecutive
-ops may chain through X, as when NORM(k+1) follows UPDATE(k, k+1) or an AXPY
-follows its SOLVE. The X row is then read a cycle before the previous op writes
-it, so it is taken from the result row register instead. Consecutive ops never
-chain through Y.
+priority. A dot product is complete in cycle 5 of the next slot.
+
+X and Y each have one row register. A new X row lands at the end of cycle 7
+or 15, just as the last word of the old one has been used. A Y row is read a
+cycle earlier, since both reads cannot share a cycle, so it lands while word 7
+of the old row is still to come. That word is copied aside in cycles 6 and 14
+and used from there in cycles 7 and 15.
+
+Consecutive ops may chain through X, as when NORM(k+1) follows UPDATE(k, k+1)
+or an AXPY follows its SOLVE. The X row is then read a cycle before the
+previous op writes it, so it is taken from the result row register instead.
+Consecutive ops never chain through Y.
 
 Step k of the QR runs PROJ(k, k+1), PROJ(k, k+2), UPDATE(k, k+1), NORM(k+1),
 then PROJ(k, j) and UPDATE(k, j-1) for j = k+3 to 7, then UPDATE(k, 7) and

@@ -361,14 +361,13 @@ module gs_unit (
   );
 
   // Engine accesses at fixed cycles of the slot
-  // Cycle 0 reads the second Y row of the current op, 6 the second X row, 7 writes
-  // the second result row of the previous op, 8 reads the first Y row of the next
-  // op, 10 its R scalar, 14 its first X row, and 15 writes the first result row.
+  // Cycle 5 reads the second Y row of the current op, 6 the second X row, 7 writes
+  // the second result row of the previous op, 10 reads the R scalar of the next
+  // op, 13 its first Y row, 14 its first X row, and 15 writes the first result row.
   typedef enum logic [2:0] {
     READ_NONE,
     READ_X,
-    READ_Y_FIRST,
-    READ_Y_SECOND,
+    READ_Y,
     READ_SCALAR,
     READ_PACK
   } read_t;
@@ -388,10 +387,10 @@ module gs_unit (
     engine_addr   = '0;
     engine_target = READ_NONE;
     case (cycle_q)
-      4'd0: begin
+      4'd5: begin
         engine_read   = uses_y(cur_op);
         engine_addr   = y_row(cur_op, 1'b1);
-        engine_target = READ_Y_SECOND;
+        engine_target = READ_Y;
       end
       4'd7: begin
         engine_write = writes(prev_op);
@@ -402,15 +401,15 @@ module gs_unit (
         engine_addr   = x_row(cur_op, 1'b1);
         engine_target = READ_X;
       end
-      4'd8: begin
-        engine_read   = uses_y(next_op);
-        engine_addr   = y_row(next_op, 1'b0);
-        engine_target = READ_Y_FIRST;
-      end
       4'd10: begin
         engine_read   = next_op.kind == OP_AXPY;
         engine_addr   = {4'b1100, scalar_index[4:3]};
         engine_target = READ_SCALAR;
+      end
+      4'd13: begin
+        engine_read   = uses_y(next_op);
+        engine_addr   = y_row(next_op, 1'b0);
+        engine_target = READ_Y;
       end
       4'd14: begin
         engine_read   = next_op.kind != OP_NONE;
@@ -476,7 +475,7 @@ module gs_unit (
 
   // Kept in its binary code: Yosys took it for a state machine and recoded it
   // one-hot, and the rtl comparison found no partner for its bits, nor then
-  // for the 1,060 registers that it selects.
+  // for the row registers that it selects.
   (* fsm_encoding = "none" *)
   read_t      read_target_q;
   logic [2:0] read_word_q;
@@ -497,19 +496,24 @@ module gs_unit (
   end
 
   // Operand rows
+  // One register holds the Y row in use. A new Y row lands in cycle 7 or 15,
+  // when the last word of the old one is still needed, so that word is kept
+  // aside in cycles 6 and 14 whether a new row comes or not.
   logic [7:0][31:0] x_row_q;
-  logic [7:0][31:0] y_first_q;
-  logic [7:0][31:0] y_second_q;
+  logic [7:0][31:0] y_row_q;
+  logic [31:0]      y_last_q;
   logic [31:0]      scalar_next_q;
 
   always_ff @(posedge core_clk) begin
     case (read_target_q)
-      READ_X:        x_row_q       <= x_bypass_q ? result_row_q : mem_rdata;
-      READ_Y_FIRST:  y_first_q     <= mem_rdata;
-      READ_Y_SECOND: y_second_q    <= mem_rdata;
-      READ_SCALAR:   scalar_next_q <= mem_rdata[32 * read_word_q +: 32];
+      READ_X:      x_row_q       <= x_bypass_q ? result_row_q : mem_rdata;
+      READ_Y:      y_row_q       <= mem_rdata;
+      READ_SCALAR: scalar_next_q <= mem_rdata[32 * read_word_q +: 32];
       default: ;
     endcase
+    if (cycle_q[2:0] == 3'd6) begin
+      y_last_q <= y_row_q[7];
+    end
   end
 
   // Per-op settings, taken at the slot boundary
@@ -563,7 +567,7 @@ module gs_unit (
 
   always_comb begin
     x_word = x_row_q[cycle_q[2:0]];
-    y_word = cycle_q[3] ? y_second_q[cycle_q[2:0]] : y_first_q[cycle_q[2:0]];
+    y_word = (cycle_q[2:0] == 3'd7) ? y_last_q : y_row_q[cycle_q[2:0]];
     if (shift_x) begin
       x_word = shift_word(x_word, cur_shift);
     end
