@@ -196,15 +196,15 @@ The next group's load starts when the back substitution reaches column 2,
 about 6 slots before the end, and takes about 100 cycles while the MAC runs.
 Its first op follows the current group's last one without a gap. The last
 result row is written 23 cycles after the last slot starts, and the 22 rows
-then leave within about 90 cycles while the next group computes.
+then leave within about 155 cycles while the next group computes.
 
 =============================================================  =========
 Part of the refresh time                                       Cycles
 =============================================================  =========
 load, and the wait for the next slot boundary                  about 110
 lead slot, 111 program slots, last result row                  1,801
-pack and the two ``wgt_tx`` stages                             about 100
-total                                                          about 2,010
+pack and the two ``wgt_tx`` stages                             about 155
+total                                                          about 2,065
 =============================================================  =========
 
 In RTL simulation of random sets against the model, with the SRS port and the
@@ -214,8 +214,8 @@ of 2,200. The same held with ``srs_start`` or ``rst_n`` at any of 179 points
 spread over a set and the start of the next one. After each restart
 ``groups_done`` read 0, and the first ``set_done`` came after 35 groups of the
 new set. Those runs were made on the RTL before the unit gate's enable flop and
-the pack's third stage, and have not been repeated. On the current RTL the
-bench's workload set reads 2,010 cycles.
+the pack's changes, and have not been repeated. On the current RTL every group
+of the bench's workload set takes 2,061 to 2,065 cycles.
 
 Working memory
 --------------
@@ -246,30 +246,30 @@ last store row has arrived, which frees the group in the store. The block shift
 is ready when the last working row is written.
 
 ``gs_pack`` reads the 16 W rows once the last SOLVE result is written and
-converts two words per cycle as above, in three stages. The first selects the
-pair from the row register and negates Q back. The second shifts by d - 1 (or
+converts one word per cycle as above, in three stages. The first selects the
+word from the row register and negates Q back. The second shifts by d - 1 (or
 left by -d) and clips to 12 bits, which cannot change the saturated result,
-and the third rounds with the last bit and saturates. Three pairs make a row
-and row 21 takes the last pair alone. The next W row is asked for while the
-last pair of the current one is selected, so one register holds the row being
+and the third rounds with the last bit and saturates. Six words make a row and
+row 21 takes the last two alone. The next W row is asked for while the last
+word of the current one is selected, so one register holds the row being
 converted. The shift is decoded from d into registers of its own at the start
 of the pack, which keeps the decode off the shifter's path. Before the first
 stage was split off, the path from d through the shifter was the worst of the
 rebuilt top after routing.
 
 The first two stages are enabled by flops decided a cycle ahead from the next
-state of the pair flow, ``select_q`` and ``convert_q``. The shift stage has a
+state of the word flow, ``select_q`` and ``convert_q``. The shift stage has a
 clock gate of its own (``u_shift_gate``) on ``convert_q``, since a gate sits
 a subtree above its flops and an enable made by logic would have only the rest
 of the period. These decisions cannot see ``wrow_ready``, which comes from
-``wgt_tx`` late in the cycle. So a pair does not convert while the completing
-pair of the next row waits behind a row still offered to ``wgt_tx``, even in
+``wgt_tx`` late in the cycle. So a word does not convert while the completing
+word of the next row waits behind a row still offered to ``wgt_tx``, even in
 the cycle in which that row leaves, and the memory request follows the same
-rule. This only happens when a partition gate was slow to open, about once a
-group, and it moves the rest of the pack by a cycle against the working
-memory's fixed access pattern. With the extra stage, a group takes 1 to 8
-cycles more than with the two-stage pack, 2,010 at most in the bench's
-workload set against 2,002.
+rule. This only happens when a partition gate was slow to open.
+
+One word a cycle takes 64 cycles more than a pair a cycle, and saves two of
+the four shifters and rounders (about 700 cells). In the bench the pack takes
+153 cycles from its start to the hand-over of row 21.
 
 ``wgt_tx`` takes a row only while the gate of its partition is ready, so the
 row never waits behind a closed gate, and passes it through its output register

@@ -1,9 +1,9 @@
 // Conversion of a group's weights to the partition row format.
 //
-// The 16 working rows of conj(W) are read in order and converted two words per
-// cycle in three stages: the pair's selection with Q negated back, the shift to
-// the group's exponent, then rounding and saturation to 10-bit I and Q. Three
-// pairs make a partition row, row 21 gets the last pair alone, and every row
+// The 16 working rows of conj(W) are read in order and converted one word per
+// cycle in three stages: the word's selection with Q negated back, the shift to
+// the group's exponent, then rounding and saturation to 10-bit I and Q. Six
+// words make a partition row, row 21 gets the last two alone, and every row
 // carries the exponent in bits [124:120].
 module gs_pack (
   input  logic         clk,
@@ -36,19 +36,19 @@ module gs_pack (
   logic              in_flight_q;
   logic              raw_valid_q;
   logic [255:0]      raw_q;
-  logic [1:0]        pair_q;
-  logic [1:0]        row_pair_q;
+  logic [2:0]        word_q;
+  logic [2:0]        row_word_q;
   logic [4:0]        out_row_q;
-  logic [1:0][39:0]  held_q;
+  logic [4:0][19:0]  held_q;
   logic [4:0]        exponent_q;
   logic signed [6:0] drop_q;
 
-  // Pair flow: raw row, operand pair, shifted pair, row assembly
-  // A pair is selected from the raw row when the operand stage is free or its
-  // pair converts, and converts when the shift stage is free or its pair moves
+  // Word flow: raw row, operand word, shifted word, row assembly
+  // A word is selected from the raw row when the operand stage is free or its
+  // word converts, and converts when the shift stage is free or its word moves
   // on. Both decisions are registered a cycle ahead, in select_q and convert_q,
   // because they drive clock gates that sit above their stages' flops. So they
-  // cannot use wrow_ready of their own cycle, and a completing pair behind a
+  // cannot use wrow_ready of their own cycle, and a completing word behind a
   // row still offered to wgt_tx blocks the conversion for that cycle even if
   // the row leaves. That happens only after a partition gate was slow to open.
   logic       completing;
@@ -58,19 +58,19 @@ module gs_pack (
   logic       advance;
   logic       select_q;
   logic       convert_q;
-  logic       last_pair;
+  logic       last_word;
 
-  assign completing = (row_pair_q == 2'd2) | (out_row_q == LAST_ROW);
+  assign completing = (row_word_q == 3'd5) | ((out_row_q == LAST_ROW) & row_word_q[0]);
   assign stall      = completing & wrow_valid & ~wrow_ready;
   assign advance    = shifted_valid_q & ~stall;
-  assign last_pair  = pair_q == 2'd3;
+  assign last_word  = word_q == 3'd7;
 
-  // Next state of the pair flow
+  // Next state of the word flow
   logic       raw_valid_next;
   logic       operand_valid_next;
   logic       shifted_valid_next;
   logic       wrow_valid_next;
-  logic [1:0] row_pair_next;
+  logic [2:0] row_word_next;
   logic [4:0] out_row_next;
   logic       completing_next;
   logic       convert_next;
@@ -79,29 +79,29 @@ module gs_pack (
     raw_valid_next = raw_valid_q;
     if (mem_rvalid) begin
       raw_valid_next = 1'b1;
-    end else if (select_q && last_pair) begin
+    end else if (select_q && last_word) begin
       raw_valid_next = 1'b0;
     end
     operand_valid_next = select_q | (operand_valid_q & ~convert_q);
     shifted_valid_next = convert_q | (shifted_valid_q & ~advance);
 
     wrow_valid_next = wrow_valid & ~wrow_ready;
-    row_pair_next   = row_pair_q;
+    row_word_next   = row_word_q;
     out_row_next    = out_row_q;
     if (start) begin
-      row_pair_next = '0;
+      row_word_next = '0;
       out_row_next  = '0;
     end
     if (advance) begin
       if (completing) begin
         wrow_valid_next = 1'b1;
-        row_pair_next   = '0;
+        row_word_next   = '0;
         out_row_next    = out_row_q + 5'd1;
       end else begin
-        row_pair_next = row_pair_q + 2'd1;
+        row_word_next = row_word_q + 3'd1;
       end
     end
-    completing_next = (row_pair_next == 2'd2) | (out_row_next == LAST_ROW);
+    completing_next = (row_word_next == 3'd5) | ((out_row_next == LAST_ROW) & row_word_next[0]);
     convert_next    = operand_valid_next & ~(shifted_valid_next & completing_next & wrow_valid_next);
   end
 
@@ -116,11 +116,11 @@ module gs_pack (
   end
 
   // Row reads
-  // The next row is asked for while the last pair of the current one is
+  // The next row is asked for while the last word of the current one is
   // selected, so it cannot land before the register is free. select_q leaves
   // out wrow_ready, which arrives late, and the request drives the port
   // arbitration and the working memory pins.
-  assign mem_req  = busy & ~read_row_q[4] & ~in_flight_q & (~raw_valid_q | (last_pair & select_q));
+  assign mem_req  = busy & ~read_row_q[4] & ~in_flight_q & (~raw_valid_q | (last_word & select_q));
   assign mem_addr = W_BASE + {2'b00, read_row_q[3:0]};
 
   always_ff @(posedge clk) begin
@@ -128,7 +128,7 @@ module gs_pack (
       read_row_q      <= '0;
       in_flight_q     <= 1'b0;
       raw_valid_q     <= 1'b0;
-      pair_q          <= '0;
+      word_q          <= '0;
       operand_valid_q <= 1'b0;
       shifted_valid_q <= 1'b0;
     end else begin
@@ -146,7 +146,7 @@ module gs_pack (
       operand_valid_q <= operand_valid_next;
       shifted_valid_q <= shifted_valid_next;
       if (select_q) begin
-        pair_q <= pair_q + 2'd1;
+        word_q <= word_q + 3'd1;
       end
     end
   end
@@ -157,18 +157,16 @@ module gs_pack (
     end
   end
 
-  // Operand pair, with Q negated back
-  logic [63:0]      pair_words;
-  logic [3:0][16:0] operand_q;
+  // Operand word, with Q negated back
+  logic [31:0]      raw_word;
+  logic [1:0][16:0] operand_q;
 
-  assign pair_words = raw_q[64 * pair_q +: 64];
+  assign raw_word = raw_q[32 * word_q +: 32];
 
   always_ff @(posedge clk) begin
     if (select_q) begin
-      operand_q[0] <= 17'(signed'(pair_words[15:0]));
-      operand_q[1] <= -17'(signed'(pair_words[31:16]));
-      operand_q[2] <= 17'(signed'(pair_words[47:32]));
-      operand_q[3] <= -17'(signed'(pair_words[63:48]));
+      operand_q[0] <= 17'(signed'(raw_word[15:0]));
+      operand_q[1] <= -17'(signed'(raw_word[31:16]));
     end
   end
 
@@ -177,7 +175,7 @@ module gs_pack (
   // Values are clipped to 12 bits, which cannot change the saturated result, and a
   // left shift of 10 already saturates any nonzero value. The shift is decoded
   // from drop_q into registers of its own, which settle long before the first
-  // pair of a group arrives, so drop_q's decode is off the shifter's path. A
+  // word of a group arrives, so drop_q's decode is off the shifter's path. A
   // right shift of 16 or more leaves only the sign of a 17-bit value.
   logic       shift_right_q;
   logic [4:0] right_amount_q;
@@ -205,7 +203,7 @@ module gs_pack (
     return {right, wide[11:0]};
   endfunction
 
-  logic [3:0][12:0] shifted_q;
+  logic [1:0][12:0] shifted_q;
   logic             shift_clk;
 
   clock_gate u_shift_gate (
@@ -216,7 +214,7 @@ module gs_pack (
   );
 
   always_ff @(posedge shift_clk) begin
-    for (int value = 0; value < 4; value++) begin
+    for (int value = 0; value < 2; value++) begin
       shifted_q[value] <= shift_value(operand_q[value], shift_right_q, right_amount_q, left_amount_q);
     end
   end
@@ -237,11 +235,9 @@ module gs_pack (
     return value[9:0];
   endfunction
 
-  logic [1:0][19:0] converted;
+  logic [19:0] converted;
 
-  for (genvar word = 0; word < 2; word++) begin : g_round
-    assign converted[word] = {round_value(shifted_q[2 * word + 1]), round_value(shifted_q[2 * word])};
-  end
+  assign converted = {round_value(shifted_q[1]), round_value(shifted_q[0])};
 
   // Row assembly
   logic [119:0] row_weights;
@@ -249,7 +245,7 @@ module gs_pack (
   always_comb begin
     row_weights = '0;
     if (out_row_q == LAST_ROW) begin
-      row_weights[39:0] = converted;
+      row_weights[39:0] = {converted, held_q[0]};
     end else begin
       row_weights = {converted, held_q};
     end
@@ -257,7 +253,7 @@ module gs_pack (
 
   always_ff @(posedge clk) begin
     if (advance && !completing) begin
-      held_q[row_pair_q[0]] <= converted;
+      held_q[row_word_q] <= converted;
     end
   end
 
@@ -268,14 +264,14 @@ module gs_pack (
       wrow_valid <= 1'b0;
       wrow_index <= '0;
       wrow_group <= '0;
-      row_pair_q <= '0;
+      row_word_q <= '0;
       out_row_q  <= '0;
       exponent_q <= '0;
       drop_q     <= '0;
     end else begin
       finished   <= 1'b0;
       wrow_valid <= wrow_valid_next;
-      row_pair_q <= row_pair_next;
+      row_word_q <= row_word_next;
       out_row_q  <= out_row_next;
       if (start) begin
         busy       <= 1'b1;
