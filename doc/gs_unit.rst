@@ -30,7 +30,7 @@ R[i][j], i < j     16          in the units of V
 norm n[k]          36, real    sum of \|v\|^2 over the column, exact
 y[k] = 1/r[k][k]   15 + 5      mantissa m (15 fraction bits) and t, 1/sqrt(n) = m x 2^-(15+t)
 Z = conj(W)        16          W x 2^(13 + t_min) for the scaled H
-accumulator        40          exact dot product
+accumulator        37          exact dot product of 16 words
 W mantissa         10          real weight = x x 2^-(E+12)
 E                  5, 0..31    one per group
 =================  ==========  ===================================================
@@ -71,17 +71,37 @@ and Y, which starts as a unit vector at 2^14, has a factor of 2.
 Reciprocal square root
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``gs_rsqrt`` takes n and gives m and t in 8 register stages:
+``gs_rsqrt`` takes n and gives m and t 8 cycles after its start:
 
 1. t = (bit length of n - 1) div 2, and u = n shifted by 14 - 2t, so that
    2^14 <= u < 2^16. For n = 0 the result is m = 0, t = 0.
 2. The top 7 bits of u (32 to 127) select a seed c = round(512 / sqrt((i + 0.5)
-   / 32)) and its square from a 96-entry table.
+   / 32)) from a 96-entry table.
 3. One Newton step: a = (u x c^2) >> 16, then m = (c x (3 x 2^16 - a) +
    2^10) >> 11, clipped to 32,767.
 
 The relative error of m x 2^-(15+t) against 1/sqrt(n) is below 2^-12 for
 every n up to 2^36.
+
+A group needs only 8 roots, so the unit is sequential. One work register and
+one 25 x 9 multiplier, whose second factor is always c, take the steps in turn:
+
+=====  ===============================================
+Cycle  Work register at the end of the cycle
+=====  ===============================================
+0      n (the start cycle), with t in its own register
+1      u
+2      u, while c is loaded
+3      u c
+4      a = u c^2 >> 16
+5      c a
+6      m
+=====  ===============================================
+
+``done`` is high in cycle 8, and m and t hold until the next start. A start
+must come at least 8 cycles after the one before. The program keeps them much
+further apart, because a root starts only on the result of a NORM and two
+NORMs are at least 6 slots (96 cycles) apart.
 
 Exponent and row format
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -107,26 +127,33 @@ Schedule
 
 An op slot is 16 cycles. Word w of the current op enters the MAC in cycle w,
 and its result reaches the result row 7 cycles later. The MAC stages are the
-operands, the partial products, the four real products, the complex sum with
-the rounding bias, the rounding shift, the accumulate or subtract, and the
-saturation. The operand rows of the next op are fetched during the current one.
+operands, the pre-adds, the three real products, the complex sum, the rounding
+shift, the accumulate or subtract, and the saturation. The operand rows of the
+next op are fetched during the current one.
 
-The multiplier operand op_b is radix-4 Booth coded, and one partial product
-covers two digits (four bits of op_b), so each real product is the sum of four
-20-bit partial products 4 bits apart. A negative digit selects the ones' complement of its row and adds
-its 1 inside the partial product. The complex sum subtracts its product as the
-ones' complement, so the 1 of that subtraction is folded into the rounding
-bias, which is prepared a stage earlier (2 for a shift of 1, since both sit in
-bit 0). This keeps every MAC stage to one short multiplier or one adder.
+With a = op_a and b = op_b, the MAC forms a complex product from three real
+products
+
+  k1 = b_re (a_re + a_im),  k2 = a_re (b_im - b_re),  k3 = a_im (b_re + b_im),
+
+and takes re = k1 - k3 and im = k1 + k2. For conj(op_a), a_im changes sign in
+the pre-add and in k3. Each product is radix-4 Booth coded on its 16-bit factor
+(b_re, a_re or a_im), whose digits are coded in the pre-add stage, and its
+eight rows are reduced to a sum and a carry word. The complex sum adds four of
+these words, with k3 already negated where re needs it. The rounding shift
+keeps the last bit shifted out, and the next stage adds it as a carry, which
+rounds half up without a bias. On the way the shifted value is clipped to 17
+bits, which cannot change a saturated result. This keeps every MAC stage to
+one adder, or one row select and four carry-save levels.
 
 =====  =====================================================
 Cycle  Working memory access
 =====  =====================================================
-0      read second Y row of the current op
+5      read second Y row of the current op
 6      read second X row of the current op
 7      write second result row of the previous op
-8      read first Y row of the next op
 10     read the R entry of the next op (AXPY only)
+13     read first Y row of the next op
 14     read first X row of the next op
 15     write first result row of the current op
 =====  =====================================================
@@ -134,11 +161,18 @@ Cycle  Working memory access
 X is the column that enters the multiplier (v or q), Y is the second column (v
 of a projection, or the column being updated). The other 9 cycles of a slot are
 free for the R row writes, the pack reads and the load writes, in that order of
-priority. A dot product is complete in cycle 5 of the next slot. Consecutive
-ops may chain through X, as when NORM(k+1) follows UPDATE(k, k+1) or an AXPY
-follows its SOLVE. The X row is then read a cycle before the previous op writes
-it, so it is taken from the result row register instead. Consecutive ops never
-chain through Y.
+priority. A dot product is complete in cycle 5 of the next slot.
+
+X and Y each have one row register. A new X row lands at the end of cycle 7
+or 15, just as the last word of the old one has been used. A Y row is read a
+cycle earlier, since both reads cannot share a cycle, so it lands while word 7
+of the old row is still to come. That word is copied aside in cycles 6 and 14
+and used from there in cycles 7 and 15.
+
+Consecutive ops may chain through X, as when NORM(k+1) follows UPDATE(k, k+1)
+or an AXPY follows its SOLVE. The X row is then read a cycle before the
+previous op writes it, so it is taken from the result row register instead.
+Consecutive ops never chain through Y.
 
 Step k of the QR runs PROJ(k, k+1), PROJ(k, k+2), UPDATE(k, k+1), NORM(k+1),
 then PROJ(k, j) and UPDATE(k, j-1) for j = k+3 to 7, then UPDATE(k, 7) and
@@ -162,24 +196,26 @@ The next group's load starts when the back substitution reaches column 2,
 about 6 slots before the end, and takes about 100 cycles while the MAC runs.
 Its first op follows the current group's last one without a gap. The last
 result row is written 23 cycles after the last slot starts, and the 22 rows
-then leave within about 90 cycles while the next group computes.
+then leave within about 155 cycles while the next group computes.
 
 =============================================================  =========
 Part of the refresh time                                       Cycles
 =============================================================  =========
 load, and the wait for the next slot boundary                  about 110
 lead slot, 111 program slots, last result row                  1,801
-pack and the two ``wgt_tx`` stages                             about 90
-total                                                          about 2,000
+pack and the two ``wgt_tx`` stages                             about 155
+total                                                          about 2,065
 =============================================================  =========
 
 In RTL simulation of random sets against the model, with the SRS port and the
 partition gates at full and at reduced rates, every row matched the model and
 the largest refresh count was 2,002 cycles, against the specification's limit
-of 2,200. The same holds with ``srs_start`` or ``rst_n`` at any of 179 points
+of 2,200. The same held with ``srs_start`` or ``rst_n`` at any of 179 points
 spread over a set and the start of the next one. After each restart
 ``groups_done`` read 0, and the first ``set_done`` came after 35 groups of the
-new set.
+new set. Those runs were made on the RTL before the unit gate's enable flop and
+the pack's changes, and have not been repeated. On the current RTL every group
+of the bench's workload set takes 2,061 to 2,065 cycles.
 
 Working memory
 --------------
@@ -210,15 +246,30 @@ last store row has arrived, which frees the group in the store. The block shift
 is ready when the last working row is written.
 
 ``gs_pack`` reads the 16 W rows once the last SOLVE result is written and
-converts two words per cycle as above, in two stages. The first shifts by d - 1
-(or left by -d) and clips to 12 bits, which cannot change the saturated
-result, and the second rounds with the last bit and saturates. Three pairs make
-a row and row 21 takes the last pair alone. The next W row is asked for while
-the last pair of the current one converts, so one register holds the row being
-converted. The request does not look at ``wrow_ready``, which comes from
-``wgt_tx`` late in the cycle. It waits a cycle instead while a finished row is
-still offered to ``wgt_tx``, which only happens when a partition gate was slow
-to open.
+converts one word per cycle as above, in three stages. The first selects the
+word from the row register and negates Q back. The second shifts by d - 1 (or
+left by -d) and clips to 12 bits, which cannot change the saturated result,
+and the third rounds with the last bit and saturates. Six words make a row and
+row 21 takes the last two alone. The next W row is asked for while the last
+word of the current one is selected, so one register holds the row being
+converted. The shift is decoded from d into registers of its own at the start
+of the pack, which keeps the decode off the shifter's path. Before the first
+stage was split off, the path from d through the shifter was the worst of the
+rebuilt top after routing.
+
+The first two stages are enabled by flops decided a cycle ahead from the next
+state of the word flow, ``select_q`` and ``convert_q``. The shift stage has a
+clock gate of its own (``u_shift_gate``) on ``convert_q``, since a gate sits
+a subtree above its flops and an enable made by logic would have only the rest
+of the period. These decisions cannot see ``wrow_ready``, which comes from
+``wgt_tx`` late in the cycle. So a word does not convert while the completing
+word of the next row waits behind a row still offered to ``wgt_tx``, even in
+the cycle in which that row leaves, and the memory request follows the same
+rule. This only happens when a partition gate was slow to open.
+
+One word a cycle takes 64 cycles more than a pair a cycle, and saves two of
+the four shifters and rounders (about 700 cells). In the bench the pack takes
+153 cycles from its start to the hand-over of row 21.
 
 ``wgt_tx`` takes a row only while the gate of its partition is ready, so the
 row never waits behind a closed gate, and passes it through its output register
@@ -243,10 +294,61 @@ keeps the largest. A clear in the same cycle as an update leaves the update.
 are dropped, ``groups_done`` returns to 0 and the next group is group 0 of a
 new set. Rows already handed to ``wgt_tx`` are still written.
 
-The unit sits behind its own clock gate, with ``scan_en`` on the test enable.
-The gate is open while any part of the unit holds work, during reset and
-``srs_start``, for a ``REFRESH_MAX`` clear, and whenever the next load could
-start.
+Clock gate
+----------
+
+The unit sits behind its own clock gate ``u_core_gate``, with ``scan_en`` on
+the test enable. The gate is open while any part of the unit holds work,
+during reset and ``srs_start``, for a ``REFRESH_MAX`` clear, and whenever the
+next load could start. We call this condition ``core_needed``.
+
+The flow splits the gate into clones of at most 128 flops, and each clone
+still sees the clock 360 to 400 ps before the unit's leaves do. An enable
+computed by logic on the leaves had only the rest of the period, and in the
+signed-off top the worst setup path ran through eleven levels of gates from
+``load_group_q`` to the clones' enables. The enable therefore comes straight
+from a flop on the free clock, ``core_enable_q``, with no logic after it, and
+the decision is made one cycle ahead, as for the partitions' root gates.
+
+In the cycle after ``core_needed`` is seen, the flop opens the gate. Each term
+of ``core_needed`` was checked for what that cycle of delay can cost.
+
+==============================  ==================================================
+Term                            Why a cycle of delay loses nothing
+==============================  ==================================================
+reset (``~local_rst_n``)        The flop takes ``~rst_n``, a cycle ahead of the
+                                unit's local copy, so the gate is open in every
+                                cycle of the unit's reset.
+``srs_start``,                  One-cycle pulses from outside. The flop takes
+``refresh_clear``               their sources in ``reg_if`` (``srs_start_early``,
+                                ``refresh_clear_early``), so the gate is open in
+                                the cycle of the pulse.
+activity of the unit            Registers on the gated clock. One can only rise
+                                at an edge of that clock taken while
+                                ``core_needed`` was high, so the gate is still
+                                open in the cycle after.
+``load_ok``                     Rises with ``group_full`` or ``write_ok`` while
+                                the unit is idle and gated. Both stay high until
+                                the unit loads the group or finishes the set, or
+                                until ``srs_start``, so the load starts one cycle
+                                later and is not lost.
+==============================  ==================================================
+
+The registered pulses themselves are also kept in the decision, which holds
+the gate open for the cycle after a clear. When ``core_needed`` falls, the
+gate stays open for one more cycle. Nothing of the unit's state changes in
+that cycle, because every register of the unit changes only on a term of
+``core_needed``. The slot counter moves on, which is harmless since an idle
+unit starts its next group at whatever boundary comes, and registers without
+a valid flag of their own, such as the MAC operands, take values that nothing
+reads.
+
+The early sources matter in this case. While the unit waits, gated, for the
+estimates of group 5, software writes ``START``. If the flop took the
+registered ``srs_start``, the gate would open only in the cycle after the
+pulse. The unit would not restart, it would go on with group 5 from the new
+set, and the swapped set would mix the two. A ``REFRESH_MAX`` clear would be
+lost in the same way.
 
 SRS store
 ---------

@@ -1,13 +1,14 @@
 // Conversion of a group's weights to the partition row format.
 //
-// The 16 working rows of conj(W) are read in order and converted two words per
-// cycle in two stages: the shift to the group's exponent, then rounding and
-// saturation to 10-bit I and Q, with Q negated back. Three pairs make a partition
-// row, row 21 gets the last pair alone, and every row carries the exponent in
-// bits [124:120].
+// The 16 working rows of conj(W) are read in order and converted one word per
+// cycle in three stages: the word's selection with Q negated back, the shift to
+// the group's exponent, then rounding and saturation to 10-bit I and Q. Six
+// words make a partition row, row 21 gets the last two alone, and every row
+// carries the exponent in bits [124:120].
 module gs_pack (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         start,
   input  logic [5:0]   group,
   input  logic [4:0]   exponent,
@@ -35,45 +36,101 @@ module gs_pack (
   logic              in_flight_q;
   logic              raw_valid_q;
   logic [255:0]      raw_q;
-  logic [1:0]        pair_q;
-  logic [1:0]        row_pair_q;
+  logic [2:0]        word_q;
+  logic [2:0]        row_word_q;
   logic [4:0]        out_row_q;
-  logic [1:0][39:0]  held_q;
+  logic [4:0][19:0]  held_q;
   logic [4:0]        exponent_q;
   logic signed [6:0] drop_q;
 
-  // Pair flow: raw row, shifted pair, row assembly
+  // Word flow: raw row, operand word, shifted word, row assembly
+  // A word is selected from the raw row when the operand stage is free or its
+  // word converts, and converts when the shift stage is free or its word moves
+  // on. Both decisions are registered a cycle ahead, in select_q and convert_q,
+  // because they drive clock gates that sit above their stages' flops. So they
+  // cannot use wrow_ready of their own cycle, and a completing word behind a
+  // row still offered to wgt_tx blocks the conversion for that cycle even if
+  // the row leaves. That happens only after a partition gate was slow to open.
   logic       completing;
   logic       stall;
+  logic       operand_valid_q;
   logic       shifted_valid_q;
   logic       advance;
-  logic       convert;
-  logic       last_pair;
+  logic       select_q;
+  logic       convert_q;
+  logic       last_word;
 
-  assign completing = (row_pair_q == 2'd2) | (out_row_q == LAST_ROW);
+  assign completing = (row_word_q == 3'd5) | ((out_row_q == LAST_ROW) & row_word_q[0]);
   assign stall      = completing & wrow_valid & ~wrow_ready;
   assign advance    = shifted_valid_q & ~stall;
-  assign convert    = raw_valid_q & (~shifted_valid_q | ~stall);
-  assign last_pair  = pair_q == 2'd3;
+  assign last_word  = word_q == 3'd7;
 
-  // Row reads
-  // The next row is asked for while the last pair of the current one converts,
-  // so it cannot land before the register is free. The request leaves out
-  // wrow_ready and waits a cycle while a finished row is still offered to wgt_tx,
-  // because wrow_ready arrives late and the request drives the port arbitration
-  // and the working memory pins.
-  logic last_pair_leaves;
+  // Next state of the word flow
+  logic       raw_valid_next;
+  logic       operand_valid_next;
+  logic       shifted_valid_next;
+  logic       wrow_valid_next;
+  logic [2:0] row_word_next;
+  logic [4:0] out_row_next;
+  logic       completing_next;
+  logic       convert_next;
 
-  assign last_pair_leaves = last_pair & ~(shifted_valid_q & completing & wrow_valid);
-  assign mem_req          = busy & ~read_row_q[4] & ~in_flight_q & (~raw_valid_q | last_pair_leaves);
-  assign mem_addr         = W_BASE + {2'b00, read_row_q[3:0]};
+  always_comb begin
+    raw_valid_next = raw_valid_q;
+    if (mem_rvalid) begin
+      raw_valid_next = 1'b1;
+    end else if (select_q && last_word) begin
+      raw_valid_next = 1'b0;
+    end
+    operand_valid_next = select_q | (operand_valid_q & ~convert_q);
+    shifted_valid_next = convert_q | (shifted_valid_q & ~advance);
+
+    wrow_valid_next = wrow_valid & ~wrow_ready;
+    row_word_next   = row_word_q;
+    out_row_next    = out_row_q;
+    if (start) begin
+      row_word_next = '0;
+      out_row_next  = '0;
+    end
+    if (advance) begin
+      if (completing) begin
+        wrow_valid_next = 1'b1;
+        row_word_next   = '0;
+        out_row_next    = out_row_q + 5'd1;
+      end else begin
+        row_word_next = row_word_q + 3'd1;
+      end
+    end
+    completing_next = (row_word_next == 3'd5) | ((out_row_next == LAST_ROW) & row_word_next[0]);
+    convert_next    = operand_valid_next & ~(shifted_valid_next & completing_next & wrow_valid_next);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_row_q  <= '0;
-      in_flight_q <= 1'b0;
-      raw_valid_q <= 1'b0;
-      pair_q      <= '0;
+      select_q  <= 1'b0;
+      convert_q <= 1'b0;
+    end else begin
+      select_q  <= raw_valid_next & (~operand_valid_next | convert_next);
+      convert_q <= convert_next;
+    end
+  end
+
+  // Row reads
+  // The next row is asked for while the last word of the current one is
+  // selected, so it cannot land before the register is free. select_q leaves
+  // out wrow_ready, which arrives late, and the request drives the port
+  // arbitration and the working memory pins.
+  assign mem_req  = busy & ~read_row_q[4] & ~in_flight_q & (~raw_valid_q | (last_word & select_q));
+  assign mem_addr = W_BASE + {2'b00, read_row_q[3:0]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_row_q      <= '0;
+      in_flight_q     <= 1'b0;
+      raw_valid_q     <= 1'b0;
+      word_q          <= '0;
+      operand_valid_q <= 1'b0;
+      shifted_valid_q <= 1'b0;
     end else begin
       if (start) begin
         read_row_q <= '0;
@@ -84,12 +141,12 @@ module gs_pack (
       end
       if (mem_rvalid) begin
         in_flight_q <= 1'b0;
-        raw_valid_q <= 1'b1;
-      end else if (convert && last_pair) begin
-        raw_valid_q <= 1'b0;
       end
-      if (convert) begin
-        pair_q <= pair_q + 2'd1;
+      raw_valid_q     <= raw_valid_next;
+      operand_valid_q <= operand_valid_next;
+      shifted_valid_q <= shifted_valid_next;
+      if (select_q) begin
+        word_q <= word_q + 3'd1;
       end
     end
   end
@@ -100,48 +157,65 @@ module gs_pack (
     end
   end
 
+  // Operand word, with Q negated back
+  logic [31:0]      raw_word;
+  logic [1:0][16:0] operand_q;
+
+  assign raw_word = raw_q[32 * word_q +: 32];
+
+  always_ff @(posedge clk) begin
+    if (select_q) begin
+      operand_q[0] <= 17'(signed'(raw_word[15:0]));
+      operand_q[1] <= -17'(signed'(raw_word[31:16]));
+    end
+  end
+
   // Shift to the group exponent
   // A right shift by d is done as d - 1 here and the last bit with the rounding.
   // Values are clipped to 12 bits, which cannot change the saturated result, and a
-  // left shift of 10 already saturates any nonzero value.
-  function automatic logic [12:0] shift_value(logic signed [16:0] value, logic signed [6:0] shift);
+  // left shift of 10 already saturates any nonzero value. The shift is decoded
+  // from drop_q into registers of its own, which settle long before the first
+  // word of a group arrives, so drop_q's decode is off the shifter's path. A
+  // right shift of 16 or more leaves only the sign of a 17-bit value.
+  logic       shift_right_q;
+  logic [4:0] right_amount_q;
+  logic [3:0] left_amount_q;
+
+  always_ff @(posedge clk) begin
+    shift_right_q  <= drop_q > 7'sd0;
+    right_amount_q <= (drop_q > 7'sd17) ? 5'd16 : 5'(drop_q - 7'sd1);
+    left_amount_q  <= (drop_q < -7'sd10) ? 4'd10 : 4'(-drop_q);
+  end
+
+  function automatic logic [12:0] shift_value(logic signed [16:0] value, logic right, logic [4:0] right_amount,
+                                              logic [3:0] left_amount);
     logic signed [26:0] wide;
-    if (shift > 7'sd0) begin
-      wide = 27'(value >>> (shift - 7'sd1));
-    end else if (shift < -7'sd10) begin
-      wide = 27'(value) <<< 10;
+    if (right) begin
+      wide = 27'(value >>> right_amount);
     end else begin
-      wide = 27'(value) <<< (-shift);
+      wide = 27'(value) <<< left_amount;
     end
     if (wide > 27'sd2047) begin
       wide = 27'sd2047;
     end else if (wide < -27'sd2048) begin
       wide = -27'sd2048;
     end
-    return {shift > 7'sd0, wide[11:0]};
+    return {right, wide[11:0]};
   endfunction
 
-  logic [63:0]      pair_words;
-  logic [3:0][12:0] shifted_q;
+  logic [1:0][12:0] shifted_q;
+  logic             shift_clk;
 
-  assign pair_words = raw_q[64 * pair_q +: 64];
+  clock_gate u_shift_gate (
+    .clk     (clk),
+    .en      (convert_q),
+    .test_en (scan_en),
+    .gclk    (shift_clk)
+  );
 
-  always_ff @(posedge clk) begin
-    if (convert) begin
-      shifted_q[0] <= shift_value(17'(signed'(pair_words[15:0])), drop_q);
-      shifted_q[1] <= shift_value(-17'(signed'(pair_words[31:16])), drop_q);
-      shifted_q[2] <= shift_value(17'(signed'(pair_words[47:32])), drop_q);
-      shifted_q[3] <= shift_value(-17'(signed'(pair_words[63:48])), drop_q);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      shifted_valid_q <= 1'b0;
-    end else if (convert) begin
-      shifted_valid_q <= 1'b1;
-    end else if (advance) begin
-      shifted_valid_q <= 1'b0;
+  always_ff @(posedge shift_clk) begin
+    for (int value = 0; value < 2; value++) begin
+      shifted_q[value] <= shift_value(operand_q[value], shift_right_q, right_amount_q, left_amount_q);
     end
   end
 
@@ -161,11 +235,9 @@ module gs_pack (
     return value[9:0];
   endfunction
 
-  logic [1:0][19:0] converted;
+  logic [19:0] converted;
 
-  for (genvar word = 0; word < 2; word++) begin : g_round
-    assign converted[word] = {round_value(shifted_q[2 * word + 1]), round_value(shifted_q[2 * word])};
-  end
+  assign converted = {round_value(shifted_q[1]), round_value(shifted_q[0])};
 
   // Row assembly
   logic [119:0] row_weights;
@@ -173,7 +245,7 @@ module gs_pack (
   always_comb begin
     row_weights = '0;
     if (out_row_q == LAST_ROW) begin
-      row_weights[39:0] = converted;
+      row_weights[39:0] = {converted, held_q[0]};
     end else begin
       row_weights = {converted, held_q};
     end
@@ -181,7 +253,7 @@ module gs_pack (
 
   always_ff @(posedge clk) begin
     if (advance && !completing) begin
-      held_q[row_pair_q[0]] <= converted;
+      held_q[row_word_q] <= converted;
     end
   end
 
@@ -192,36 +264,27 @@ module gs_pack (
       wrow_valid <= 1'b0;
       wrow_index <= '0;
       wrow_group <= '0;
-      row_pair_q <= '0;
+      row_word_q <= '0;
       out_row_q  <= '0;
       exponent_q <= '0;
       drop_q     <= '0;
     end else begin
-      finished <= 1'b0;
+      finished   <= 1'b0;
+      wrow_valid <= wrow_valid_next;
+      row_word_q <= row_word_next;
+      out_row_q  <= out_row_next;
       if (start) begin
         busy       <= 1'b1;
         wrow_group <= group;
         exponent_q <= exponent;
         drop_q     <= drop;
-        row_pair_q <= '0;
-        out_row_q  <= '0;
       end
-      if (wrow_valid && wrow_ready) begin
-        wrow_valid <= 1'b0;
-        if (wrow_index == LAST_ROW) begin
-          busy     <= 1'b0;
-          finished <= 1'b1;
-        end
+      if (wrow_valid && wrow_ready && wrow_index == LAST_ROW) begin
+        busy     <= 1'b0;
+        finished <= 1'b1;
       end
-      if (advance) begin
-        if (completing) begin
-          wrow_valid <= 1'b1;
-          wrow_index <= out_row_q;
-          row_pair_q <= '0;
-          out_row_q  <= out_row_q + 5'd1;
-        end else begin
-          row_pair_q <= row_pair_q + 2'd1;
-        end
+      if (advance && completing) begin
+        wrow_index <= out_row_q;
       end
     end
   end

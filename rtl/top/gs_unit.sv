@@ -13,6 +13,7 @@ module gs_unit (
   input  logic         scan_en,
 
   input  logic         srs_start,
+  input  logic         srs_start_early,
   input  logic [34:0]  group_full,
   output logic         hrd_req,
   output logic [5:0]   hrd_group,
@@ -31,7 +32,8 @@ module gs_unit (
   output logic [5:0]   groups_done,
   output logic [11:0]  refresh_last,
   output logic [11:0]  refresh_max,
-  input  logic         refresh_clear
+  input  logic         refresh_clear,
+  input  logic         refresh_clear_early
 );
 
   localparam logic [5:0] LAST_GROUP = 6'd34;
@@ -70,11 +72,12 @@ module gs_unit (
   logic core_clk;
   logic active;
   logic load_ok;
-  logic core_enable;
+  logic core_needed;
+  logic core_enable_q;
 
-  // The unit's gate clones are clocked early, and the reset from clk_ctrl
-  // reached their enables from across the die too late. A local copy takes
-  // that wire out of the path, so the unit leaves reset one cycle later.
+  // The clear of the whole unit comes from a local copy of rst_n, which keeps
+  // the long wire from clk_ctrl off the unit's reset paths. The unit leaves
+  // reset one cycle after the rest of the top.
   logic local_rst_n;
 
   always_ff @(posedge clk) begin
@@ -83,11 +86,24 @@ module gs_unit (
 
   assign clear       = ~local_rst_n | srs_start;
   assign sub_rst_n   = ~clear;
-  assign core_enable = clear | refresh_clear | active | load_ok;
+  assign core_needed = clear | refresh_clear | active | load_ok;
+
+  // Enable flop
+  // The gate clones are clocked well ahead of the unit's leaves, so their
+  // enable comes straight from this flop, and the decision is made a cycle
+  // early. Pulses that come from outside while the gate is closed would miss
+  // that cycle, so the flop also takes the reset and both reg_if pulses a
+  // cycle before they arrive here. Everything else in core_needed either
+  // stays up until the unit uses it or was made by an edge of the unit
+  // itself. The extra open cycle when core_needed falls leaves the state as
+  // it is.
+  always_ff @(posedge clk) begin
+    core_enable_q <= ~rst_n | srs_start_early | refresh_clear_early | core_needed;
+  end
 
   clock_gate u_core_gate (
     .clk     (clk),
-    .en      (core_enable),
+    .en      (core_enable_q),
     .test_en (scan_en),
     .gclk    (core_clk)
   );
@@ -345,14 +361,13 @@ module gs_unit (
   );
 
   // Engine accesses at fixed cycles of the slot
-  // Cycle 0 reads the second Y row of the current op, 6 the second X row, 7 writes
-  // the second result row of the previous op, 8 reads the first Y row of the next
-  // op, 10 its R scalar, 14 its first X row, and 15 writes the first result row.
+  // Cycle 5 reads the second Y row of the current op, 6 the second X row, 7 writes
+  // the second result row of the previous op, 10 reads the R scalar of the next
+  // op, 13 its first Y row, 14 its first X row, and 15 writes the first result row.
   typedef enum logic [2:0] {
     READ_NONE,
     READ_X,
-    READ_Y_FIRST,
-    READ_Y_SECOND,
+    READ_Y,
     READ_SCALAR,
     READ_PACK
   } read_t;
@@ -372,10 +387,10 @@ module gs_unit (
     engine_addr   = '0;
     engine_target = READ_NONE;
     case (cycle_q)
-      4'd0: begin
+      4'd5: begin
         engine_read   = uses_y(cur_op);
         engine_addr   = y_row(cur_op, 1'b1);
-        engine_target = READ_Y_SECOND;
+        engine_target = READ_Y;
       end
       4'd7: begin
         engine_write = writes(prev_op);
@@ -386,15 +401,15 @@ module gs_unit (
         engine_addr   = x_row(cur_op, 1'b1);
         engine_target = READ_X;
       end
-      4'd8: begin
-        engine_read   = uses_y(next_op);
-        engine_addr   = y_row(next_op, 1'b0);
-        engine_target = READ_Y_FIRST;
-      end
       4'd10: begin
         engine_read   = next_op.kind == OP_AXPY;
         engine_addr   = {4'b1100, scalar_index[4:3]};
         engine_target = READ_SCALAR;
+      end
+      4'd13: begin
+        engine_read   = uses_y(next_op);
+        engine_addr   = y_row(next_op, 1'b0);
+        engine_target = READ_Y;
       end
       4'd14: begin
         engine_read   = next_op.kind != OP_NONE;
@@ -460,7 +475,7 @@ module gs_unit (
 
   // Kept in its binary code: Yosys took it for a state machine and recoded it
   // one-hot, and the rtl comparison found no partner for its bits, nor then
-  // for the 1,060 registers that it selects.
+  // for the row registers that it selects.
   (* fsm_encoding = "none" *)
   read_t      read_target_q;
   logic [2:0] read_word_q;
@@ -481,19 +496,24 @@ module gs_unit (
   end
 
   // Operand rows
+  // One register holds the Y row in use. A new Y row lands in cycle 7 or 15,
+  // when the last word of the old one is still needed, so that word is kept
+  // aside in cycles 6 and 14 whether a new row comes or not.
   logic [7:0][31:0] x_row_q;
-  logic [7:0][31:0] y_first_q;
-  logic [7:0][31:0] y_second_q;
+  logic [7:0][31:0] y_row_q;
+  logic [31:0]      y_last_q;
   logic [31:0]      scalar_next_q;
 
   always_ff @(posedge core_clk) begin
     case (read_target_q)
-      READ_X:        x_row_q       <= x_bypass_q ? result_row_q : mem_rdata;
-      READ_Y_FIRST:  y_first_q     <= mem_rdata;
-      READ_Y_SECOND: y_second_q    <= mem_rdata;
-      READ_SCALAR:   scalar_next_q <= mem_rdata[32 * read_word_q +: 32];
+      READ_X:      x_row_q       <= x_bypass_q ? result_row_q : mem_rdata;
+      READ_Y:      y_row_q       <= mem_rdata;
+      READ_SCALAR: scalar_next_q <= mem_rdata[32 * read_word_q +: 32];
       default: ;
     endcase
+    if (cycle_q[2:0] == 3'd6) begin
+      y_last_q <= y_row_q[7];
+    end
   end
 
   // Per-op settings, taken at the slot boundary
@@ -547,7 +567,7 @@ module gs_unit (
 
   always_comb begin
     x_word = x_row_q[cycle_q[2:0]];
-    y_word = cycle_q[3] ? y_second_q[cycle_q[2:0]] : y_first_q[cycle_q[2:0]];
+    y_word = (cycle_q[2:0] == 3'd7) ? y_last_q : y_row_q[cycle_q[2:0]];
     if (shift_x) begin
       x_word = shift_word(x_word, cur_shift);
     end
@@ -723,6 +743,9 @@ module gs_unit (
 
   assign gen_near_end = ((gen_state == GEN_SOLVE) | (gen_state == GEN_AXPY)) & (gen_k <= LOAD_AHEAD_K);
 
+  // group_full and write_ok can rise while the unit is gated. Both stay up
+  // until the unit itself acts (hload_done, set_done) or srs_start clears it,
+  // so the enable flop opens the gate a cycle later and the load starts then.
   always_comb begin
     load_ok = ~load_busy & ~load_done & ~ready_q & group_full[load_group_q] & ((gen_state == GEN_IDLE) | gen_near_end);
     if (load_group_q == 6'd0) begin
@@ -823,6 +846,7 @@ module gs_unit (
   gs_pack u_pack (
     .clk        (core_clk),
     .rst_n      (sub_rst_n),
+    .scan_en    (scan_en),
     .start      (pack_start),
     .group      (area_group_q[prev_op.area]),
     .exponent   (exponent),
@@ -900,6 +924,9 @@ module gs_unit (
   end
 
   // Activity that keeps the unit clock running
+  // Every term is a register on core_clk. It can only rise at an edge taken
+  // while core_needed was high, so the enable flop keeps the gate open in the
+  // cycle after. The MAC and the root are empty once prev_op is NO_OP.
   assign active = (gen_state != GEN_IDLE) | ready_q | load_busy | load_done | hload_done | pack_busy | pack_finished
                 | (prev_op.kind != OP_NONE) | (cur_op.kind != OP_NONE) | (next_op.kind != OP_NONE)
                 | flush_pending | set_done;
