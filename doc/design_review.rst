@@ -210,12 +210,12 @@ can see while it is gated, and the change was reviewed in the same way.
        DR-10. A clear of ``REFRESH_MAX`` (``refresh_clear``) is lost the same
        way.
      - serious
-     - The enable flop takes the sources of both pulses in ``reg_if``, which
-       are known a cycle earlier, so the gate is open in the cycle of each
-       pulse. The RTL of this revision has no such flop and takes both
-       pulses into the enable in their own cycle.
-     - ``test=start_while_gated``, which fails on a copy of the RTL whose
-       gate misses both pulses (``tests/cases/faults/gs_gate_no_pulses.patch``)
+     - The enable flop (``core_enable_q``) takes the sources of both pulses
+       in ``reg_if``, which are known a cycle earlier, so the gate is open in
+       the cycle of each pulse.
+     - ``test=start_while_gated``, which fails on a copy whose enable flop
+       takes the registered pulses
+       (``tests/cases/faults/gs_gate_late_pulses.patch``)
 
 Review of the ECO plan
 ----------------------

@@ -293,14 +293,16 @@ bench. The run stopped at the first closing with this message::
 We also ran ``muted_symbol0`` and the ``reg_reset_ack`` case on the RTL before the
 fixes of DR-12 and DR-13. ``srs_restart`` passed there too, since DR-10 was
 already answered, so we ran it on a copy of the current RTL whose
-``gs_unit`` never sees ``START``. ``start_while_gated`` passes on the current
-RTL, whose unit gate takes ``srs_start`` and ``refresh_clear`` into its enable
-in the cycle of the pulse, so we ran it on a copy with
-``tests/cases/faults/gs_gate_no_pulses.patch`` applied (``patch -p1`` from the
-repository root). That patch leaves both pulses out of ``core_enable``, and
-with them ``clear``, so the gate opens only for reset, work in hand and a
-possible load. Each run failed with the first message below, and each passes
-on the RTL as it stands.
+``gs_unit`` never sees ``START``. ``start_while_gated`` was written for the
+unit gate whose enable is decided a cycle early and held in
+``core_enable_q``, which must take the early sources of both pulses from
+``reg_if``. We ran it on a copy with
+``tests/cases/faults/gs_gate_late_pulses.patch`` applied (``patch -p1`` from
+the repository root), whose enable flop takes the registered ``srs_start``
+and ``refresh_clear`` instead, as a retimed gate without DR-18's fix would.
+Before the gate was retimed (the RTL of c2a705f), the same run was seen to
+fail on a copy whose ``core_enable`` left both pulses out. Each run failed
+with the first message below, and each passes on the RTL as it stands.
 
 =====================  ===========================  ==============================================
 Run                    RTL                          First message
@@ -315,12 +317,15 @@ Run                    RTL                          First message
 ``srs_restart``        ``START`` not wired to       ``group count after START in mid-set: register
                        ``gs_unit``                  0010 reads 00000005``, then data errors from
                                                     PRB 0 on
-``start_while_gated``  ``gs_unit`` with             ``group count after START while the unit
-                       ``gs_gate_no_pulses.patch``  waits for group 5: register 0010 reads
-                                                    00000005``, then ``REFRESH_MAX written
+``start_while_gated``  ``gs_unit`` of c2a705f       ``group count after START while the unit
+                       without both pulses in its   waits for group 5: register 0010 reads
+                       enable                       00000005``, then ``REFRESH_MAX written
                                                     while the unit waits for the new set:
                                                     register 0018 reads 000007d2`` and data
                                                     errors from PRB 0 on
+``start_while_gated``  ``gs_unit`` with the fault   ``group count after START while the unit
+                       patch of DR-18               waits for group 5: register 0010 reads
+                                                    00000005``
 ``srs_restart``        ``srs_store`` before the     ``group 0 not written 4400 cycles after group 1
                        fix of the lost read         came in with a pause of 11 cycles``, and the
                                                     same with pauses of 17, 18 and 24
@@ -351,9 +356,10 @@ arriving while the previous one still waits. It fired in those four passes and
 nowhere else in the twelve runs, so with seed 1 the random pauses alone do not
 reach the case, and the sweep is what catches it.
 
-On the copy with ``gs_gate_no_pulses.patch``, ``regs`` fails as well, at its
-own clear of ``REFRESH_MAX`` (``REFRESH_MAX cleared by a write: register 0018
-reads 000007cd``), which it writes while the unit waits for group 2. The
+On both copies ``regs`` fails as well, at its own clear of ``REFRESH_MAX``
+(``REFRESH_MAX cleared by a write: register 0018 reads 000007cd`` on c2a705f,
+``0000080d`` with ``gs_gate_late_pulses.patch``), which it writes while the
+unit waits for group 2. The
 other eleven runs pass. ``srs_restart`` passes because its restart sweep only
 waits for a nonzero group count, and a lost ``START`` leaves the count of the
 previous pass in place. Before ``start_while_gated``, the clear was covered
