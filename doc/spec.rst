@@ -392,18 +392,17 @@ lock-up latch instead. Chain lengths are given in the run records.
 Floorplan
 ---------
 
-The figures below are planned. Each is replaced by the measured one once a run
-in ``runs/`` reaches that stage.
+The outlines below are the ones built, sized from the first synthesis
+(run 01) and unchanged since run 06.
 
 Partition
 ~~~~~~~~~
 
-No synthesis has been run yet, so we plan with 27,000 cells at a mean of
-0.117 um2, which is what one scan flop (``SDFHx1``, 0.365 um2) in seven cells
-and small gates of 0.075 um2 for the rest give. The cells then take 3,160 um2
-and the four macros 4 x 16.72 x 84 = 5,618 um2. At 53% utilization, counting
-cells and macros over the core, the core is 8,778 / 0.53 = 16,560 um2. A 2:1
-rectangle of that area is 91 x 182 um.
+The partition synthesizes to 24,983 cells, 23,489 of them without buffers
+and ties, against a plan of 27,000. With the four macros of 16.72 x 84 um
+(5,618 um2) and the cells over the core at the specification's 53%, the
+core is 94.608 x 190.080 um (17,983 um2, 2.01:1), and with a core margin of
+1.08 um (four rows) on each side the outline is 96.768 x 192.240 um.
 
 The long edge is vertical and all ports sit on the edge that faces the spine.
 The master is drawn with its ports on its east edge and its link end at the
@@ -414,10 +413,10 @@ back, so a 5 um escape channel separates the columns. That is enough because
 the macros block only M1 to M4, and the routes climb to M5 to pass over the
 inner column. The macro columns take 16.72 + 5 + 16.72 = 38.4 um of the
 width and 2 x 84 = 168 um of the height, which leaves a standard-cell region
-of about 50 x 182 um, 35% filled by the cells.
+of about 56 x 190 um.
 
-The partition has 312 signal pins (see :doc:`partition`), one per 0.58 um of
-its 182 um edge. The clock pin and the link, egress, bank, control and scan
+The partition has 312 signal pins (see :doc:`partition`), one per 0.61 um of
+its 190 um edge. The clock pin and the link, egress, bank, control and scan
 ports are placed at the link end, which is nearest the die's center, where the
 steering, the merge and the clock root are. The weight-write pins sit beside
 the weight banks.
@@ -425,35 +424,42 @@ the weight banks.
 Die
 ~~~
 
-With a core margin of 1.08 um (four rows) on each side, the partition's
-outline is 93.2 x 184.2 um. The die is 2 x 93.2 um of partitions + 56 um of
-spine + 2 x 2 um of edge margin = 246.4 um wide, and 2 x 184.2 um + a 12 um
-channel + 2 x 2 um = 384.4 um high, or 94,700 um2. The four copies are
-mirrored so that all link ends are at the center. Which copy goes to which
-corner does not matter, since all links meet there.
+The die is 263.304 x 398.790 um (105,003 um2): 2 x 96.768 um of partitions
+and a 67.608 um spine, with 1.08 um of core margin on each side, wide, and
+2 x 192.240 um of partitions and an 11.88 um channel, with the same margins,
+high. The four copies are mirrored so that all link ends are at the center.
+Which copy goes to which corner does not matter, since all links meet there.
 
-============  ==============  ==============  ===========  ==================================
-Region        x (um)          y (um)          Orientation  Contents
-============  ==============  ==============  ===========  ==================================
-SW partition  2 to 95.2       2 to 186.2      R0           link end north
-NW partition  2 to 95.2       198.2 to 382.4  MX           link end south
-SE partition  151.2 to 244.4  2 to 186.2      MY           link end north
-NE partition  151.2 to 244.4  198.2 to 382.4  R180         link end south
-west channel  0 to 95.2       186.2 to 198.2               ingress wires only
-east channel  151.2 to 246.4  186.2 to 198.2               egress wires only
-spine         95.2 to 151.2   0 to 384.4                   all of the top's logic and macros
-============  ==============  ==============  ===========  ==================================
+============  ==================  ==================  ===========  ==================================
+Region        x (um)              y (um)              Orientation  Contents
+============  ==================  ==================  ===========  ==================================
+SW partition  1.080 to 97.848     1.104 to 193.344    R0           link end north
+NW partition  1.080 to 97.848     205.224 to 397.464  MX           link end south
+SE partition  165.456 to 262.224  1.104 to 193.344    MY           link end north
+NE partition  165.456 to 262.224  205.224 to 397.464  R180         link end south
+west channel  0 to 97.848         193.344 to 205.224               ingress wires only
+east channel  165.456 to 263.304  193.344 to 205.224               egress wires only
+spine         97.848 to 165.456   0 to 398.790                     all of the top's logic and macros
+============  ==================  ==================  ===========  ==================================
 
 The spine's width comes from the SRS macros, which stand in facing pairs with
-about 20 um of store logic between their pin edges. Two macros of 16.72 um,
-the 20 um between them and the halos give 56 um. The two pairs are stacked from the south edge, next to
-the SRS port, and reach about y = 175 um. The steering, the merge, the clock
-root with the four root gates, and ``clk_ctrl`` with room for the ECO's 300
-cells, sit in the center band beside the link ends. The Gram-Schmidt macro and
-datapath are in the north half, so the weight-write bus runs the spine's
-length with a register stage for each partition pair. The top's 16,000 cells
-(1,870 um2 at the same mean) and its five macros (7,174 um2) fill 42% of the
-spine, and the rest is room for the long buses and their buffers.
+about 23 um of store logic between their pin edges, and from the room that
+the top's logic needs beside them. The two pairs are stacked from the south
+edge, next to the SRS port, and reach y = 170.4 um. The steering, the merge,
+the clock root with the four root gates, and ``clk_ctrl`` with room for the
+ECO's 300 cells, sit in the center band beside the link ends. The
+Gram-Schmidt macro and datapath are in the north half, so the weight-write
+bus runs the spine's length with a register stage for each partition pair.
+
+The top synthesizes to 34,090 cells, 31,677 of them without buffers and ties
+(commit 401d3bb), and that is its plan. The first plan, 16,000 cells, counted
+the Gram-Schmidt unit as one complex MAC and one reciprocal square root. The
+unit also holds its operand rows, the back substitution's control, the
+weight pack and the SRS load, and the merge keeps its packets in flops. The
+MAC with three real products, the sequential root, a single Y operand row
+and a one-word pack brought the top down from 39,961 cells, and nothing
+further is cut to meet a number. The design's plan is therefore 4 x 27,000 +
+31,677 = 139,677 cells.
 
 The top's ports sit where their data goes. Ingress enters at the mouth of the
 west channel and egress leaves from the east one (75 and 91 pins in 12 um, on
