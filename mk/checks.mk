@@ -56,15 +56,28 @@ checks-selftest:
 	@scripts/checks/summary.sh $(SELFTEST)/verdicts.txt
 
 # Every level to GDS, then signoff on each level and the own checks. A step
-# that fails does not stop the rest, so that every verdict is printed.
+# that fails does not stop the rest, so that every verdict is printed. The
+# partition's sign-off runs beside the top's flow, and the top's beside the
+# own checks, within the machine's 15 cores. The wall time goes to
+# signoff_time.txt.
+SIGNOFF_VERDICTS := $(CHECKS)/signoff_verdicts.txt
+SIGNOFF_TIME := $(CHECKS)/signoff_time.txt
 signoff:
-	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/signoff_verdicts.txt
-	@$(CHECK_STEP) part-final $(CHECKS)/signoff_verdicts.txt -- $(MAKE) --no-print-directory part-final
-	@$(CHECK_STEP) signoff_bfc_part $(CHECKS)/signoff_verdicts.txt -- \
-	  signoff run signoff/bfc_part.toml --out build/signoff/bfc_part
-	@$(CHECK_STEP) top-final $(CHECKS)/signoff_verdicts.txt -- $(MAKE) --no-print-directory top-final
-	@$(CHECK_STEP) signoff_bfc_top $(CHECKS)/signoff_verdicts.txt -- \
-	  signoff run signoff/bfc_top.toml --out build/signoff/bfc_top
-	$(call check_steps,$(CHECKS)/signoff_verdicts.txt)
-	@$(CHECK_STEP) handoff $(CHECKS)/signoff_verdicts.txt -- $(MAKE) --no-print-directory handoff
-	@scripts/checks/summary.sh $(CHECKS)/signoff_verdicts.txt
+	@mkdir -p $(CHECKS) && rm -f $(SIGNOFF_VERDICTS) && date -u +"start %FT%TZ" > $(SIGNOFF_TIME)
+	@$(CHECK_STEP) part-abstract $(SIGNOFF_VERDICTS) -- $(MAKE) --no-print-directory part-abstract part-final-report
+	@$(CHECK_STEP) signoff_bfc_part $(SIGNOFF_VERDICTS) -- \
+	  signoff run signoff/bfc_part.toml --record -j 4 --out build/signoff/bfc_part & \
+	  $(CHECK_STEP) top-final $(SIGNOFF_VERDICTS) -- $(MAKE) --no-print-directory top-final top-final-report; \
+	  wait
+	@$(CHECK_STEP) signoff_bfc_top $(SIGNOFF_VERDICTS) -- \
+	  signoff run signoff/bfc_top.toml --record -j 8 --out build/signoff/bfc_top & \
+	  $(MAKE) --no-print-directory signoff-checks; \
+	  wait
+	@$(CHECK_STEP) handoff $(SIGNOFF_VERDICTS) -- $(MAKE) --no-print-directory handoff
+	@date -u +"end %FT%TZ" >> $(SIGNOFF_TIME) && cat $(SIGNOFF_TIME)
+	@scripts/checks/summary.sh $(SIGNOFF_VERDICTS)
+
+# The own checks of a sign-off run, into its verdicts
+.PHONY: signoff-checks
+signoff-checks:
+	$(call check_steps,$(SIGNOFF_VERDICTS))
