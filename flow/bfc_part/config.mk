@@ -46,6 +46,10 @@ export CTS_SDC_FILE = $(SDC_FILE)
 # extraction (sign-off's figure) on every input it put under 30 ps, and the
 # top times the partition flat with up to 6 ps less hold.
 export HOLD_SLACK_MARGIN = 18
+# The SRAMs' write inputs, at the end of long M4 wires, were estimated up to
+# 19 ps above the routed figure on run 13, and run 25's closest hold at FF
+# was on one of them (+3.6 ps at the flow's final report).
+export HOLD_MACRO_MARGIN = 30
 # The scan_en tree was repaired to Liberty's 320 ps with no margin and came
 # out at 325 ps after routing (run 07), so repair aims 5% below the limit.
 export SLEW_MARGIN = 5

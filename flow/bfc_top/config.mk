@@ -68,6 +68,8 @@ export TOP_CLONE_SINKS = 128
 # worse than its global route estimate (-33.4 against -18.0 ps) and setup
 # -27.4 ps in the Gram-Schmidt MAC.
 export HOLD_SLACK_MARGIN = 25
+# As in the partition, the SRAM inputs keep 12 ps more.
+export HOLD_MACRO_MARGIN = 37
 export SETUP_SLACK_MARGIN = 20
 export TOP_SDC_FILE = $(SDC_FILE)
 export TOP_PART_SLOW_LIB = $(PART_VIEWS)/bfc_part_slow.lib

@@ -17,7 +17,7 @@ repair_timing_helper -setup
 # +59 ps (run 21). The global route's estimate is within a few ps of the
 # routed extraction on these links (run 25), so hold is repaired here.
 source [file join [file dirname [info script]] hold_repair.tcl]
-repair_hold_inputs $::env(HOLD_SLACK_MARGIN) hold_grt
+repair_hold_inputs $::env(HOLD_SLACK_MARGIN) $::env(HOLD_MACRO_MARGIN) hold_grt
 detailed_placement
 global_route -end_incremental
 

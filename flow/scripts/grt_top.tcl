@@ -22,7 +22,7 @@ repair_timing_helper -setup -skip_buffering -skip_gate_cloning
 # slack. Each short input now gets delay cells of its own in front of it
 # alone.
 source [file join [file dirname [info script]] hold_repair.tcl]
-repair_hold_inputs $::env(HOLD_SLACK_MARGIN) hold_grt
+repair_hold_inputs $::env(HOLD_SLACK_MARGIN) $::env(HOLD_MACRO_MARGIN) hold_grt
 
 # Late port registers on their own clock buffer
 # After run 15's tree the tail of scan chain 17, u_clk_ctrl/stretch_q[3],

@@ -6,17 +6,26 @@
 # (Liberty, 1 fF and 20 ps) less 3 ps for the wire and slew that the cell
 # changes. A pin is left, and listed, when its setup slack would not keep
 # about 2.5 times that delay at the slow corner and 30 ps for the new wires.
-# Called inside global_route -start_incremental, which it leaves open.
-proc repair_hold_inputs { margin prefix } {
+# Macro inputs get a larger margin, since the global route's estimate of
+# their long M4 wires missed by up to 19 ps where other inputs missed by 12
+# (run 25). Called inside global_route -start_incremental, which it leaves
+# open.
+proc repair_hold_inputs { margin macro_margin prefix } {
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   set cells {HB1xp67_ASAP7_75t_R 15.0 HB2xp67_ASAP7_75t_R 23.0 HB3xp67_ASAP7_75t_R 31.0 HB4xp67_ASAP7_75t_R 39.0}
 
   set pins {}
-  foreach cell [concat [all_registers -cells] [get_cells -hierarchical -filter "ref_name =~ ICG*"] \
-      [get_cells -hierarchical -filter "ref_name =~ fakeram*"]] {
+  foreach cell [concat [all_registers -cells] [get_cells -hierarchical -filter "ref_name =~ ICG*"]] {
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
       if { ![get_property $pin is_clock] && [lindex [split [get_full_name $pin] /] end] ni {SE CLK clk} } {
-        lappend pins $pin
+        lappend pins [list $pin $margin]
+      }
+    }
+  }
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if { ![get_property $pin is_clock] && [lindex [split [get_full_name $pin] /] end] ni {clk} } {
+        lappend pins [list $pin $macro_margin]
       }
     }
   }
@@ -25,14 +34,15 @@ proc repair_hold_inputs { margin prefix } {
   for { set pass 1 } { $pass <= 4 } { incr pass } {
     set short 0
     set left 0
-    foreach pin $pins {
+    foreach entry $pins {
+      lassign $entry pin pin_margin
       set hold [get_property $pin slack_min]
-      if { $hold eq "INF" || $hold >= $margin } {
+      if { $hold eq "INF" || $hold >= $pin_margin } {
         continue
       }
       incr short
       foreach {master delay} $cells {
-        if { $delay >= $margin - $hold } {
+        if { $delay >= $pin_margin - $hold } {
           break
         }
       }
@@ -48,7 +58,7 @@ proc repair_hold_inputs { margin prefix } {
         -buffer_name ${prefix}_$inserted -net_name ${prefix}_${inserted}_net
       incr inserted
     }
-    utl::info FLW 931 "Hold pass $pass: $short pins under $margin ps, $left left without setup room."
+    utl::info FLW 931 "Hold pass $pass: $short pins under their margin, $left left without setup room."
     if { $short == $left } {
       break
     }
