@@ -176,7 +176,12 @@ Run                     What it does and checks                                 
                         ``REFRESH_MAX`` at most 2,200 and consistent with the time the
                         whole set took. Every ``REFRESH_LAST`` read while a set is
                         processed (in every run) lies between the spacing of finished
-                        groups and 2,200.
+                        groups and 2,200. The three egress holds of the mutant section
+                        follow. Last, the source stops before PRB 24 until every packet
+                        is out, and again before PRB 28 until the first window of
+                        partition 3 is out and 23 cycles more. The second window must
+                        leave sooner after its last beat than the first, which met a
+                        closed root gate (74 against 78 cycles).
 ``reset_clk``           ``rst_n`` alone at beat 10,000 of a symbol on valid weights,     DR-2
                         with a register read waiting across it. After 2,000 idle
                         cycles on a second set (every gate closed), ``rst_n`` again,
@@ -197,16 +202,20 @@ Run                     What it does and checks                                 
                         read-only registers and unused addresses, ``SRS_CTRL`` written
                         0 and 1, the beat count, ``SLOT_CYCLES`` with a five-cycle
                         strobe, strobes with an incomplete set, ``REFRESH_LAST`` and
-                        the clearing of ``REFRESH_MAX``. Then, in the same run, an
-                        acknowledged write with ``reg_req`` held high while the
-                        requester shows other inputs (``SRS_CTRL`` with ``START``
-                        after a ``CTRL`` write, another ``OUT_SHIFT``, ``CTRL`` after a
+                        the clearing of ``REFRESH_MAX``. Eight passes of ``START``, one
+                        to eight ``REFRESH_MAX`` writes and group 0 alone, which start
+                        group 0 at every even phase of the op slot (counts of 2,038 to
+                        2,052). After each, ``REFRESH_MAX`` must equal ``REFRESH_LAST``
+                        and ``GS_STATUS`` must read exactly 1. Then, in the same run,
+                        an acknowledged write with ``reg_req`` held high while the
+                        requester shows other inputs (``SRS_CTRL`` with ``START`` after
+                        a ``CTRL`` write, another ``OUT_SHIFT``, ``CTRL`` after a
                         ``START``), then ``rst_n`` for 8 ``clk`` cycles. ``reg_ack``
                         must stay high for 40 ``cfg_clk`` cycles and fall after
                         ``reg_req``. ``CTRL`` reads 0, no ``START`` takes effect and
-                        offered SRS beats wait. Later accesses work, and a write
-                        raised during a 40-cycle ``rst_n`` is acknowledged after it
-                        and lands once.
+                        offered SRS beats wait. Later accesses work, and a write raised
+                        during a 40-cycle ``rst_n`` is acknowledged after it and lands
+                        once.
 ``egress_hold``         ``m_axis_lyr_tready`` held low for 6,000 cycles in mid-traffic   DR-3
                         (the ingress must have stopped), and again for 3,640 cycles
                         right after the last beat of a symbol, far beyond the 32-cycle
@@ -230,15 +239,15 @@ Run                     What it does and checks                                 
                         ``typical``, with a pause of 0 to 31 cycles between the two
                         groups. Group 0 is loaded while group 1 is written into the
                         same SRS macro, and the pause moves the end of group 1 across
-                        that load. Group 0 must be written within 4,400 cycles of the
-                        last beat in every pass. Then ``START`` while the
-                        Gram-Schmidt unit is five groups into ``typical``, which
-                        arrives with pauses, as do the sets after it. ``GS_STATUS``
-                        must show 0 groups at once. ``fullscale`` is then sent with
-                        the whole ``tiny`` set right behind it, and symbol 0 after
-                        the swap must match ``fullscale`` in every group, so no
-                        group may come from ``typical`` or from ``tiny``'s
-                        estimates.
+                        that load. ``GS_STATUS`` must show 0 groups right after each
+                        ``START``, and group 0 must be written within 4,400 cycles of
+                        the last beat. Then ``START`` while the Gram-Schmidt unit is
+                        five groups into ``typical``, which arrives with pauses, as do
+                        the sets after it. ``GS_STATUS`` must show 0 groups at once.
+                        ``fullscale`` is then sent with the whole ``tiny`` set right
+                        behind it, and symbol 0 after the swap must match ``fullscale``
+                        in every group, so no group may come from ``typical`` or from
+                        ``tiny``'s estimates.
 ``muted_symbol0``       Symbol 13, then a strobe and symbol 1 (symbol 0 muted), which    DR-12, DR-7
                         must be the first symbol on ``typical``. With ``fullscale``
                         ready, a late strobe five groups into the next slot's symbol
@@ -312,9 +321,10 @@ Run                    RTL                          First message
                                                     write: register 0004 reads 00000005``, and
                                                     after the third case ``srs_ready high before
                                                     START was written``
-``srs_restart``        ``START`` not wired to       ``group count after START in mid-set: register
-                       ``gs_unit``                  0010 reads 00000005``, then data errors from
-                                                    PRB 0 on
+``srs_restart``        ``START`` not wired to       ``group count after START, pass 1: register
+                       ``gs_unit``                  0010 reads 00000001, expected 00000000 under
+                                                    mask 0000003f``, and the same in passes 2 to
+                                                    25, the last it prints
 ``start_while_gated``  ``gs_unit`` with             ``group count after START while the unit
                        ``gs_gate_no_pulses.patch``  waits for group 5: register 0010 reads
                                                     00000005``, then ``REFRESH_MAX written
@@ -354,9 +364,12 @@ reach the case, and the sweep is what catches it.
 On the copy with ``gs_gate_no_pulses.patch``, ``regs`` fails as well, at its
 own clear of ``REFRESH_MAX`` (``REFRESH_MAX cleared by a write: register 0018
 reads 000007cd``), which it writes while the unit waits for group 2. The
-other eleven runs pass. ``srs_restart`` passes because its restart sweep only
-waits for a nonzero group count, and a lost ``START`` leaves the count of the
-previous pass in place. Before ``start_while_gated``, the clear was covered
+other eleven runs pass. ``srs_restart`` passed there because its restart sweep
+then only waited for a nonzero group count, and a lost ``START`` left the count
+of the previous pass in place. The sweep now reads ``GS_STATUS`` right after
+each ``START`` and expects 0 groups, which gives the first message of the
+table on the copy whose ``gs_unit`` never sees ``START``. Before
+``start_while_gated``, the clear was covered
 while the unit is gated but ``START`` was not. We also built the copy with one
 pulse left out at a time and ran ``regs``, ``srs_restart`` and
 ``start_while_gated``. Without ``srs_start`` alone, ``start_while_gated``
@@ -364,6 +377,16 @@ fails at the group count as in the table and the other two pass. Without
 ``refresh_clear`` alone, it fails first with ``REFRESH_MAX written while the
 unit waits for the new set: register 0018 reads 000007d2``, ``regs`` fails as
 above and ``srs_restart`` passes.
+
+``gs_gate_no_pulses.patch`` no longer applies, since the unit gate now takes
+its enable from a flop decided a cycle ahead. Its counterpart for that flop is
+``tests/cases/faults/gs_gate_late_pulses.patch``, which feeds the flop the
+registered pulses instead of their early sources in ``reg_if``. On a copy with
+it, ``regs`` fails first with ``REFRESH_MAX cleared by a write: register 0018
+reads 0000080d`` and ``start_while_gated`` with ``group count after START while
+the unit waits for group 5: register 0010 reads 00000005``. ``srs_restart``
+passes, because every ``START`` of its sweep meets the unit while it still
+works on group 1, so the gate is open anyway.
 
 DR-8 (scan-shift hold) and DR-9 (port budgets) are not covered by these runs.
 They are judged by the sign-off timing run and the scan shift simulation.
@@ -518,24 +541,29 @@ Coverage
 
 Line and branch coverage are measured by the sign-off tool's coverage check
 over all runs of the bench, and CI runs it at both levels. The figures below
-are from the run on the RTL of this revision.
+are from the run on the RTL frozen at 401d3bb with the bench of this
+revision. The bench of 401d3bb gave the same figures.
 
 =============  ============================  ==================
 Measure        ``bfc_top`` (with partition)  ``bfc_part``
 =============  ============================  ==================
-Lines          1,749 of 1,756 (99.6%)        501 of 501 (100%)
-Branches       838 of 852 (98.4%)            218 of 219 (99.5%)
+Lines          1,777 of 1,782 (99.7%)        501 of 501 (100%)
+Branches       840 of 853 (98.5%)            218 of 219 (99.5%)
 =============  ============================  ==================
 
 What is left falls into these kinds:
 
 * Saturation and shift limits that the case sets do not reach: the negative
-  shifts and mantissa saturation of ``gs_pack``, the exponent clip of
-  ``gs_mac``, and the 20-bit saturation of ``slot_timer``, which needs 2^20
-  cycles between strobes.
+  and long right shifts of ``gs_pack``, the saturated refinement of
+  ``gs_rsqrt``, the exponent clip above 31 and the floor of ``t_min`` in
+  ``gs_unit``, the clamp of ``OUT_SHIFT`` + E at 27 in ``win_rd``, and the
+  20-bit saturation of ``slot_timer``, which needs 2^20 cycles between
+  strobes.
 * The ``test_mode`` bypass of the reset synchronizers in ``clk_ctrl`` and
   ``reg_if``, which only the scan shift simulation uses.
-* One arm in ``win_rd`` that four lanes never take.
+* Guards of the op generator in ``gs_unit`` that the fixed schedule never
+  takes: the first ``SOLVE`` waiting for the pack of the previous group, which
+  always ends long before, and the default state.
 
 Mutant survivors
 ----------------
@@ -547,130 +575,174 @@ the mutant placed in all four partitions, and only the ``workload`` run is
 used, so a check that is meant to catch a partition mutant has to be in that
 run.
 
-Partition mutant 100 was the one survivor that a legal input can show at the
-ports. It keeps ``lnk_credit`` high for as long as the last read flag of a
-window stays set, so the steering gets extra window credits whenever a
-partition waits between windows. The extra credits only matter when a
-partition holds two full windows and the stream reaches its next group, and
-that needs the egress held for long enough. We added this case to the end of
-``workload``. After an idle stretch a symbol starts with
-``m_axis_lyr_tready`` held low, and the ingress must stop because no window
-can drain (the interface specification, antenna ingress: the stream waits
-when a partition has no free window). After the release every packet is
-checked as usual. Whether the extra credits add up to a nonzero count depends
-on the phase in which the symbol meets the partitions, so the case runs three
-times and the last two passes start one cycle apart. Without a mutant the
-ingress stops after 3,080 beats each time. With mutant 100 it takes 6,152
-beats in the second pass, a window is overwritten and the data check fails.
-The three passes add about 110,000 cycles to ``workload``. The restart sweep
-of ``srs_restart`` adds about 64,000 cycles (0.7 s) more, and the twelve runs
-now take about 17 s together in Verilator, one after the other, on the shared
-build machine. ``start_while_gated`` adds 102,070 cycles (0.6 to 1.0 s). With
-it, and before the two register runs were merged into one, the thirteen
-runs took 12.4 s one after the other, and 18.9 s of run time
-two at a time under ``make bench``, and both figures move with the load of
-the machine.
-The coverage and mutant checks have not been run with ``start_while_gated``.
+Partition mutant 100 of an earlier draw was a survivor that a legal input can
+show at the ports. It kept ``lnk_credit`` high for as long as the last read
+flag of a window stayed set, so the steering got extra window credits
+whenever a partition waited between windows. The extra credits only matter
+when a partition holds two full windows and the stream reaches its next
+group, and that needs the egress held for long enough. The three egress holds
+near the end of ``workload`` are the case we added for it. After an idle
+stretch a symbol starts with ``m_axis_lyr_tready`` held low, and the ingress
+must stop because no window can drain (the interface specification, antenna
+ingress: the stream waits when a partition has no free window). After the
+release every packet is checked as usual. Whether the extra credits add up
+to a nonzero count depends on the phase in which the symbol meets the
+partitions, so the case runs three times and the last two passes start one
+cycle apart. Without a mutant the ingress stops after 3,080 beats each time.
+With mutant 100 it took 6,152 beats in the second pass, a window was
+overwritten and the data check failed.
 
-No port can show the other survivors, for the reasons below.
+Figures
+~~~~~~~
 
-=========  ======================================  ==================================================
-Mutant     Change                                  Reason
-=========  ======================================  ==================================================
-top 5      ``u_gs_unit.y_second_q[117]`` inverted  Yosys's flop holds its value through its own
-                                                   output, so the inverted bit toggles in every cycle
-                                                   that the register holds. The word is loaded at the
-                                                   end of slot cycle 1 and read only in cycle 11 of
-                                                   the fixed op schedule, and by then the toggles
-                                                   cancel. The weights are unchanged.
-top 17     ``u_clk_ctrl.hang_count_q[22]`` stuck   Partition 3 counts 32, 15, 14 and on down to 0, so
-           at 0                                    its root gate closes about 17 idle cycles after
-                                                   the partition goes quiet instead of 33. This
-                                                   changes power, and at most adds the wake-up cycles
-                                                   to a beat that arrives in between. The interface
-                                                   leaves the cycle of ``s_axis_ant_tready`` and of
-                                                   egress beats free. The 17 cycles still exceed the
-                                                   12-cycle sent-recently count of DR-11.
-top 25     root gate of partition 0, test enable   The gate of partition 0 never closes. Only power
-           stuck at 1                              changes.
-top 30     ``u_srs_store.port_taken`` set          ``START`` reaches ``clk`` through the register
-           without ``~srs_start``                  port's synchronizers, so the ports do not show the
-                                                   cycle in which it takes effect. A beat taken in
-                                                   that cycle is dropped, and with the mutant it
-                                                   becomes beat 0 of the new set instead. The
-                                                   interface lets a beat accepted within a few
-                                                   cycles of ``START`` be dropped and asks software
-                                                   to write ``START`` while the source offers no
-                                                   beat, so both outcomes are allowed. In every run
-                                                   the source is idle, or held off by a low
-                                                   ``srs_ready``, when ``START`` is written.
-top 95     ``u_part1.u_out_fifo.out_user`` loaded  ``out_user`` also changes while ``out_valid`` is
-           in every cycle                          low. The merge writes a beat into its packet
-                                                   buffer only with ``out_valid``, so the value never
-                                                   reaches ``m_axis_lyr_tuser``.
-top 97     ``u_part0.u_win_wr.window_last_prb``    The register keeps its power-up value. Partition 0
-           never written                           never receives group 34, so each of its windows
-                                                   ends on its fourth PRB and the correct value is
-                                                   always 3, which is also the value of an all-ones
-                                                   start. No input sequence sets the power-up value.
-top 104    ``u_part3.u_win_rd.open_last_prb``      The register then holds the last PRB of the window
-           loaded in every cycle except the one    as it was a cycle before the window opens.
-           where a window opens                    Partition 3 never receives group 34, so every one
-                                                   of its windows has 3 there, before and after.
-part 11    ``u_wgt_rd.queue_last``, write          The flag of the last entry follows the newest row
-           condition of the last entry stuck at 1  in every cycle. That entry is valid only while it
-                                                   holds the newest row, and its flag moves down on a
-                                                   pop while it still is, so the flag is always
-                                                   right. The same change in entry 0 fails
-                                                   ``workload``.
-part 26    ``u_out_fmt.busy`` stuck high           The partition always reports ``busy``, so the top
-                                                   never closes its root gate. At the top's ports
-                                                   only power changes.
-part 27    ``u_wgt_rd.queue_exponent[19]`` stuck   Bit 4 of the exponent is lost in one queue entry,
-           at 0                                    which matters only for E of 16 or more. A row w of
-                                                   W meets w h = 1 for its own column h, and h is
-                                                   below 2^13.5 with 12-bit estimates, so the largest
-                                                   weight is at least about 2^-15.5 and E stays below
-                                                   16. The model gives 12 for full-scale orthogonal
-                                                   estimates, and the case sets reach 10.
-part 109   ``u_out_fifo.slot_subcarrier`` taken    Every beat of a packet carries the same
-           on beats 1 to 3 instead of beat 0       subcarrier, and a slot is sent only after its
-                                                   fourth beat has been written, so the same value is
-                                                   sent.
-=========  ======================================  ==================================================
+Both checks ran with the default seed on the RTL frozen at 401d3bb, first
+with the bench of that commit and then with the bench of this revision, from
+the repository root::
 
-Both checks were run with the default seed, before and after the new case.
-Caught counts include mutants that hung a run, and mutants proved equivalent
-were replaced by the tool. Every survivor of the top's draw is one that no
-port can show, so its count does not move.
+  signoff run signoff/bfc_top.toml --only lock,design,bench,mutants,coverage -j 3
+  signoff run signoff/bfc_part.toml --only lock,design,bench,mutants,coverage -j 3
+
+Both drew the same mutants. Caught counts include mutants that hung a run,
+and mutants proved equivalent were replaced by the tool (one in each draw of
+the top and three in the partition's control draw). The lock, design, bench
+and coverage items passed in all four runs.
 
 ============  =======  ======  =====
 Check         Draw     Before  After
 ============  =======  ======  =====
-``bfc_top``   all      27/30   27/30
+``bfc_top``   all      27/30   29/30
 ``bfc_top``   control  17/20   17/20
-``bfc_part``  all      27/30   27/30
-``bfc_part``  control  18/20   19/20
+``bfc_part``  all      27/30   28/30
+``bfc_part``  control  19/20   19/20
 ============  =======  ======  =====
 
-We ran the top's check again with the twelve runs, on the RTL with the fixes
-of DR-11 to DR-13. It caught 27 of 30 and 17 of 20 (one more proved
-equivalent and replaced), with the same six top survivors as in the table.
-The first is now drawn as number 5 because the RTL around it changed. The partition's
-check uses ``workload`` alone, which did not change, and was not run again.
+Before, the top's survivors were 11, 18 and 20 of the full draw and 95, 97
+and 104 of the control draw, and the partition's were 11, 26 and 27 of the
+full draw and 109 of the control draw.
+The cases below catch top 18 and 20 and partition 26. We checked each catch
+on the netlist that the check builds, by running the new bench on it with
+the mutant switched on.
 
-After the restart sweep and the SRS pauses were added, we ran the top's check
-on the RTL with the registered SRS port. It caught 26 of 30 and 17 of 20
-(mutants 29 and 99 proved equivalent and replaced). The survivors are the six
-above and top 30, which entered the draw with the port register and is
-listed with them. We also put that change by hand into a scratch copy and ran
-the bench from before the sweep, and it passed all twelve runs, so the new
-stimulus did not let it through. The partition's check was not run again.
+Cases added for survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the root gate enable flops moved into their own module (commit
-27a9f5b), both checks ran again in the landing checks on a clean checkout.
-The top's caught 28 of 30 and 17 of 20 (one control mutant proved equivalent
-and replaced), with survivors 5, 17, 95, 97 and 104 from the table above.
-The mutants listed above as top 25 and top 30 are not in this draw, whose
-numbers 25 and 30 are other, caught mutants. The partition's caught 27 of
-30 and 19 of 20, with survivors 11, 26, 27 and 109.
+Top mutant 20 inverts bit 1 of the address constant 6 in the ``reg_if``
+read multiplexer, in the slice that Yosys builds for bits [7:6]. A read of
+``REFRESH_MAX`` then returns 0 in those bits, and a read of ``GS_STATUS``
+returns bits [7:6] of ``REFRESH_MAX`` in its own bits [7:6], which are
+otherwise 0. Every count that the previous bench produced lay between 2,048
+and 2,065 (0x800 to 0x811, seen by a probe in a scratch build), so those bits
+were always 0. A group's count depends on
+the phase of the unit's 16-cycle op slot at which its load starts, since the
+computation begins at the next slot boundary after the load. The slot
+counter is cleared by ``START`` and runs only while the unit's clock gate is
+open, and each ``REFRESH_MAX`` write opens the gate for two cycles. ``regs``
+now ends with eight passes of ``START``, one to eight such writes and group 0
+alone, which give counts of 2,042, 2,040, 2,038, 2,052, 2,050, 2,048, 2,046
+and 2,044. After each pass ``REFRESH_MAX`` must equal ``REFRESH_LAST`` and
+``GS_STATUS`` must read exactly 1. With the mutant, five passes fail, the
+first with::
+
+  GS_STATUS after group 0 alone, phase pass 1: register 0010 reads 000000c1, expected 00000001 under mask ffffffff
+  REFRESH_MAX 1850 after group 0 alone, whose count is 2042, phase pass 1
+
+Top mutant 18 holds bit 4 of partition 3's hang count at 0, so the count
+runs 32, 15, 14 and on down, and the root gate closes about 17 cycles after
+the partition goes quiet instead of 33. Partition mutant 26 holds ``busy``
+of ``out_fmt`` high, so no root gate ever closes. The previous survivor table
+counted both as changes of power alone, but the ports show them. As the interface specification says under
+antenna ingress, a beat reaches a partition later when its gate has closed,
+which happens once it has been idle for about 34 cycles. With the source
+never idle the extra cycles stay in the ingress FIFO until the window is
+complete, so the window's packets leave later too. ``workload`` now ends with
+a symbol that stops before PRB 24 until every packet is out, so partition 3
+takes its first window behind a closed gate, and again before PRB 28 until
+that window is out and 23 cycles more. The first packet of PRB 24 leaves 78
+cycles after the last beat of PRB 27, and that of PRB 28 leaves 74 cycles
+after the last beat of PRB 31. The check requires the second to be the
+shorter. With mutant 18 both take 78 cycles, and with mutant 26 both take
+74, so ``workload`` fails::
+
+  partition 3: window at PRB 28 left 78 cycles after its last beat following 23 quiet cycles, no sooner than the one at PRB 24 behind a closed gate (78)
+
+We swept the pause before PRB 28 in a scratch copy of the bench. On the RTL
+the second window takes 74 cycles for pauses of up to 29 cycles and 78 from
+33 on. With mutant 18 it takes 74 up to 13 cycles and 78 from 17 on. The 23
+cycles lie in the middle of the range that tells them apart. The symbol adds
+about 33,000 cycles to ``workload``.
+
+In all, the bench now runs 1,788,724 cycles, against 1,731,419 before the
+cases (3.3% more). ``workload`` went from 348,484 to 381,745 cycles, ``regs``
+from 11,092 to 33,026 and ``srs_restart`` from 173,641 to 175,751, with the
+group count check after each ``START`` of its sweep. The figures that
+``workload`` prints did not change. Timed one run at a time with
+``tb/run_bench.py`` on the shared build machine at a load of about 7, the
+previous bench took 18.3 s twice and this one 16.5 s and 19.3 s, so the
+difference is within the machine's noise.
+
+Remaining survivors
+~~~~~~~~~~~~~~~~~~~
+
+No trace at the ports can show the survivors below, for the reasons given.
+
+=========  ======================================  ==================================================
+Mutant     Change                                  Reason
+=========  ======================================  ==================================================
+top 11     ``u_gs_unit.u_pack.shifted_valid_q``    The unit's clear lasts at least 8 cycles for
+           loses its reset                         ``rst_n``, and ``convert_q`` and ``wrow_valid``
+                                                   fall on its first edge, so the flag falls on the
+                                                   second. ``START`` clears the unit for one cycle,
+                                                   and the flag can stay high after it if a word was
+                                                   converting. That one cycle moves the empty row
+                                                   assembly from word 0 to word 1 and writes a stray
+                                                   word into ``held_q[0]``. No row can complete
+                                                   before the next pack start, which returns the
+                                                   assembly to word 0, and the first word of row 0
+                                                   then overwrites ``held_q[0]``. That start comes
+                                                   only after a whole group has been loaded and
+                                                   computed.
+top 95     ``u_part1.u_out_fifo.out_user`` loaded  ``out_user`` also changes while ``out_valid`` is
+           in every cycle                          low. The merge registers it in every cycle but
+                                                   writes it into its packet buffer only with the
+                                                   valid bit, and in every cycle with ``out_valid``
+                                                   high it holds the value that ``load`` gives. The
+                                                   value never reaches ``m_axis_lyr_tuser``.
+top 97     ``u_part0.u_win_wr.window_last_prb``    The register keeps its power-up value, which the
+           never written                           check's all-ones start makes 3. Partition 0 never
+                                                   receives PRB 272, so each of its windows ends on
+                                                   PRB[1:0] = 3 and the correct value is always 3.
+                                                   No input sets the power-up value. From a start of
+                                                   zeros a window would be read as one PRB long, so
+                                                   the tool's proof, which starts there, cannot
+                                                   close it.
+top 104    ``u_part3.u_win_rd.open_last_prb``      The register then holds the last PRB of the
+           loaded in every cycle except the one    window as it was a cycle before the window opens.
+           where a window opens                    Partition 3 never receives PRB 272, so every one
+                                                   of its windows has 3 there, before and after.
+part 11    ``u_wgt_rd.queue_last[2]`` loaded in    The flag of entry 2 follows the row register's
+           every cycle                             last-row flag a cycle late. It can differ only
+                                                   while entry 2 holds an older row than the
+                                                   register, with the other flag, which needs a
+                                                   window's last row to arrive with three or more
+                                                   entries ahead of it. The fetch keeps the queue
+                                                   and its three read stages at five entries, and
+                                                   the lanes never stop inside a subcarrier (egress
+                                                   backpressure stops them only at its start), so
+                                                   the queue is in the same state at every window's
+                                                   last row. That row enters entry 1 in a cycle with
+                                                   a pop. A probe in a scratch build saw all 2,297
+                                                   last rows of the twelve runs enter there.
+part 27    ``u_wgt_rd.queue_exponent[19]`` stuck   Bit 4 of the exponent is lost in entry 3, which
+           at 0                                    matters only for E of 16 or more. A row w of W
+                                                   meets w h = 1 for its own column h, and h is
+                                                   below 2^13.5 with 12-bit estimates, so the
+                                                   largest weight is at least about 2^-16 and E
+                                                   cannot exceed about 13. The model gave at most 11
+                                                   over 3,000 groups of random, full-scale sign,
+                                                   Hadamard, sparse and scaled estimates, and the
+                                                   case sets reach 10.
+part 109   ``u_out_fifo.slot_subcarrier`` taken    Every beat of a packet carries the same
+           on beats 1 to 3 instead of beat 0       subcarrier, and a slot is read only after its
+                                                   fourth beat has been written, so the same value is
+                                                   read.
+=========  ======================================  ==================================================

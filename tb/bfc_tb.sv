@@ -364,6 +364,7 @@ module bfc_tb;
   symbol_entry_t symbol_queue [$];
   bit          source_active = 1'b0;
   bit          source_hold = 1'b0;
+  int          hold_before_beat = -1;
   int          source_mode = SOURCE_FULL;
   int          source_beat = 0;
   int          source_symbol = 0;
@@ -388,6 +389,10 @@ module bfc_tb;
   logic [23:0] prb_samples [PORTS][12];
   int          symbol_set = NO_SET;
   int          symbol_shift = 0;
+
+  // Cycle of each PRB's last beat in and first packet out
+  longint      prb_in_cycle [PRBS];
+  longint      prb_out_cycle [PRBS];
 
   function automatic longint beats_remaining();
     longint remaining;
@@ -458,7 +463,10 @@ module bfc_tb;
 
     prb_samples[port][2 * pair] = data[23:0];
     prb_samples[port][2 * pair + 1] = data[47:24];
-    if (port == PORTS - 1 && pair == PAIRS - 1) push_prb_packets(prb);
+    if (port == PORTS - 1 && pair == PAIRS - 1) begin
+      prb_in_cycle[prb] = cycle;
+      push_prb_packets(prb);
+    end
 
     beats_accepted++;
     source_beat++;
@@ -500,7 +508,8 @@ module bfc_tb;
       source_phase = 0;
     end
 
-    offer = source_active && !source_hold && (source_mode == SOURCE_FULL || source_backlog > 0);
+    offer = source_active && !source_hold && source_beat != hold_before_beat
+            && (source_mode == SOURCE_FULL || source_backlog > 0);
     prb = source_beat / PRB_BEATS;
     port = (source_beat % PRB_BEATS) / PAIRS;
     pair = source_beat % PAIRS;
@@ -560,6 +569,7 @@ module bfc_tb;
     if (pair != packet_beat) fail($sformatf("egress beat %0d of a packet has layer pair %0d (tuser %h)", packet_beat, pair, user));
     if (last != (packet_beat == 3)) fail($sformatf("egress tlast is %0d on beat %0d of a packet (tuser %h)", last, packet_beat, user));
 
+    if (packet_beat == 0 && subcarrier == 0) prb_out_cycle[prb] = cycle;
     if (packet_beat == 0) begin
       if (expected[partition].size() == 0) begin
         fail($sformatf("unexpected packet PRB %0d subcarrier %0d symbol %0d", prb, subcarrier, symbol));

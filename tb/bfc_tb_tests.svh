@@ -120,6 +120,8 @@ task automatic test_workload();
   hold_from_first_beat(1, 3000);
   hold_from_first_beat(2, 3000);
   hold_from_first_beat(3, 3001);
+
+  gate_hang_probe(4);
 endtask
 
 task automatic hold_from_first_beat(input int symbol, input int idle_cycles);
@@ -137,6 +139,44 @@ task automatic hold_from_first_beat(input int symbol, input int idle_cycles);
   $display("egress held from the first beat: the ingress stopped after %0d beats", source_beat);
   egress_mode = EGRESS_READY;
   run_symbols(2 * SYMBOL_LIMIT);
+endtask
+
+task automatic wait_held();
+  while (!(source_active && source_beat == hold_before_beat)) @(negedge clk);
+endtask
+
+// Root gate hang of partition 3
+// The source stops before PRB 24 until every packet is out, so the partition's
+// first window starts behind a closed gate. It stops again before PRB 28 until
+// that window is out and then 23 cycles more. The gate must still be open
+// then, since the partition went quiet well inside the 32-cycle hang, so the
+// second window leaves sooner after its last beat than the first.
+task automatic gate_hang_probe(input int symbol);
+  longint closed_latency;
+  longint open_latency;
+
+  egress_mode = EGRESS_READY;
+  hold_before_beat = 24 * PRB_BEATS;
+  queue_symbol(symbol, SOURCE_FULL);
+  wait_held();
+  wait_egress_drained(20000);
+  wait_cycles(2 * GATE_HANG);
+
+  hold_before_beat = 28 * PRB_BEATS;
+  wait_held();
+  wait_egress_drained(20000);
+  wait_cycles(23);
+  hold_before_beat = -1;
+  run_symbols(2 * SYMBOL_LIMIT);
+
+  closed_latency = prb_out_cycle[24] - prb_in_cycle[27];
+  open_latency = prb_out_cycle[28] - prb_in_cycle[31];
+  $display("partition 3: first packet %0d cycles after the window's last beat behind a closed gate, %0d after 23 quiet cycles",
+           closed_latency, open_latency);
+  if (open_latency >= closed_latency) begin
+    fail($sformatf("partition 3: window at PRB 28 left %0d cycles after its last beat following 23 quiet cycles, no sooner than the one at PRB 24 behind a closed gate (%0d)",
+                   open_latency, closed_latency));
+  end
 endtask
 
 task automatic test_reset_clk();
@@ -339,6 +379,40 @@ task automatic test_regs();
   start_srs();
   expect_reg(ADDR_SRS_STATUS, '1, 32'h0001_0000, "SRS count after START");
   expect_reg(ADDR_ID, '1, ID_VALUE, "ID");
+
+  refresh_phases();
+endtask
+
+// Group 0 at each phase of the op slot
+// The unit's slot counter stops with its clock gate, and each REFRESH_MAX write
+// opens the gate for two cycles, so one to eight writes after START move group 0
+// through every even phase of the slot. The counts then lie on both sides of
+// 2,048, and some of them set bits [7:6], which no other run reaches.
+task automatic refresh_phases();
+  logic [31:0] status;
+  logic [31:0] last;
+  logic [31:0] most;
+  int lowest;
+  int highest;
+
+  lowest = REFRESH_LIMIT;
+  highest = 0;
+  for (int writes = 1; writes <= 8; writes++) begin
+    start_srs();
+    repeat (writes) write_reg(ADDR_REFRESH_MAX, 32'h0);
+    send_srs(SET_TYPICAL, 0, 64);
+    wait_srs_done(2000);
+    wait_groups(1, 2 * REFRESH_LIMIT, status);
+    read_reg(ADDR_REFRESH_LAST, last);
+    read_reg(ADDR_REFRESH_MAX, most);
+    expect_reg(ADDR_GS_STATUS, '1, 32'h1, $sformatf("GS_STATUS after group 0 alone, phase pass %0d", writes));
+    if (last == 0 || last > REFRESH_LIMIT || most != last) begin
+      fail($sformatf("REFRESH_MAX %0d after group 0 alone, whose count is %0d, phase pass %0d", most, last, writes));
+    end
+    if (int'(last) < lowest) lowest = int'(last);
+    if (int'(last) > highest) highest = int'(last);
+  end
+  $display("group 0 alone took %0d to %0d cycles over the slot phases", lowest, highest);
 endtask
 
 task automatic test_egress_hold();
@@ -491,6 +565,7 @@ task automatic restart_sweep(input int passes);
 
   for (int pause = 0; pause < passes; pause++) begin
     start_srs();
+    expect_reg(ADDR_GS_STATUS, 32'h0000_003F, 32'h0, $sformatf("group count after START, pass %0d", pause));
     srs_pause_beat = 64;
     srs_pause_length = pause;
     send_srs(SET_TYPICAL, 0, 128);
