@@ -18,6 +18,11 @@ repair_timing_helper -setup
 # routed extraction on these links (run 25), so hold is repaired here.
 source [file join [file dirname [info script]] hold_repair.tcl]
 repair_hold_inputs $::env(HOLD_SLACK_MARGIN) $::env(HOLD_MACRO_MARGIN) hold_grt
+
+# A delay cell in front of an SRAM input sits near the old driver and drives
+# the long wire to the macro: two HB1xp67 in run 25 reached 0.329 ns of slew
+# at SS against 0.32. Design rules are repaired once more behind them.
+repair_design_helper
 detailed_placement
 global_route -end_incremental
 
