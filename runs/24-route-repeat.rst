@@ -17,15 +17,15 @@ shared with other runs, and the two processes took different times.
 Results
 -------
 
-====================================  ===========  ===========  ===========================
-Figure                                Copy A       Copy B       Run 13 (signed off)
-====================================  ===========  ===========  ===========================
-Violations, first pass                7,650        7,650        7,650 (run 22's rebuild: 7,501)
-Violations, second pass               838          838          838
+====================================  ===============  ===============  =================================
+Figure                                Copy A           Copy B           Run 13 (signed off)
+====================================  ===============  ===============  =================================
+Violations, first pass                7,650            7,650            7,650 (run 22's rebuild: 7,501)
+Violations, second pass               838              838              838
 ``5_2_route.odb`` SHA-256             ``d08589ca...``  ``d08589ca...``  n/a
-DEF text of ``5_2_route.odb``         identical    identical    n/a
-Wall time (two passes)                1:07:05      1:06:38      n/a
-====================================  ===========  ===========  ===========================
+DEF text of ``5_2_route.odb``         identical        identical        n/a
+Wall time (two passes)                1:07:05          1:06:38          n/a
+====================================  ===============  ===============  =================================
 
 From both logs::
 

@@ -260,6 +260,26 @@ is the detailed router's count. Records with the tool's lines are beside this ta
      - 7,650 and 838 in both, as in run 13; the two databases are byte-identical
      - 29,519
      - :doc:`24-route-repeat` (run 13's database, settings of 1a974e8)
+   * - 25
+     - part
+     - routed, signed off but for slew on two hold cells
+     - +33.8 (flow, without ``scan_en``)
+     - 0
+     - +3.6 ps (flow, FF)
+     - 0
+     - 0
+     - 29,323
+     - :doc:`25-part-hold` (fe9848f)
+   * - 26
+     - top
+     - global route, trial of the RTL of 401d3bb
+     - +70.3 (placed); -53.1 (global route, ``func``, placement parasitics)
+     - n/a
+     - -45.3 ps (same estimate, SS)
+     - 0
+     - not run
+     - 46,474
+     - :doc:`26-top-trial` (401d3bb, run 13's partition views)
 
 Runs 02 and 05 are the flow of the landing that added this table; the
 partition is the same in both, since the Booth setting applies to the top

@@ -4,21 +4,21 @@ bfc_part,bench_idle_start_ns,169032
 bfc_part,bench_load_end_ns,210894
 bfc_part,bench_load_start_ns,183594
 bfc_part,bench_ready_low_max,595
-bfc_part,bench_refresh_cycles,2002
+bfc_part,bench_refresh_cycles,2065
 bfc_part,bench_source_backlog_max,398
 bfc_part,bench_symbol_cycles,27648
-bfc_part,cell_area_um2,4256.06
+bfc_part,cell_area_um2,4126.72
 bfc_part,core_area_um2,17983.1
 bfc_part,die_area_um2,18602.7
 bfc_part,excepted_endpoints,0
 bfc_part,exceptions,2
-bfc_part,hold_slack_ns,0.014866
+bfc_part,hold_slack_ns,0.012469
 bfc_part,period_ns,0.909
-bfc_part,power_mw,34.6818
-bfc_part,setup_slack_ns,0.02778
+bfc_part,power_mw,34.6758
+bfc_part,setup_slack_ns,0.033815
 bfc_part,synth_cells,24983
 bfc_part,timed_endpoints,17582
-bfc_part,wire_length_um,148360
+bfc_part,wire_length_um,151050
 bfc_top,bench_idle_end_ns,179952
 bfc_top,bench_idle_start_ns,169032
 bfc_top,bench_load_end_ns,210894
