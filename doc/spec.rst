@@ -683,7 +683,18 @@ Run                         Case
                             must appear and ``busy`` must fall
 ``test=strobe_cases``       a swap that meets a late, an early and a doubled slot strobe
 ``test=srs_overlap``        a new SRS set while the previous one is still processed
+``test=srs_restart``        ``START`` in the middle of a set, swept across the first group's load,
+                            then sets that arrive with pauses
+``test=muted_symbol0``      a muted symbol 0 with a weight set waiting, and a late strobe
+``test=start_while_gated``  ``START`` and a ``REFRESH_MAX`` write while the Gram-Schmidt unit
+                            waits, gated, for the next group's estimates
 ==========================  ======================================================================
+
+The register run also covers an acknowledged write whose requester changes
+its inputs before ``rst_n`` (DR-13). The testbench's own document
+(:doc:`verification`) gives every case of each run. The ECO revision adds two
+runs of its own, ``test=eco_muted`` and ``test=eco_reset``, in
+``eco/tb.patch``.
 
 The workload run prints these figures:
 
