@@ -30,9 +30,12 @@ proc repair_hold_inputs { margin macro_margin prefix } {
     }
   }
 
+  # Each pass reads every slack before it edits anything, since a slack read
+  # after an edit makes the timer catch up first, which took most of an hour
+  # at the top (run 27).
   set inserted 0
   for { set pass 1 } { $pass <= 4 } { incr pass } {
-    set short 0
+    set short {}
     set left 0
     foreach entry $pins {
       lassign $entry pin pin_margin
@@ -40,7 +43,6 @@ proc repair_hold_inputs { margin macro_margin prefix } {
       if { $hold eq "INF" || $hold >= $pin_margin } {
         continue
       }
-      incr short
       foreach {master delay} $cells {
         if { $delay >= $pin_margin - $hold } {
           break
@@ -48,18 +50,21 @@ proc repair_hold_inputs { margin macro_margin prefix } {
       }
       set setup [get_property $pin slack_max]
       if { $setup ne "INF" && $setup < 3.0 * $delay + 30.0 } {
-        utl::warn FLW 930 [format "Hold at %s: %.1f ps, setup %.1f ps, no room for %s." \
+        utl::warn FLW 965 [format "Hold at %s: %.1f ps, setup %.1f ps, no room for %s." \
           [get_full_name $pin] $hold $setup $master]
         incr left
         continue
       }
-      set net [get_nets -of_objects $pin]
-      insert_buffer -buffer_cell $master -net [get_full_name $net] -load_pins $pin \
+      lappend short [list $pin $master]
+    }
+    foreach entry $short {
+      lassign $entry pin master
+      insert_buffer -buffer_cell $master -load_pins $pin \
         -buffer_name ${prefix}_$inserted -net_name ${prefix}_${inserted}_net
       incr inserted
     }
-    utl::info FLW 931 "Hold pass $pass: $short pins under their margin, $left left without setup room."
-    if { $short == $left } {
+    utl::info FLW 966 "Hold pass $pass: [expr { [llength $short] + $left }] pins under their margin, $left left without setup room."
+    if { [llength $short] == 0 } {
       break
     }
     detailed_placement
@@ -67,5 +72,5 @@ proc repair_hold_inputs { margin macro_margin prefix } {
     global_route -start_incremental
     estimate_parasitics -global_routing
   }
-  utl::info FLW 932 "Hold at global route: $inserted delay cells."
+  utl::info FLW 967 "Hold at global route: $inserted delay cells."
 }
