@@ -94,25 +94,39 @@ top-route: top-grt
 	  --text "$(DONT_USE_BASE)" "$(TOP_ROUTE_PASSES)" --out $(TOP_RESULTS)/5_route.odb -- \
 	  $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) DONT_USE_CELLS="$(DONT_USE_BASE)" $(TOP_ROUTE_PASSES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Post-route ECO (eco_top.tcl), in place of the stock density fill, which
-# does nothing on this platform: 5_route.odb in, 6_1_fill.odb out. It times
-# the typical corner too, since run 15 missed hold at TT by 27.6 ps.
+# Post-route ECO (eco_top.sh), in place of the stock density fill, which
+# does nothing on this platform: 5_route.odb in, 6_1_fill.odb out. Each
+# round extracts, edits and routes in sessions of their own, and routes only
+# the nets it touched. It times the typical corner too, since run 15 missed
+# hold at TT by 27.6 ps. Two rounds, since the first round's new nets and
+# clock moves are timed before they are routed (run 17: a moved clock buffer
+# clocked u_clk_ctrl/stretch_q[3] 100 ps earlier at FF, and three flops
+# behind it missed hold).
+TOP_ECO_ROUNDS ?= 2
 TOP_TYP_LIBS = $(TYP_LIBS) $(NLDM)/fakeram7_64x256.lib $(WORK)/results/asap7/bfc_part/base/bfc_part_typ.lib
+TOP_TIMING_ORFS = $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) DONT_USE_CELLS="$(DONT_USE_BASE)" CORNERS="slow typ fast" \
+  TYP_LIB_FILES="$(TOP_TYP_LIBS)"
 top-eco: top-route
 	@$(call STAMP,top) $(STAMPS)/top-eco.stamp --in $(STAMPS)/top-route.stamp $(TOP_SETTINGS) $(TOP_SDC) \
-	  flow/scripts/eco_top.tcl $(TOP_PART_VIEWS) $(WORK)/results/asap7/bfc_part/base/bfc_part_typ.lib \
-	  --text "$(DONT_USE_BASE)" --out $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc -- \
-	  bash -c '$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) DONT_USE_CELLS="$(DONT_USE_BASE)" CORNERS="slow typ fast" TYP_LIB_FILES="$(TOP_TYP_LIBS)" \
-	    $(TOP_ROUTE_PASSES) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_top.tcl RUN_LOG_NAME_STEM=5_4_eco run && $(TOP_ORFS) do-6_1_fill.sdc'
+	  flow/scripts/eco_top.sh flow/scripts/extract_top.tcl flow/scripts/eco_top.tcl flow/scripts/eco_route_top.tcl \
+	  $(TOP_PART_VIEWS) $(WORK)/results/asap7/bfc_part/base/bfc_part_typ.lib \
+	  --text "$(DONT_USE_BASE)" "$(TOP_ECO_ROUNDS)" --out $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc -- \
+	  bash -c 'flow/scripts/eco_top.sh $(TOP_ECO_ROUNDS) $(TOP_RESULTS) -- $(TOP_TIMING_ORFS) $(TOP_ROUTE_PASSES) && \
+	    $(TOP_ORFS) do-6_1_fill.sdc'
 
-# The GDS merges the partition's own, so that is an input here. The final
-# report first swaps a few cells' threshold flavor (final_top.tcl), which
-# leaves the routing as it is.
+# The GDS merges the partition's own, so that is an input here. Before the
+# final database is written, final_top.tcl swaps cells between threshold
+# flavors where timing asks for it, which leaves the routing as it is. It
+# times the SPEF that the first session extracts from 6_1_fill.odb.
 TOP_FINAL_HOOK := PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/final_top.tcl
 top-final: top-eco
-	@$(call STAMP,top) $(STAMPS)/top-final.stamp --in $(STAMPS)/top-eco.stamp $(TOP_SETTINGS) $(TOP_PART_GDS) \
-	  flow/scripts/final_top.tcl --text "$(DONT_USE_BASE)" --out $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds -- \
-	  $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) DONT_USE_CELLS="$(DONT_USE_BASE)" $(TOP_FINAL_HOOK) do-6_final.sdc do-6_report do-gds
+	@$(call STAMP,top) $(STAMPS)/top-final.stamp --in $(STAMPS)/top-eco.stamp $(TOP_SETTINGS) $(TOP_SDC) $(TOP_PART_GDS) \
+	  $(TOP_PART_VIEWS) $(WORK)/results/asap7/bfc_part/base/bfc_part_typ.lib flow/scripts/extract_top.tcl \
+	  flow/scripts/final_top.tcl flow/scripts/clock_report_top.tcl --text "$(DONT_USE_BASE)" \
+	  --out $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds -- \
+	  bash -c '$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) TOP_EXTRACT_ODB=6_1_fill.odb TOP_EXTRACT_SPEF=6_1_fill.spef \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_top.tcl RUN_LOG_NAME_STEM=6_0_extract run && \
+	    $(TOP_TIMING_ORFS) $(TOP_FINAL_HOOK) do-6_final.sdc do-6_report do-gds'
 
 top-final-report: top-final
 	@$(call STAMP,top) $(STAMPS)/top-final-report.stamp --in $(STAMPS)/top-final.stamp flow/scripts/report_final.tcl \

@@ -1,22 +1,8 @@
-# Top ECO on the routed database, before the final views
-#
-# Run 15 reached sign-off routed clean but with four kinds of miss left,
-# each on a few pins: hold on short paths whose endpoint had no setup room
-# (srs_ready, port_valid, Gram-Schmidt SRAM write data), slew on the long
-# weight nets to the four partitions, one late port register's clock slew
-# through a clock buffer 118 um away, and setup on three clock-gate enables.
-# Each round here extracts the routed layout with sign-off's rules and cut
-# resistances, times it in flow mode (scan_en and test_mode free, so shift
-# paths count too) at the slow, typical and fast corners, edits only what
-# misses, legalizes the new and changed cells alone, brings the global
-# route of their nets up to date, and routes the top again in detail. A
-# round that finds nothing to do ends the stage.
-#
-# Reads 5_route.odb, writes 6_1_fill.odb, in place of the stock density fill,
-# which does nothing on this platform.
+# Top ECO, one round: timing and edits on the routed database (eco_top.sh)
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design $::env(TOP_ECO_ODB) 5_route.sdc
+set eco_round $::env(TOP_ECO_ROUND)
 
 # The platform bars the HB delay cells (its DONT_USE takes every *xp* cell).
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
@@ -42,32 +28,17 @@ set eco_hold_setup_floor 25.0
 set eco_hold_steps 8
 # Slew: the cell libraries' limit is 320 ps; a pin over 90% of it is repaired.
 set eco_slew_limit 288.0
-# Each round routes the whole top again (about an hour). The first round's
-# own new nets are timed before they are routed, and its clock moves change
-# the timing of registers beside them (run 17: the moved buffer of
-# u_clk_ctrl/stretch_q[3] clocked it 100 ps earlier at FF, and the three
-# stretcher flops it feeds missed hold by up to 5.3 ps), so a second round
-# judges the first on a fresh extraction.
-set eco_rounds [expr { [info exists ::env(TOP_ECO_ROUNDS)] ? $::env(TOP_ECO_ROUNDS) : 2 }]
 
-# Cut resistances (ohms a cut), as sign-off's extraction sets them before
-# it extracts; the database's own values are put back before it is written.
-set eco_cuts {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
-set eco_spef $::env(RESULTS_DIR)/5_4_eco.spef
-define_process_corner -ext_model_index 0 X
+set eco_spef $::env(RESULTS_DIR)/$::env(TOP_ECO_SPEF)
+if { ![file exists $eco_spef] } {
+  utl::error FLW 983 "ECO: there is no $eco_spef to time $::env(TOP_ECO_ODB) with."
+}
 
+# Flow mode (scan_en and test_mode free, so shift paths count too) at the
+# slow, typical and fast corners. The parasitics come from extract_top.tcl,
+# since extraction here would drop the router's patches from the wires that
+# the round keeps (run 16).
 proc eco_time {} {
-  set saved {}
-  dict for {layer ohms} $::eco_cuts {
-    set cut [$::tech findLayer $layer]
-    dict set saved $layer [$cut getResistance]
-    $cut setResistance $ohms
-  }
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::eco_spef
-  dict for {layer ohms} $saved {
-    [$::tech findLayer $layer] setResistance $ohms
-  }
   set ::clock_tree_built 1
   source $::env(TOP_SDC_FILE)
   sta::set_analysis_type_cmd on_chip_variation
@@ -229,23 +200,42 @@ proc eco_setup {} {
   }
   set before [dict create]
   foreach inst [$::block getInsts] {
-    dict set before $inst [[$inst getMaster] getName]
+    dict set before $inst [eco_connections $inst]
   }
   repair_timing -setup -setup_margin $::eco_setup_margin -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal
   set resized 0
+  set swapped 0
   set added 0
   foreach inst [$::block getInsts] {
     if { ![dict exists $before $inst] } {
       eco_touch $inst
       incr added
-    } elseif { [[$inst getMaster] getName] ne [dict get $before $inst] } {
+      continue
+    }
+    lassign [dict get $before $inst] master nets
+    lassign [eco_connections $inst] master_after nets_after
+    if { $master_after ne $master } {
       eco_touch $inst
       incr resized
+    } elseif { $nets_after ne $nets } {
+      eco_touch $inst
+      incr swapped
     }
   }
-  utl::info FLW 972 "Setup: $resized cells resized, $added buffers added."
-  return [expr { $resized + $added }]
+  utl::info FLW 972 "Setup: $resized cells resized, $swapped with pins swapped, $added buffers added."
+  return [expr { $resized + $swapped + $added }]
+}
+
+# A cell's master and the nets on its pins. Other wires stay in place,
+# so a pin swap, which keeps the master, must be found too.
+proc eco_connections { inst } {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr { $net == "NULL" ? "" : [$net getId] }]
+  }
+  return [list [[$inst getMaster] getName] $nets]
 }
 
 # 3. Slew: a driver over the limit takes the next size up of its own kind
@@ -404,8 +394,10 @@ proc eco_hold {} {
   return $cells
 }
 
-# Legalize the new and changed cells alone, then route their nets again.
-proc eco_route {} {
+# Legalize the new and changed cells alone, then take the wires off every
+# net whose pins changed or moved, and bring their global routes up to date.
+# The other wires stay for the detailed router to route around.
+proc eco_unroute {} {
   set locked {}
   foreach inst [$::block getInsts] {
     if { ![dict exists $::eco_touched $inst] && [$inst getPlacementStatus] eq "PLACED" } {
@@ -436,26 +428,14 @@ proc eco_route {} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  utl::info FLW 978 "[dict size $::eco_touched] cells moved or changed, on [dict size $nets] nets."
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-  # The detailed router takes the guides of every net and routes them all
-  # again: with the other nets' wires left in place, its first pass in run
-  # 16's first try had 720,151 violations at 40% (the original route: 3,847)
-  # and was stopped. So every signal wire goes, once global route has
-  # brought the guides of the changed nets up to date.
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$::eco_round.rpt
+  set open 0
   foreach net [$::block getNets] {
-    if { [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
+    if { [$net getSigType] ni {POWER GROUND} && [$net getWire] == "NULL" && [$net getITermCount] + [$net getBTermCount] > 1 } {
+      incr open
     }
   }
-  set arguments {}
-  foreach {variable flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer
-                           DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
-    if { [info exists ::env($variable)] && $::env($variable) ne "" } {
-      lappend arguments $flag $::env($variable)
-    }
-  }
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 {*}$arguments
+  utl::info FLW 978 "[dict size $::eco_touched] cells moved or changed, on [dict size $nets] nets; $open nets are left without wires."
 }
 
 # Timing between the steps. This also brings the timer up to date after the
@@ -466,59 +446,42 @@ proc eco_note { label } {
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
-set eco_round 0
 eco_time
-eco_summary start
-while { $eco_round < $eco_rounds } {
-  set eco_touched {}
-  set eco_touched_nets {}
-  remove_fillers
-  global_route -start_incremental
-  set edits 0
-  if { $eco_round == 0 } {
-    incr edits [eco_port_clocks]
-    incr edits [eco_reclock]
-  }
-  incr edits [eco_setup]
-  eco_note "after setup"
-  incr edits [eco_slew]
-  eco_note "after slew"
-  incr edits [eco_hold]
-  eco_note "after hold"
-  if { [info exists ::env(TOP_ECO_DRY)] } {
-    eco_summary "dry round, new nets unextracted"
-    set vertex [sta::worst_slack_vertex max]
-    catch { puts "worst vertex [get_full_name [$vertex pin]]" }
-    catch { report_checks -through [$vertex pin] -path_delay max -digits 1 -fields {slew cap} }
-    report_worst_slack -max -digits 1
-    report_check_types -max_delay -violators -format end -max_count 5
-    report_check_types -clock_gating_setup -violators -max_count 5
-    report_checks -path_delay max -fields {slew cap fanout} -digits 1 -group_path_count 3
-    report_checks -path_delay min -fields {slew cap fanout} -digits 1
-    exit
-  }
-  if { $edits == 0 } {
-    global_route -end_incremental
-    filler_placement $::env(FILL_CELLS)
-    break
-  }
-  eco_route
-  filler_placement $::env(FILL_CELLS)
-  incr eco_round
-  # The database is written before it is extracted again: extract_parasitics
-  # drops the router's patches, and run 16 was written after it, with 11,427
-  # M2 minimum area violations and 17 shapes missing from its GDS at sign-off.
-  check_placement
-  if { ![design_is_routed] } {
-    error "ECO left unrouted nets."
-  }
-  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  eco_time
-  eco_summary "round $eco_round"
+eco_summary "round $eco_round, start"
+set eco_touched {}
+set eco_touched_nets {}
+remove_fillers
+global_route -start_incremental
+set edits 0
+if { $eco_round == 1 } {
+  incr edits [eco_port_clocks]
+  incr edits [eco_reclock]
 }
-# With nothing changed, the routed database goes on as it came, since the
-# extraction at the start has dropped the patches of the one in memory.
-if { $eco_round == 0 } {
-  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
+incr edits [eco_setup]
+eco_note "after setup"
+incr edits [eco_slew]
+eco_note "after slew"
+incr edits [eco_hold]
+eco_note "after hold"
+if { [info exists ::env(TOP_ECO_DRY)] } {
+  eco_summary "dry round, new nets unextracted"
+  set vertex [sta::worst_slack_vertex max]
+  catch { puts "worst vertex [get_full_name [$vertex pin]]" }
+  catch { report_checks -through [$vertex pin] -path_delay max -digits 1 -fields {slew cap} }
+  report_worst_slack -max -digits 1
+  report_check_types -max_delay -violators -format end -max_count 5
+  report_check_types -clock_gating_setup -violators -max_count 5
+  report_checks -path_delay max -fields {slew cap fanout} -digits 1 -group_path_count 3
+  report_checks -path_delay min -fields {slew cap fanout} -digits 1
+  exit
 }
-file delete $eco_spef
+
+# A round with nothing to do writes nothing, and the database that came in
+# is the stage's result. Otherwise eco_route_top.tcl routes the nets that
+# have lost their wires.
+if { $edits == 0 } {
+  utl::info FLW 984 "ECO round $eco_round: nothing to do."
+  exit
+}
+eco_unroute
+write_db $::env(RESULTS_DIR)/$::env(TOP_ECO_EDIT)

@@ -1,67 +1,481 @@
-# Threshold swaps on the routed top, before the final database is written
-#
-# Sourced by the stock final report (PRE_FINAL_REPORT_TCL) on 6_1_fill.odb.
-# Each entry swaps one cell for the same cell in another threshold flavor.
-# The flavors of one cell share their footprint and pin shapes, so the
-# routing stands as it is; only the final database, netlist and GDS change.
-# Every ECO round reroutes the whole top and moves each path's wires by a few
-# ps, so the last fixes are made here, where nothing is routed again.
-#
-# The entries come from run 18 (the ECO stage at a2ca806), timed with
-# sign-off's own timing scripts and parasitics on its routed top, with the
-# swaps made by replace_cell:
-#
-# - Gram-Schmidt gate clones 10, 13 and 14 missed setup at their enables by
-#   7.6 to 8.3 ps at SS, from u_gs_unit/load_group_q[1] through eleven
-#   levels of gates, already SLVT. The gates are RVT, whose enable setup time
-#   in the slow Liberty is 57 ps at small slews, against 34 ps in SLVT:
-#   swapped, the enables had 20.5 to 22.5 ps. A faster gate also clocks its
-#   whole branch earlier, which alone took hold at SS from 26.4 to 7.7 ps and
-#   left u_gs_unit/u_pack/_6383_/ENA at -1.8 ps; the two LVT buffers behind
-#   each gate go to RVT to give that back (worst setup +3.7 ps at SS, hold
-#   17.6 ps at SS, 14.0 at TT, 7.1 at FF, as before the swaps).
-# - The leaf clknet_leaf_51_clk_regs took u_gs_unit/local_rst_n in the ECO's
-#   first round, and with it the port register u_srs_store/port_valid went to
-#   45.74 ps after the mean clock arrival at SS, against sign-off's 45.45.
-#   Its LVT buffer goes to SLVT: 9.3 ps earlier at SS.
-#
-# A name missing from the database, or a cell not of the expected master,
-# stops the step: the list is for this route only.
+# Threshold swaps on the routed top, found by timing (PRE_FINAL_REPORT_TCL)
 
-set final_swaps {
-  u_gs_unit_u_core_gate_u_icg_clone_10 ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_SL
-  u_gs_unit_u_core_gate_u_icg_clone_13 ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_SL
-  u_gs_unit_u_core_gate_u_icg_clone_14 ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_SL
-  delaybuf_22_clk BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_R
-  clkbuf_0_u_gs_unit_u_core_gate_u_icg_clone_10_gclk BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_R
-  delaybuf_0_clk BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_R
-  clkbuf_0_u_gs_unit_u_core_gate_u_icg_clone_13_gclk BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_R
-  delaybuf_58_clk BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_R
-  clkbuf_0_u_gs_unit_u_core_gate_u_icg_clone_14_gclk BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_R
-  clkbuf_leaf_51_clk_regs BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_SL
+# Margins, in ps. Sign-off extracts and times this same database with the
+# same rules, and on run 18's database it read what this step reads, to
+# 0.01 ps. So the margins only keep a swap from ending on the limit, and run
+# 19's signed-off top (setup +3.7 ps, hold +7.1 ps) passes unchanged.
+set ::final_setup_margin 2.0
+set ::final_hold_margin 5.0
+# Sign-off allows port registers 5% of the 909 ps period from the mean, and
+# 60 ps of slew at flop and latch clock pins at TT. A slower flavor slows its
+# output edge, so a swap may not take a clock pin over 55 ps at TT or a data
+# pin over the ECO's 288 ps, unless the pin was over that already.
+set ::final_port_limit 45.0
+set ::final_clock_slew_limit 55.0
+set ::final_data_slew_limit 288.0
+set ::final_min_gain 0.1
+set ::final_max_swaps 40
+
+set ::final_block [ord::get_db_block]
+set ::final_db [ord::get_db]
+set ::final_speeds {R 0 L 1 SL 2}
+
+# The SPEF comes from extract_top.tcl, run by top-final in a session of its
+# own: an extraction here would drop the router's patches before the final
+# database is written (run 16).
+set spef $::env(RESULTS_DIR)/6_1_fill.spef
+if { ![file exists $spef] } {
+  utl::error FLW 990 "Threshold swaps: there is no $spef to time 6_1_fill.odb with."
+}
+set ::clock_tree_built 1
+source $::env(TOP_SDC_FILE)
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_gated_clk_checks_enabled 1
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
 }
 
-set final_block [ord::get_db_block]
-set final_db [ord::get_db]
-foreach {name from to} $final_swaps {
-  set inst [$final_block findInst $name]
-  if { $inst == "NULL" } {
-    utl::error FLW 990 "Threshold swap: $name is not in this database."
+# scan_en and test_mode are held constant in both sign-off modes. Their
+# paths stay out of the search, and are timed again after it.
+set test_ports [get_ports {scan_en test_mode}]
+set_false_path -from $test_ports
+
+source [file join [file dirname [info script]] clock_report_top.tcl]
+set ::final_port_registers [top_port_registers]
+set ::final_clock_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+  if { ![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] } {
+    lappend ::final_clock_pins $pin
   }
+}
+if { "typ" ni $::env(CORNERS) } {
+  utl::error FLW 991 "Threshold swaps: the typical corner is not loaded (CORNERS is $::env(CORNERS))."
+}
+set ::final_typical [sta::find_scene typ]
+
+# Worst setup and hold (ps) and, where clock cells change, the port
+# register furthest from the mean and the worst clock pin slew at TT
+proc final_state { {clocked 1} } {
+  set state [dict create setup [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    hold [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  if { $clocked } {
+    dict set state port [final_port_offset]
+    dict set state clock_slew [final_clock_slew]
+  }
+  return $state
+}
+
+proc final_clock_slew {} {
+  set worst 0.0
+  foreach pin $::final_clock_pins {
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set worst [expr { max($worst, [$vertex slew_scenes_string $edge $::final_typical max false 3]) }]
+      }
+    }
+  }
+  return $worst
+}
+
+# Worst slew at the pins that the cells of a move drive (ps)
+proc final_output_slew { move } {
+  set worst 0.0
+  foreach pair $move {
+    foreach iterm [[lindex $pair 0] getITerms] {
+      if { ![$iterm isOutputSignal] || [$iterm getNet] == "NULL" } {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set pin [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]]
+        set slew [get_property $pin slew_max]
+        if { $slew ne "" } {
+          set worst [expr { max($worst, $slew) }]
+        }
+      }
+    }
+  }
+  return $worst
+}
+
+# Largest offset from the mean clock arrival over the port registers and
+# corners (ps), with the register
+proc final_port_offset {} {
+  lassign [::clock_arrival::measure clk] name registers means
+  set worst 0.0
+  set worst_name ""
+  dict for {name inst} $::final_port_registers {
+    set pin [top_clock_pin $inst]
+    if { $pin eq "" } {
+      continue
+    }
+    dict for {corner time} [top_arrival $pin] {
+      set offset [expr { abs($time - [dict get $means $corner]) * 1e12 }]
+      if { $offset > $worst } {
+        set worst $offset
+        set worst_name $name
+      }
+    }
+  }
+  return [list $worst $worst_name]
+}
+
+proc final_register_offset { name } {
+  lassign [::clock_arrival::measure clk] - registers means
+  set worst 0.0
+  dict for {corner time} [top_arrival [top_clock_pin [dict get $::final_port_registers $name]]] {
+    set worst [expr { max($worst, abs($time - [dict get $means $corner]) * 1e12) }]
+  }
+  return $worst
+}
+
+# Other flavors of a cell with the same footprint, as {master speed} pairs
+proc final_flavors { inst } {
   set master [$inst getMaster]
-  if { [$master getName] ne $from } {
-    utl::error FLW 991 "Threshold swap: $name is [$master getName], not $from."
+  if { ![regexp {^(.+)_ASAP7_75t_(SL|L|R)$} [$master getName] -> base own] } {
+    return {}
   }
-  set target [$final_db findMaster $to]
-  if { $target == "NULL" } {
-    utl::error FLW 992 "Threshold swap: no master $to."
+  set flavors {}
+  dict for {vt speed} $::final_speeds {
+    set name ${base}_ASAP7_75t_$vt
+    set other [$::final_db findMaster $name]
+    if { $vt eq $own || $other == "NULL" || [llength [get_lib_cells -quiet */$name]] == 0 } {
+      continue
+    }
+    if { [$other getWidth] != [$master getWidth] || [$other getHeight] != [$master getHeight] } {
+      continue
+    }
+    lappend flavors [list $name $speed]
   }
-  if { [$target getWidth] != [$master getWidth] || [$target getHeight] != [$master getHeight] } {
-    utl::error FLW 993 "Threshold swap: $to and $from differ in size."
-  }
-  replace_cell [get_cells $name] [lindex [get_lib_cells */$to] 0]
-  if { [[$inst getMaster] getName] ne $to } {
-    utl::error FLW 994 "Threshold swap: $name did not take $to."
-  }
-  utl::info FLW 995 "Threshold swap: $name $from -> $to."
+  return $flavors
 }
+
+proc final_speed { inst } {
+  if { ![regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> vt] } {
+    return -1
+  }
+  return [dict get $::final_speeds $vt]
+}
+
+proc final_is_clock_cell { inst } {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Cells of the clock tree above a clock pin, nearest first. A clock gate is
+# followed through its clock input, anything else through its only input.
+proc final_clock_path { iterm } {
+  set cells {}
+  for { set level 0 } { $level < 40 } { incr level } {
+    set net [$iterm getNet]
+    if { $net == "NULL" } {
+      break
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    if { [[$inst getMaster] isBlock] } {
+      break
+    }
+    lappend cells $inst
+    set next {}
+    foreach input [$inst getITerms] {
+      if { [$input isInputSignal] && [$input getNet] != "NULL" } {
+        if { [[$input getMTerm] getName] eq "CLK" } {
+          set next $input
+          break
+        }
+        lappend next $input
+      }
+    }
+    if { [llength $next] != 1 } {
+      break
+    }
+    set iterm $next
+  }
+  return $cells
+}
+
+proc final_clock_iterm { inst } {
+  set pin [top_clock_pin [sta::find_instance [$inst getName]]]
+  if { $pin eq "" } {
+    return ""
+  }
+  return [sta::sta_to_db_pin $pin]
+}
+
+# Clock cells on one side of a path only
+proc final_branch_cells { launch capture } {
+  set launch_path [expr { $launch eq "" ? {} : [final_clock_path $launch] }]
+  set capture_path [expr { $capture eq "" ? {} : [final_clock_path $capture] }]
+  set cells {}
+  foreach inst [concat $launch_path $capture_path] {
+    if { ($inst in $launch_path) != ($inst in $capture_path) } {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+# Moves, each a list of {instance master} pairs: the cells of the worst
+# path to the target, and the clock cells on its launch or capture side
+# alone, each in every other flavor. Data cells go only the way that can
+# help (faster for setup, slower for hold). A clock cell made faster is
+# also tried with the buffers it drives one step slower, which keeps its
+# branch's arrival while its own arcs get faster (run 19: Gram-Schmidt gate
+# clones to SLVT, the two LVT buffers behind each to RVT).
+proc final_moves { kind target } {
+  set data {}
+  set clock {}
+  if { $kind eq "port" } {
+    set clock [final_clock_path [final_clock_iterm [sta::sta_to_db_inst [sta::find_instance $target]]]]
+  } else {
+    set side [expr { $kind eq "setup" ? "max" : "min" }]
+    set path [lindex [find_timing_paths -to $target -path_delay $side] 0]
+    set start [sta::sta_to_db_pin [get_property $path startpoint]]
+    set end [sta::sta_to_db_pin $target]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin is_port] } {
+        continue
+      }
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if { ![[$inst getMaster] isBlock] && $inst ni $data } {
+        lappend data $inst
+      }
+    }
+    set launch [expr { $start eq "NULL" ? "" : [final_clock_iterm [$start getInst]] }]
+    set capture [expr { $end eq "NULL" ? "" : [final_clock_iterm [$end getInst]] }]
+    # A clock gate's enable is captured at its own clock pin.
+    if { $end ne "NULL" && [string match ICG* [[[$end getInst] getMaster] getName]] } {
+      set capture [[$end getInst] findITerm CLK]
+    }
+    set clock [final_branch_cells $launch $capture]
+  }
+
+  set moves {}
+  foreach inst $data {
+    if { [final_is_clock_cell $inst] } {
+      if { $inst ni $clock } {
+        lappend clock $inst
+      }
+      continue
+    }
+    set speed [final_speed $inst]
+    foreach flavor [final_flavors $inst] {
+      lassign $flavor master other
+      if { ($kind eq "setup" && $other > $speed) || ($kind eq "hold" && $other < $speed) } {
+        lappend moves [list [list $inst $master]]
+      }
+    }
+  }
+  foreach inst $clock {
+    set speed [final_speed $inst]
+    foreach flavor [final_flavors $inst] {
+      lassign $flavor master other
+      lappend moves [list [list $inst $master]]
+      if { $other <= $speed } {
+        continue
+      }
+      set behind {}
+      set output [lindex [lmap iterm [$inst getITerms] { expr { [$iterm isOutputSignal] ? $iterm : [continue] } }] 0]
+      if { $output eq "" || [$output getNet] == "NULL" } {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        set cell [$load getInst]
+        if { [$load isInputSignal] && [final_is_clock_cell $cell] && ![string match ICG* [[$cell getMaster] getName]] } {
+          set slower {}
+          foreach candidate [final_flavors $cell] {
+            if { [lindex $candidate 1] == [final_speed $cell] - 1 } {
+              set slower [lindex $candidate 0]
+            }
+          }
+          if { $slower eq "" } {
+            set behind {}
+            break
+          }
+          lappend behind [list $cell $slower]
+        }
+      }
+      if { [llength $behind] > 0 && [llength $behind] <= 4 } {
+        lappend moves [concat [list [list $inst $master]] $behind]
+      }
+    }
+  }
+  return $moves
+}
+
+proc final_swap { pairs } {
+  set undo {}
+  foreach pair $pairs {
+    lassign $pair inst master
+    set from [[$inst getMaster] getName]
+    if { ![replace_cell [sta::find_instance [$inst getName]] [lindex [get_lib_cells */$master] 0]]
+         || [[$inst getMaster] getName] ne $master } {
+      utl::error FLW 993 "Threshold swap: [$inst getName] did not take $master."
+    }
+    lappend undo [list $inst $from]
+  }
+  return [lreverse $undo]
+}
+
+proc final_target_value { kind target } {
+  switch $kind {
+    setup { return [get_property $target slack_max] }
+    hold { return [get_property $target slack_min] }
+    port { return [expr { -[final_register_offset $target] }] }
+  }
+}
+
+proc final_describe { swaps } {
+  join [lmap swap $swaps { format "%s %s -> %s" {*}$swap }] ", "
+}
+
+# One repair: of the moves that help the worst miss of this kind, the one
+# that leaves the check's worst slack best
+proc final_repair { kind target label before } {
+  set target_before [final_target_value $kind $target]
+  set best {}
+  set tried 0
+  foreach move [final_moves $kind $target] {
+    set clocked 0
+    foreach pair $move {
+      set clocked [expr { $clocked || [final_is_clock_cell [lindex $pair 0]] }]
+    }
+    set slew_before [final_output_slew $move]
+    set undo [final_swap $move]
+    incr tried
+    set after [final_state $clocked]
+    set target_after [final_target_value $kind $target]
+    set slew_after [final_output_slew $move]
+    final_swap $undo
+    if { !$clocked } {
+      dict set after port [dict get $before port]
+      dict set after clock_slew [dict get $before clock_slew]
+    }
+
+    # The target must gain, its own check must get no worse anywhere, and
+    # the other checks must stay within their limits or get no worse.
+    if { $target_after < $target_before + $::final_min_gain } {
+      continue
+    }
+    set fits 1
+    foreach {check limit} [list setup $::final_setup_margin hold $::final_hold_margin] {
+      set old [dict get $before $check]
+      set new [dict get $after $check]
+      if { ($check eq $kind && $new < $old) || ($check ne $kind && $new < min($old, $limit)) } {
+        set fits 0
+      }
+    }
+    set old_port [lindex [dict get $before port] 0]
+    set new_port [lindex [dict get $after port] 0]
+    if { $new_port > max($old_port, $::final_port_limit) || ($kind eq "port" && $new_port > $old_port) } {
+      set fits 0
+    }
+    if { [dict get $after clock_slew] > max([dict get $before clock_slew], $::final_clock_slew_limit)
+         || $slew_after > max($slew_before, $::final_data_slew_limit) } {
+      set fits 0
+    }
+    if { !$fits } {
+      continue
+    }
+    set worst [expr { $kind eq "port" ? -$new_port : [dict get $after $kind] }]
+    if { $best eq "" || $worst > [lindex $best 0] || ($worst == [lindex $best 0] && $target_after > [lindex $best 1]) } {
+      set best [list $worst $target_after $move $after]
+    }
+  }
+  if { $best eq "" } {
+    utl::warn FLW 996 [format "Threshold swaps: none of %d helps %s at %s (%.1f ps)." $tried $kind $label $target_before]
+    return 0
+  }
+
+  lassign $best - target_after move after
+  set swaps {}
+  foreach pair $move undone [lreverse [final_swap $move]] {
+    lappend swaps [list [[lindex $pair 0] getName] [lindex $undone 1] [lindex $pair 1]]
+  }
+  lappend ::final_swaps {*}$swaps
+  utl::info FLW 997 [format "Threshold swap for %s at %s: %s. There %.1f -> %.1f ps, worst setup %.1f -> %.1f ps,\
+ hold %.1f -> %.1f ps, port register %.1f -> %.1f ps from the mean, clock pin slew at TT %.1f -> %.1f ps (%d tried)." $kind $label \
+    [final_describe $swaps] $target_before $target_after [dict get $before setup] [dict get $after setup] \
+    [dict get $before hold] [dict get $after hold] [lindex [dict get $before port] 0] [lindex [dict get $after port] 0] \
+    [dict get $before clock_slew] [dict get $after clock_slew] $tried]
+  return 1
+}
+
+proc final_misses { state } {
+  set misses {}
+  if { [dict get $state setup] < $::final_setup_margin } {
+    lappend misses setup
+  }
+  if { [dict get $state hold] < $::final_hold_margin } {
+    lappend misses hold
+  }
+  if { [lindex [dict get $state port] 0] > $::final_port_limit } {
+    lappend misses port
+  }
+  return $misses
+}
+
+proc final_format { state } {
+  format "setup %.1f ps, hold %.1f ps, port register %s %.1f ps from the mean, clock pin slew at TT %.1f ps" \
+    [dict get $state setup] [dict get $state hold] [lindex [dict get $state port] 1] [lindex [dict get $state port] 0] \
+    [dict get $state clock_slew]
+}
+
+# Search: the worst miss of setup, then of hold, then of the port registers
+set ::final_swaps {}
+set start [final_state]
+utl::info FLW 994 "Threshold swaps, start: [final_format $start]."
+set stuck {}
+set state $start
+for { set count 0 } { $count < $::final_max_swaps } { incr count } {
+  set kind ""
+  foreach miss [final_misses $state] {
+    if { $miss ni $stuck } {
+      set kind $miss
+      break
+    }
+  }
+  if { $kind eq "" } {
+    break
+  }
+  switch $kind {
+    setup {
+      set target [[sta::worst_slack_vertex max] pin]
+      set label [get_full_name $target]
+    }
+    hold {
+      set target [[sta::worst_slack_vertex min] pin]
+      set label [get_full_name $target]
+    }
+    port {
+      set target [lindex [dict get $state port] 1]
+      set label $target
+    }
+  }
+  if { ![final_repair $kind $target $label $state] } {
+    lappend stuck $kind
+  }
+  set state [final_state]
+}
+
+if { [llength $::final_swaps] == 0 } {
+  utl::info FLW 995 "Threshold swaps: none made, the database stays as it came."
+} else {
+  utl::info FLW 998 "Threshold swaps: [llength $::final_swaps] cells. End: [final_format $state]."
+}
+set left [final_misses $state]
+if { [llength $left] > 0 } {
+  utl::warn FLW 999 "Threshold swaps leave misses of [join $left {, }]: [final_format $state]."
+}
+unset_path_exceptions -from $test_ports
