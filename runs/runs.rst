@@ -280,6 +280,16 @@ is the detailed router's count. Records with the tool's lines are beside this ta
      - not run
      - 46,474
      - :doc:`26-top-trial` (401d3bb, run 13's partition views)
+   * - 29
+     - top
+     - post-route steps by query, tried on run 18's and run 19's databases
+     - +3.6 (run 18 with the chosen swap; sign-off's slack check +3.586)
+     - 0
+     - +7.1 ps (FF)
+     - n/a
+     - 0 after the ECO round's sixth pass
+     - 55,261
+     - :doc:`29-post-route-query` (scripts of 3ade084)
 
 Runs 02 and 05 are the flow of the landing that added this table; the
 partition is the same in both, since the Booth setting applies to the top
