@@ -140,9 +140,11 @@ Hand-off views
 Both revisions are handed over, the base revision and the ECO revision that
 reads ``s_axis_ant_tuser[20]``. They have the same ports and outline. The
 ECO revision is not built yet. ``make handoff`` collects the base
-revision's views in ``build/handoff``, with a ``SHA256SUMS`` list. They come
-from the databases that ended SIGNOFF PASS, run 19 for the top and run 13 for
-the partition.
+revision's views in ``build/handoff``, with a ``SHA256SUMS`` list, from the
+databases in the build folder. The last databases that ended SIGNOFF PASS,
+run 19 for the top and run 13 for the partition, are of the RTL before its
+freeze moved to commit 401d3bb; no layout of the current RTL has passed
+sign-off yet, so no hand-off of it stands.
 
 =============================================  ===================================================
 File                                           Content
