@@ -280,6 +280,26 @@ is the detailed router's count. Records with the tool's lines are beside this ta
      - not run
      - 46,474
      - :doc:`26-top-trial` (401d3bb, run 13's partition views)
+   * - 27
+     - top
+     - global route's hold repair, first pass not ended at this landing
+     - +61.9 (placed, ideal clocks)
+     - n/a
+     - 532 pins without setup room for their delay cell
+     - n/a
+     - not run
+     - 35,968 after the tree
+     - :doc:`27-top-build` (401d3bb; flow of d564b7d, then 50a7d7b for global route)
+   * - 28
+     - part
+     - clean clone to views, SIGNOFF PASS
+     - +31.6 (sign-off)
+     - 0
+     - +11.8 ps (sign-off, FF)
+     - 0
+     - 0 (7,954 at first)
+     - 29,571
+     - :doc:`28-part-clean` (9c787a0)
    * - 29
      - top
      - post-route steps by query, tried on run 18's and run 19's databases
