@@ -565,10 +565,13 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 estimate_parasitics -placement
 
-# Setup only: hold waits for global route (grt_top.tcl). With the Gram-Schmidt
-# unit's enables retimed, setup no longer held hold repair back here, and on
-# placement parasitics it put 5,895 delay cells on the top (run 26's trial).
-repair_timing_helper -setup -max_buffer_percent 40
+# Setup and hold. Unlike the partition, the top keeps its hold repair here:
+# with hold left to global route, 12,882 endpoints were short there, and
+# neither the per-pin repair nor the resizer's own got through them in an
+# hour (run 27). The platform bars the HB delay cells with every *xp* cell,
+# and we free them here.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 global_connect
 
