@@ -4,7 +4,8 @@ Run 27: the top of the current RTL, against run 25's partition
 ``make top-grt TOP_PART_STAGE=`` in the project's build folder, from
 synthesis, with the RTL of 401d3bb and the flow of commit d564b7d (hold at
 global route only, SRAM inputs at 37 ps of margin), against run 25's
-partition views, at the pinned eight threads.
+partition views, at the pinned eight threads. Its global route was stopped,
+and the top runs again from the tree with commit 494d7bd.
 
 Results so far
 --------------
@@ -45,12 +46,22 @@ The tree stage also reported a link receiver's flop
 (``u_egr_merge/g_receiver[3].packet_q[487]``) 80.5 ps late with no earlier
 leaf near it.
 
+A bulk try in a scratch copy of the same tree database, the resizer's own
+``repair_timing -hold`` with ``HB1xp67`` alone, found 12,882 endpoints under
+the 25 ps margin (run 15 had 563 pins at global route after the tree's
+repair) and had worked through about 750 of them in ten minutes, with the
+worst at -186 ps on a scan link (``u_wgt_tx/wgt_data[7]/SI``). Both tries
+were stopped, and the top's tree stage repairs hold again (commit 494d7bd),
+as through run 26, whose tree took 17 minutes for 5,895 cells and whose
+global route then left 99 pins without setup room. The top is built again
+from its tree with that.
+
 What follows
 ------------
 
-Hold repair at the top needs a bulk method: the resizer's own hold repair
-with only the small delay cells allowed, for example, with the per-pin
-repair for what it leaves. The working memory's inputs need their hold from
+Why the new top has twenty times as many short hold endpoints at global
+route is not yet known; the tree stage's repair hides it. The working
+memory's inputs need their hold from
 the clock side (the macro clocked later), since their data paths have no
 room. Detailed route, the ECO rounds, the final step and sign-off were not
 reached.

@@ -282,7 +282,7 @@ is the detailed router's count. Records with the tool's lines are beside this ta
      - :doc:`26-top-trial` (401d3bb, run 13's partition views)
    * - 27
      - top
-     - global route's hold repair, first pass not ended at this landing
+     - global route's hold repair stopped; built again from the tree with hold repaired there
      - +61.9 (placed, ideal clocks)
      - n/a
      - 532 pins without setup room for their delay cell

@@ -43,9 +43,11 @@ The flow changed as well:
   database, the router wrote byte-identical results (run 24). The taps and
   endcaps are now created again in name order before the supply nets are
   connected, and two floorplan runs give the same DEF.
-- Hold is repaired at global route, whose estimate is within 12 ps of the
-  routed extraction where hold is close, with the smallest delay cell that
-  covers each shortfall, at both levels (run 25). The partition's routed
+- The partition repairs hold at global route, whose estimate is within
+  12 ps of the routed extraction where hold is close, with the smallest
+  delay cell that covers each shortfall (run 25); the top keeps its hold
+  repair after the tree and uses the same procedure at global route for
+  what is left. The partition's routed
   utilization fell from 55.3% to 54.5%, inside its target, and its sign-off
   passed every check but slew on two delay cells in front of a window SRAM
   (run 25). SRAM inputs now keep a larger hold margin, and design rules are
@@ -63,9 +65,10 @@ from a clean clone at commit 9c787a0, with the SRAM inputs' margin and the
 second design-rule repair: 3,724 hold cells, 54.6%, routed clean, the same
 DEF as run 25 through placement and the tree, and SIGNOFF PASS (setup
 +31.6 ps at SS, hold +11.8 ps at FF). Run 27 builds
-the top from the current RTL against run 25's partition views; at this
-landing it stands in global route, whose hold repair had not ended its
-first pass (run 27).
+the top from the current RTL against run 25's partition views. With hold
+left to global route, 12,882 endpoints were short there and the repair did
+not end within an hour, so the top repairs hold after its tree again, and
+run 27 goes on from the tree with that.
 
 The ECO revision (early gate close for cell DTX) has its RTL patch
 (`eco/rtl.patch`, about 50 cells and 4 flops in `ing_steer` and `clk_ctrl`)
@@ -140,9 +143,9 @@ Open:
   whole die in its first passes (about 55 minutes at four threads, run 29).
 - The ECO revision's layout step, its own comparison check and its sign-off
   configuration are not built, so neither revision ships yet.
-- Hold repair at global route reads every slack of a pass first and then
-  edits (commit 50a7d7b), since reading after each edit ran for over an hour
-  at the top. The top's run 27 is the first build with it.
+- With hold left to global route, the new top had 12,882 short endpoints
+  there, where run 15 had 563 after its tree's repair; why is not known yet,
+  and the tree stage's repair hides it.
 
 ## Using it
 
