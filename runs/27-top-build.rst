@@ -49,12 +49,14 @@ leaf near it.
 A bulk try in a scratch copy of the same tree database, the resizer's own
 ``repair_timing -hold`` with ``HB1xp67`` alone, found 12,882 endpoints under
 the 25 ps margin (run 15 had 563 pins at global route after the tree's
-repair) and had worked through about 750 of them in ten minutes, with the
-worst at -186 ps on a scan link (``u_wgt_tx/wgt_data[7]/SI``). Both tries
-were stopped, and the top's tree stage repairs hold again (commit 494d7bd),
-as through run 26, whose tree took 17 minutes for 5,895 cells and whose
-global route then left 99 pins without setup room. The top is built again
-from its tree with that.
+repair) and had worked through about 750 of them in its first five
+minutes, with the worst at -186 ps on a scan link
+(``u_wgt_tx/wgt_data[7]/SI``), when it was stopped; it was not given the
+time to show whether it ends. Both tries were stopped, and the top's tree
+stage repairs hold again (commit 494d7bd), as through run 26. Started again
+from placement with that, the tree stage's repair went through 12,843 short
+endpoints in 14 minutes (342 delay cells and 130 resized cells), leaving
+-120.5 ps and -4.67 ns of hold at the scan link above, for global route.
 
 What follows
 ------------

@@ -66,9 +66,9 @@ second design-rule repair: 3,724 hold cells, 54.6%, routed clean, the same
 DEF as run 25 through placement and the tree, and SIGNOFF PASS (setup
 +31.6 ps at SS, hold +11.8 ps at FF). Run 27 builds
 the top from the current RTL against run 25's partition views. With hold
-left to global route, 12,882 endpoints were short there and the repair did
-not end within an hour, so the top repairs hold after its tree again, and
-run 27 goes on from the tree with that.
+left to global route, 12,882 endpoints were short there and the per-pin
+repair did not end within an hour, so the top repairs hold after its tree
+again, and run 27 goes on from the tree with that.
 
 The ECO revision (early gate close for cell DTX) has its RTL patch
 (`eco/rtl.patch`, about 50 cells and 4 flops in `ing_steer` and `clk_ctrl`)
