@@ -259,5 +259,27 @@ changed the plan.
        its own port clock buffer in layout, counted in the 300 cells. The
        base configuration keeps its unread-input entries, and the ECO's own
        configuration leaves them out.
-     - The port skew and unread-input items of the ECO's sign-off run, which
-       has no configuration yet, and the ECO runs in ``eco/tb.patch``
+     - The port skew and unread-input items of the ECO's sign-off run
+       (``signoff/bfc_top_eco.toml``), and the ECO runs in ``eco/tb.patch``
+   * - DR-16
+     - Chain 19 ends with free flops, a lock-up latch, the root gates'
+       enable flops (clocked at about 20 ps at FF), a second latch and one
+       leaf flop. A new leaf flop (clocked at about 170 ps) linked by
+       nearness behind an enable flop misses shift hold by about 130 ps, and
+       linked after the last flop it would drive ``scan_out[19]``.
+     - serious
+     - New flops are spliced only into the part of a chain ahead of its
+       first lock-up latch, behind a flop of the same leaf, and shift hold
+       is timed at FF in the ECO round.
+     - ``flow/scripts/eco_layout.tcl`` and its log of splices
+   * - DR-17
+     - A trial of 40 buffers on the routed top (run 23) met 165 violations
+       around the new cells, and the router's later passes move
+       neighbouring wires. A check that no untouched net's wire changed
+       fails a correct ECO.
+     - serious for the ECO's own check
+     - The check bounds the cells added, removed, resized or moved (300 in
+       all), keeps the partitions in place, and lists each rerouted net,
+       which must be touched by the ECO or lie within 70 um of a new cell.
+     - ``scripts/checks/eco_compare.py`` (``make eco-check``) and its
+       planted case in ``tests/cases/checks/eco``

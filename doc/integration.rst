@@ -139,7 +139,13 @@ Hand-off views
 
 Both revisions are handed over, the base revision and the ECO revision that
 reads ``s_axis_ant_tuser[20]``. They have the same ports and outline. The
-ECO revision is not built yet. ``make handoff`` collects the base
+ECO revision is made from the base's routed top by ``make eco-layout``
+(the flow notes' section "ECO revision"): it adds about 60 cells in the
+spine, among them a port register beside the ingress slice and an input
+buffer on each of ``s_axis_ant_tlast`` and ``s_axis_ant_tuser[20]``, which
+the base leaves unconnected, and it leaves the partitions and pins as they
+are. Its views land in ``build/flow/results/asap7/bfc_top/eco``, and
+``signoff/bfc_top_eco.toml`` signs it off. ``make handoff`` collects the base
 revision's views in ``build/handoff``, with a ``SHA256SUMS`` list. They come
 from the databases that ended SIGNOFF PASS, run 19 for the top and run 13 for
 the partition.

@@ -6,7 +6,7 @@ OPENROAD_PYTHON := openroad -python -exit -no_splash
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 CHECK_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-.PHONY: checks checks-selftest signoff
+.PHONY: checks checks-selftest eco-check signoff
 
 # Own checks on the final databases, each with its verdict in the file $(1)
 # Flat timing may use four threads, everything else two.
@@ -53,10 +53,21 @@ checks-selftest:
 	  --top tests/cases/checks/cells/bfc_top.def tests/cases/checks/cells/bfc_top.def
 	@$(CHECK_STEP) rtl_freeze $(SELFTEST)/verdicts.txt --reject '^FAIL rtl_freeze: rtl/top/gs_mac.sv differs' -- \
 	  python3 scripts/checks/rtl_freeze.py --manifest tests/cases/checks/rtl_freeze/changed.sha256
+	@$(CHECK_STEP) eco_compare $(SELFTEST)/verdicts.txt --reject '^FAIL eco_compare: net far was rerouted beyond' -- \
+	  $(OPENROAD_PYTHON) scripts/checks/eco_compare.py tests/cases/checks/eco/base.def tests/cases/checks/eco/eco.def \
+	  --lef $(CHECK_LEFS)
 	@scripts/checks/summary.sh $(SELFTEST)/verdicts.txt
 
-# Every level to GDS, then signoff on each level and the own checks. A step
-# that fails does not stop the rest, so that every verdict is printed.
+# The ECO revision's layout against the base it was made from
+eco-check:
+	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/eco_verdicts.txt
+	@$(CHECK_STEP) eco_compare $(CHECKS)/eco_verdicts.txt -- \
+	  $(OPENROAD_PYTHON) scripts/checks/eco_compare.py --list $(CHECKS)/eco_rerouted.txt
+	@scripts/checks/summary.sh $(CHECKS)/eco_verdicts.txt
+
+# Every level to GDS and the ECO revision on the base top, then signoff on
+# each and the own checks. A step that fails does not stop the rest, so that
+# every verdict is printed.
 signoff:
 	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/signoff_verdicts.txt
 	@$(CHECK_STEP) part-final $(CHECKS)/signoff_verdicts.txt -- $(MAKE) --no-print-directory part-final
@@ -65,6 +76,11 @@ signoff:
 	@$(CHECK_STEP) top-final $(CHECKS)/signoff_verdicts.txt -- $(MAKE) --no-print-directory top-final
 	@$(CHECK_STEP) signoff_bfc_top $(CHECKS)/signoff_verdicts.txt -- \
 	  signoff run signoff/bfc_top.toml --out build/signoff/bfc_top
+	@$(CHECK_STEP) eco-layout $(CHECKS)/signoff_verdicts.txt -- $(MAKE) --no-print-directory eco-design eco-layout
+	@$(CHECK_STEP) signoff_bfc_top_eco $(CHECKS)/signoff_verdicts.txt -- \
+	  signoff run signoff/bfc_top_eco.toml --out build/signoff/bfc_top_eco
+	@$(CHECK_STEP) eco_compare $(CHECKS)/signoff_verdicts.txt -- \
+	  $(OPENROAD_PYTHON) scripts/checks/eco_compare.py --list $(CHECKS)/eco_rerouted.txt
 	$(call check_steps,$(CHECKS)/signoff_verdicts.txt)
 	@$(CHECK_STEP) handoff $(CHECKS)/signoff_verdicts.txt -- $(MAKE) --no-print-directory handoff
 	@scripts/checks/summary.sh $(CHECKS)/signoff_verdicts.txt

@@ -6,7 +6,7 @@ ECO_STAMP := python3 scripts/stamp.py
 ECO_COPIED = $(shell find rtl tb tests -type f ! -name '*.pyc')
 ECO_PATCHES = $(wildcard eco/tb.patch)
 
-.PHONY: eco-src eco-bench
+.PHONY: eco-src eco-design eco-bench
 
 # Copy and patch
 # The copy starts afresh on every change, so each patch meets the frozen files.
@@ -22,6 +22,10 @@ eco-src:
 	    patch -d $(ECO_SRC) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -i $(CURDIR)/$$patch_file; \
 	  done'
 
+# Design file for sign-off, which reads the patched sources from the copy
+eco-design: eco-src
+	@python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO)/design.json
+
 # Bench
 # Built and run inside the copy, so the patched tb/ and tests/ and the copy's
 # list of runs are the ones used.
@@ -31,3 +35,80 @@ eco-bench: eco-src
 	  rtl/models/*.sv rtl/common/*.sv rtl/top/*.sv rtl/part/*.sv $(BENCH_TB)'
 	cd $(ECO_SRC) && python3 tb/run_bench.py --bench $(CURDIR)/$(ECO)/obj/bench --logs $(CURDIR)/$(ECO)/logs \
 	  --jobs $(BENCH_THREADS)
+
+# ECO revision's layout
+# The patched top is synthesized into a variant of its own, so the base's
+# results stay as they are. The layout is a script on the base's routed
+# database, which make builds from the frozen RTL as before.
+ECO_VARIANT := eco
+ECO_RESULTS := $(WORK)/results/asap7/bfc_top/$(ECO_VARIANT)
+ECO_REPORTS := $(WORK)/reports/asap7/bfc_top/$(ECO_VARIANT)
+ECO_OBJECTS := $(WORK)/objects/asap7/bfc_top/$(ECO_VARIANT)
+ECO_RTL_DIRS := $(ECO_SRC)/rtl/common $(ECO_SRC)/rtl/top
+ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) FLOW_VARIANT=$(ECO_VARIANT) RTL_DIRS="$(abspath $(ECO_RTL_DIRS))"
+ECO_THREADS ?= $(TOP_ROUTE_THREADS)
+
+# With ECO_BASE_STAGE empty, make leaves the base alone and takes the
+# routed top already in place, for example one copied in.
+ECO_BASE_STAGE ?= top-final
+
+.PHONY: eco-synth eco-patch eco-layout eco-report
+
+# Synthesis
+# A fresh synthesis maps unchanged units differently too, so the ECO's
+# netlist is the base's with only the modules that eco/rtl.patch changes
+# taken from it.
+eco-synth: eco-src $(TOP_PART_STAGE) $(ECO_BASE_STAGE)
+	@$(call STAMP,top) $(STAMPS)/eco-synth.stamp --in $(ECO)/eco-src.stamp $(TOP_RESULTS)/1_2_yosys.v $(TOP_SDC) \
+	  $(TOP_SETTINGS) flow/scripts/synth.tcl flow/scripts/eco_netlist.py eco/rtl.patch $(TOP_PART_VIEWS) \
+	  --text "$(DONT_USE_SYNTH)" "$(TOOLS)" --out $(ECO_RESULTS)/1_2_yosys.v -- bash -c 'set -e; \
+	  $(ECO_ORFS) NUM_CORES=$(TOP_PLACE_THREADS) DONT_USE_CELLS="$(DONT_USE_SYNTH)" do-yosys-canonicalize do-yosys; \
+	  mv $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys_fresh.v; \
+	  python3 flow/scripts/eco_netlist.py compose --base $(TOP_RESULTS)/1_2_yosys.v \
+	    --fresh $(ECO_RESULTS)/1_2_yosys_fresh.v --patch eco/rtl.patch --out $(ECO_RESULTS)/1_2_yosys.v'
+
+# Netlist patch
+# Cell functions come from the typical Liberty, pin directions from the LEFs.
+ECO_LEFS = $(foreach vt,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(wildcard $(ASAP7_LEF)/asap7sc7p5t_DFFHQN*.lef) $(ASAP7_LEF)/fakeram_256x128.lef $(ASAP7_LEF)/fakeram7_64x256.lef \
+  $(WORK)/results/asap7/bfc_part/base/bfc_part.lef
+ECO_FUNCTIONS = $(NLDM)/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz $(NLDM)/asap7sc7p5t_OA_RVT_TT_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz $(NLDM)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
+eco-patch: eco-synth
+	@$(call STAMP,top) $(STAMPS)/eco-patch.stamp --in $(STAMPS)/eco-synth.stamp $(TOP_RESULTS)/1_2_yosys.v \
+	  $(ECO_RESULTS)/1_2_yosys.v flow/scripts/eco_netlist.py --out $(ECO_OBJECTS)/eco_patch.tcl -- bash -c 'set -e; \
+	  mkdir -p $(ECO_OBJECTS) $(ECO_REPORTS); \
+	  python3 flow/scripts/eco_netlist.py patch --base $(TOP_RESULTS)/1_2_yosys.v --eco $(ECO_RESULTS)/1_2_yosys.v \
+	    --lef $(ECO_LEFS) --liberty $(ECO_FUNCTIONS) --out $(ECO_OBJECTS)/eco_patch.tcl | tee $(ECO_REPORTS)/eco_patch.txt'
+
+# Layout
+# eco_layout.tcl edits, places, hangs the clocks and chains, and routes the
+# touched nets, all in one session on the base's 6_final.odb. The final
+# views come from the stock final report and GDS steps of the ECO variant,
+# which extract in a session of their own and merge the partition's GDS.
+# The base's threshold swaps (final_top.tcl) are already in that database.
+eco-layout: eco-patch
+	@$(call STAMP,top) $(STAMPS)/eco-layout.stamp --in $(STAMPS)/eco-patch.stamp $(STAMPS)/top-final.stamp \
+	  $(ECO_OBJECTS)/eco_patch.tcl flow/scripts/eco_layout.tcl $(TOP_SETTINGS) $(TOP_PART_GDS) \
+	  --text "$(DONT_USE_BASE)" "$(TOP_ROUTE_PASSES)" --out $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds -- \
+	  bash -c 'set -e; \
+	  $(ECO_ORFS) NUM_CORES=$(ECO_THREADS) DONT_USE_CELLS="$(DONT_USE_BASE)" $(TOP_ROUTE_PASSES) \
+	    ECO_PATCH=$(abspath $(ECO_OBJECTS)/eco_patch.tcl) ECO_BASE_VARIANT=base \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_layout.tcl RUN_LOG_NAME_STEM=5_4_eco run; \
+	  cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc; \
+	  cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
+	  $(ECO_ORFS) NUM_CORES=$(ECO_THREADS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-6_final.sdc do-6_report do-gds'
+
+# Reports of the routed ECO revision, one corner a session, as for the base,
+# and the slack at the ECO's own pins
+
+eco-report: eco-layout
+	@$(call STAMP,top) $(STAMPS)/eco-report.stamp --in $(STAMPS)/eco-layout.stamp flow/scripts/report_final.tcl \
+	  flow/scripts/report_final_top.tcl flow/scripts/clock_report_top.tcl flow/scripts/eco_timing.tcl \
+	  --out $(ECO_REPORTS)/final_summary_slow.txt $(ECO_REPORTS)/final_summary_fast.txt \
+	  $(ECO_REPORTS)/final_clock_arrivals.rpt $(ECO_REPORTS)/eco_timing_slow.txt $(ECO_REPORTS)/eco_timing_fast.txt -- \
+	  bash -c 'set -e; for corner in slow fast; do \
+	    $(ECO_ORFS) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/scripts/report_final.tcl RUN_LOG_NAME_STEM=6_summary_$$corner run; \
+	    $(ECO_ORFS) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco_timing_$$corner run; \
+	  done; \
+	  $(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/report_final_top.tcl RUN_LOG_NAME_STEM=6_clocks run'
