@@ -6,7 +6,7 @@ OPENROAD_PYTHON := openroad -python -exit -no_splash
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 CHECK_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-.PHONY: checks checks-selftest signoff
+.PHONY: checks checks-selftest eco-check signoff
 
 # Own checks on the final databases, each with its verdict in the file $(1)
 # Flat timing may use four threads, everything else two.
@@ -53,13 +53,23 @@ checks-selftest:
 	  --top tests/cases/checks/cells/bfc_top.def tests/cases/checks/cells/bfc_top.def
 	@$(CHECK_STEP) rtl_freeze $(SELFTEST)/verdicts.txt --reject '^FAIL rtl_freeze: rtl/top/gs_mac.sv differs' -- \
 	  python3 scripts/checks/rtl_freeze.py --manifest tests/cases/checks/rtl_freeze/changed.sha256
+	@$(CHECK_STEP) eco_compare $(SELFTEST)/verdicts.txt --reject '^FAIL eco_compare: net far was rerouted beyond' -- \
+	  $(OPENROAD_PYTHON) scripts/checks/eco_compare.py tests/cases/checks/eco/base.def tests/cases/checks/eco/eco.def \
+	  --lef $(CHECK_LEFS)
 	@scripts/checks/summary.sh $(SELFTEST)/verdicts.txt
 
-# Every level to GDS, then signoff on each level and the own checks. A step
-# that fails does not stop the rest, so that every verdict is printed. The
-# partition's sign-off runs beside the top's flow, and the top's beside the
-# own checks, within the machine's 15 cores. The wall time goes to
-# signoff_time.txt.
+# The ECO revision's layout against the base it was made from
+eco-check:
+	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/eco_verdicts.txt
+	@$(CHECK_STEP) eco_compare $(CHECKS)/eco_verdicts.txt -- \
+	  $(OPENROAD_PYTHON) scripts/checks/eco_compare.py --list $(CHECKS)/eco_rerouted.txt
+	@scripts/checks/summary.sh $(CHECKS)/eco_verdicts.txt
+
+# Every level to GDS and the ECO revision on the base top, then signoff on
+# each and the own checks. A step that fails does not stop the rest, so that
+# every verdict is printed. The partition's sign-off runs beside the top's
+# flow, and the top's beside the own checks and the ECO revision, within the
+# machine's 15 cores. The wall time goes to signoff_time.txt.
 SIGNOFF_VERDICTS := $(CHECKS)/signoff_verdicts.txt
 SIGNOFF_TIME := $(CHECKS)/signoff_time.txt
 signoff:
@@ -70,14 +80,22 @@ signoff:
 	  $(CHECK_STEP) top-final $(SIGNOFF_VERDICTS) -- $(MAKE) --no-print-directory top-final top-final-report; \
 	  wait
 	@$(CHECK_STEP) signoff_bfc_top $(SIGNOFF_VERDICTS) -- \
-	  signoff run signoff/bfc_top.toml --record -j 8 --out build/signoff/bfc_top & \
-	  $(MAKE) --no-print-directory signoff-checks; \
+	  signoff run signoff/bfc_top.toml --record -j 6 --out build/signoff/bfc_top & \
+	  $(MAKE) --no-print-directory signoff-checks signoff-eco; \
 	  wait
 	@$(CHECK_STEP) handoff $(SIGNOFF_VERDICTS) -- $(MAKE) --no-print-directory handoff
 	@date -u +"end %FT%TZ" >> $(SIGNOFF_TIME) && cat $(SIGNOFF_TIME)
 	@scripts/checks/summary.sh $(SIGNOFF_VERDICTS)
 
 # The own checks of a sign-off run, into its verdicts
-.PHONY: signoff-checks
+.PHONY: signoff-checks signoff-eco
 signoff-checks:
 	$(call check_steps,$(SIGNOFF_VERDICTS))
+
+# The ECO revision of a sign-off run, after the own checks
+signoff-eco: signoff-checks
+	@$(CHECK_STEP) eco-layout $(SIGNOFF_VERDICTS) -- $(MAKE) --no-print-directory eco-design eco-layout
+	@$(CHECK_STEP) signoff_bfc_top_eco $(SIGNOFF_VERDICTS) -- \
+	  signoff run signoff/bfc_top_eco.toml --record -j 4 --out build/signoff/bfc_top_eco
+	@$(CHECK_STEP) eco_compare $(SIGNOFF_VERDICTS) -- \
+	  $(OPENROAD_PYTHON) scripts/checks/eco_compare.py --list $(CHECKS)/eco_rerouted.txt
