@@ -73,8 +73,10 @@ again, and run 27 goes on from the tree with that.
 The ECO revision (early gate close for cell DTX) has its RTL patch
 (`eco/rtl.patch`, about 50 cells and 4 flops in `ing_steer` and `clk_ctrl`)
 and its bench runs (`eco/tb.patch`): `make eco-bench` passes all 14 runs on
-the patched copy, and the two ECO runs fail on the base RTL. The layout ECO
-and its sign-off configuration are not done.
+the patched copy, and the two ECO runs fail on the base RTL. The layout
+step (`make eco-layout`), its database comparison check and
+`signoff/bfc_top_eco.toml` are written and were tried on run 19's routed top
+only; the ECO of the current base top has not been built or signed off.
 
 ![routed top level](runs/img/19-top-final.png)
 
