@@ -567,8 +567,9 @@ estimate_parasitics -placement
 
 # Setup and hold. Unlike the partition, the top keeps its hold repair here:
 # with hold left to global route, 12,882 endpoints were short there, and
-# neither the per-pin repair nor the resizer's own got through them in an
-# hour (run 27). The platform bars the HB delay cells with every *xp* cell,
+# the per-pin repair of hold_repair.tcl did not get through them: its first
+# pass was stopped after more than an hour, and with its slacks read first it
+# was still inserting cells 45 minutes later (run 27). The platform bars the HB delay cells with every *xp* cell,
 # and we free them here.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper -max_buffer_percent 40

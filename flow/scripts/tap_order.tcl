@@ -24,4 +24,4 @@ foreach entry [lsort -index 0 $taps] {
   $inst setLocation $x $y
   $inst setPlacementStatus $status
 }
-utl::info FLW 940 "[llength $taps] tap and endcap cells in name order."
+utl::info FLW 1033 "[llength $taps] tap and endcap cells in name order."
