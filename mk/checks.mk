@@ -56,6 +56,8 @@ checks-selftest:
 	@$(CHECK_STEP) eco_compare $(SELFTEST)/verdicts.txt --reject '^FAIL eco_compare: net far was rerouted beyond' -- \
 	  $(OPENROAD_PYTHON) scripts/checks/eco_compare.py tests/cases/checks/eco/base.def tests/cases/checks/eco/eco.def \
 	  --lef $(CHECK_LEFS)
+	@$(CHECK_STEP) eco_frozen $(SELFTEST)/verdicts.txt --reject '^eco_frozen: .*bad.txt:5: line not understood' -- \
+	  python3 scripts/eco_frozen.py tests/cases/checks/eco_frozen/bad.txt base.odb $(SELFTEST)/eco_frozen.toml
 	@scripts/checks/summary.sh $(SELFTEST)/verdicts.txt
 
 # The ECO revision's layout against the base it was made from
@@ -94,7 +96,7 @@ signoff-checks:
 
 # The ECO revision of a sign-off run, after the own checks
 signoff-eco: signoff-checks
-	@$(CHECK_STEP) eco-layout $(SIGNOFF_VERDICTS) -- $(MAKE) --no-print-directory eco-design eco-layout
+	@$(CHECK_STEP) eco-layout $(SIGNOFF_VERDICTS) -- $(MAKE) --no-print-directory eco-design eco-layout eco-frozen
 	@$(CHECK_STEP) signoff_bfc_top_eco $(SIGNOFF_VERDICTS) -- \
 	  signoff run signoff/bfc_top_eco.toml --record -j 4 --out build/signoff/bfc_top_eco
 	@$(CHECK_STEP) eco_compare $(SIGNOFF_VERDICTS) -- \

@@ -52,7 +52,7 @@ ECO_THREADS ?= $(TOP_ROUTE_THREADS)
 # routed top already in place, for example one copied in.
 ECO_BASE_STAGE ?= top-final
 
-.PHONY: eco-synth eco-patch eco-layout eco-report
+.PHONY: eco-synth eco-patch eco-layout eco-report eco-frozen
 
 # Synthesis
 # A fresh synthesis maps unchanged units differently too, so the ECO's
@@ -112,3 +112,8 @@ eco-report: eco-layout
 	    $(ECO_ORFS) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco_timing_$$corner run; \
 	  done; \
 	  $(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/report_final_top.tcl RUN_LOG_NAME_STEM=6_clocks run'
+
+# Sign-off's [frozen] table of the ECO revision, from the layout's record of
+# what it removed and added on this base
+eco-frozen: eco-layout
+	@python3 scripts/eco_frozen.py $(ECO_REPORTS)/eco_changes.txt $(TOP_RESULTS)/6_final.odb $(ECO)/frozen.toml

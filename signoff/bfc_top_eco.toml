@@ -1,6 +1,6 @@
 # ECO revision: the base's routed top with the early gate close after a muted
 # symbol, made by flow/scripts/eco_layout.tcl
-include = "signoff/bfc_top.limits.toml"
+include = ["signoff/bfc_top.limits.toml", "build/eco/frozen.toml"]
 design = "build/eco/design.json"
 patience = 3
 
@@ -9,32 +9,10 @@ synth = "build/flow/results/asap7/bfc_top/eco/1_2_yosys.v"
 odb = "build/flow/results/asap7/bfc_top/eco/6_final.odb"
 gds = "build/flow/results/asap7/bfc_top/eco/6_final.gds"
 
-# What the ECO leaves as it was in the base's routed top
-[frozen]
-start = "build/flow/results/asap7/bfc_top/base/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-  "u_clk_ctrl._351_",
-  "u_clk_ctrl._353_",
-  "u_clk_ctrl._355_",
-  "u_clk_ctrl._356_",
-  "u_clk_ctrl._357_",
-  "u_clk_ctrl._358_",
-  "u_clk_ctrl._359_",
-  "u_clk_ctrl._362_",
-  "u_clk_ctrl._363_",
-  "u_clk_ctrl._365_",
-  "u_clk_ctrl._372_",
-  "u_clk_ctrl._374_",
-  "u_clk_ctrl._378_",
-  "u_clk_ctrl.place6639",
-  "eco_clkbuf_port_0",
-  "u_ing_steer.in_muted_last_q$_DFF_P_",
-  "u_ing_steer.muted_part_q[0]$_DFFE_PP_",
-  "u_ing_steer.muted_part_q[1]$_DFFE_PP_",
-  "u_ing_steer.muted_pending_q$_SDFFE_PN0P_",
-]
-reason = "The first 14 are the old next-state gates of open_decision_q and gate_ready in clk_ctrl, and a placement buffer among them, which the new cones leave without loads and eco_layout.tcl removes (placement). The last five are the ECO's four new registers and the port register's own clock buffer, new sinks and a new cell of the clock tree (clock_tree). The names are those of the base top that the ECO was built on, as reports/asap7/bfc_top/eco/eco_changes.txt lists them."
+# What the ECO leaves as it was in the base's routed top: the [frozen] table
+# is written by scripts/eco_frozen.py (make eco-frozen) from the ECO layout's
+# record of changes on the base at hand, so that its exceptions name the
+# cells of that base and no other.
 
 [[mode]]
 name = "func"
