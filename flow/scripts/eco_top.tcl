@@ -151,49 +151,15 @@ proc eco_port_clocks {} {
   return $moved
 }
 
-# 1b. Launch registers moved to an earlier leaf of the same tree. Run 16 and
-# 17 missed setup by 4.0 ps at SS on the enables of Gram-Schmidt gate clones
-# 10, 13 and 14, from u_gs_unit/local_rst_n, whose leaf clknet_leaf_52_clk_regs
-# (722 ps at SS) is the latest near it, while the gates sit at the clock root
-# (about 280 ps) 200 um away. Sizing left the path as it was. The leaf
-# clknet_leaf_51_clk_regs, 17 um away, clocks 33 ps earlier at SS and 27 ps at
-# FF; that register's output had 64.7 ps of hold slack at FF and its input 579
-# ps of setup slack at SS (run 17's layout, sign-off's parasitics). The
-# names are those of run 15's route, which this stage reads; with another
-# route the stage stops here.
-set eco_reclock {
-  {u_gs_unit/local_rst_n$_DFF_P_} CLK clknet_leaf_52_clk_regs clknet_leaf_51_clk_regs
-}
-proc eco_reclock {} {
-  set moved 0
-  foreach {name pin from to} $::eco_reclock {
-    set inst [$::block findInst $name]
-    set target [$::block findNet $to]
-    if { $inst == "NULL" || $target == "NULL" } {
-      utl::error FLW 980 "Reclock: $name or $to is not in this database."
-    }
-    set iterm [$inst findITerm $pin]
-    set source [$iterm getNet]
-    if { $source == "NULL" || [$source getName] ne $from } {
-      utl::error FLW 981 "Reclock: $name/$pin is not on $from."
-    }
-    set sta_pin [get_pins $name/$pin]
-    disconnect_pin $from $sta_pin
-    connect_pin $to $sta_pin
-    eco_touch $inst
-    dict set ::eco_touched_nets $source 1
-    incr moved
-    utl::info FLW 982 "Reclock: $name/$pin from $from to $to."
-  }
-  return $moved
-}
+# Run 18's route also moved one launch register, u_gs_unit/local_rst_n, to
+# an earlier leaf by name, for the Gram-Schmidt gate enables that the RTL
+# of 401d3bb now decides a cycle early from a flop of their own (run 26:
+# +228.9 ps at that flop). The named move stopped the first clean build of
+# that RTL (run 30), whose route has other leaf names, and is gone.
 
 # 2. Setup by sizing, threshold and pin swaps, with no new cells. With
 # buffering allowed, repair_timing on the routed top stopped with RSZ-0074
-# (no tree from the global routes of u_gs_unit/net5935). Once local_rst_n is
-# on its new leaf, the worst path left (-3.1 ps at SS in a trial without the
-# new nets extracted) runs through eleven levels of small gates from
-# u_gs_unit/load_group_q[1] to the same gate enables.
+# (no tree from the global routes of u_gs_unit/net5935, run 18).
 proc eco_setup {} {
   if { [sta::time_sta_ui [sta::worst_slack_cmd max]] >= $::eco_setup_margin } {
     return 0
@@ -455,7 +421,6 @@ global_route -start_incremental
 set edits 0
 if { $eco_round == 1 } {
   incr edits [eco_port_clocks]
-  incr edits [eco_reclock]
 }
 incr edits [eco_setup]
 eco_note "after setup"
