@@ -310,6 +310,16 @@ is the detailed router's count. Records with the tool's lines are beside this ta
      - 0 after the ECO round's sixth pass
      - 55,261
      - :doc:`29-post-route-query` (scripts of 3ade084)
+   * - 30
+     - part, top
+     - ``make signoff`` from a clean clone: partition signed off, top to its final step
+     - part +32.3 (sign-off); top -70.9 to -68.1 in the ECO rounds (flow, ``scan_en`` free)
+     - 0 (part)
+     - part +12.2 ps (FF, sign-off); top +10.0 ps after ECO round 2 (flow)
+     - 0, 0
+     - part 0; top 0
+     - part 29,722
+     - :doc:`30-clean-signoff` (e6af5f4, then a0b11b4)
 
 Runs 02 and 05 are the flow of the landing that added this table; the
 partition is the same in both, since the Booth setting applies to the top

@@ -7,18 +7,18 @@ bfc_part,bench_ready_low_max,595
 bfc_part,bench_refresh_cycles,2065
 bfc_part,bench_source_backlog_max,398
 bfc_part,bench_symbol_cycles,27648
-bfc_part,cell_area_um2,4143.24
+bfc_part,cell_area_um2,4161.09
 bfc_part,core_area_um2,17983.1
 bfc_part,die_area_um2,18602.7
 bfc_part,excepted_endpoints,0
 bfc_part,exceptions,2
-bfc_part,hold_slack_ns,0.011775
+bfc_part,hold_slack_ns,0.012243
 bfc_part,period_ns,0.909
-bfc_part,power_mw,35.176
-bfc_part,setup_slack_ns,0.031607
+bfc_part,power_mw,35.181
+bfc_part,setup_slack_ns,0.032305
 bfc_part,synth_cells,24983
 bfc_part,timed_endpoints,17582
-bfc_part,wire_length_um,152242
+bfc_part,wire_length_um,152701
 bfc_top,bench_idle_end_ns,179952
 bfc_top,bench_idle_start_ns,169032
 bfc_top,bench_load_end_ns,210894

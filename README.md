@@ -17,11 +17,16 @@ edge, which faces the spine.*
 
 ## Status
 
-The design is not signed off. The RTL changed in this state to take the
-top's setup margin at its cause, and both levels are being built again. The
-partition, built from a clean clone with the current flow, ends SIGNOFF
-PASS (run 28); the top of the current RTL has not been routed yet, and
-`make signoff` has not been run end to end.
+The design is not signed off. `make signoff` has now been run from a clean
+clone (run 30): the partition signs off there (SIGNOFF PASS, setup
++32.3 ps at SS, hold +12.2 ps at FF, 54.7% routed), and the top of the
+current RTL routes clean, but its ECO stage stopped on a register move named
+on an older route (first pass, commit e6af5f4, 1 h 56 min). With that move
+dropped (commit a0b11b4), the second pass ran both ECO rounds, which ended
+at -68.1 ps of setup and +10.0 ps of hold in the flow's own timing; the
+top's final step, sign-off, flat timing and hand-off of that pass had not
+finished when this state was written, so no top sign-off figure of the
+current RTL is given here.
 
 The RTL is frozen at commit 401d3bb. Against the previous freeze (c2a705f,
 the RTL of the last two SIGNOFF PASS runs, partition run 13 and top run 19)
@@ -92,8 +97,8 @@ means no layout of the current RTL has measured it yet.
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
 | `clk` setup at SS, 5% OCV, 30 ps uncertainty, placed | WNS no worse than -45 ps | partition +76.4 ps (run 02); top +70.3 ps (run 26, ideal clocks) | runs 02, 26 |
-| `clk` setup at SS, routed | WNS 0 | partition +31.6 ps (sign-off, run 28); top not run for the current RTL (+3.7 ps in run 19's sign-off) | runs 28, 19 |
-| Hold at FF, routed | 0 | partition +11.8 ps (sign-off, run 28); top not run for the current RTL (+7.1 ps in run 19) | runs 28, 19 |
+| `clk` setup at SS, routed | WNS 0 | partition +32.3 ps (sign-off, run 30); top not run for the current RTL (+3.7 ps in run 19's sign-off) | runs 30, 19 |
+| Hold at FF, routed | 0 | partition +12.2 ps (sign-off, run 30); top not run for the current RTL (+7.1 ps in run 19) | runs 30, 19 |
 | Flat timing across the hierarchy | setup and hold met | not run for the current RTL; run 19: func SS setup +3.7 ps, func FF hold +7.1 ps, shift FF hold +13.1 ps | run 19, flat timing check |
 | Port registers from the mean clock arrival (DR-9) | within 45 ps | not run for the current RTL; run 19: -12.1 to +39.8 ps at SS, sign-off passes | run 19 |
 | Sustained throughput, `symbol_cycles` | at most 39,245 | 27,648 | testbench `test=workload` |
