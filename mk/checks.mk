@@ -58,6 +58,9 @@ checks-selftest:
 	  --lef $(CHECK_LEFS)
 	@$(CHECK_STEP) eco_frozen $(SELFTEST)/verdicts.txt --reject '^eco_frozen: .*bad.txt:5: line not understood' -- \
 	  python3 scripts/eco_frozen.py tests/cases/checks/eco_frozen/bad.txt base.odb $(SELFTEST)/eco_frozen.toml
+	@$(CHECK_STEP) dtx_record $(SELFTEST)/verdicts.txt --reject '^dtx_record: .*partitions \[0, 1, 2\], not 0 to 3' -- \
+	  python3 scripts/dtx_record.py tests/cases/checks/dtx_record/report.json tests/cases/checks/dtx_record/bad_rtl.log \
+	  tests/cases/checks/dtx_record/report.json tests/cases/checks/dtx_record/bad_rtl.log
 	@scripts/checks/summary.sh $(SELFTEST)/verdicts.txt
 
 # The ECO revision's layout against the base it was made from
@@ -94,10 +97,12 @@ signoff:
 signoff-checks:
 	$(call check_steps,$(SIGNOFF_VERDICTS))
 
-# The ECO revision of a sign-off run, after the own checks
+# The ECO revision of a sign-off run, after the own checks, and the cell-DTX
+# power record of both revisions
 signoff-eco: signoff-checks
 	@$(CHECK_STEP) eco-layout $(SIGNOFF_VERDICTS) -- $(MAKE) --no-print-directory eco-design eco-layout eco-frozen
 	@$(CHECK_STEP) signoff_bfc_top_eco $(SIGNOFF_VERDICTS) -- \
 	  signoff run signoff/bfc_top_eco.toml --record -j 4 --out build/signoff/bfc_top_eco
 	@$(CHECK_STEP) eco_compare $(SIGNOFF_VERDICTS) -- \
 	  $(OPENROAD_PYTHON) scripts/checks/eco_compare.py --list $(CHECKS)/eco_rerouted.txt
+	@$(CHECK_STEP) dtx_power $(SIGNOFF_VERDICTS) -- $(MAKE) --no-print-directory dtx-power

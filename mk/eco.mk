@@ -117,3 +117,24 @@ eco-report: eco-layout
 # what it removed and added on this base
 eco-frozen: eco-layout
 	@python3 scripts/eco_frozen.py $(ECO_REPORTS)/eco_changes.txt $(TOP_RESULTS)/6_final.odb $(ECO)/frozen.toml
+
+# Cell-DTX power record of both revisions
+# A record, not a limit. The bench's workload run with +dtx ends on a stretch
+# in which every other symbol is muted at line rate while an SRS set is
+# processed. Sign-off's power check takes each final top's power over that
+# stretch (signoff/bfc_top_dtx.toml and bfc_top_eco_dtx.toml), and the RTL
+# bench of each revision, with the gate-closing check bound in, counts each
+# partition's gated cycles in it.
+DTX := build/dtx
+DTX_RUN := +verilator+seed+1 +test=workload +dtx +period_ns=0.909
+.PHONY: dtx-power
+dtx-power: build/tb-dev/obj/bench eco-bench
+	@mkdir -p $(DTX) $(CHECKS)
+	build/tb-dev/obj/bench $(DTX_RUN) > $(DTX)/base_rtl.log 2>&1
+	cd $(ECO_SRC) && $(CURDIR)/$(ECO)/obj/bench $(DTX_RUN) > $(CURDIR)/$(DTX)/eco_rtl.log 2>&1
+	signoff run signoff/bfc_top_dtx.toml --only power -j 2 --out build/signoff/bfc_top_dtx > $(DTX)/base_power.log 2>&1 & \
+	  signoff run signoff/bfc_top_eco_dtx.toml --only power -j 2 --out build/signoff/bfc_top_eco_dtx > $(DTX)/eco_power.log 2>&1 & \
+	  wait
+	python3 scripts/dtx_record.py build/signoff/bfc_top_dtx/report.json $(DTX)/base_rtl.log \
+	  build/signoff/bfc_top_eco_dtx/report.json $(DTX)/eco_rtl.log > $(CHECKS)/dtx_power.txt
+	@cat $(CHECKS)/dtx_power.txt

@@ -122,6 +122,37 @@ task automatic test_workload();
   hold_from_first_beat(3, 3001);
 
   gate_hang_probe(4);
+
+  // The cell-DTX stretch runs only for the power record (+dtx)
+  if ($test$plusargs("dtx")) dtx_stretch(6);
+endtask
+
+// Cell DTX: every other symbol muted at line rate, with an SRS set and its
+// weight computation going on. Each sent symbol's last beat marks the next
+// symbol muted, and nothing is sent for that symbol's time. The window
+// between the two figures holds two such pairs, and the bound gate-closing
+// check counts each partition's gated cycles inside it.
+bit dtx_window = 1'b0;
+
+task automatic dtx_stretch(input int first_symbol);
+  egress_mode = EGRESS_READY;
+  wait_egress_drained(20000);
+  wait_cycles(2 * GATE_HANG);
+  $display("FIGURE dtx_start_ns %0.1f", $realtime);
+  dtx_window = 1'b1;
+  for (int pair = 0; pair < 2; pair++) begin
+    queue_symbol(first_symbol + 2 * pair, SOURCE_LINE, 1'b1);
+    if (pair == 0) begin
+      wait_beat(1);
+      send_srs(SET_TYPICAL, 0, SRS_BEATS);
+    end
+    wait_source_done(2 * SYMBOL_LIMIT);
+    wait_cycles(SYMBOL_LIMIT);
+  end
+  dtx_window = 1'b0;
+  $display("FIGURE dtx_end_ns %0.1f", $realtime);
+  wait_srs_done(20000);
+  wait_egress_drained(20000);
 endtask
 
 task automatic hold_from_first_beat(input int symbol, input int idle_cycles);

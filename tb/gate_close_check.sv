@@ -36,7 +36,25 @@ module gate_close_check #(
     enable_last <= root_enable;
   end
 
-  final $display("gate_close_check: %0d root gate closings checked", falls);
+  // Gated cycles of each partition inside the bench's cell-DTX window
+  longint dtx_cycles = 0;
+  longint dtx_gated [4] = '{default: 0};
+
+  always @(posedge clk) begin
+    if (bfc_tb.dtx_window) begin
+      dtx_cycles++;
+      for (int p = 0; p < 4; p++) if (!root_enable[p]) dtx_gated[p]++;
+    end
+  end
+
+  final begin
+    $display("gate_close_check: %0d root gate closings checked", falls);
+    if (dtx_cycles > 0) begin
+      for (int p = 0; p < 4; p++) begin
+        $display("gate_close_check: DTX window partition %0d gated %0d of %0d cycles", p, dtx_gated[p], dtx_cycles);
+      end
+    end
+  end
 
 endmodule
 
