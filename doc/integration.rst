@@ -145,23 +145,40 @@ spine, among them a port register beside the ingress slice and an input
 buffer on each of ``s_axis_ant_tlast`` and ``s_axis_ant_tuser[20]``, which
 the base leaves unconnected, and it leaves the partitions and pins as they
 are. Its views land in ``build/flow/results/asap7/bfc_top/eco``, and
-``signoff/bfc_top_eco.toml`` signs it off. ``make handoff`` collects the base
-revision's views in ``build/handoff``, with a ``SHA256SUMS`` list, from the
-databases in the build folder. The last databases that ended SIGNOFF PASS,
-run 19 for the top and run 13 for the partition, are of the RTL before its
-freeze moved to commit 401d3bb; no top of the current RTL has passed
-sign-off yet, so no hand-off of it stands.
+``signoff/bfc_top_eco.toml`` signs it off.
+
+Choose the base revision unless the chip's cell-DTX profile is used. The
+ECO revision differs at the ports only in that it reads
+``s_axis_ant_tuser[20]`` and ``s_axis_ant_tlast`` (the base leaves both
+unread): after a symbol whose last beat carried the muted bit, partition 2
+closes its gate as soon as it drains instead of after the hang. The data at
+the ports is the base's, and only the timing of ``s_axis_ant_tready`` and the
+interleaving of egress packets can differ (:doc:`interface`, section "ECO
+revision"). Under this interface the saving is that of partition 2 alone
+(:doc:`spec`, section "ECO revision"); the cell-DTX power record of both
+revisions is in the run records. The partition is the same database in
+both revisions, so its views serve both.
+
+``make handoff`` builds the views of the partition and of both revisions
+from the databases in the build folder, in ``build/handoff/bfc_part``,
+``build/handoff/base`` and ``build/handoff/eco``, with one ``SHA256SUMS``
+list over all of them. Each folder holds the files below (``bfc_part.*`` in
+the first, ``bfc_top.*`` in the other two, since both revisions are the cell
+``bfc_top``). Every view is rebuilt by ``make handoff`` from a clean
+checkout through the flow; the run records name the run whose databases a
+hand-off was built from.
 
 =============================================  ===================================================
 File                                           Content
 =============================================  ===================================================
-``bfc_top.gds``                                layout of the top with the four partitions merged in
-``bfc_top.lef``                                abstract of 263.304 x 398.79 um, signal pins on M4
-                                               and M5, supply pins on M7, blockages on M1 to M7
-``bfc_top_slow.lib``, ``_typ``, ``_fast``      timing model of the ports at SS, TT and FF
-``bfc_top.v``, ``bfc_part.v``                  routed netlists of the top and of the partition
-``bfc_top.spef``, ``bfc_part.spef``            extracted parasitics of both levels
-``bfc_top_func.sdc``, ``bfc_top_shift.sdc``    the block's constraints in each mode
+``CELL.gds``                                   layout; the top's with the four partitions merged in
+``CELL.lef``                                   abstract: the top's of 263.304 x 398.79 um with
+                                               signal pins on M4 and M5, supply pins on M7 and
+                                               blockages on M1 to M7
+``CELL_slow.lib``, ``_typ``, ``_fast``         timing model of the ports at SS, TT and FF
+``CELL.v``                                     routed netlist
+``CELL.spef``                                  extracted parasitics
+``CELL_func.sdc``, ``CELL_shift.sdc``          the block's constraints in each mode
 =============================================  ===================================================
 
 Each Liberty view is written with its corner alone loaded and without the
