@@ -246,7 +246,13 @@ changed the plan.
        expected saving, about 32 cycles of one partition's clock per muted
        symbol.
      - ECO runs in ``eco/tb.patch``, which check partition 2 early and the
-       others unchanged, and the ECO's DTX power record. Neither exists yet.
+       others unchanged, and the cell-DTX record (``make dtx-power``): the
+       workload run with ``+dtx`` ends on a stretch with every other symbol
+       muted, in which the RTL bench with the gate-closing check bound in
+       counted 162 more gated cycles of partition 2 in the ECO revision
+       (95,394 against 95,232 of 157,118) and the same counts for the other
+       three, and sign-off's power check gives each revision's power over
+       that stretch on its routed top.
    * - DR-15
      - The base input slice keeps ``tdata`` and ``tuser[19:0]`` only, and
        both ``tlast`` and ``tuser[20]`` are listed as unread, so the ECO
