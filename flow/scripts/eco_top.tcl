@@ -157,6 +157,102 @@ proc eco_port_clocks {} {
 # +228.9 ps at that flop). The named move stopped the first clean build of
 # that RTL (run 30), whose route has other leaf names, and is gone.
 
+# 2a. Hold cells on the failing setup paths, made smaller where hold keeps
+# its margin. The tree stage's hold repair puts a delay cell at a driver and
+# moves onto it every load that a short path runs through, so long paths
+# through the same loads pay its delay too: on run 31's tree stage an
+# HB4xp67 (138 ps at SS) at u_srs_store/group_full[7] lay on the path to a
+# Gram-Schmidt gate enable that missed setup by 24.9 ps, and the SRS
+# memory's address path held three of them. Moving such loads back to the
+# driver was no cure there, since each of them has a short path too. An
+# HB4xp67 is about 39 ps at FF but three to four times that at SS, so a
+# smaller cell gives back more setup than it takes from hold. Each hold
+# cell on the worst setup paths goes one size down at a time while every
+# load's hold slack, read after the swap, keeps the margin; a swap that
+# breaks it is undone.
+proc eco_trim_hold {} {
+  if { [sta::time_sta_ui [sta::worst_slack_cmd max]] >= $::eco_setup_margin } {
+    return 0
+  }
+  # The paths are read in full before any swap, since a swap frees them.
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 \
+                      -slack_max $::eco_setup_margin] {
+    foreach pin [[$path_end path] pins] {
+      set cells [get_cells -quiet -of_objects $pin]
+      if { [llength $cells] == 1 && [string match HB* [get_property $cells ref_name]] } {
+        dict set candidates [get_full_name $cells] 1
+      }
+    }
+  }
+  set trimmed 0
+  set removed 0
+  set undone 0
+  foreach name [dict keys $candidates] {
+    set inst [$::block findInst $name]
+    if { $inst != "NULL" } {
+      set output [$inst getFirstOutput]
+      if { $output == "NULL" || [$output getNet] == "NULL" } {
+        continue
+      }
+      set loads [lmap load [eco_net_pins [$output getNet]] {
+        expr { [get_property $load direction] eq "input" ? [get_full_name $load] : [continue] } }]
+      set changed 0
+      while { [regexp {^HB([2-4])xp67_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> size vt] } {
+        set master [$inst getMaster]
+        $inst swapMaster [[ord::get_db] findMaster HB[expr { $size - 1 }]xp67_ASAP7_75t_$vt]
+        set worst INF
+        foreach load $loads {
+          set slack [get_property [get_pins $load] slack_min]
+          if { $slack ne "INF" && ($worst eq "INF" || $slack < $worst) } {
+            set worst $slack
+          }
+        }
+        if { $worst ne "INF" && $worst < $::eco_hold_margin } {
+          $inst swapMaster $master
+          incr undone
+          break
+        }
+        set changed 1
+      }
+      # An HB1xp67 goes altogether when its loads keep the margin without
+      # its fast-corner delay and 5 ps for the wire that replaces it.
+      if { [string match HB1xp67_* [[$inst getMaster] getName]] } {
+        set worst INF
+        foreach load $loads {
+          set slack [get_property [get_pins $load] slack_min]
+          if { $slack ne "INF" && ($worst eq "INF" || $slack < $worst) } {
+            set worst $slack
+          }
+        }
+        set delay ""
+        foreach edge {rise fall} {
+          set from [get_property [get_pins $name/A] arrival_min_$edge]
+          set to [get_property [get_pins $name/Y] arrival_min_$edge]
+          if { [string is double -strict $from] && [string is double -strict $to]
+               && ($delay eq "" || $to - $from > $delay) } {
+            set delay [expr { $to - $from }]
+          }
+        }
+        if { $worst ne "INF" && $delay ne "" && $worst - $delay >= $::eco_hold_margin + 5.0 } {
+          foreach load $loads {
+            eco_touch [[sta::sta_to_db_pin [get_pins $load]] getInst]
+          }
+          eco_unbuffer $inst
+          incr removed
+          continue
+        }
+      }
+      if { $changed } {
+        eco_touch $inst
+        incr trimmed
+      }
+    }
+  }
+  utl::info FLW 1034 "Hold cells on failing setup paths: $trimmed made smaller, $removed removed, $undone last steps undone."
+  return [expr { $trimmed + $removed }]
+}
+
 # 2. Setup by sizing, threshold and pin swaps, with no new cells. With
 # buffering allowed, repair_timing on the routed top stopped with RSZ-0074
 # (no tree from the global routes of u_gs_unit/net5935, run 18).
@@ -422,6 +518,8 @@ set edits 0
 if { $eco_round == 1 } {
   incr edits [eco_port_clocks]
 }
+incr edits [eco_trim_hold]
+eco_note "after hold cell trim"
 incr edits [eco_setup]
 eco_note "after setup"
 incr edits [eco_slew]
