@@ -197,10 +197,18 @@ proc eco_trim_hold {} {
       }
       set loads [lmap load [eco_net_pins [$output getNet]] {
         expr { [get_property $load direction] eq "input" ? [get_full_name $load] : [continue] } }]
+      # The last rung is a plain BUFx2 of the same threshold, about 10 ps
+      # at FF where an HB1xp67 driving a memory's input wire took 41, and
+      # 118 at SS (run 32's route).
       set changed 0
-      while { [regexp {^HB([2-4])xp67_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> size vt] } {
+      while { [regexp {^HB([1-4])xp67_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> size vt] } {
         set master [$inst getMaster]
-        $inst swapMaster [[ord::get_db] findMaster HB[expr { $size - 1 }]xp67_ASAP7_75t_$vt]
+        if { $size == 1 } {
+          set smaller BUFx2_ASAP7_75t_$vt
+        } else {
+          set smaller HB[expr { $size - 1 }]xp67_ASAP7_75t_$vt
+        }
+        $inst swapMaster [[ord::get_db] findMaster $smaller]
         set worst INF
         foreach load $loads {
           set slack [get_property [get_pins $load] slack_min]
@@ -215,9 +223,9 @@ proc eco_trim_hold {} {
         }
         set changed 1
       }
-      # An HB1xp67 goes altogether when its loads keep the margin without
-      # its fast-corner delay and 5 ps for the wire that replaces it.
-      if { [string match HB1xp67_* [[$inst getMaster] getName]] } {
+      # The cell goes altogether when its loads keep the margin without its
+      # fast-corner delay and 5 ps for the wire that replaces it.
+      if { [regexp {^(HB1xp67|BUFx2)_} [[$inst getMaster] getName]] } {
         set worst INF
         foreach load $loads {
           set slack [get_property [get_pins $load] slack_min]
@@ -249,7 +257,7 @@ proc eco_trim_hold {} {
       }
     }
   }
-  utl::info FLW 1034 "Hold cells on failing setup paths: $trimmed made smaller, $removed removed, $undone last steps undone."
+  utl::info FLW 1034 "Hold cells on failing setup paths: $trimmed made smaller or faster, $removed removed, $undone last steps undone."
   return [expr { $trimmed + $removed }]
 }
 
