@@ -320,6 +320,16 @@ is the detailed router's count. Records with the tool's lines are beside this ta
      - part 0; top 0
      - part 29,722
      - :doc:`30-clean-signoff` (e6af5f4, then a0b11b4)
+   * - 31
+     - part, top
+     - ``make signoff`` from a clean clone: partition signed off, top to detailed route, stopped there
+     - part +33.2 (sign-off); top -141.1 routed, before its ECO stage (scratch timing, ``func``)
+     - 0 (part); top -7.39
+     - part +12.3 ps (FF, sign-off); top -51.6 ps before its ECO stage
+     - 0, 0
+     - part 0; top 0
+     - part 29,722
+     - :doc:`31-clean-route` (df0e505)
 
 Runs 02 and 05 are the flow of the landing that added this table; the
 partition is the same in both, since the Booth setting applies to the top
