@@ -151,6 +151,68 @@ proc eco_port_clocks {} {
   return $moved
 }
 
+# 1b. A port register's own clock buffer copies a leaf buffer's size, and
+# after the move above it still drove 71 um of wire to
+# u_clk_ctrl/u_rst_sync/q, whose clock pin sign-off read at 78.2 ps of slew
+# at TT against 60 (run 32). Each such buffer whose register's clock pin is
+# over 54 ps (90% of the limit) at any loaded corner goes up in size, one
+# step at a time, until the pin is within it.
+set eco_clock_slew_limit 54.0
+set eco_clkrep_count 0
+proc eco_port_clock_slew {} {
+  set resized 0
+  foreach inst [$::block getInsts] {
+    if { ![string match clkbuf_port_* [$inst getName]] } {
+      continue
+    }
+    set sinks [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
+      expr { [$iterm getIoType] eq "INPUT" ? $iterm : [continue] } }]
+    if { [llength $sinks] != 1 || [[[lindex $sinks 0] getMTerm] getName] ne "CLK" } {
+      continue
+    }
+    set sink [lindex $sinks 0]
+    set pin [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+    set from [[$inst getMaster] getName]
+    set slew [get_property $pin slew_max]
+    foreach master [eco_stronger $inst] {
+      if { $slew <= $::eco_clock_slew_limit } {
+        break
+      }
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
+      set slew [get_property $pin slew_max]
+    }
+    # Where the wire, not the buffer, makes the slew, a copy of the
+    # buffer beside the register drives its pin.
+    if { $slew > $::eco_clock_slew_limit } {
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$from] 0]
+      set name eco_clkrep_${::eco_round}_[incr ::eco_clkrep_count]
+      set repeater [odb::dbInst_create $::block [$inst getMaster] $name]
+      set net [odb::dbNet_create $::block ${name}_net]
+      $net setSigType CLOCK
+      set old_net [$sink getNet]
+      $sink disconnect
+      $sink connect $net
+      [$repeater findITerm A] connect $old_net
+      [$repeater findITerm Y] connect $net
+      $repeater setLocation {*}[[$sink getInst] getLocation]
+      $repeater setPlacementStatus PLACED
+      eco_touch $repeater
+      eco_touch [$sink getInst]
+      dict set ::eco_touched_nets $old_net 1
+      utl::info FLW 1037 [format "Port clock buffer %s: %.1f ps at %s, a copy %s now drives it." [$inst getName] \
+        $slew [get_full_name $pin] $name]
+      incr resized
+    }
+    if { [[$inst getMaster] getName] ne $from } {
+      eco_touch $inst
+      incr resized
+      utl::info FLW 1035 [format "Port clock buffer %s %s -> %s, slew at %s %.1f ps." [$inst getName] $from \
+        [[$inst getMaster] getName] [get_full_name $pin] $slew]
+    }
+  }
+  return $resized
+}
+
 # Run 18's route also moved one launch register, u_gs_unit/local_rst_n, to
 # an earlier leaf by name, for the Gram-Schmidt gate enables that the RTL
 # of 401d3bb now decides a cycle early from a flop of their own (run 26:
@@ -311,6 +373,98 @@ proc eco_connections { inst } {
 # 3. Slew: a driver over the limit takes the next size up of its own kind
 # until every pin of its net is within it. The weight nets from u_wgt_tx
 # reach all four partitions (about 400 um) on an INVx2 or INVx3.
+# A net whose driver has no larger size with less slew is split: a BUFx12f
+# at the centre of the farther half of its loads drives that half. In run
+# 32 one scan enable net of the merge, on a BUFx24, reached 347.5 ps in the
+# flow and 347.5 ps at FF in sign-off (limit 320). Only nets of the
+# scan_en port's buffer tree, which sign-off times in shift alone, or nets
+# whose loads all keep 100 ps of setup, are split, since the buffer delays
+# the farther half.
+set eco_split_count 0
+proc eco_from_port { net port } {
+  for { set depth 0 } { $depth < 32 } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getName] eq $port } {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]] } {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if { $net == "NULL" } {
+      return 0
+    }
+  }
+  return 0
+}
+
+proc eco_split { inst dnet } {
+  set loads {}
+  set all_slack 1
+  foreach iterm [$dnet getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set slack [get_property $pin slack_max]
+    if { $slack ne "INF" && $slack < 100.0 } {
+      set all_slack 0
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list $iterm $pin $x $y]
+  }
+  if { [llength $loads] < 4 || [$dnet getBTermCount] > 0 || (!$all_slack && ![eco_from_port $dnet scan_en]) } {
+    return 0
+  }
+  lassign [$inst getLocation] driver_x driver_y
+  set ranked [lsort -integer -index 0 [lmap entry $loads {
+    lassign $entry iterm pin x y
+    list [expr { abs($x - $driver_x) + abs($y - $driver_y) }] $iterm $pin $x $y
+  }]]
+  set far [lrange $ranked [expr { [llength $ranked] / 2 }] end]
+  set sum_x 0
+  set sum_y 0
+  foreach entry $far {
+    incr sum_x [lindex $entry 3]
+    incr sum_y [lindex $entry 4]
+  }
+  set name eco_split_${::eco_round}_$::eco_split_count
+  incr ::eco_split_count
+  set pins [lmap entry $far { lindex $entry 2 }]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [$dnet getName] -load_pins $pins \
+    -buffer_name $name -net_name ${name}_net
+  set first [lindex $far 0 1]
+  set buffer [[[$first getNet] getFirstOutput] getInst]
+  # The centre of loads on partition pins can fall on a macro or in a
+  # channel without rows; the buffer then starts at the driver.
+  set x [expr { $sum_x / [llength $far] }]
+  set y [expr { $sum_y / [llength $far] }]
+  set boxes [lmap blockage [$::block getBlockages] { $blockage getBBox }]
+  foreach other [$::block getInsts] {
+    if { [[$other getMaster] isBlock] } {
+      lappend boxes [$other getBBox]
+    }
+  }
+  foreach box $boxes {
+    if { $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax] } {
+      set x $driver_x
+      set y $driver_y
+      break
+    }
+  }
+  $buffer setLocation $x $y
+  eco_touch $buffer
+  eco_touch $inst
+  foreach entry $far {
+    eco_touch [[lindex $entry 1] getInst]
+  }
+  utl::info FLW 1036 [format "Slew: %s %s drives %d loads, the farther %d now behind %s." [$inst getName] \
+    [[$inst getMaster] getName] [llength $loads] [llength $far] [$buffer getName]]
+  return 1
+}
+
 proc eco_slew {} {
   set drivers {}
   foreach pin [eco_slew_pins] {
@@ -341,6 +495,10 @@ proc eco_slew {} {
       replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$best] 0]
     }
     if { $best eq $from } {
+      if { $best_slew > $::eco_slew_limit && [eco_split $inst $dnet] } {
+        incr resized
+        continue
+      }
       utl::warn FLW 974 [format "Slew: %s %s has no larger size with less slew, %.1f ps." [$inst getName] $from $best_slew]
       continue
     }
@@ -530,6 +688,7 @@ incr edits [eco_trim_hold]
 eco_note "after hold cell trim"
 incr edits [eco_setup]
 eco_note "after setup"
+incr edits [eco_port_clock_slew]
 incr edits [eco_slew]
 eco_note "after slew"
 incr edits [eco_hold]
