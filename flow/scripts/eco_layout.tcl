@@ -737,18 +737,26 @@ foreach {variable flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PI
 # On a routed block the router can stop with DRT-1231 at a pin of a net
 # that the ECO did not touch. That net's wire goes too, and the route runs
 # again.
+# The pin is named in the router's log, not in the error that it raises
+# (run 32 stopped so at u_clk_ctrl/sent_count_q[8]'s SI), so the log of
+# each attempt is kept and read, as eco_route_top.tcl does.
 for { set attempt 1 } { 1 } { incr attempt } {
-  if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 {*}$route_args } message] } {
+  utl::teeStringBegin
+  set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 {*}$route_args } message]
+  set output [utl::teeStringEnd]
+  if { !$failed } {
     break
   }
-  if { $attempt >= 4 || ![regexp {DRT-1231} $message] } {
+  if { $attempt >= 4 || ![regexp {DRT-1231} "$message $output"] } {
     error $message
   }
   set nets {}
-  foreach {- inst_name pin_name} [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} $message] {
-    set inst [$block findInst $inst_name]
-    if { $inst != "NULL" && [set net [[$inst findITerm $pin_name] getNet]] != "NULL" } {
-      lappend nets $net
+  foreach {- name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr { $slash - 1 }]]]
+    set iterm [expr { $inst == "NULL" ? "NULL" : [$inst findITerm [string range $name [expr { $slash + 1 }] end]] }]
+    if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
+      lappend nets [$iterm getNet]
     }
   }
   if { ![llength $nets] } {
