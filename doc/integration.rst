@@ -2,7 +2,7 @@ Integration notes
 =================
 
 ``bfc_top`` combines one carrier, so the gateway places one copy per carrier.
-Each copy is a hard macro of 263.304 x 398.79 um (run 19) with a single
+Each copy is a hard macro of 257.688 x 398.79 um (runs 31 and 32) with a single
 supply, its ports on three edges and its own clock tree. The ports and
 registers are specified in :doc:`interface`, and the design behind them in
 :doc:`spec`. A figure below that names a run or the testbench is measured,
@@ -172,7 +172,7 @@ hand-off was built from.
 File                                           Content
 =============================================  ===================================================
 ``CELL.gds``                                   layout; the top's with the four partitions merged in
-``CELL.lef``                                   abstract: the top's of 263.304 x 398.79 um with
+``CELL.lef``                                   abstract: the top's of 257.688 x 398.79 um with
                                                signal pins on M4 and M5, supply pins on M7 and
                                                blockages on M1 to M7
 ``CELL_slow.lib``, ``_typ``, ``_fast``         timing model of the ports at SS, TT and FF

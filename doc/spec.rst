@@ -424,8 +424,9 @@ the weight banks.
 Die
 ~~~
 
-The die is 263.304 x 398.790 um (105,003 um2): 2 x 96.768 um of partitions
-and a 67.608 um spine, with 1.08 um of core margin on each side, wide, and
+The die is 257.688 x 398.790 um (102,763 um2, runs 31 and 32 at the RTL of
+401d3bb; 263.304 um wide with the larger top of the RTL before it): 2 x
+96.768 um of partitions and a 61.992 um spine, with 1.08 um of core margin on each side, wide, and
 2 x 192.240 um of partitions and an 11.88 um channel, with the same margins,
 high. The four copies are mirrored so that all link ends are at the center.
 Which copy goes to which corner does not matter, since all links meet there.
@@ -435,16 +436,19 @@ Region        x (um)              y (um)              Orientation  Contents
 ============  ==================  ==================  ===========  ==================================
 SW partition  1.080 to 97.848     1.104 to 193.344    R0           link end north
 NW partition  1.080 to 97.848     205.224 to 397.464  MX           link end south
-SE partition  165.456 to 262.224  1.104 to 193.344    MY           link end north
-NE partition  165.456 to 262.224  205.224 to 397.464  R180         link end south
+SE partition  159.840 to 256.608  1.104 to 193.344    MY           link end north
+NE partition  159.840 to 256.608  205.224 to 397.464  R180         link end south
 west channel  0 to 97.848         193.344 to 205.224               ingress wires only
-east channel  165.456 to 263.304  193.344 to 205.224               egress wires only
-spine         97.848 to 165.456   0 to 398.790                     all of the top's logic and macros
+east channel  159.840 to 257.688  193.344 to 205.224               egress wires only
+spine         97.848 to 159.840   0 to 398.790                     all of the top's logic and macros
 ============  ==================  ==================  ===========  ==================================
 
-The spine's width comes from the SRS macros, which stand in facing pairs with
-about 23 um of store logic between their pin edges, and from the room that
-the top's logic needs beside them. The two pairs are stacked from the south
+The spine's width comes from the SRS macros, which stand in facing pairs
+17.8 um apart at their pin edges, and from the room that the top's logic
+needs beside them. The gap between a pair is both memories' pin channel and
+carries wires only: the floorplan puts a placement blockage over it, since
+run 32 found six of the top's inverters placed there, against the pin
+channel rule of the floorplan check. The two pairs are stacked from the south
 edge, next to the SRS port, and reach y = 170.4 um. The steering, the merge,
 the clock root with the four root gates, and ``clk_ctrl`` with room for the
 ECO's 300 cells, sit in the center band beside the link ends. The
