@@ -340,6 +340,16 @@ is the detailed router's count. Records with the tool's lines are beside this ta
      - part 0; top 0
      - part 29,722; top 46,480
      - :doc:`32-top-eco-trim` (ed5809b)
+   * - 33
+     - part, top
+     - run 31's stages to route, then ``make signoff`` on from the top's ECO stage: both levels SIGNOFF PASS
+     - part +33.2; top +8.3 (sign-off, ``func`` SS)
+     - 0
+     - part +12.3 ps; top +7.9 ps (FF, sign-off)
+     - 0, 0
+     - part 0; top 0
+     - part 29,722; top 46,490
+     - :doc:`33-top-signoff` (a50d381)
 
 Runs 02 and 05 are the flow of the landing that added this table; the
 partition is the same in both, since the Booth setting applies to the top

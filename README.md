@@ -17,16 +17,59 @@ edge, which faces the spine.*
 
 ## Status
 
-The design is not signed off. `make signoff` has now been run from a clean
-clone (run 30): the partition signs off there (SIGNOFF PASS, setup
-+32.3 ps at SS, hold +12.2 ps at FF, 54.7% routed), and the top of the
-current RTL routes clean, but its ECO stage stopped on a register move named
-on an older route (first pass, commit e6af5f4, 1 h 56 min). With that move
-dropped (commit a0b11b4), the second pass ran both ECO rounds, which ended
-at -68.1 ps of setup and +10.0 ps of hold in the flow's own timing; the
-top's final step, sign-off, flat timing and hand-off of that pass had not
-finished when this state was written, so no top sign-off figure of the
-current RTL is given here.
+Both levels now end SIGNOFF PASS: the partition (runs 31 to 33, built from a
+clean clone) and the top of the current RTL (run 33, setup +8.3 ps at SS,
+hold +7.9 ps at FF). The design is not signed off in full all the same: the
+own floorplan check fails on run 33's top (six inverters in an SRS pin
+channel; the floorplan fix of commit ecda2ec passes it at placement but has
+not been routed), no single `make signoff` from a clean checkout of one
+commit has run end to end (run 33 took run 31's stages to the top's route by
+content), the ECO revision of the current base was still being built when
+this state was written, and release 1.0 is not declared.
+
+What the runs of this state show, newest first (each figure names its run;
+the run table in `runs/` gives each run's commit):
+
+- **Run 33** (commit a50d381, with `eco_layout.tcl` of 16a6bc9 and
+  `dtx_record.py` of a1af9c5 copied in): run 31's stages through the top's
+  route, then `make signoff` on from the top's ECO stage with two slew
+  repairs added. Top sign-off: **SIGNOFF PASS**, 28 checks passed (setup
+  +8.3 ps at SS, hold +7.9 ps at FF, clock slew 49.8 ps, port skew
+  41.6 ps, 168.0 mW at TT, IR drop 0.62%, DRC and LVS clean). Flat timing
+  passes (`func` SS setup +8.3 ps, FF hold +4.1 ps), and so do idle power,
+  cell counts, scan shift, reset X and the RTL freeze; the floorplan check
+  fails as in run 32. The ECO revision's layout, sign-off and comparison,
+  the DTX power record and the hand-off views of this run had not finished
+  when this state was written.
+- **Run 32** (commit ed5809b, run 31's stages through the route, taken by
+  content): the top's ECO stage with the new hold cell trim. Top sign-off:
+  setup +9.5 ps at SS, hold +8.4 ps at FF, SIGNOFF FAIL on slew only (one
+  scan enable net at 347.5 ps against 320, and one port register's clock
+  pin at 78.2 ps at TT against 60). Flat timing passes (`func` SS setup
+  +9.5 ps, FF hold +4.7 ps; `shift` FF hold +13.1 ps), as do idle power
+  (8.8% of load), cell counts (top 31,677 logic cells against the plan's
+  31,677) and the other own checks but one: the floorplan check's
+  `macro_pins` fails on six glue inverters that placement left in the pin
+  channel between facing SRS memories. The ECO revision's layout stopped on
+  DRT-1231 at an untouched pin, since its retry read the pin from the wrong
+  text (fixed in 16a6bc9).
+- **Run 31** (commit df0e505, `make signoff` from a clean clone, from
+  21:00 UTC): the partition signs off (SIGNOFF PASS, setup +33.2 ps at SS,
+  hold +12.3 ps at FF, 54.7% routed, 3,875 hold cells at global route,
+  29,722 cells); the top routed clean, but read -141.1 ps of setup before
+  its ECO stage, the Gram-Schmidt memory's write data behind two HB4 hold
+  cells in series (280 ps at SS). The run was stopped after the route
+  (2 h 13 min from its start), and the ECO stage was changed to take delay
+  back from such cells (run 32).
+
+Not yet measured: a top built with the floorplan fix of commit ecda2ec (a
+placement blockage over the SRS memories' shared pin channel, which makes
+the placed top pass `macro_pins`), and so `make signoff` from a clean
+checkout of the current commit end to end. Its wall time is estimated from
+runs 31 and 32 at about 4 h (2 h 13 min to the top's route, then 34 minutes
+of ECO and about an hour of sign-off, checks and the ECO revision); the top's
+global route stage took 49 minutes of it, against 11 in run 30, in its
+per-pin hold repair.
 
 The RTL is frozen at commit 401d3bb. Against the previous freeze (c2a705f,
 the RTL of the last two SIGNOFF PASS runs, partition run 13 and top run 19)
@@ -35,7 +78,7 @@ from a flop decided a cycle early, with the register interface's early START
 and REFRESH_MAX sources (DR-18), the weight pack's shift stage has a gate of
 its own and a register stage ahead of the shifter, the MAC has three real
 products, the reciprocal square root is sequential, and the unit keeps one Y
-operand row and packs one word a cycle. The top now synthesizes to 31,677
+operand row and packs one word a cycle. The top synthesizes to 31,677
 cells without buffers and ties (39,961 before), and `refresh_cycles` is
 2,065 (limit 2,200). `signoff/rtl_freeze.sha256` holds the checksums, and CI
 fails on any change under `rtl/`. Later changes go into `eco/` as patches.
@@ -43,80 +86,75 @@ fails on any change under `rtl/`. Later changes go into `eco/` as patches.
 The flow changed as well:
 
 - A clean rebuild differed from the signed-off build only because the tap
-  step created its endcaps in another order, which changed the order of the
-  supply pins that the detailed router reads (run 22). Routed twice from one
-  database, the router wrote byte-identical results (run 24). The taps and
-  endcaps are now created again in name order before the supply nets are
-  connected, and two floorplan runs give the same DEF.
-- The partition repairs hold at global route, whose estimate is within
-  12 ps of the routed extraction where hold is close, with the smallest
-  delay cell that covers each shortfall (run 25); the top keeps its hold
-  repair after the tree and uses the same procedure at global route for
-  what is left. The partition's routed
-  utilization fell from 55.3% to 54.5%, inside its target, and its sign-off
-  passed every check but slew on two delay cells in front of a window SRAM
-  (run 25). SRAM inputs now keep a larger hold margin, and design rules are
-  repaired once more after the hold cells.
-- The top's post-route steps find their edits by timing in the database at
-  hand: an ECO round routes only the nets it touched and keeps every other
-  wire, and the final step chooses its threshold swaps by slack, where it
-  used to name ten cells of one route (run 29, tried on run 18's and 19's
-  databases).
-
-Run 25 built the partition with the new hold repair (commit fe9848f):
-3,478 hold cells, nine in ten of them smaller than before, routed clean at
-54.5%, and sign-off passed every check but electrical. Run 28 built it again
-from a clean clone at commit 9c787a0, with the SRAM inputs' margin and the
-second design-rule repair: 3,724 hold cells, 54.6%, routed clean, the same
-DEF as run 25 through placement and the tree, and SIGNOFF PASS (setup
-+31.6 ps at SS, hold +11.8 ps at FF). Run 27 builds
-the top from the current RTL against run 25's partition views. With hold
-left to global route, 12,882 endpoints were short there and the per-pin
-repair did not end within an hour, so the top repairs hold after its tree
-again, and run 27 goes on from the tree with that.
+  step created its endcaps in another order (run 22); routed twice from one
+  database, the router wrote byte-identical results (run 24), and taps and
+  endcaps are now created in name order. Runs 30 and 31, two clean builds of
+  the same flow inputs, gave the same partition cell count (29,722) and hold
+  cells (3,875) but routed timing 0.1 to 0.9 ps apart, so their routes are
+  not byte-identical; why was not examined.
+- The partition repairs hold at global route with the smallest delay cell
+  that covers each shortfall (run 25) and sits at 54.7% routed utilization,
+  inside its target of 53 +- 2 (runs 30, 31).
+- The top's post-route ECO stage finds every edit by timing, slew and
+  location in the database at hand, routes only the nets it touched and
+  keeps every other wire (runs 29 to 33). It now takes delay back from hold
+  cells on failing setup paths (a size down at a time, an HB1 to a BUFx2, or
+  out, while every load keeps 8 ps of hold), which took run 31's routed top
+  from -141.1 ps to +9.5 ps in sign-off (run 32), and it repairs slew where
+  sizing cannot: a copy of a port register's clock buffer beside the
+  register, and a split of a net whose driver has no larger size (run 33).
 
 The ECO revision (early gate close for cell DTX) has its RTL patch
-(`eco/rtl.patch`, about 50 cells and 4 flops in `ing_steer` and `clk_ctrl`)
-and its bench runs (`eco/tb.patch`): `make eco-bench` passes all 14 runs on
-the patched copy, and the two ECO runs fail on the base RTL. The layout
-step (`make eco-layout`), its database comparison check and
-`signoff/bfc_top_eco.toml` are written and were tried on run 19's routed top
-only; the ECO of the current base top has not been built or signed off.
+(`eco/rtl.patch`) and bench runs (`eco/tb.patch`, all 14 runs pass on the
+patched copy and the two ECO runs fail on the base); its layout step,
+comparison check, sign-off configuration and hand-off views are written and
+run by `make signoff`. The cell-DTX record (`make dtx-power`) runs the
+workload with `+dtx`, which ends on a stretch of every other symbol muted at
+line rate with an SRS set going on. In RTL simulation the ECO revision gates
+partition 2 for 162 more cycles of that stretch's 157,118 (95,394 against
+95,232; the others unchanged), and sign-off's power check read 170.4 mW for
+the base top over it, 8.5 mW of it the top's standard cells (run 32); the
+ECO revision's figure needs its layout.
 
-![routed top level](runs/img/19-top-final.png)
+![routed top level](runs/img/33-top-final.png)
 
-*The routed top of the previous RTL (run 19): the four partitions around the
-spine, the SRS macros in its south half and the Gram-Schmidt macro in the
-north.*
+*The routed top of run 33 (SIGNOFF PASS): the four partitions around the
+spine, the SRS memories in its south half and the Gram-Schmidt memory in
+the north.*
 
 Measured figures come from the runs in `runs/` (the run table names the
 commit of each) and from the testbench at the commit that last changed this
-table. Figures of runs 13 and 19 are of the previous RTL (c2a705f); "not run"
-means no layout of the current RTL has measured it yet.
+table. The partition of runs 31 to 33 is one build (run 31, clean clone of
+df0e505); the top of runs 32 and 33 is run 31's route with each run's ECO
+stage. `runs/signoff.csv` holds run 33's sign-off figures of both levels.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
 | `clk` setup at SS, 5% OCV, 30 ps uncertainty, placed | WNS no worse than -45 ps | partition +76.4 ps (run 02); top +70.3 ps (run 26, ideal clocks) | runs 02, 26 |
-| `clk` setup at SS, routed | WNS 0 | partition +32.3 ps (sign-off, run 30); top not run for the current RTL (+3.7 ps in run 19's sign-off) | runs 30, 19 |
-| Hold at FF, routed | 0 | partition +12.2 ps (sign-off, run 30); top not run for the current RTL (+7.1 ps in run 19) | runs 30, 19 |
-| Flat timing across the hierarchy | setup and hold met | not run for the current RTL; run 19: func SS setup +3.7 ps, func FF hold +7.1 ps, shift FF hold +13.1 ps | run 19, flat timing check |
-| Port registers from the mean clock arrival (DR-9) | within 45 ps | not run for the current RTL; run 19: -12.1 to +39.8 ps at SS, sign-off passes | run 19 |
+| `clk` setup at SS, routed | WNS 0 | partition +33.2 ps, top +8.3 ps (sign-off) | runs 31, 33 |
+| Hold at FF, routed | 0 | partition +12.3 ps, top +7.9 ps (sign-off) | runs 31, 33 |
+| Flat timing across the hierarchy | setup and hold met | `func` SS setup +8.3 ps, FF hold +4.1 ps; `shift` SS setup +209.2 ps, FF hold +12.8 ps | run 33, flat timing check |
+| Port registers from the mean clock arrival (DR-9) | within 45 ps | port skew 41.6 ps (sign-off passes) | run 33 |
+| Clock and data slew | 60 ps clock, 320 ps data | clock 49.8 ps worst; data within limit (sign-off's electrical check passes) | run 33 (run 32 failed both) |
 | Sustained throughput, `symbol_cycles` | at most 39,245 | 27,648 | testbench `test=workload` |
 | Longest `tready` low at line rate, `ready_low_max` | stated, plan 631 | 595 (398 beats of source backlog) | testbench `test=workload` |
-| Weight refresh per group, `refresh_cycles` | at most 2,200 | 2,065 | testbench `test=workload` (run 28's sign-off figures) |
-| SLVT share of cells | at most 32% | partition 22.1% routed (run 25), 21.9% (run 28); top not run for the current RTL | runs 25, 28 |
-| Partition outline and utilization | 2:1 at 53% | 94.608 x 190.080 um core (2.01); 54.5% routed (run 25), 54.6% (run 28), passes | runs 25, 28, floorplan check |
-| Die area (locked goal) | partition at most 18,700 um2, top at most 106,000 um2 | partition 18,603 um2 (run 28's sign-off); top 105,003 um2 (263.304 x 398.790 um) | run 28, floorplan |
-| Channels between partitions | at most 12 um | 11.88 um | `scripts/check_floorplan.py` on the top floorplan |
-| Partition size | about 27,000 cells | 24,983 synthesized, 29,571 routed with tree and hold cells (run 28) | runs 01, 28 |
-| Top size | 31,677 cells (the plan, corrected from 16,000) | 31,677 synthesized without buffers and ties at 401d3bb | run 26, cell count check |
-| Design size | 139,677 cells (4 x 27,000 + 31,677) | not run for the current RTL | cell count check |
-| Line and branch coverage | 90% | partition 100% and 99.5% (run 28's sign-off); top 1,777 of 1,782 lines, 840 of 853 branches at 401d3bb (functional sign-off items) | sign-off coverage check |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | partition 28, 19 (run 28's sign-off); top 29, 17 (functional sign-off items at 401d3bb with this bench) | run 28, `doc/verification.rst` |
-| Partition DRC, LVS, IR drop | clean, clean, 1% | DRC sample and LVS pass, IR drop 0.20% (run 28) | run 28 sign-off |
-| Partition power at TT | stated | 35.2 mW (run 28) | run 28 sign-off |
-| Top DRC, LVS, IR drop, idle power ratio | clean, clean, 2%, 15% | not run for the current RTL; run 19: DRC sample and LVS pass, IR drop 0.71% and 0.73%, idle power 8.9% | run 19 |
-| Power at TT | stated | not run for the current RTL; run 19: 166.8 mW | run 19 |
+| Weight refresh per group, `refresh_cycles` | at most 2,200 | 2,065 | testbench `test=workload` (run 33's sign-off figures) |
+| SLVT share of cells | at most 32% | partition 21.8%, top 14.4%, design 19.7% | run 33, floorplan figures |
+| Partition outline and utilization | 2:1 at 53 +- 2% | 94.608 x 190.080 um core (2.01); 54.7% routed | run 31, floorplan check |
+| Die area (locked goal) | partition at most 18,700 um2, top at most 106,000 um2 | partition 18,603 um2; top 102,763 um2 (257.688 x 398.790 um) | runs 31, 33 sign-off |
+| Channels between partitions | at most 12 um | 11.88 um | floorplan check |
+| Macro pin channels (floorplan check) | clear of cells | **fails** on run 33's top (six inverters between facing SRS memories); passes on the top placed at ecda2ec, not routed | runs 32, 33; placement at ecda2ec |
+| Partition size | about 27,000 cells | 24,983 synthesized, 29,722 placed with tree and hold cells | run 31, cell count check |
+| Top size | 31,677 cells (the plan, corrected from 16,000) | 31,677 synthesized without buffers and ties, 46,490 placed | run 33, cell count check |
+| Design size | 139,677 cells (4 x 27,000 + 31,677) | 165,378 placed (+18.4%, tree, hold and repair cells); the check passes | run 33, cell count check |
+| Line and branch coverage | 90% | partition 100% and 99.5%; top 99.7% and 98.5% | runs 31, 33 sign-off |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | partition 93.3%, 95.0%; top 96.7%, 85.0% | runs 31, 33 sign-off |
+| Partition DRC, LVS, IR drop | clean, clean, 1% | DRC sample and LVS pass, IR drop 0.23% | run 31 sign-off |
+| Partition power at TT | stated | 35.2 mW | run 31 sign-off |
+| Top DRC, LVS, IR drop, idle power ratio | clean, clean, 2%, 15% | DRC sample and LVS pass, IR drop 0.62%, idle power 8.8% of load | run 33 |
+| Power at TT | stated | 168.0 mW (161.0 mW of it macros: the four partitions at their own run's power and the SRAMs) | run 33 sign-off |
+| Cell-DTX record (ECO revision against base) | a record | RTL: partition 2 gated 162 more cycles of 157,118; base top over the DTX stretch 170.4 mW, 8.5 mW of it the top's standard cells (run 32); ECO revision's power not measured yet | `make dtx-power`, run 32 |
+| `make signoff` wall time | under 5 h (aim) | not measured in one piece; run 31 took 2 h 13 min to the top's route, run 33 67 minutes of ECO and 32 minutes of the top's sign-off on a shared machine | runs 31, 33 |
 
 ## What is closed and what is open
 
@@ -125,46 +163,53 @@ table (DR-1 to DR-18), the bit-exact model and its vectors, the RTL of both
 levels, frozen at 401d3bb, the self-checking testbench (twelve runs pass,
 mutant and coverage bars met, and each remaining survivor explained in
 `doc/verification.rst`, two of them by argument and simulation rather than
-proof), the steering restructure check,
-constraints for `func` and `shift` at both levels, a repeatable flow up to
-detailed routing (a clean clone gave the same partition DEF through the
-tree as the build in place, run 28, and CI's clean build gave the same
-placed partition), the partition's utilization inside its
-target, the top's plan corrected to its synthesis, the ECO revision's RTL
-patch and bench runs, and CI in four lanes.
+proof), the steering restructure check, constraints for `func` and `shift`
+at both levels, the partition (SIGNOFF PASS from a clean clone, runs 31 to
+33, inside its utilization target), the top's plan corrected to its
+synthesis and met (cell count check, run 32), the top's setup and hold in
+sign-off and in flat timing (runs 32 and 33), idle power, the ECO revision's
+RTL patch and bench runs, the cell-DTX bench stretch with its RTL gated-cycle
+counts, and CI in four lanes.
 
 Open:
 
-- The top of the current RTL has not been routed or signed off, so the
-  design is not signed off; the partition of the current flow has (run 28).
-  `make signoff` from a clean checkout, which now runs the partition's
-  sign-off beside the top's flow and writes its wall time, has not been run
-  end to end; the partition alone took 1 h 39 min to its views and 31
-  minutes of sign-off in run 28.
-- The top's SRAM inputs of the Gram-Schmidt working memory
-  (`u_gs_unit/u_work/u_macro`) read 34 to 77 ps of hold short at FF at
-  global route with only 100 to 130 ps of setup to spare at SS, so the
-  repair there leaves them to the ECO stage, which run 19 needed for the
-  same pins.
-- The ECO rounds keep every untouched wire, but the router still walks the
-  whole die in its first passes (about 55 minutes at four threads, run 29).
-- The ECO revision's layout step, its own comparison check and its sign-off
-  configuration are not built, so neither revision ships yet.
-- With hold left to global route, the new top had 12,882 short endpoints
-  there, where run 15 had 563 after its tree's repair; why is not known yet,
-  and the tree stage's repair hides it.
+- The ECO revision on run 33's base: its layout, sign-off, comparison check,
+  power over the DTX stretch and hand-off views were running when this state
+  was written, so neither revision ships yet and no hand-off stands. Run
+  32's ECO layout stopped on DRT-1231 (fixed in 16a6bc9).
+- The floorplan fix of ecda2ec (a placement blockage over each SRS pair's
+  shared pin channel) has been placed but not routed: no top of the current
+  commit has been built end to end, so `make signoff` from a clean checkout
+  of it has not been run, and release 1.0 is not declared.
+- The top's global route stage spends most of its 49 minutes in the per-pin
+  hold repair (1,227 pins in its first pass, run 31), and the repair gives
+  memory inputs a 37 ps margin that, with HB4 cells three to four times
+  slower at SS than at FF, cost the Gram-Schmidt memory's write data up to
+  280 ps of setup; the ECO stage takes it back (run 32), but the repair
+  itself should size to the setup room it measures. Not changed yet.
+- The Gram-Schmidt working memory's clock comes about 30 ps before its
+  registers' at SS and 40 to 70 ps after them at FF (run 31), which narrows
+  its data window at both corners; the clock branch to the macro was not
+  changed.
+- Sign-off counts each partition at its own run's power, so the cell-DTX
+  record shows the partitions' gating as gated cycles (RTL simulation), not
+  as power; a flat power figure of the DTX stretch was not made.
+- Runs 30 and 31 built the partition from the same inputs to the same cell
+  count, but their routed timing differs by up to 0.9 ps; the cause was not
+  examined.
 
 ## Using it
 
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks (the test command): RTL and testbench through `signoff` with mutants and coverage, the gate-closing check, the RTL freeze check, model tests, steering check, the partition through placement and the top through floorplan, early sign-off of both levels, floorplan and scan targets, and each own check rejecting its bad input |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each (the partition's beside the top's flow, the top's beside the own checks), the own checks and the hand-off views, with the wall time in `build/checks/signoff_time.txt`; it takes hours |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each (the partition's beside the top's flow, the top's beside the own checks), the own checks, the ECO revision with its sign-off and comparison check, the DTX record and the hand-off views, with the wall time in `build/checks/signoff_time.txt`; it takes hours |
 | `make part`, `make top` | the flow of one level; each stage has its own target (`part-synth` to `part-final-report`, `part-abstract`, and `top-` alike) |
 | `make bench` | the testbench with the gate-closing check bound in |
 | `make eco-src`, `make eco-bench` | the ECO revision's RTL and bench, patched from `eco/` into a copy in `build/eco/src`, and its 14 runs |
 | `make checks`, `make checks-selftest` | the own checks on the final databases, and each one on its bad input |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and the SDC of each mode, in `build/handoff` with checksums |
+| `make handoff` | for the partition, the base top and the ECO top: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of `func` and `shift`, in `build/handoff/{bfc_part,base,eco}` with one checksum list |
+| `make dtx-power` | the cell-DTX record of both revisions: sign-off's power over the workload's DTX stretch (`signoff/bfc_top_dtx.toml`, `bfc_top_eco_dtx.toml`) and each partition's gated cycles in RTL simulation, in `build/checks/dtx_power.txt` |
 | `make steer-check` | the restructured steering against the one-cycle reference, cycle for cycle over the sustained workload |
 | `make cases`, `make cases-check` | write, or check, the vector files in `tests/cases` from the model |
 | `make model-test` | pytest of the model |
@@ -194,12 +239,10 @@ pinned in the `Makefile`, so it sets the time of CI. Every step runs even
 when an earlier one has failed, each writes its log to `build/ci`, and the
 output ends with the logs and a table of each step's start and time.
 
-A dry run on a clean clone of commit 7bb3b49 passed all 16 steps in
-1,396 s, beside the top's global route and the partition's sign-off on the
-same machine; the flow lane took 950 s for the partition, 338 s for its
-views and the top and 108 s for the top's early sign-off. An earlier dry run
-at f2573f4 took 1,363 s under a similar load. Neither shows the 20-minute
-aim met; a quiet machine has not been measured.
+A dry run on a clean clone of commit a1af9c5 passed all 16 steps in
+1,056 s (17.6 minutes), and one of 9ea0d41 in 1,156 s, each at low priority
+beside two of the top's ECO and sign-off runs on the same machine; a quiet
+machine has not been measured.
 
 ## Where things are
 
