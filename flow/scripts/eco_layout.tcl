@@ -644,7 +644,17 @@ dict for {net -} $source_nets {
     continue
   }
   set loads [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] && [$iterm getInst] in $added ? $iterm : [continue] } }]
-  set buffer [eco_add BUFx2_ASAP7_75t_R eco_isolate_$isolated]
+  # The buffer stands beside the driver, and the new loads may be far off:
+  # in run 33 a BUFx2 drove 146 um to clk_ctrl's region and sign-off read
+  # 360 ps of slew at its loads (limit 320). Beyond 50 um it is a BUFx12f.
+  lassign [eco_center [$driver getInst]] driver_x driver_y
+  set reach 0
+  foreach iterm $loads {
+    lassign [eco_center [$iterm getInst]] x y
+    set reach [expr { max($reach, abs($x - $driver_x) + abs($y - $driver_y)) }]
+  }
+  set isolate_cell [expr { $reach > 50 * $units ? "BUFx12f_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R" }]
+  set buffer [eco_add $isolate_cell eco_isolate_$isolated]
   set output [odb::dbNet_create $block eco_isolate_${isolated}_Y]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
