@@ -87,9 +87,31 @@ cell_counts                            PASS: 46,490 placed; design
 rtl_freeze                             PASS
 =====================================  ==========================
 
-The ECO revision, its comparison check, the cell-DTX power record and the
-hand-off views of this run were still running when this record was
-written; they are not in it.
+ECO revision
+------------
+
+``make eco-design eco-layout eco-frozen`` on this base (02:13 to 02:31 UTC,
+18 minutes, 12 of them in the detailed route): 64 cells
+added and 16 removed, 153 nets touched (87 of them had wires), 8 ECO
+endpoints, and the four new flops spliced into scan chains 16 and 17 beside
+flops of their own leaves (chain 16 from 2,081 to 2,084 flops, chain 17 from
+2,081 to 2,082). The route needed no DRT-1231 retry.
+
+``signoff run signoff/bfc_top_eco.toml --record -j 4`` was stopped at 03:05
+UTC, after 25 checks had ended, to free the machine for run 34: 24 passed
+(among them ``frozen``, ``slack``, ``equiv``, ``lvs``, ``clocks``,
+``routing``, ``bench``, ``gatesim`` and ``power``), and one failed::
+
+    FAIL  electrical   11 of 13 items passed
+        fail slew/func/SS: 4 pins over; worst u_clk_ctrl/eco_433_/B 0.36 ns (at most 0.32), u_clk_ctrl/eco_423_/B 0.3587 ns (at most 0.32)
+
+The four pins are the loads of ``eco_isolate_0``, a ``BUFx2`` that the ECO
+layout puts beside a base driver with under 100 ps of setup to keep the new
+loads off its net; it stood at y = 14.6 um, beside its driver, and its loads
+in ``clk_ctrl``'s region at y = 150 to 161 um, 146 um of wire. Commit d6820c2
+makes that buffer a ``BUFx12f`` when its loads lie over 50 um away, and run
+34 builds the ECO revision again with it. The comparison check, the DTX
+record and the hand-off of this run were not run.
 
 .. image:: img/33-top-final.png
    :width: 400

@@ -38,9 +38,11 @@ the run table in `runs/` gives each run's commit):
   41.6 ps, 168.0 mW at TT, IR drop 0.62%, DRC and LVS clean). Flat timing
   passes (`func` SS setup +8.3 ps, FF hold +4.1 ps), and so do idle power,
   cell counts, scan shift, reset X and the RTL freeze; the floorplan check
-  fails as in run 32. The ECO revision's layout, sign-off and comparison,
-  the DTX power record and the hand-off views of this run had not finished
-  when this state was written.
+  fails as in run 32. The ECO revision's layout passed (64 cells added, 16
+  removed, four flops spliced into chains 16 and 17); its sign-off, stopped
+  after 25 checks, failed only electrical: a new isolation buffer (`BUFx2`)
+  drove 146 um to four ECO gates, 360 ps of slew against 320 (fixed in
+  d6820c2, rebuilt in run 34).
 - **Run 32** (commit ed5809b, run 31's stages through the route, taken by
   content): the top's ECO stage with the new hold cell trim. Top sign-off:
   setup +9.5 ps at SS, hold +8.4 ps at FF, SIGNOFF FAIL on slew only (one
@@ -173,10 +175,12 @@ counts, and CI in four lanes.
 
 Open:
 
-- The ECO revision on run 33's base: its layout, sign-off, comparison check,
-  power over the DTX stretch and hand-off views were running when this state
-  was written, so neither revision ships yet and no hand-off stands. Run
-  32's ECO layout stopped on DRT-1231 (fixed in 16a6bc9).
+- The ECO revision on run 33's base: run 33's layout failed sign-off on
+  slew at four new pins, and run 34 builds it again with a stronger
+  isolation buffer; its sign-off, comparison check, DTX power and the
+  hand-off views of both revisions are in run 34's record if it finished,
+  and otherwise open. Neither revision ships yet. Run 32's ECO layout
+  stopped on DRT-1231 (fixed in 16a6bc9).
 - The floorplan fix of ecda2ec (a placement blockage over each SRS pair's
   shared pin channel) has been placed but not routed: no top of the current
   commit has been built end to end, so `make signoff` from a clean checkout
