@@ -181,6 +181,21 @@ File                                           Content
 ``CELL_func.sdc``, ``CELL_shift.sdc``          the block's constraints in each mode
 =============================================  ===================================================
 
+The partition is the same database in both revisions, and its sign-off
+(run 31, SIGNOFF PASS) stands for both. The views handed over with run 34
+had these SHA-256 checksums (``runs/34-handoff.sha256`` lists all 27 files);
+a rebuild gives others where the route differs (runs 30 and 31)::
+
+    b798aae82de7702679c6ee6454e908e1d0d4db5f4e6249198640a655bfd8d68c  bfc_part/bfc_part.gds
+    fa8da2d847900fe2f193f56482447b6693c318a49e92c212e2ce94f63f174bef  bfc_part/bfc_part.lef
+    5891fe4ae143e933daa2df5257e9528a4d89d3869ee79d5df8c2f7d51f0956cc  bfc_part/bfc_part_slow.lib
+    93a066cd207ad086361174e2b200c3bac57d0b0aa5c145715f29b11723da21bf  bfc_part/bfc_part_typ.lib
+    fa864a489d21b59eadfc670cc2ec16de5bdfec91885b617490ecc96c9852ad27  bfc_part/bfc_part_fast.lib
+    7f165da783057756ee5f47c7c79def9eab2ad5056463b64fd1fc02b0cd48a39b  bfc_part/bfc_part.v
+    215fde56b0eb34c0567e587dec7bfce928234acf618ded9fd449d86d558a70d5  bfc_part/bfc_part.spef
+    ee508d9e4e01860e87dbecc1d9a92bfbc3d1b0c16538e4eab2dbead64a13f734  bfc_part/bfc_part_func.sdc
+    5c990bd3e6c01b32651f30b780f2442f6df81ccdaa32f59072509c3c7b9afe57  bfc_part/bfc_part_shift.sdc
+
 Each Liberty view is written with its corner alone loaded and without the
 driving cells of the block's own constraints, so the chip's drivers and wires
 come on top of its arcs. The arcs count from the block's clock pins, and the

@@ -350,6 +350,16 @@ is the detailed router's count. Records with the tool's lines are beside this ta
      - part 0; top 0
      - part 29,722; top 46,490
      - :doc:`33-top-signoff` (a50d381)
+   * - 34
+     - top (ECO)
+     - the ECO revision on run 33's base, its checks, the DTX record and the hand-off: SIGNOFF PASS
+     - +8.3 (sign-off, ``func`` SS)
+     - 0
+     - +7.5 ps (FF, sign-off)
+     - 0, 0
+     - 0
+     - 46,538
+     - :doc:`34-eco-revision` (a50d381 with ``eco_layout.tcl`` of d6820c2)
 
 Runs 02 and 05 are the flow of the landing that added this table; the
 partition is the same in both, since the Booth setting applies to the top

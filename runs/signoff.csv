@@ -40,3 +40,24 @@ bfc_top,setup_slack_ns,0.008311
 bfc_top,synth_cells,34090
 bfc_top,timed_endpoints,37326
 bfc_top,wire_length_um,417677
+bfc_top_eco,bench_idle_end_ns,179952
+bfc_top_eco,bench_idle_start_ns,169032
+bfc_top_eco,bench_load_end_ns,210894
+bfc_top_eco,bench_load_start_ns,183594
+bfc_top_eco,bench_ready_low_max,595
+bfc_top_eco,bench_refresh_cycles,2065
+bfc_top_eco,bench_source_backlog_max,398
+bfc_top_eco,bench_symbol_cycles,27648
+bfc_top_eco,cell_area_um2,7099.26
+bfc_top_eco,core_area_um2,101350
+bfc_top_eco,die_area_um2,102763
+bfc_top_eco,excepted_endpoints,962
+bfc_top_eco,exceptions,9
+bfc_top_eco,hold_slack_ns,0.007451
+bfc_top_eco,max_delays_ns,0.909
+bfc_top_eco,period_ns,0.909
+bfc_top_eco,power_mw,167.981
+bfc_top_eco,setup_slack_ns,0.008311
+bfc_top_eco,synth_cells,34134
+bfc_top_eco,timed_endpoints,37342
+bfc_top_eco,wire_length_um,420233

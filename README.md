@@ -18,18 +18,28 @@ edge, which faces the spine.*
 ## Status
 
 Both levels now end SIGNOFF PASS: the partition (runs 31 to 33, built from a
-clean clone) and the top of the current RTL (run 33, setup +8.3 ps at SS,
-hold +7.9 ps at FF). The design is not signed off in full all the same: the
+clean clone), the top of the current RTL (run 33, setup +8.3 ps at SS,
+hold +7.9 ps at FF) and its ECO revision (run 34, with its comparison check
+passing), and `make handoff` built the views of all three (run 34). The
+design is not signed off in full all the same: the
 own floorplan check fails on run 33's top (six inverters in an SRS pin
 channel; the floorplan fix of commit ecda2ec passes it at placement but has
 not been routed), no single `make signoff` from a clean checkout of one
 commit has run end to end (run 33 took run 31's stages to the top's route by
-content), the ECO revision of the current base was still being built when
-this state was written, and release 1.0 is not declared.
+content), and release 1.0 is not declared (`signoff run --release` was not
+run).
 
 What the runs of this state show, newest first (each figure names its run;
 the run table in `runs/` gives each run's commit):
 
+- **Run 34** (run 33's folder with `eco_layout.tcl` of d6820c2): the ECO
+  revision on run 33's base. Layout in 19 minutes: 64 cells added (four
+  flops, spliced into scan chains 16 and 17), 16 removed, 153 nets touched.
+  **SIGNOFF PASS** (`signoff/bfc_top_eco.toml`, 29 checks, `frozen` among
+  them; setup +8.3 ps, hold +7.5 ps), and the comparison check passes (80
+  cells changed, 223 nets rerouted, none beyond the window). The DTX record
+  and `make handoff` (partition, base and ECO top, 27 files with checksums,
+  `runs/34-handoff.sha256`) ran there too.
 - **Run 33** (commit a50d381, with `eco_layout.tcl` of 16a6bc9 and
   `dtx_record.py` of a1af9c5 copied in): run 31's stages through the top's
   route, then `make signoff` on from the top's ECO stage with two slew
@@ -114,9 +124,11 @@ run by `make signoff`. The cell-DTX record (`make dtx-power`) runs the
 workload with `+dtx`, which ends on a stretch of every other symbol muted at
 line rate with an SRS set going on. In RTL simulation the ECO revision gates
 partition 2 for 162 more cycles of that stretch's 157,118 (95,394 against
-95,232; the others unchanged), and sign-off's power check read 170.4 mW for
-the base top over it, 8.5 mW of it the top's standard cells (run 32); the
-ECO revision's figure needs its layout.
+95,232; the others unchanged). Sign-off's power check over the stretch read
+170.462 mW for the base top and 170.483 mW for the ECO revision (run 34):
+the top's own standard cells draw 0.021 mW more with the ECO's 64 cells,
+and the partition's saving is not in that figure, since sign-off counts a
+partition at its own run's power.
 
 ![routed top level](runs/img/33-top-final.png)
 
@@ -155,7 +167,9 @@ stage. `runs/signoff.csv` holds run 33's sign-off figures of both levels.
 | Partition power at TT | stated | 35.2 mW | run 31 sign-off |
 | Top DRC, LVS, IR drop, idle power ratio | clean, clean, 2%, 15% | DRC sample and LVS pass, IR drop 0.62%, idle power 8.8% of load | run 33 |
 | Power at TT | stated | 168.0 mW (161.0 mW of it macros: the four partitions at their own run's power and the SRAMs) | run 33 sign-off |
-| Cell-DTX record (ECO revision against base) | a record | RTL: partition 2 gated 162 more cycles of 157,118; base top over the DTX stretch 170.4 mW, 8.5 mW of it the top's standard cells (run 32); ECO revision's power not measured yet | `make dtx-power`, run 32 |
+| ECO revision sign-off and comparison | SIGNOFF PASS, at most 300 cells changed | SIGNOFF PASS (setup +8.3 ps, hold +7.5 ps); 80 cells changed, 223 nets rerouted, all within the window | run 34 |
+| Cell-DTX record (ECO revision against base) | a record | RTL: partition 2 gated 162 more cycles of 157,118; sign-off power over the DTX stretch 170.462 mW base, 170.483 mW ECO (partitions at their own run's power) | `make dtx-power`, run 34 |
+| Hand-off views of both revisions | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes | built for partition, base and ECO top, 27 files, `runs/34-handoff.sha256` | run 34 |
 | `make signoff` wall time | under 5 h (aim) | not measured in one piece; run 31 took 2 h 13 min to the top's route, run 33 67 minutes of ECO and 32 minutes of the top's sign-off on a shared machine | runs 31, 33 |
 
 ## What is closed and what is open
@@ -169,18 +183,17 @@ proof), the steering restructure check, constraints for `func` and `shift`
 at both levels, the partition (SIGNOFF PASS from a clean clone, runs 31 to
 33, inside its utilization target), the top's plan corrected to its
 synthesis and met (cell count check, run 32), the top's setup and hold in
-sign-off and in flat timing (runs 32 and 33), idle power, the ECO revision's
-RTL patch and bench runs, the cell-DTX bench stretch with its RTL gated-cycle
+sign-off and in flat timing (runs 32 and 33), idle power, the ECO revision (RTL patch, bench runs, layout, SIGNOFF PASS
+and comparison check, run 34), the hand-off views of both revisions (run
+34), the cell-DTX bench stretch with its RTL gated-cycle
 counts, and CI in four lanes.
 
 Open:
 
-- The ECO revision on run 33's base: run 33's layout failed sign-off on
-  slew at four new pins, and run 34 builds it again with a stronger
-  isolation buffer; its sign-off, comparison check, DTX power and the
-  hand-off views of both revisions are in run 34's record if it finished,
-  and otherwise open. Neither revision ships yet. Run 32's ECO layout
-  stopped on DRT-1231 (fixed in 16a6bc9).
+- Both revisions signed off and were handed over from runs 33 and 34, but
+  those runs were not one `make signoff` of one commit: they took run 31's
+  stages by content and had later files copied in (their records say which).
+  The hand-off therefore does not yet stand as a release.
 - The floorplan fix of ecda2ec (a placement blockage over each SRS pair's
   shared pin channel) has been placed but not routed: no top of the current
   commit has been built end to end, so `make signoff` from a clean checkout
