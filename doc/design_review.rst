@@ -252,7 +252,12 @@ changed the plan.
        counted 162 more gated cycles of partition 2 in the ECO revision
        (95,394 against 95,232 of 157,118) and the same counts for the other
        three, and sign-off's power check gives each revision's power over
-       that stretch on its routed top.
+       that stretch on its routed top. A probe of partition 2's gate in
+       the same simulation (not committed) found where the 162 cycles
+       come from: 31 at each of the stretch's two muted symbols, where
+       ``busy`` falls last, and 25 at the end of each of four bursts of
+       weight rows during the first, where the sent-recently count falls
+       last; every reopening falls on the same cycle in both revisions.
    * - DR-15
      - The base input slice keeps ``tdata`` and ``tuser[19:0]`` only, and
        both ``tlast`` and ``tuser[20]`` are listed as unread, so the ECO

@@ -592,6 +592,12 @@ partition takes the beat, and a test of the ECO must expect partition 2 to
 close early and the others not. The expected saving is about 32 cycles of
 partition 2's clock per muted symbol, which the ECO's DTX power record
 measures. Against the 39,245 cycles of the muted symbol that is under 0.1%.
+Weight rows sent to partition 2 while the flag stands (below) save more:
+each burst ends with the early close too, about 25 cycles sooner, since its
+sent-recently count outlasts ``busy`` by about 6 cycles. The workload's DTX
+stretch has two muted symbols, the first with four bursts of an SRS set's
+weight rows, and a probe of partition 2's gate in RTL simulation counted
+31 + 4 x 25 + 31 = 162 cycles saved, the figure of the DTX record.
 
 Muted flag
 ~~~~~~~~~~

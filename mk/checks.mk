@@ -92,6 +92,23 @@ signoff:
 	@date -u +"end %FT%TZ" >> $(SIGNOFF_TIME) && cat $(SIGNOFF_TIME)
 	@scripts/checks/summary.sh $(SIGNOFF_VERDICTS)
 
+# Release: the three sign-off configurations again with the release bars
+# (nothing open), after a finished `make signoff` whose records they compare
+# against. Each writes a folder of its own, so that the recorded reports of
+# the sign-off run stay as they are.
+RELEASE_VERDICTS := $(CHECKS)/release_verdicts.txt
+.PHONY: release
+release:
+	@mkdir -p $(CHECKS) && rm -f $(RELEASE_VERDICTS)
+	@$(CHECK_STEP) release_bfc_part $(RELEASE_VERDICTS) -- \
+	  signoff run signoff/bfc_part.toml --release -j 4 --out build/signoff/release_bfc_part & \
+	  $(CHECK_STEP) release_bfc_top $(RELEASE_VERDICTS) -- \
+	  signoff run signoff/bfc_top.toml --release -j 4 --out build/signoff/release_bfc_top & \
+	  $(CHECK_STEP) release_bfc_top_eco $(RELEASE_VERDICTS) -- \
+	  signoff run signoff/bfc_top_eco.toml --release -j 4 --out build/signoff/release_bfc_top_eco & \
+	  wait
+	@scripts/checks/summary.sh $(RELEASE_VERDICTS)
+
 # The own checks of a sign-off run, into its verdicts
 .PHONY: signoff-checks signoff-eco
 signoff-checks:

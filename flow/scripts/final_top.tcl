@@ -6,6 +6,15 @@
 # 19's signed-off top (setup +3.7 ps, hold +7.1 ps) passes unchanged.
 set ::final_setup_margin 2.0
 set ::final_hold_margin 5.0
+# Beyond the limit, the top aims at 10 ps of setup at sign-off, so the search
+# goes on to 12 ps here, for at most four swaps (each search of a path's
+# moves times the top some 80 times, about five minutes). On run 33's
+# database, which sign-off read at +8.3 ps, one swap took setup to +16.5 ps
+# and hold from 7.9 to 6.3 ps: the Gram-Schmidt memory's clock delay buffer
+# from LVT to RVT, which clocks the memory later.
+set ::final_setup_aim 12.0
+set ::final_aim_swaps 4
+set ::final_aim_count 0
 # Sign-off allows port registers 5% of the 909 ps period from the mean, and
 # 60 ps of slew at flop and latch clock pins at TT. A slower flavor slows its
 # output edge, so a swap may not take a clock pin over 55 ps at TT or a data
@@ -412,9 +421,11 @@ proc final_repair { kind target label before } {
   return 1
 }
 
-proc final_misses { state } {
+proc final_misses { state { aim 1 } } {
   set misses {}
-  if { [dict get $state setup] < $::final_setup_margin } {
+  set setup [dict get $state setup]
+  if { $setup < $::final_setup_margin
+       || ($aim && $setup < $::final_setup_aim && $::final_aim_count < $::final_aim_swaps) } {
     lappend misses setup
   }
   if { [dict get $state hold] < $::final_hold_margin } {
@@ -451,6 +462,9 @@ for { set count 0 } { $count < $::final_max_swaps } { incr count } {
   }
   switch $kind {
     setup {
+      if { [dict get $state setup] >= $::final_setup_margin } {
+        incr ::final_aim_count
+      }
       set target [[sta::worst_slack_vertex max] pin]
       set label [get_full_name $target]
     }
@@ -474,7 +488,7 @@ if { [llength $::final_swaps] == 0 } {
 } else {
   utl::info FLW 998 "Threshold swaps: [llength $::final_swaps] cells. End: [final_format $state]."
 }
-set left [final_misses $state]
+set left [final_misses $state 0]
 if { [llength $left] > 0 } {
   utl::warn FLW 999 "Threshold swaps leave misses of [join $left {, }]: [final_format $state]."
 }

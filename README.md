@@ -124,7 +124,9 @@ run by `make signoff`. The cell-DTX record (`make dtx-power`) runs the
 workload with `+dtx`, which ends on a stretch of every other symbol muted at
 line rate with an SRS set going on. In RTL simulation the ECO revision gates
 partition 2 for 162 more cycles of that stretch's 157,118 (95,394 against
-95,232; the others unchanged). Sign-off's power check over the stretch read
+95,232; the others unchanged): 31 cycles at each of its two muted symbols
+and 25 at the end of each of four weight-row bursts sent to partition 2
+during the first, by a probe of its gate. Sign-off's power check over the stretch read
 170.462 mW for the base top and 170.483 mW for the ECO revision (run 34):
 the top's own standard cells draw 0.021 mW more with the ECO's 64 cells,
 and the partition's saving is not in that figure, since sign-off counts a
@@ -225,6 +227,7 @@ Open:
 | `make bench` | the testbench with the gate-closing check bound in |
 | `make eco-src`, `make eco-bench` | the ECO revision's RTL and bench, patched from `eco/` into a copy in `build/eco/src`, and its 14 runs |
 | `make checks`, `make checks-selftest` | the own checks on the final databases, and each one on its bad input |
+| `make release` | after `make signoff`: `signoff run --release` on the partition, base top and ECO top configurations side by side, each into a folder of its own (`build/signoff/release_*`), with the verdicts in `build/checks/release_verdicts.txt` |
 | `make handoff` | for the partition, the base top and the ECO top: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of `func` and `shift`, in `build/handoff/{bfc_part,base,eco}` with one checksum list |
 | `make dtx-power` | the cell-DTX record of both revisions: sign-off's power over the workload's DTX stretch (`signoff/bfc_top_dtx.toml`, `bfc_top_eco_dtx.toml`) and each partition's gated cycles in RTL simulation, in `build/checks/dtx_power.txt` |
 | `make steer-check` | the restructured steering against the one-cycle reference, cycle for cycle over the sustained workload |
