@@ -308,11 +308,6 @@ def top(db, block):
         y = snap_up(y + sram_height, MACRO_GRID_Y)
     for x0, x1 in ((spine_left, west_x), (east_x + sram_width, spine_right)):
         lines.append(f"create_blockage -region {{{x0:.3f} {bottom:.3f} {x1:.3f} {y:.3f}}}")
-    # The pairs face each other across a gap narrower than the escape range,
-    # which is both memories' pin channel: the placer left six inverters of
-    # the top's glue logic in it (run 32), so it carries routing only.
-    if east_x - (west_x + sram_width) > 0:
-        lines.append(f"create_blockage -region {{{west_x + sram_width:.3f} {bottom:.3f} {east_x:.3f} {y:.3f}}}")
 
     # Gram-Schmidt memory at the north end, pins facing west, its back clear of
     # the NE copy's pins by the same escape channel as the SRS macros
