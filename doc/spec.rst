@@ -445,11 +445,19 @@ spine         97.848 to 159.840   0 to 398.790                     all of the to
 
 The spine's width comes from the SRS macros, which stand in facing pairs
 17.8 um apart at their pin edges, and from the room that the top's logic
-needs beside them. The gap between a pair is both memories' pin channel and
-carries wires only: the floorplan puts a placement blockage over it, since
-run 32 found six of the top's inverters placed there, against the pin
-channel rule of the floorplan check. The two pairs are stacked from the south
-edge, next to the SRS port, and reach y = 170.4 um. The steering, the merge,
+needs beside them. The gap between a pair is both memories' pin channel, and
+the top's logic stands in it too: run 31's placement put 5,904 cells there,
+and the top routed with no violation. The floorplan check's rule that the gap
+between facing pin edges be clear of cells fails on it (``macro_pins``). A
+placement blockage over both gaps (3,025 um2) was tried at 88a0641: it took
+the used share of the spine's free area from 43.8% to 52.9%, global
+placement ended with 19% more wire length than run 31's, and the tree's
+legalization found no free site in reach for 51 of the Gram-Schmidt unit's
+clock buffers (DPL-0036). The blockage was taken out again. Clearing the
+gaps needs their area elsewhere in the spine, which was not built.
+
+The two pairs are stacked from the south edge, next to the SRS port, and
+reach y = 170.4 um. The steering, the merge,
 the clock root with the four root gates, and ``clk_ctrl`` with room for the
 ECO's 300 cells, sit in the center band beside the link ends. The
 Gram-Schmidt macro and datapath are in the north half, so the weight-write
