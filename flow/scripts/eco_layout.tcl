@@ -307,8 +307,13 @@ proc eco_leaves { source } {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
+      # The tree's dummy loads (clkload*) include buffers whose output is
+      # left open (run 35: clkload5 on clknet_3_6__leaf_clk_regs).
       if { [regexp {^BUFx} $master] } {
-        lappend pending [[$inst findITerm Y] getNet]
+        set output [[$inst findITerm Y] getNet]
+        if { $output != "NULL" } {
+          lappend pending $output
+        }
       } elseif { [string match SDF* $master] } {
         incr registers
       } elseif { [string match ICG* $master] || [[$inst getMaster] isBlock] } {
@@ -369,7 +374,10 @@ proc eco_slice_flops { prefix } {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         if { [regexp {^(BUFx|HB)} $master] && [$iterm isInputSignal] } {
-          lappend pending [[$inst findITerm Y] getNet]
+          set output [[$inst findITerm Y] getNet]
+          if { $output != "NULL" } {
+            lappend pending $output
+          }
         } elseif { [string match SDF* $master] && [[$iterm getMTerm] getName] eq "D" && $inst ni $::added } {
           lappend flops $inst
         }
