@@ -181,6 +181,37 @@ File                                           Content
 ``CELL_func.sdc``, ``CELL_shift.sdc``          the block's constraints in each mode
 =============================================  ===================================================
 
+Figures for the chip
+--------------------
+
+From run 35's sign-off (``make signoff`` from a clean clone, commit
+2d1fdc9), for the base revision; the ECO revision, whose sign-off on that
+base failed (setup -6.2 ps, slew 335 ps; see the run records), read the
+same figures within 0.1 mW and 1 ps on run 33's route (run 36).
+
+=====================================  ======================  ======================
+Figure                                 Top (``bfc_top``)       Partition (``bfc_part``)
+=====================================  ======================  ======================
+``clk`` mean arrival at the port       725.4, 530.2, 421.9 ps  338.3, 239.8, 185.8 ps
+registers from the clock pin, SS, TT,
+FF
+``cfg_clk`` mean arrival, SS, TT, FF   205.2, 142.8, 108.2 ps  (no ``cfg_clk``)
+Port registers from that mean, worst   41.0 ps (limit 45.45)   10.4 ps
+Static IR drop at TT, VDD and VSS      0.86%, 0.70% at its M7  0.23%, 0.20% at its
+                                       pins                    M6 pins
+Power at TT over the workload          168.3 mW, the four      35.18 mW
+                                       partitions and the
+                                       SRAMs included
+Idle standard-cell power               9.4% of the load        (not measured alone)
+                                       figure
+=====================================  ======================  ======================
+
+The top's IR figure is its own grid's, with each partition counted at its
+pins; a partition's own drop (0.23%) comes on top of it inside the
+partition, 1.1% in all against the 3% that the chip may plan for. Every
+view is rebuilt from a clean checkout by ``make signoff``, whose last step
+is ``make handoff``; run alone, ``make handoff`` remakes only what changed.
+
 The partition is the same database in both revisions, and its sign-off
 (run 31, SIGNOFF PASS) stands for both. The views handed over with run 34
 had these SHA-256 checksums (``runs/34-handoff.sha256`` lists all 27 files);

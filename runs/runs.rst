@@ -360,6 +360,26 @@ is the detailed router's count. Records with the tool's lines are beside this ta
      - 0
      - 46,538
      - :doc:`34-eco-revision` (a50d381 with ``eco_layout.tcl`` of d6820c2)
+   * - 35
+     - part, top
+     - ``make signoff`` from a clean clone: at 88a0641 the top stopped in its tree stage (DPL-0036); at 2d1fdc9 both levels SIGNOFF PASS
+     - part +32.7; top +8.5 (sign-off, ``func`` SS)
+     - 0
+     - part +12.9 ps; top +5.6 ps (FF, sign-off)
+     - 0, 0
+     - part 0; top 0
+     - part 29,722; top 46,867
+     - :doc:`35-clean-signoff` (8118e40, 88a0641, 2d1fdc9, 34aefe8)
+   * - 36
+     - top
+     - run 33's top through its ECO stage, then the final step's setup aim: SIGNOFF PASS, ECO revision too
+     - +16.5 (sign-off, ``func`` SS)
+     - 0
+     - +6.3 ps (FF, sign-off)
+     - 0, 0
+     - 0
+     - 46,490
+     - :doc:`36-top-final-aim` (2d1fdc9)
 
 Runs 02 and 05 are the flow of the landing that added this table; the
 partition is the same in both, since the Booth setting applies to the top

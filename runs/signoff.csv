@@ -12,13 +12,13 @@ bfc_part,core_area_um2,17983.1
 bfc_part,die_area_um2,18602.7
 bfc_part,excepted_endpoints,0
 bfc_part,exceptions,2
-bfc_part,hold_slack_ns,0.012278
+bfc_part,hold_slack_ns,0.012881
 bfc_part,period_ns,0.909
-bfc_part,power_mw,35.1795
-bfc_part,setup_slack_ns,0.033186
+bfc_part,power_mw,35.1794
+bfc_part,setup_slack_ns,0.03265
 bfc_part,synth_cells,24983
 bfc_part,timed_endpoints,17582
-bfc_part,wire_length_um,152660
+bfc_part,wire_length_um,152613
 bfc_top,bench_idle_end_ns,179952
 bfc_top,bench_idle_start_ns,169032
 bfc_top,bench_load_end_ns,210894
@@ -27,19 +27,19 @@ bfc_top,bench_ready_low_max,595
 bfc_top,bench_refresh_cycles,2065
 bfc_top,bench_source_backlog_max,398
 bfc_top,bench_symbol_cycles,27648
-bfc_top,cell_area_um2,7093.52
+bfc_top,cell_area_um2,7144.39
 bfc_top,core_area_um2,101350
 bfc_top,die_area_um2,102763
 bfc_top,excepted_endpoints,960
 bfc_top,exceptions,9
-bfc_top,hold_slack_ns,0.007949
+bfc_top,hold_slack_ns,0.005633
 bfc_top,max_delays_ns,0.909
 bfc_top,period_ns,0.909
-bfc_top,power_mw,167.959
-bfc_top,setup_slack_ns,0.008311
+bfc_top,power_mw,168.319
+bfc_top,setup_slack_ns,0.00851
 bfc_top,synth_cells,34090
 bfc_top,timed_endpoints,37326
-bfc_top,wire_length_um,417677
+bfc_top,wire_length_um,417623
 bfc_top_eco,bench_idle_end_ns,179952
 bfc_top_eco,bench_idle_start_ns,169032
 bfc_top_eco,bench_load_end_ns,210894
