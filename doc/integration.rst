@@ -213,18 +213,20 @@ view is rebuilt from a clean checkout by ``make signoff``, whose last step
 is ``make handoff``; run alone, ``make handoff`` remakes only what changed.
 
 The partition is the same database in both revisions, and its sign-off
-(run 31, SIGNOFF PASS) stands for both. The views handed over with run 34
-had these SHA-256 checksums (``runs/34-handoff.sha256`` lists all 27 files);
-a rebuild gives others where the route differs (runs 30 and 31)::
+(run 35, SIGNOFF PASS, and its release run) stands for both. The partition
+views of run 35's hand-off had these SHA-256 checksums
+(``runs/35-handoff.sha256`` lists all 27 files; run 35's ECO views in it
+are of a revision that failed sign-off); a rebuild gives others where the
+route differs (runs 31 and 35)::
 
-    b798aae82de7702679c6ee6454e908e1d0d4db5f4e6249198640a655bfd8d68c  bfc_part/bfc_part.gds
+    f05211aea4c0bcfea71044453ba3c7f43065d382fc62128942d0bccf5ca9168e  bfc_part/bfc_part.gds
     fa8da2d847900fe2f193f56482447b6693c318a49e92c212e2ce94f63f174bef  bfc_part/bfc_part.lef
-    5891fe4ae143e933daa2df5257e9528a4d89d3869ee79d5df8c2f7d51f0956cc  bfc_part/bfc_part_slow.lib
-    93a066cd207ad086361174e2b200c3bac57d0b0aa5c145715f29b11723da21bf  bfc_part/bfc_part_typ.lib
-    fa864a489d21b59eadfc670cc2ec16de5bdfec91885b617490ecc96c9852ad27  bfc_part/bfc_part_fast.lib
-    7f165da783057756ee5f47c7c79def9eab2ad5056463b64fd1fc02b0cd48a39b  bfc_part/bfc_part.v
-    215fde56b0eb34c0567e587dec7bfce928234acf618ded9fd449d86d558a70d5  bfc_part/bfc_part.spef
-    ee508d9e4e01860e87dbecc1d9a92bfbc3d1b0c16538e4eab2dbead64a13f734  bfc_part/bfc_part_func.sdc
+    820a788a9eed5d7dbf2a4cdac4e30abe900f4b597de169bd54c472005ac0caf2  bfc_part/bfc_part_slow.lib
+    fc276fedab3e8018f2b20a56359cfc6135748655149eae98a7d73e7190427b59  bfc_part/bfc_part_typ.lib
+    b552d5c6b66ff415e9efab04e339f86552875a1277f2e6a8b652169c9a1bbfe9  bfc_part/bfc_part_fast.lib
+    6be0d689c483a899f00b814771aab4f0286ff96f51dae8596d0de2e955df55b3  bfc_part/bfc_part.v
+    d1d5bd0b52d66a9815db098fe483d70136adefead46425ef8c169ec6aa833462  bfc_part/bfc_part.spef
+    5952b20195f4c49d0113b81187321dd1b84c94b9c4e792c0444a530baaf82101  bfc_part/bfc_part_func.sdc
     5c990bd3e6c01b32651f30b780f2442f6df81ccdaa32f59072509c3c7b9afe57  bfc_part/bfc_part_shift.sdc
 
 Each Liberty view is written with its corner alone loaded and without the

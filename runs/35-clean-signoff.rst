@@ -185,9 +185,43 @@ pin read over 285 ps at FF, so the new flops' scan enable loads and wires
 are the likely cause (which nets they share was not traced). The ECO layout repairs neither after its route; the base's final
 step (threshold swaps) and its slew repairs do not run on the ECO variant.
 
-When this record was first written (09:50 UTC), the ECO sign-off, the
-comparison check, the DTX record and the hand-off of this run had not
-ended.
+The sign-off ended **SIGNOFF FAIL** (28 checks passed; ``slack`` and
+``electrical`` failed as above). With ``--record`` it wrote the ECO
+revision's figures into the clone's ``runs/signoff.csv``; the committed file
+keeps run 34's rows for the ECO revision, since this run did not sign off.
+
+``eco_compare.py``::
+
+    eco_compare: 66 cells added, 16 removed, 0 resized, 0 moved, 82 of at most 300
+    eco_compare: 171 nets touched by the ECO, 212 rerouted: 171 touched, 41 within 70 um of a new cell, 0 beyond
+    PASS eco_compare: 82 cells changed, macros in place, 212 nets rerouted, none beyond the window
+
+``make dtx-power`` (power over the DTX stretch; the ECO figure is that of a
+revision that did not sign off)::
+
+    figure                                           base          eco     eco-base
+    power_mw                                      170.815      170.841        0.026
+    top standard cells (total less macros)          8.869        8.895        0.026
+    partition 2 gated cycles                        95232        95394          162   of 157118 (60.61% and 60.71%)
+
+``make handoff`` built the 27 views; ``runs/35-handoff.sha256`` is its
+checksum list (written by ``make handoff``). The ECO views in it are of the
+revision that failed sign-off.
+
+The ECO part ended at 10:21:53 UTC. Verdicts of the whole run: 16 of 18
+steps passed; ``floorplan_figures`` (``macro_pins``) and
+``signoff_bfc_top_eco`` failed.
+
+Release runs
+------------
+
+The three ``signoff run ... --release -j 4`` commands of ``make release``
+were run one at a time in the clone, in the same clean environment, each as
+soon as its configuration's sign-off had recorded, into
+``build/signoff/release_*``: the partition's (08:42 to 09:03 UTC) and the
+top's (08:50 to 09:52) ended **SIGNOFF PASS** (29 and 30 checks,
+``record`` among them). The ECO revision's was not run, since its sign-off
+failed.
 
 Repeatability
 -------------

@@ -156,8 +156,8 @@ the partition and the base top, and run 34's of the ECO revision.
 | Power at TT | stated | 168.3 mW (the four partitions at their own run's power and the SRAMs included) | run 35 sign-off |
 | ECO revision sign-off and comparison | SIGNOFF PASS, at most 300 cells changed | run 36 (run 33's route): SIGNOFF PASS, setup +16.5 ps, hold +6.3 ps, 80 cells changed, 223 nets rerouted, all within the window; run 35 (clean build): **SIGNOFF FAIL**, setup -6.2 ps, slew 335 ps | runs 36, 35 |
 | Cell-DTX record (ECO revision against base) | a record | RTL: partition 2 gated 162 more cycles of 157,118; sign-off power over the DTX stretch 170.461 mW base, 170.482 mW ECO (partitions at their own run's power) | `make dtx-power`, run 36 |
-| Hand-off views of both revisions | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes | built by `make handoff` for partition, base and ECO top in runs 35 and 36, 27 files each; run 35's list is `runs/35-handoff.sha256` | runs 35, 36 |
-| `make signoff` wall time | under 5 h (aim) | not measured in one piece: the partition took 52 minutes in the first attempt, and the second attempt took 3 h 17 min from its start to the end of the top's sign-off and own checks (05:33 to 08:50 UTC), the ECO part after the fix of 34aefe8 about 1 h more, on a machine shared with run 36 | run 35 |
+| Hand-off views of both revisions | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes | built by `make handoff` for partition, base and ECO top in runs 35 and 36, 27 files each (run 35's ECO views are of a revision that failed sign-off); run 35's list is `runs/35-handoff.sha256` | runs 35, 36 |
+| `make signoff` wall time | under 5 h (aim) | not measured in one piece: the partition took 52 minutes in the first attempt, and the second attempt took 3 h 17 min from its start to the end of the top's sign-off and own checks (05:33 to 08:50 UTC), the ECO part after the fix of 34aefe8 1 h 31 min more (08:50 to 10:22), on a machine shared with run 36 and release runs | run 35 |
 
 ## What is closed and what is open
 
@@ -202,9 +202,11 @@ Open:
   flop's scan enable load takes that net's slew to 335 ps. The ECO layout
   has no timing or slew repair after its route; it needs one (the final
   step's threshold swaps, and a scan enable buffer for new flops).
-- Release 1.0 is not declared: `signoff run --release` passes on the
-  partition (run 35); the release runs of run 35's top and of run 36's
-  three configurations had not ended when this was written.
+- Release 1.0 is not declared: `signoff run --release` passes on run
+  35's partition and base top (SIGNOFF PASS, 29 and 30 checks), but the ECO
+  revision of that build fails sign-off, so its release run was not made.
+  On run 36 (run 33's route) `make release` passed the partition; its
+  top and ECO release runs had not ended when this was written.
 
 
 ## Using it
@@ -249,10 +251,10 @@ pinned in the `Makefile`, so it sets the time of CI. Every step runs even
 when an earlier one has failed, each writes its log to `build/ci`, and the
 output ends with the logs and a table of each step's start and time.
 
-A dry run on a clean clone of commit 88a0641 passed all 16 steps in 644 s
-(10.7 minutes) at low priority, beside run 35's partition route on the same
-machine; one of a1af9c5 took 1,056 s beside two of the top's ECO and
-sign-off runs. A quiet machine has not been measured.
+A dry run on a clean clone of commit 5667b7a passed all 16 steps in
+1,473 s (24.6 minutes) at low priority, beside run 35's ECO sign-off and
+four release runs on the same machine; one of 88a0641 passed in 644 s
+beside run 35's partition route. A quiet machine has not been measured.
 
 ## Where things are
 
