@@ -79,3 +79,11 @@ slew 49.8 ps at TT, 167.98 mW at TT. ``eco_compare.py``::
 ``make signoff`` ended at 08:38:43 UTC (3 h 05 min from its start, with
 every stage to the top's ECO taken by content): 17 of 18 steps passed, and
 ``floorplan_figures`` failed on ``macro_pins``.
+
+Release runs
+------------
+
+``make release`` in the same folder (09:33 to about 10:45 UTC, beside run
+35's ECO part): **SIGNOFF PASS** on all three configurations, the
+partition with 29 checks, the base top with 30 and the ECO top with 31
+(``record`` among them).

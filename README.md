@@ -205,8 +205,9 @@ Open:
 - Release 1.0 is not declared: `signoff run --release` passes on run
   35's partition and base top (SIGNOFF PASS, 29 and 30 checks), but the ECO
   revision of that build fails sign-off, so its release run was not made.
-  On run 36 (run 33's route) `make release` passed the partition; its
-  top and ECO release runs had not ended when this was written.
+  On run 36 (run 33's route) `make release` passed all three
+  configurations (partition 29, base top 30, ECO top 31 checks); that build
+  is not a clean one, so no release is declared on it.
 
 
 ## Using it
