@@ -80,9 +80,10 @@ Register sequence
    sets ``SET_READY`` after the last one, at most 77,000 ``clk`` cycles (70 us,
    two symbols) after the last beat if the previous set has already swapped.
 5. The next ``slot_strobe`` sets ``SWAP_ARMED``. The new weights take effect
-   from the first symbol 0 that starts after that strobe, normally symbol 0
-   of the slot that the strobe begins, in all four partitions from the same
-   symbol. ``WEIGHTS_VALID`` then rises, ``SWAP_COUNT`` counts up, and
+   from the first symbol that starts a new slot after that strobe, which is
+   symbol 0, or the first symbol received when symbol 0 is muted. That is
+   normally the slot that the strobe begins, and the four partitions swap
+   from the same symbol. ``WEIGHTS_VALID`` then rises, ``SWAP_COUNT`` counts up, and
    ``GS_STATUS`` [19:16] shows the new bank of each partition.
 6. ``REFRESH_MAX`` holds the worst cycles of any group since it was last
    written, against the specification's 2,200.
@@ -90,20 +91,23 @@ Register sequence
 For example, if the last SRS beat of a set arrives in symbol 3 of a slot, the
 set is ready within two symbols, the strobe of the next slot arms the swap, and
 its symbol 0 is the first on the new weights. If that strobe comes late,
-after symbol 0 has started, the slot keeps the old weights and the swap takes
-place at symbol 0 of the slot after.
+after the slot's first symbol has started, the slot keeps the old weights and
+the swap takes place at the first symbol of the slot after.
 
 Stream interfaces
 -----------------
 
 The antenna source must keep the beat order of :doc:`interface` and must be
-able to buffer the stall at each symbol boundary. With 4 lanes per partition
-(fixed after the first synthesis, run 01), ``s_axis_ant_tready`` is low for
-up to 631 cycles once per symbol by the plan and 595 in the testbench's
-workload run, and a source at line rate builds up about 420 beats (about 30
-kbit of ``tdata`` and ``tuser``) in that time, 398 in that run. We recommend
-a 512-beat buffer. The block accepts a beat every cycle when it is not
-stalled, so the backlog drains within about 1,300 cycles.
+able to buffer the stalls at each symbol boundary. With 4 lanes per partition
+(fixed after the first synthesis, run 01), ``s_axis_ant_tready`` goes low
+twice per symbol boundary at line rate. Partition 0's stall comes first and
+is the longer, up to 631 cycles by the plan and 595 in the testbench's
+workload run (``ready_low_max``). After about 768 cycles of ``tready`` high,
+partition 1 stalls for about 384 cycles more. A source at line rate builds up
+about 420 beats (about 30 kbit of ``tdata`` and ``tuser``), 398 in that run
+(``source_backlog_max``). We recommend a 512-beat buffer. The block accepts
+a beat every cycle when it is not stalled, so the backlog drains about 2,400
+cycles after the first stall ends.
 
 The egress sink takes 13,104 beats a symbol, a third of the cycles on average,
 and up to one beat in two while all four partitions combine. It may hold

@@ -48,7 +48,9 @@ Reset of ``clk`` alone (``rst_n``):
   and ``reg_ack`` stays high until ``reg_req`` falls. The acknowledged state
   is kept in ``cfg_clk``, which ``rst_n`` does not reset.
 
-Reset of ``cfg_clk`` alone (``cfg_rst_n``):
+Reset of ``cfg_clk`` alone (``cfg_rst_n``). A request is passed to ``clk``
+at the first ``cfg_clk`` edge that sees ``reg_req`` high. ``cfg_rst_n`` acts
+two ``cfg_clk`` cycles after it falls.
 
 * ``reg_ack`` goes low and the handshake returns to idle;
 * a request already passed to ``clk`` completes there exactly once (a write
@@ -96,10 +98,12 @@ PRBs go to the four combiner partitions in groups of 8: group g is PRBs 8g to
 bits [4:3]. A partition holds two windows of 4 PRBs, so the stream waits when
 a partition has no free window. The worst case is the symbol boundary, where
 partition 0 receives group 32 and the next symbol's group 0 only 864 beats
-apart. With ``LANES`` = 4 the longest stretch of ``tready`` low per symbol, with
-the source offering beats at line rate (two beats in three cycles), is 631
-cycles in the plan's cycle model, so the source must be able to buffer about
-420 beats. The testbench measures it as ``ready_low_max``. With the source
+apart, and partition 1 group 33 and the next symbol's group 1 as closely. So
+``tready`` goes low twice at each boundary, for partition 0 and then, more
+briefly, for partition 1. With ``LANES`` = 4 the longer stretch, with the
+source offering beats at line rate (two beats in three cycles), is 631 cycles
+in the plan's cycle model, so the source must be able to buffer about 420
+beats. The testbench measures it as ``ready_low_max``. With the source
 never idle, each symbol after the first is accepted within 39,245 cycles (a
 normal-CP symbol), measured as ``symbol_cycles``.
 
@@ -237,7 +241,10 @@ beat uses the new weights.
 A strobe that arrives after the first symbol of a slot has started is late:
 that slot keeps the old weights, and the swap takes place at the first symbol
 of the next slot, since the symbols after it in the same slot have rising
-numbers. A strobe while the swap is already armed does nothing. A strobe with
+numbers. A strobe sampled at least one cycle before the transfer of a
+symbol's first beat is in time for that symbol. A strobe sampled later is in
+time only while that beat still waits in the ingress FIFO, so it may count
+either way. A strobe while the swap is already armed does nothing. A strobe with
 no ready set does nothing. If every symbol of a slot is muted and the
 numbers of the last symbol before the gap and the first after it still rise,
 the new slot is not recognized and the swap waits for the next slot that is.
@@ -285,17 +292,22 @@ Address       Name               Access  Reset   Fields
                                                  2,239), [16] ``ENABLED``: ``START`` written since
                                                  reset
 0x0010        ``GS_STATUS``      RO      0       [5:0] groups of the current set written (0 to
-                                                 35), [8] ``SET_READY``, [9] ``SWAP_ARMED``, [12]
+                                                 35), 35 stays until the unit starts the next
+                                                 set, and ``START`` returns it to 0, [8]
+                                                 ``SET_READY``, [9] ``SWAP_ARMED``, [12]
                                                  ``WEIGHTS_VALID``, [19:16] active bank of
                                                  partitions 0 to 3
 0x0014        ``REFRESH_LAST``   RO      0       [11:0] cycles of the last group finished
 0x0018        ``REFRESH_MAX``    RW      0       [11:0] most cycles of any group since reset or
                                                  the last write; any write clears it
-0x001C        ``SLOT_CYCLES``    RO      0       [19:0] cycles between the last two strobes
+0x001C        ``SLOT_CYCLES``    RO      0       [19:0] cycles between the last two strobes,
+                                                 reads 0 until two strobes have been seen
+                                                 since reset
 0x0020        ``SWAP_COUNT``     RO      0       [15:0] bank swaps completed since reset
 ============  =================  ======  ======  ================================================
 
-Counters saturate at their largest value. A write to ``CTRL`` reaches the
+Bits outside the fields read 0, and writes to them are ignored. Counters
+saturate at their largest value. A write to ``CTRL`` reaches the
 partitions within 8 ``clk`` cycles. Change ``OUT_SHIFT`` only while the
 carrier is idle, since a window being combined may use either value.
 
@@ -322,8 +334,8 @@ Weight writes against the bank swap                   Never meet: the next set i
                                                       reset, against the reset register values. If
                                                       the ``clk`` side had served it before ``rst_n``
                                                       reached the logic (``rst_n`` falling less than
-                                                      about three ``cfg_clk`` cycles before
-                                                      ``reg_ack`` rises), it completes with that
+                                                      four ``cfg_clk`` cycles before ``reg_ack``
+                                                      rises), it completes with that
                                                       result instead: a read returns the pre-reset
                                                       value, and a write took effect and was then
                                                       cleared by the reset. It is never served twice.

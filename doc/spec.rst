@@ -126,16 +126,21 @@ the source is never idle, well inside the 39,245-cycle budget.
 
 The in-order steering has one weak spot, at the symbol boundary. Partition 0
 receives group 32, then the next symbol's group 0 only 864 beats later (groups
-33 and 34), where elsewhere the gap is three groups, or 2,304 beats. A
-partition holds one group in its two windows, so here the stream must wait.
+33 and 34). Partition 1 likewise gets only 864 beats between group 33 and the
+next symbol's group 1 (groups 34 and 0). Elsewhere the gap is three groups,
+or 2,304 beats. A partition holds one group in its two windows, so the stream
+must wait twice, first for partition 0 and then, for a shorter time, for
+partition 1.
 Take ``LANES`` = 4 at line rate and count from the first beat of group 32.
 Window A is full at cycle 576 and combined by 2,112, and window B is combined
 by 3,648. Group 0 starts arriving at 1,152 + 864 x 1.5 = 2,448 and fills the
 freed window A by 3,024, but window B is busy for another 624 cycles. With the
 credit return and pipeline latency, our cycle model of the steering and windows
 gives 631 cycles of ``s_axis_ant_tready`` low. Meanwhile the source keeps producing two beats in
-three cycles, so it must hold 631 x 2/3, about 420 beats. The backlog drains
-afterwards because the block takes a beat every cycle when it is not stalled.
+three cycles, so it must hold 631 x 2/3, about 420 beats. Partition 1's stall
+follows about 768 cycles later and lasts about 384 cycles. The backlog drains
+about 2,400 cycles after the first stall ends, because the block takes a
+beat every cycle when it is not stalled.
 
 =========  ======================  ==================  =========  ======================  ===================
 ``LANES``  Cycles per subcarrier   Cycles per window   Occupancy  Longest tready-low run  Source buffering
@@ -299,7 +304,8 @@ The enable flop of each root gate sits beside its gate on the root branch of
 the tree, and its input is a decision registered one cycle earlier. The gate's
 enable check is timed against the early clock at the root, so this keeps that
 path to the flop and at most one gate of logic. The decision path pays the
-roughly 150 ps between the root and the leaves instead, which it can afford.
+clock lead of the root over the leaves instead, about 430 ps at SS in the
+built top (run 12), which it can afford.
 
 Unit gates and free-clock logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -384,8 +390,8 @@ gates take ``scan_en`` on their test enable, so the partitions are clocked while
 shifting.
 
 Two placement rules apply. No chain ends on the first stage of a synchronizer.
-The root-gate enable flops are clocked about 150 ps ahead of the balanced
-leaves, so at the fast corner a chain passing from one to a leaf would be
+The root-gate enable flops are clocked about 430 ps ahead of the balanced
+leaves at SS in the built top (run 12), so at the fast corner a chain passing from one to a leaf would be
 about 130 ps short of hold. We put them at the end of a top chain behind a
 lock-up latch instead. Chain lengths are given in the run records.
 
