@@ -29,6 +29,7 @@ Q                  16          q x 2^14, so a unit vector has norm 2^14
 R[i][j], i < j     16          in the units of V
 norm n[k]          36, real    sum of \|v\|^2 over the column, exact
 y[k] = 1/r[k][k]   15 + 5      mantissa m (15 fraction bits) and t, 1/sqrt(n) = m x 2^-(15+t)
+Y (back subst.)    16          in the units of Q x 2^-b, b the group's Y scale
 Z = conj(W)        16          W x 2^(13 + t_min) for the scaled H
 accumulator        37          exact dot product of 16 words
 W mantissa         10          real weight = x x 2^-(E+12)
@@ -59,14 +60,25 @@ NORM(k)       n[k] = sum \|v[k]\|^2                     none
 SCALE(k)      q[k] = v[k] x m[k] >> h                   t[k] + 1
 PROJ(k, j)    R[k][j] = (sum conj(q[k]) v[j]) >> h      14
 UPDATE(k, j)  v[j] = v[j] - (R[k][j] q[k] >> h)         14
-SOLVE(k)      Z[k] = Y[k] x m[k] >> h                   t[k] - t_min + 16
-AXPY(k, i)    Y[i] = Y[i] - (conj(R[i][k]) Z[k] >> h)   t_min - 1
+SOLVE(k)      Z[k] = Y[k] x m[k] >> h                   t[k] - t_min + 16 - b
+AXPY(k, i)    Y[i] = Y[i] - (conj(R[i][k]) Z[k] >> h)   t_min - 1 + b
 ============  ========================================  ==================
 
 The back substitution solves conj(R) Z = Q^T, column by column from k = 7 down
 to 0, with Y = Q in place. t_min is the smallest t[k] of the group, but at
-least 1. The largest Z then stays near 2^13, a factor of 4 below saturation,
-and Y, which starts as a unit vector at 2^14, has a factor of 2.
+least 1. The largest Z then stays near 2^13, a factor of 4 below saturation.
+
+Y starts as a unit vector at 2^14, but it does not stay there. Row i ends as
+r[i][i] Z[i], which is about Z[i] x 2^(t[i] - t_min + 1), so a group with two
+nearly equal layers, whose t values lie far apart, drives Y well beyond 16
+bits. The back substitution therefore keeps Y at 2^-b of Q's scale, with
+b = t_max - t_min + 1 held to 1 to 4. The first AXPY to read a row, AXPY(7, i),
+takes its Y as Y[i] >> b, rounded, and every later shift in the table above
+carries b. Row 7 is never an AXPY result, so SOLVE(7) reads Q itself and uses
+b = 0. Groups with independent layers get b = 1 or 2. In the model tests,
+groups with one layer equal to another plus noise (condition numbers 12 to
+50) keep their weights within about 1% of the pseudo-inverse, as independent
+groups do.
 
 Reciprocal square root
 ~~~~~~~~~~~~~~~~~~~~~~

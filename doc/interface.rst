@@ -38,9 +38,9 @@ Reset of ``clk`` alone (``rst_n``):
 * both weight banks become invalid, so the layer outputs are zero until the
   next bank swap;
 * the register file returns to its reset values;
-* ``s_axis_ant_tready`` and ``m_axis_lyr_tvalid`` are low from the second
-  cycle after ``rst_n`` falls until the internal reset has ended;
-  ``srs_ready`` is low until the SRS start bit is written;
+* ``s_axis_ant_tready``, ``srs_ready`` and ``m_axis_lyr_tvalid`` are low
+  from the second cycle after ``rst_n`` falls until the internal reset has
+  ended, and ``srs_ready`` then stays low until the SRS start bit is written;
 * a register request that is pending or arrives during the reset gets no
   ``reg_ack`` until the reset has ended, and is then served once;
 * an access whose ``reg_ack`` has already risen is complete: ``rst_n`` does

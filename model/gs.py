@@ -26,6 +26,11 @@ RSQRT_FRACTION = 15
 # Right shift of a back-substitution scaling is t[k] - t_min + Z_HEADROOM
 Z_HEADROOM = 16
 
+# The back substitution keeps Y at 2^-y_scale of Q's scale, with y_scale
+# = t_max - t_min + 1 held to 1 to Y_SCALE_MAX. Groups with nearly equal
+# layers build up Y far above Q's range, by about 2^(t_max - t_min).
+Y_SCALE_MAX = 4
+
 # Seed index is the top 7 bits of the 16-bit normalized mantissa
 SEED_FIRST = 32
 SEED_LAST = 127
@@ -154,18 +159,26 @@ def zf_weights(H, trace=None):
 
     # Back substitution, conj(R) Z = Q^T, so Z = conj(W) in units of 2^-(13 + t_min)
     t_min = max(min(t), 1)
+    y_scale = min(max(max(t) - t_min + 1, 1), Y_SCALE_MAX)
     y_re, y_im = v_re, v_im
     z_re = np.zeros((LAYERS, PORTS), dtype=np.int64)
     z_im = np.zeros((LAYERS, PORTS), dtype=np.int64)
+    # Row 7 is solved straight from Q. Every other row is scaled down as the
+    # first AXPY reads it, and its SOLVE shifts y_scale bits less.
     for k in reversed(range(LAYERS)):
         scale_shift = t[k] - t_min + Z_HEADROOM
+        if k < LAYERS - 1:
+            scale_shift -= y_scale
         z_re[k] = saturate(round_shift(y_re[k] * mantissa[k], scale_shift), WORK_BITS)
         z_im[k] = saturate(round_shift(y_im[k] * mantissa[k], scale_shift), WORK_BITS)
 
         for i in reversed(range(k)):
+            if k == LAYERS - 1:
+                y_re[i] = round_shift(y_re[i], y_scale)
+                y_im[i] = round_shift(y_im[i], y_scale)
             product_re, product_im = complex_multiply(r_re[i, k], -r_im[i, k], z_re[k], z_im[k])
-            y_re[i] = saturate(y_re[i] - round_shift(product_re, t_min - 1), WORK_BITS)
-            y_im[i] = saturate(y_im[i] - round_shift(product_im, t_min - 1), WORK_BITS)
+            y_re[i] = saturate(y_re[i] - round_shift(product_re, t_min - 1 + y_scale), WORK_BITS)
+            y_im[i] = saturate(y_im[i] - round_shift(product_im, t_min - 1 + y_scale), WORK_BITS)
 
     # Group exponent and mantissas
     z_sign_bits = redundant_sign_bits(np.concatenate([z_re.ravel(), z_im.ravel()]), WORK_BITS)
@@ -173,7 +186,7 @@ def zf_weights(H, trace=None):
     exponent = min(max(exponent, 0), EXPONENT_MAX)
     drop = t_min - shift - exponent
     if trace is not None:
-        trace.update(t_min=t_min, z=(z_re, z_im), y=(y_re, y_im), exponent=exponent, drop=drop)
+        trace.update(t_min=t_min, y_scale=y_scale, z=(z_re, z_im), y=(y_re, y_im), exponent=exponent, drop=drop)
 
     w_re = _to_mantissa(z_re, drop)
     w_im = _to_mantissa(-z_im, drop)

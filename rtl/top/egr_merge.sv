@@ -213,7 +213,8 @@ module egr_merge (
     end
   end
 
-  assign m_axis_lyr_tvalid = main_valid_q;
+  // Closed by the internal reset itself, as the ingress port is
+  assign m_axis_lyr_tvalid = main_valid_q & rst_n;
   assign m_axis_lyr_tlast  = main_last_q;
   assign m_axis_lyr_tuser  = {5'd0, main_q[82:64]};
   assign m_axis_lyr_tdata  = main_q[63:0];

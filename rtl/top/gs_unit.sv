@@ -521,6 +521,7 @@ module gs_unit (
   logic [5:0]  shift_q;
   logic [31:0] r_value_q;
   logic [4:0]  t_min_q;
+  logic [2:0]  y_scale_q;
 
   always_ff @(posedge core_clk) begin
     if (boundary) begin
@@ -535,11 +536,11 @@ module gs_unit (
         end
         OP_SOLVE: begin
           scalar_q <= {17'd0, root_mantissa[next_op.a]};
-          shift_q  <= 6'(root_t[next_op.a]) - 6'(t_min_q) + 6'd16;
+          shift_q  <= 6'(root_t[next_op.a]) - 6'(t_min_q) + ((next_op.a == 3'd7) ? 6'd16 : 6'd16 - 6'(y_scale_q));
         end
         OP_AXPY: begin
           scalar_q <= scalar_next_q;
-          shift_q  <= 6'(t_min_q) - 6'd1;
+          shift_q  <= 6'(t_min_q) - 6'd1 + 6'(y_scale_q);
         end
         default: begin
           shift_q <= '0;
@@ -564,6 +565,24 @@ module gs_unit (
   assign cur_shift = block_shift_q[cur_op.area] + 4'd1;
   assign shift_x   = ((cur_op.kind == OP_NORM) | (cur_op.kind == OP_SCALE)) & (cur_op.a == 3'd0);
   assign shift_y   = ((cur_op.kind == OP_PROJ) | (cur_op.kind == OP_UPDATE)) & (cur_op.a == 3'd0);
+
+  // Back substitution scale
+  // Y is kept at 2^-y_scale of Q's scale, because groups with nearly equal
+  // layers build up Y by about 2^(t_max - t_min), far above Q's range. Each
+  // row is scaled as the first AXPY reads it, and row 7, which no AXPY
+  // reads, is solved from Q at the full shift.
+  function automatic logic [15:0] scale_down(logic [15:0] value, logic [2:0] amount);
+    logic signed [16:0] rounded;
+    rounded = (17'(signed'(value)) + (17'sd1 <<< (amount - 3'd1))) >>> amount;
+    return rounded[15:0];
+  endfunction
+
+  logic        first_axpy;
+  logic [31:0] addend_word;
+
+  assign first_axpy  = (cur_op.kind == OP_AXPY) & (cur_op.a == 3'd7);
+  assign addend_word = first_axpy ? {scale_down(y_word[31:16], y_scale_q), scale_down(y_word[15:0], y_scale_q)}
+                                   : y_word;
 
   always_comb begin
     x_word = x_row_q[cycle_q[2:0]];
@@ -593,7 +612,7 @@ module gs_unit (
     .in_valid    (cur_op.kind != OP_NONE),
     .in_a        (is_dot ? x_word : scalar_q),
     .in_b        ((cur_op.kind == OP_PROJ) ? y_word : x_word),
-    .in_addend   (y_word),
+    .in_addend   (addend_word),
     .in_dot      (is_dot),
     .in_conj     (is_dot | (cur_op.kind == OP_AXPY)),
     .in_subtract ((cur_op.kind == OP_UPDATE) | (cur_op.kind == OP_AXPY)),
@@ -661,9 +680,10 @@ module gs_unit (
     end
   end
 
-  // The smallest t of the group, kept as the roots arrive and taken, at least 1,
-  // as SCALE(7) starts
+  // The smallest and largest t of the group, kept as the roots arrive and
+  // taken as SCALE(7) starts, the smallest at least 1
   logic [4:0] t_low_q;
+  logic [4:0] t_high_q;
 
   always_ff @(posedge core_clk) begin
     if (root_done && (prev_op.a == 3'd0 || root_t_new < t_low_q)) begin
@@ -672,8 +692,28 @@ module gs_unit (
   end
 
   always_ff @(posedge core_clk) begin
+    if (root_done && (prev_op.a == 3'd0 || root_t_new > t_high_q)) begin
+      t_high_q <= root_t_new;
+    end
+  end
+
+  // y_scale is t_max - t_min + 1, held to 1 to 4
+  logic [4:0] t_min_new;
+  logic [5:0] t_spread;
+
+  assign t_min_new = (t_low_q == 5'd0) ? 5'd1 : t_low_q;
+  assign t_spread  = 6'(t_high_q) - 6'(t_min_new) + 6'd1;
+
+  always_ff @(posedge core_clk) begin
     if (boundary && next_op.kind == OP_SCALE && next_op.a == 3'd7) begin
-      t_min_q <= (t_low_q == 5'd0) ? 5'd1 : t_low_q;
+      t_min_q <= t_min_new;
+      if (t_spread[5] || t_spread == 6'd0) begin
+        y_scale_q <= 3'd1;
+      end else if (t_spread >= 6'd4) begin
+        y_scale_q <= 3'd4;
+      end else begin
+        y_scale_q <= t_spread[2:0];
+      end
     end
   end
 

@@ -89,7 +89,9 @@ module ing_steer (
     end
   end
 
-  assign s_axis_ant_tready = ready_q;
+  // The internal reset closes the port in the cycle that the logic behind it
+  // is reset, one edge before ready_q can follow.
+  assign s_axis_ant_tready = ready_q & rst_n;
 
   // Storage behind the head
   logic [STORE_DEPTH-1:0]                store_valid_q;

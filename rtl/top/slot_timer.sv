@@ -14,15 +14,15 @@ module slot_timer (
 
   assign rise = strobe_q & ~strobe_last_q;
 
+  // The two strobe flops follow the input through reset. A strobe that is
+  // still high when the reset ends is then an old level, not a rising edge.
   always_ff @(posedge clk) begin
+    strobe_q      <= slot_strobe;
+    strobe_last_q <= strobe_q;
     if (!rst_n) begin
-      strobe_q      <= 1'b0;
-      strobe_last_q <= 1'b0;
-      slot_pulse    <= 1'b0;
+      slot_pulse <= 1'b0;
     end else begin
-      strobe_q      <= slot_strobe;
-      strobe_last_q <= strobe_q;
-      slot_pulse    <= rise;
+      slot_pulse <= rise;
     end
   end
 

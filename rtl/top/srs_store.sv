@@ -34,6 +34,7 @@ module srs_store (
   // later if srs_ready was high with it, so srs_ready is decided a cycle ahead.
   logic        port_valid;
   logic        port_taken;
+  logic        ready_q;
   logic [47:0] port_data;
 
   always_ff @(posedge clk) begin
@@ -42,7 +43,7 @@ module srs_store (
       port_taken <= 1'b0;
     end else begin
       port_valid <= srs_valid;
-      port_taken <= srs_ready & ~srs_start;
+      port_taken <= ready_q & ~srs_start;
     end
   end
 
@@ -85,25 +86,28 @@ module srs_store (
   // srs_ready is high it may be taken, so the beat after it must find room too.
   logic ready_next;
 
-  assign ready_next = srs_enabled & ~group_full[next_group] & (~srs_ready | ~group_full[following_group]);
+  assign ready_next = srs_enabled & ~group_full[next_group] & (~ready_q | ~group_full[following_group]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      srs_ready   <= 1'b0;
+      ready_q     <= 1'b0;
       srs_enabled <= 1'b0;
       in_group    <= '0;
       in_beat     <= '0;
     end else if (srs_start) begin
-      srs_ready   <= 1'b0;
+      ready_q     <= 1'b0;
       srs_enabled <= 1'b1;
       in_group    <= '0;
       in_beat     <= '0;
     end else begin
-      srs_ready <= ready_next;
+      ready_q   <= ready_next;
       in_group  <= next_group;
       in_beat   <= next_beat;
     end
   end
+
+  // As at the ingress, the internal reset closes the port a cycle before ready_q
+  assign srs_ready = ready_q & rst_n;
 
   assign srs_position = {in_group, in_beat};
 

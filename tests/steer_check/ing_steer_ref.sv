@@ -70,7 +70,7 @@ module ing_steer (
     end
   end
 
-  assign s_axis_ant_tready = ready_q;
+  assign s_axis_ant_tready = ready_q & rst_n;
 
   // Head beat
   logic [47:0] head_data;
