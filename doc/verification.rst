@@ -110,6 +110,26 @@ committed files. ``python3 model/gen_cases.py --check`` compares without
 writing, and the model tests (``python3 -m pytest tests/model``) run it and
 recompute every ``comb_<set>.hex`` from the weight files.
 
+Weight accuracy
+~~~~~~~~~~~~~~~
+
+``tests/model/test_gs.py`` compares the model's weights, W x 2^-(E+12), with
+numpy's pinv(H). The error of a group is the Frobenius norm of the difference
+relative to that of pinv(H). Each draw of groups comes from a fixed seed.
+
+==========================================================  =========  ========
+Groups                                                      Per group  Mean
+==========================================================  =========  ========
+Complex Gaussian of 30, 1,000 and 2,000 rms, 100 each       0.8%
+Uniform in -2,047 to 2,047, 100                             1%
+Uniform, with one layer a copy of another plus uniform      1.25%      1%
+noise of up to 384, 256 and 192 on each I and Q value, 50
+each (condition numbers 13 to 59)
+==========================================================  =========  ========
+
+On the model of 3f5cd31 the correlated groups are up to 21%, 42% and 48% off
+for the three noise levels, while the uniform groups stay within 0.39%.
+
 Testbench runs
 --------------
 

@@ -45,6 +45,45 @@ def test_random_groups_close_to_pinv(sigma):
     assert two_lsb <= 2
 
 
+def uniform_group(rng):
+    shape = (gs.PORTS, gs.LAYERS)
+    return rng.integers(-2047, 2048, shape) + 1j * rng.integers(-2047, 2048, shape)
+
+
+def correlated_group(rng, spread):
+    """A uniform group whose layer b is layer a plus noise of +-spread."""
+    real = rng.integers(-2047, 2048, (gs.PORTS, gs.LAYERS))
+    imag = rng.integers(-2047, 2048, (gs.PORTS, gs.LAYERS))
+    source, copy = rng.choice(gs.LAYERS, 2, replace=False)
+    for part in (real, imag):
+        noisy = part[:, source] + rng.integers(-spread, spread + 1, gs.PORTS)
+        part[:, copy] = np.clip(noisy, -2048, 2047)
+    return real + 1j * imag
+
+
+def relative_error(H):
+    reference = gs.zf_float(H)
+    return np.linalg.norm(gs.weights_real(*gs.zf_weights(H)) - reference) / np.linalg.norm(reference)
+
+
+def test_uniform_groups_close_to_pinv():
+    rng = np.random.default_rng(2047)
+    errors = np.array([relative_error(uniform_group(rng)) for _ in range(100)])
+    assert errors.max() <= 0.01, f"worst group {errors.max():.2%}"
+
+
+# Two nearly parallel layers, condition numbers of about 12 to 35
+@pytest.mark.parametrize("spread", [384, 256, 192])
+def test_correlated_layers_close_to_pinv(spread):
+    rng = np.random.default_rng(spread)
+    groups = [correlated_group(rng, spread) for _ in range(50)]
+    errors = np.array([relative_error(H) for H in groups])
+    worst = int(errors.argmax())
+    assert errors[worst] <= 0.0125, (
+        f"group {worst} of 50 is {errors[worst]:.2%} off pinv (condition number {np.linalg.cond(groups[worst]):.1f})")
+    assert errors.mean() <= 0.01, f"mean {errors.mean():.2%} over 50 groups"
+
+
 def test_identity_like():
     H = np.zeros((gs.PORTS, gs.LAYERS), dtype=complex)
     for layer in range(gs.LAYERS):
