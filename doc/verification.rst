@@ -61,18 +61,22 @@ Each case set is one SRS set of channel estimates H[g][p][l] for 35 groups,
 16 ports and 8 layers, with the weights and exponents that the model
 computes from it. Every set is made from a fixed seed.
 
-=============  ======================================================================
-Set            Channel estimates
-=============  ======================================================================
-``typical``    Complex Gaussian, components of about 1,000 rms, scaled per group
-               between 0.5 and 1.5, clipped to 12 bits
-``tiny``       Components of about 0.6 rms, mostly -1, 0 and 1. Every group would need
-               an exponent below 0, so E saturates at 0 and some mantissas saturate
-``fullscale``  Complex Gaussian, components of about 2,000 rms clipped to 12 bits, so
-               about 30% of them sit at -2,048 or 2,047
-``illcond``    As ``typical``, except group 2, whose layers 6 and 7 differ only by a
-               few LSBs
-=============  ======================================================================
+==============  ======================================================================
+Set             Channel estimates
+==============  ======================================================================
+``typical``     Complex Gaussian, components of about 1,000 rms, scaled per group
+                between 0.5 and 1.5, clipped to 12 bits
+``tiny``        Components of about 0.6 rms, mostly -1, 0 and 1. Every group would need
+                an exponent below 0, so E saturates at 0 and some mantissas saturate
+``fullscale``   Complex Gaussian, components of about 2,000 rms clipped to 12 bits, so
+                about 30% of them sit at -2,048 or 2,047
+``illcond``     As ``typical``, except group 2, whose layers 6 and 7 differ only by a
+                few LSBs
+``correlated``  Uniform in -2,047 to 2,047, except that in every group one layer is a
+                copy of another plus uniform noise of up to d on each I and Q value,
+                with d drawn per group from 192 to 384, clipped to 12 bits. Condition
+                numbers are 15 to 36
+==============  ======================================================================
 
 File formats
 ~~~~~~~~~~~~
@@ -140,7 +144,7 @@ egress beat itself. Its source draws the samples with the generator above
 PRB is complete, the bench forms its 12 packets with the combiner formula of
 the interface specification and the weights of the case set that the block was
 given, and queues them for partition PRB[4:3]. Before it touches the block,
-every run checks this reference against all four ``comb_<set>.hex`` files, so
+every run checks this reference against every ``comb_<set>.hex`` file, so
 the bench and the model agree on the arithmetic. The seed and ``OUT_SHIFT`` of
 each set are read from the comment line of its ``comb`` file.
 
@@ -216,8 +220,10 @@ Run                     What it does and checks                                 
                         path, ``CTRL`` and the SRS state are undisturbed.
 ``srs_reset``           ``rst_n`` after beat 1,000 of a set. The source then offers      DR-5
                         beat 0 of ``fullscale``, which must wait for ``START``. That
-                        set is checked through the outputs after its swap. Both sets
-                        arrive with pauses.
+                        set is checked through the outputs after its swap. Then
+                        ``START`` and the ``correlated`` set, whose weights are
+                        checked through the outputs of symbols 0 and 1 after the
+                        second swap. Every set arrives with pauses.
 ``regs``                Reset values, read and write, address bits [1:0] ignored,        DR-13
                         read-only registers and unused addresses, ``SRS_CTRL`` written
                         0 and 1, the beat count, ``SLOT_CYCLES`` with a five-cycle

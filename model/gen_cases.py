@@ -24,9 +24,14 @@ SETS = {
     "tiny": (102, 2, 6),
     "fullscale": (103, 3, 0),
     "illcond": (104, 4, 0),
+    "correlated": (105, 5, 1),
 }
 ILL_GROUP = 2
 CHECKED_GROUPS = 4
+
+# Noise of the copied layer in the correlated set, per I and Q value
+SPREAD_LOW = 192
+SPREAD_HIGH = 384
 
 
 def clip12(values):
@@ -41,6 +46,8 @@ def channel(name, seed):
         return clip12(rng.normal(0, 0.6, shape)), clip12(rng.normal(0, 0.6, shape))
     if name == "fullscale":
         return clip12(rng.normal(0, 2000, shape)), clip12(rng.normal(0, 2000, shape))
+    if name == "correlated":
+        return correlated_channel(rng)
 
     scale = rng.uniform(0.5, 1.5, GROUPS)[:, None, None]
     real = rng.normal(0, 1000, shape) * scale
@@ -48,6 +55,19 @@ def channel(name, seed):
     if name == "illcond":
         real[ILL_GROUP, :, 7] = real[ILL_GROUP, :, 6] + rng.integers(-2, 3, PORTS)
         imag[ILL_GROUP, :, 7] = imag[ILL_GROUP, :, 6] + rng.integers(-2, 3, PORTS)
+    return clip12(real), clip12(imag)
+
+
+def correlated_channel(rng):
+    """Uniform estimates, with one layer of each group a noisy copy of another."""
+    shape = (GROUPS, PORTS, LAYERS)
+    real = rng.integers(-2047, 2048, shape)
+    imag = rng.integers(-2047, 2048, shape)
+    for group in range(GROUPS):
+        source, copy = rng.choice(LAYERS, 2, replace=False)
+        spread = rng.integers(SPREAD_LOW, SPREAD_HIGH + 1)
+        for part in (real, imag):
+            part[group, :, copy] = part[group, :, source] + rng.integers(-spread, spread + 1, PORTS)
     return clip12(real), clip12(imag)
 
 

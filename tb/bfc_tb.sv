@@ -12,7 +12,7 @@ module bfc_tb;
   localparam int SRS_BEATS = 2240;
   localparam int SET_WEIGHTS = GROUPS * 128;
   localparam int COMB_LINES = 1536;
-  localparam int SETS = 4;
+  localparam int SETS = 5;
   localparam int NO_SET = -1;
 
   localparam int SYMBOL_LIMIT = 39245;
@@ -24,6 +24,7 @@ module bfc_tb;
   localparam int SET_TINY = 1;
   localparam int SET_FULLSCALE = 2;
   localparam int SET_ILLCOND = 3;
+  localparam int SET_CORRELATED = 4;
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_CTRL = 16'h0004;
@@ -161,7 +162,7 @@ module bfc_tb;
   logic [87:0] comb_mem [0:SETS*COMB_LINES-1];
   int          comb_seed [SETS];
   int          set_shift [SETS];
-  string       set_names [SETS] = '{"typical", "tiny", "fullscale", "illcond"};
+  string       set_names [SETS] = '{"typical", "tiny", "fullscale", "illcond", "correlated"};
   int          set_count = SETS;
 
   // The seed and OUT_SHIFT of a set are read from the comment line of its
@@ -975,7 +976,10 @@ module bfc_tb;
       "workload": test_workload();
       "reset_clk": test_reset_clk();
       "reset_cfg": test_reset_cfg();
-      "srs_reset": test_srs_reset();
+      "srs_reset": begin
+        test_srs_reset();
+        test_correlated_set();
+      end
       "regs": begin
         test_regs();
         test_reg_reset_ack();

@@ -327,6 +327,22 @@ task automatic test_srs_reset();
   expect_swapped(1, 1, "after the set that followed rst_n");
 endtask
 
+// Two nearly parallel layers in every group
+// The weights of such a group span far more than those of an ordinary one,
+// so the back substitution runs near the limits of its working words.
+task automatic test_correlated_set();
+  write_reg(ADDR_CTRL, set_shift[SET_CORRELATED]);
+  start_srs();
+  prepare_set(SET_CORRELATED, 3 * SYMBOL_LIMIT);
+
+  strobe();
+  wait_cycles(200);
+  queue_symbol(0, SOURCE_FULL);
+  queue_symbol(1, SOURCE_FULL);
+  run_symbols(3 * SYMBOL_LIMIT);
+  expect_swapped(2, 0, "swap to the correlated set");
+endtask
+
 logic [15:0] read_only [6] = '{ADDR_ID, ADDR_SRS_STATUS, ADDR_GS_STATUS, ADDR_REFRESH_LAST,
                                ADDR_SLOT_CYCLES, ADDR_SWAP_COUNT};
 logic [15:0] unused [9] = '{16'h0024, 16'h0028, 16'h003C, 16'h0040, 16'h0044, 16'h0100,

@@ -214,7 +214,7 @@ def test_double_strobe_and_strobe_while_marking():
 # Case files
 
 CASES = pathlib.Path(__file__).resolve().parents[1] / "cases"
-SET_NAMES = ("typical", "tiny", "fullscale", "illcond")
+SET_NAMES = ("typical", "tiny", "fullscale", "illcond", "correlated")
 
 
 def read_hex(path):
