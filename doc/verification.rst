@@ -213,6 +213,15 @@ Run                     What it does and checks                                 
                         ``s_axis_ant_tready`` and ``m_axis_lyr_tvalid`` stay low
                         during the reset although a beat is offered, every register
                         returns to its reset value, and the outputs are zero.
+                        Then eight passes of ``rst_n`` for L = 2 to 12 cycles, each
+                        falling within two cycles of one in which the source offers
+                        a beat, the egress is ready and an SRS set streams, with all
+                        three ports high. With the fall between rising edges 0 and
+                        1, ``s_axis_ant_tready``, ``srs_ready`` and
+                        ``m_axis_lyr_tvalid`` must be low at edges 3 to L + 10. The
+                        run prints how many passes had each port high at edge 2,
+                        and fails if one of them never was. Each pass ends with the
+                        reset values and a symbol at zero output.
 ``reset_cfg``           ``cfg_rst_n`` alone during a read in mid-traffic, then a read    none
                         in the first ``cfg_clk`` cycle after it. Again during a write
                         with the carrier idle, where the write may land once or not

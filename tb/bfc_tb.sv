@@ -974,7 +974,10 @@ module bfc_tb;
     initial_reset();
     case (test_name)
       "workload": test_workload();
-      "reset_clk": test_reset_clk();
+      "reset_clk": begin
+        test_reset_clk();
+        test_reset_ports();
+      end
       "reset_cfg": test_reset_cfg();
       "srs_reset": begin
         test_srs_reset();

@@ -256,6 +256,93 @@ task automatic test_reset_clk();
   run_symbols(2 * SYMBOL_LIMIT);
 endtask
 
+// rst_n with every port open
+// The ports are sampled at falling edges, which gives the level that the next
+// rising edge sees. They must be low from the third edge after rst_n falls
+// until the reset has reached the logic and run its 8 cycles there.
+string  port_names [3] = '{"s_axis_ant_tready", "srs_ready", "m_axis_lyr_tvalid"};
+int     ports_high_early [3] = '{default: 0};
+int     reset_lengths [8] = '{2, 12, 3, 9, 5, 2, 7, 4};
+int     reset_passes = 8;
+
+function automatic logic [2:0] port_levels();
+  return {m_axis_lyr_tvalid, srs_ready, s_axis_ant_tready};
+endfunction
+
+task automatic wait_ports_high(input longint limit);
+  longint start;
+  start = cycle;
+  while (port_levels() != 3'b111 && cycle - start < limit) @(negedge clk);
+  if (port_levels() != 3'b111) fail($sformatf("ports %b, not all high, after %0d cycles of traffic", port_levels(), limit));
+endtask
+
+// apply_rst's flush, repeated because eco/tb.patch takes apply_rst's lines as context
+task automatic forget_traffic(input int resume_symbol);
+  source_active = 1'b0;
+  symbol_queue.delete();
+  source_backlog = 0;
+  srs_active = 1'b0;
+  for (int partition = 0; partition < 4; partition++) expected[partition].delete();
+  packet_beat = 0;
+  active_set = NO_SET;
+  swap_armed = 1'b0;
+  set_ready_seen = 1'b0;
+  srs_enabled = 1'b0;
+  out_shift = 0;
+  marking_end_beat = 0;
+  previous_symbol = -1;
+  if (resume_symbol >= 0) queue_symbol(resume_symbol, SOURCE_FULL);
+endtask
+
+// Edge k counts rising edges from the fall, which comes between edges 0 and 1
+task automatic reset_in_traffic(input int low_cycles, input int resume_symbol, input int pass);
+  logic [2:0] levels;
+  @(negedge clk);
+  rst_n = 1'b0;
+  reset_window = 1'b1;
+  for (int k = 2; k <= low_cycles + 10; k++) begin
+    @(negedge clk);
+    levels = port_levels();
+    if (k == 2) begin
+      for (int port = 0; port < 3; port++) ports_high_early[port] += levels[port];
+    end else begin
+      for (int port = 0; port < 3; port++) begin
+        if (levels[port]) begin
+          fail($sformatf("%s high at edge %0d after rst_n fell, pass %0d with rst_n low for %0d cycles",
+                         port_names[port], k, pass, low_cycles));
+        end
+      end
+    end
+    if (k == 3) forget_traffic(resume_symbol);
+    if (k == low_cycles + 1) rst_n = 1'b1;
+  end
+  reset_window = 1'b0;
+endtask
+
+task automatic test_reset_ports();
+  egress_mode = EGRESS_READY;
+  queue_symbol(0, SOURCE_FULL);
+  for (int pass = 0; pass < reset_passes; pass++) begin
+    start_srs();
+    wait_beat(2000);
+    send_srs(SET_TYPICAL, 0, SRS_BEATS);
+    wait_cycles(100 + 150 * pass);
+
+    // a different cycle of the traffic each time
+    wait_ports_high(2000);
+    wait_cycles(pass % 3);
+    reset_in_traffic(reset_lengths[pass], pass + 1, pass);
+    expect_reset_values($sformatf("after rst_n of %0d cycles in traffic", reset_lengths[pass]));
+  end
+  run_symbols(2 * SYMBOL_LIMIT);
+
+  $display("%0d resets in traffic, high at the second edge after the fall: %s %0d, %s %0d, %s %0d", reset_passes,
+           port_names[0], ports_high_early[0], port_names[1], ports_high_early[1], port_names[2], ports_high_early[2]);
+  for (int port = 0; port < 3; port++) begin
+    if (ports_high_early[port] == 0) fail($sformatf("%s was never high when rst_n fell, so its check saw nothing", port_names[port]));
+  end
+endtask
+
 task automatic test_reset_cfg();
   logic [31:0] value;
   logic [31:0] ignored;
