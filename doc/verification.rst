@@ -264,7 +264,12 @@ Run                     What it does and checks                                 
                         next one on the old weights, and the swap comes with the
                         following symbol 0. A second set (``illcond``) then meets an
                         early strobe, a second strobe of three cycles, and a strobe
-                        while the swap is marked, and swaps exactly once.
+                        while the swap is marked, and swaps exactly once. Last, a
+                        strobe rises 30 cycles before a 5-cycle ``rst_n`` and stays
+                        high until 45 cycles after it, past the internal reset.
+                        It must not count, so ``SLOT_CYCLES`` reads 0 after a
+                        one-cycle strobe 200 cycles later, and the cycles between
+                        the two strobes after another one.
 ``srs_overlap``         ``illcond`` follows ``fullscale`` at once and is held back       DR-10
                         group by group, without spoiling ``fullscale``. ``START`` after
                         1,000 of its beats restarts the count and keeps the finished

@@ -989,7 +989,10 @@ module bfc_tb;
       end
       "egress_hold": test_egress_hold();
       "short_group_muted": test_short_group_muted();
-      "strobe_cases": test_strobe_cases();
+      "strobe_cases": begin
+        test_strobe_cases();
+        test_strobe_through_reset();
+      end
       "srs_overlap": test_srs_overlap();
       "srs_restart": test_srs_restart();
       "muted_symbol0": test_muted_symbol0();

@@ -648,6 +648,29 @@ task automatic test_strobe_cases();
   if (swaps_marked != 2) fail($sformatf("%0d swaps expected by the bench, not 2", swaps_marked));
 endtask
 
+// Strobe held high through rst_n
+// Its rising edge came before the reset, so it must not count when the reset
+// ends. SLOT_CYCLES then reads 0 until two more strobes have been seen.
+task automatic test_strobe_through_reset();
+  longint first;
+
+  // high from 30 cycles before rst_n falls to 45 cycles after it rises
+  @(negedge clk);
+  slot_strobe = 1'b1;
+  wait_cycles(29);
+  apply_rst(5);
+  wait_cycles(43);
+  slot_strobe = 1'b0;
+
+  wait_cycles(200);
+  strobe();
+  expect_reg(ADDR_SLOT_CYCLES, '1, 32'h0, "one strobe since a reset that a held strobe spanned");
+  first = strobe_cycle;
+  wait_cycles(300);
+  strobe();
+  expect_reg(ADDR_SLOT_CYCLES, '1, strobe_cycle - first, "SLOT_CYCLES after a held strobe and two more");
+endtask
+
 task automatic test_srs_overlap();
   longint ready_cycle;
   longint held_start;
