@@ -61,18 +61,22 @@ Each case set is one SRS set of channel estimates H[g][p][l] for 35 groups,
 16 ports and 8 layers, with the weights and exponents that the model
 computes from it. Every set is made from a fixed seed.
 
-=============  ======================================================================
-Set            Channel estimates
-=============  ======================================================================
-``typical``    Complex Gaussian, components of about 1,000 rms, scaled per group
-               between 0.5 and 1.5, clipped to 12 bits
-``tiny``       Components of about 0.6 rms, mostly -1, 0 and 1. Every group would need
-               an exponent below 0, so E saturates at 0 and some mantissas saturate
-``fullscale``  Complex Gaussian, components of about 2,000 rms clipped to 12 bits, so
-               about 30% of them sit at -2,048 or 2,047
-``illcond``    As ``typical``, except group 2, whose layers 6 and 7 differ only by a
-               few LSBs
-=============  ======================================================================
+==============  ======================================================================
+Set             Channel estimates
+==============  ======================================================================
+``typical``     Complex Gaussian, components of about 1,000 rms, scaled per group
+                between 0.5 and 1.5, clipped to 12 bits
+``tiny``        Components of about 0.6 rms, mostly -1, 0 and 1. Every group would need
+                an exponent below 0, so E saturates at 0 and some mantissas saturate
+``fullscale``   Complex Gaussian, components of about 2,000 rms clipped to 12 bits, so
+                about 30% of them sit at -2,048 or 2,047
+``illcond``     As ``typical``, except group 2, whose layers 6 and 7 differ only by a
+                few LSBs
+``correlated``  Uniform in -2,047 to 2,047, except that in every group one layer is a
+                copy of another plus uniform noise of up to d on each I and Q value,
+                with d drawn per group from 192 to 384, clipped to 12 bits. Condition
+                numbers are 15 to 36
+==============  ======================================================================
 
 File formats
 ~~~~~~~~~~~~
@@ -110,6 +114,26 @@ committed files. ``python3 model/gen_cases.py --check`` compares without
 writing, and the model tests (``python3 -m pytest tests/model``) run it and
 recompute every ``comb_<set>.hex`` from the weight files.
 
+Weight accuracy
+~~~~~~~~~~~~~~~
+
+``tests/model/test_gs.py`` compares the model's weights, W x 2^-(E+12), with
+numpy's pinv(H). The error of a group is the Frobenius norm of the difference
+relative to that of pinv(H). Each draw of groups comes from a fixed seed.
+
+==========================================================  =========  ========
+Groups                                                      Per group  Mean
+==========================================================  =========  ========
+Complex Gaussian of 30, 1,000 and 2,000 rms, 100 each       0.8%
+Uniform in -2,047 to 2,047, 100                             1%
+Uniform, with one layer a copy of another plus uniform      1.25%      1%
+noise of up to 384, 256 and 192 on each I and Q value, 50
+each (condition numbers 13 to 59)
+==========================================================  =========  ========
+
+On the model of 3f5cd31 the correlated groups are up to 21%, 42% and 48% off
+for the three noise levels, while the uniform groups stay within 0.39%.
+
 Testbench runs
 --------------
 
@@ -120,7 +144,7 @@ egress beat itself. Its source draws the samples with the generator above
 PRB is complete, the bench forms its 12 packets with the combiner formula of
 the interface specification and the weights of the case set that the block was
 given, and queues them for partition PRB[4:3]. Before it touches the block,
-every run checks this reference against all four ``comb_<set>.hex`` files, so
+every run checks this reference against every ``comb_<set>.hex`` file, so
 the bench and the model agree on the arithmetic. The seed and ``OUT_SHIFT`` of
 each set are read from the comment line of its ``comb`` file.
 
@@ -189,6 +213,15 @@ Run                     What it does and checks                                 
                         ``s_axis_ant_tready`` and ``m_axis_lyr_tvalid`` stay low
                         during the reset although a beat is offered, every register
                         returns to its reset value, and the outputs are zero.
+                        Then eight passes of ``rst_n`` for L = 2 to 12 cycles, each
+                        falling within two cycles of one in which the source offers
+                        a beat, the egress is ready and an SRS set streams, with all
+                        three ports high. With the fall between rising edges 0 and
+                        1, ``s_axis_ant_tready``, ``srs_ready`` and
+                        ``m_axis_lyr_tvalid`` must be low at edges 3 to L + 10. The
+                        run prints how many passes had each port high at edge 2,
+                        and fails if one of them never was. Each pass ends with the
+                        reset values and a symbol at zero output.
 ``reset_cfg``           ``cfg_rst_n`` alone during a read in mid-traffic, then a read    none
                         in the first ``cfg_clk`` cycle after it. Again during a write
                         with the carrier idle, where the write may land once or not
@@ -196,8 +229,10 @@ Run                     What it does and checks                                 
                         path, ``CTRL`` and the SRS state are undisturbed.
 ``srs_reset``           ``rst_n`` after beat 1,000 of a set. The source then offers      DR-5
                         beat 0 of ``fullscale``, which must wait for ``START``. That
-                        set is checked through the outputs after its swap. Both sets
-                        arrive with pauses.
+                        set is checked through the outputs after its swap. Then
+                        ``START`` and the ``correlated`` set, whose weights are
+                        checked through the outputs of symbols 0 and 1 after the
+                        second swap. Every set arrives with pauses.
 ``regs``                Reset values, read and write, address bits [1:0] ignored,        DR-13
                         read-only registers and unused addresses, ``SRS_CTRL`` written
                         0 and 1, the beat count, ``SLOT_CYCLES`` with a five-cycle
@@ -229,7 +264,12 @@ Run                     What it does and checks                                 
                         next one on the old weights, and the swap comes with the
                         following symbol 0. A second set (``illcond``) then meets an
                         early strobe, a second strobe of three cycles, and a strobe
-                        while the swap is marked, and swaps exactly once.
+                        while the swap is marked, and swaps exactly once. Last, a
+                        strobe rises 30 cycles before a 5-cycle ``rst_n`` and stays
+                        high until 45 cycles after it, past the internal reset.
+                        It must not count, so ``SLOT_CYCLES`` reads 0 after a
+                        one-cycle strobe 200 cycles later, and the cycles between
+                        the two strobes after another one.
 ``srs_overlap``         ``illcond`` follows ``fullscale`` at once and is held back       DR-10
                         group by group, without spoiling ``fullscale``. ``START`` after
                         1,000 of its beats restarts the count and keeps the finished
