@@ -32,6 +32,7 @@ module bfc_top (
 
   // Clocks and reset
   logic       core_rst_n;
+  logic       port_rst_n;
   logic [3:0] part_clk;
   logic [3:0] gate_ready;
   logic [3:0] busy_q;
@@ -46,6 +47,7 @@ module bfc_top (
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .core_rst_n (core_rst_n),
+    .port_rst_n (port_rst_n),
     .busy       (busy_q),
     .steer_wake (steer_wake),
     .wgt_wake   (wgt_wake),
@@ -125,6 +127,7 @@ module bfc_top (
   ing_steer u_ing_steer (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .port_rst_n        (port_rst_n),
     .s_axis_ant_tdata  (s_axis_ant_tdata),
     .s_axis_ant_tuser  (s_axis_ant_tuser),
     .s_axis_ant_tvalid (s_axis_ant_tvalid),
@@ -164,6 +167,7 @@ module bfc_top (
   srs_store u_srs_store (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .port_rst_n   (port_rst_n),
     .scan_en      (scan_en),
     .srs_data     (srs_data),
     .srs_valid    (srs_valid),
@@ -247,6 +251,7 @@ module bfc_top (
   egr_merge u_egr_merge (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .port_rst_n        (port_rst_n),
     .scan_en           (scan_en),
     .out_valid         (out_valid),
     .out_data          (out_data),

@@ -12,6 +12,7 @@ module clk_ctrl (
   input  logic       test_mode,
   input  logic       scan_en,
   output logic       core_rst_n,
+  output logic       port_rst_n,
   input  logic [3:0] busy,
   input  logic [3:0] steer_wake,
   input  logic [3:0] wgt_wake,
@@ -44,6 +45,10 @@ module clk_ctrl (
   end
 
   assign core_rst_n = test_mode ? rst_n : (rst_sync & stretch_q[3]);
+
+  // The stream ports close on the synchronized reset alone. With the test
+  // bypass, rst_n would reach those outputs through the whole reset tree.
+  assign port_rst_n = rst_sync & stretch_q[3];
 
   // Sent-recently and hang counts
   // The sent-recently count covers an item between the send and its return through

@@ -9,6 +9,7 @@
 module egr_merge (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            port_rst_n,
   input  logic            scan_en,
   input  logic [3:0]      out_valid,
   input  logic [3:0][63:0] out_data,
@@ -214,7 +215,7 @@ module egr_merge (
   end
 
   // Closed by the internal reset itself, as the ingress port is
-  assign m_axis_lyr_tvalid = main_valid_q & rst_n;
+  assign m_axis_lyr_tvalid = main_valid_q & port_rst_n;
   assign m_axis_lyr_tlast  = main_last_q;
   assign m_axis_lyr_tuser  = {5'd0, main_q[82:64]};
   assign m_axis_lyr_tdata  = main_q[63:0];

@@ -11,6 +11,7 @@
 module ing_steer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic [47:0] s_axis_ant_tdata,
   input  logic [23:0] s_axis_ant_tuser,
   input  logic        s_axis_ant_tvalid,
@@ -91,7 +92,7 @@ module ing_steer (
 
   // The internal reset closes the port in the cycle that the logic behind it
   // is reset, one edge before ready_q can follow.
-  assign s_axis_ant_tready = ready_q & rst_n;
+  assign s_axis_ant_tready = ready_q & port_rst_n;
 
   // Storage behind the head
   logic [STORE_DEPTH-1:0]                store_valid_q;

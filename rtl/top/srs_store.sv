@@ -9,6 +9,7 @@
 module srs_store (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
 
   input  logic [47:0]  srs_data,
@@ -107,7 +108,7 @@ module srs_store (
   end
 
   // As at the ingress, the internal reset closes the port a cycle before ready_q
-  assign srs_ready = ready_q & rst_n;
+  assign srs_ready = ready_q & port_rst_n;
 
   assign srs_position = {in_group, in_beat};
 

@@ -7,6 +7,7 @@
 module ing_steer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic [47:0] s_axis_ant_tdata,
   input  logic [23:0] s_axis_ant_tuser,
   input  logic        s_axis_ant_tvalid,
@@ -70,7 +71,7 @@ module ing_steer (
     end
   end
 
-  assign s_axis_ant_tready = ready_q & rst_n;
+  assign s_axis_ant_tready = ready_q & port_rst_n;
 
   // Head beat
   logic [47:0] head_data;
