@@ -131,9 +131,6 @@ noise of up to 384, 256 and 192 on each I and Q value, 50
 each (condition numbers 13 to 59)
 ==========================================================  =========  ========
 
-On the model of 3f5cd31 the correlated groups are up to 21%, 42% and 48% off
-for the three noise levels, while the uniform groups stay within 0.39%.
-
 Testbench runs
 --------------
 
