@@ -36,13 +36,17 @@ set spef $::env(RESULTS_DIR)/6_1_fill.spef
 if { ![file exists $spef] } {
   utl::error FLW 990 "Threshold swaps: there is no $spef to time 6_1_fill.odb with."
 }
+# The parasitics go in ahead of the SDC, whose port delays count from the
+# clock pin nearest the mean arrival: ranked on unextracted arrivals, that
+# pin was another than sign-off's, and run 37's input port registers read
+# +6.1 ps of hold here and -12.1 ps in sign-off.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
 set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_gated_clk_checks_enabled 1
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
 
 # scan_en and test_mode are held constant in both sign-off modes. Their
 # paths stay out of the search, and are timed again after it.
