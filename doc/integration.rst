@@ -191,7 +191,9 @@ Figures for the chip
 From run 35's sign-off (``make signoff`` from a clean clone, commit
 2d1fdc9), for the base revision; the ECO revision, whose sign-off on that
 base failed (setup -6.2 ps, slew 335 ps; see the run records), read the
-same figures within 0.1 mW and 1 ps on run 33's route (run 36).
+same figures within 0.1 mW and 1 ps on run 33's route (run 36). That RTL
+is older than the freeze at 0229782, whose top has not yet signed off
+(run 37), so these figures stand until it does.
 
 =====================================  ======================  ======================
 Figure                                 Top (``bfc_top``)       Partition (``bfc_part``)

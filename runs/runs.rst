@@ -380,6 +380,16 @@ is the detailed router's count. Records with the tool's lines are beside this ta
      - 0
      - 46,490
      - :doc:`36-top-final-aim` (2d1fdc9)
+   * - 37
+     - part, top
+     - ``make signoff`` from a clean clone after the top's three RTL mends: partition SIGNOFF PASS, top SIGNOFF FAIL (hold at input port registers); ECO part stopped
+     - part +35.8; top +5.7 (sign-off, ``func`` SS)
+     - 0
+     - part +12.9 ps; top -12.1 ps (FF, sign-off)
+     - 0, 0
+     - part 0; top 0
+     - part 29,722; top 47,405
+     - :doc:`37-rtl-mend` (3f5cd31 for the partition, 29be421)
 
 Runs 02 and 05 are the flow of the landing that added this table; the
 partition is the same in both, since the Booth setting applies to the top

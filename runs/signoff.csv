@@ -12,13 +12,13 @@ bfc_part,core_area_um2,17983.1
 bfc_part,die_area_um2,18602.7
 bfc_part,excepted_endpoints,0
 bfc_part,exceptions,2
-bfc_part,hold_slack_ns,0.012881
+bfc_part,hold_slack_ns,0.012948
 bfc_part,period_ns,0.909
-bfc_part,power_mw,35.1794
-bfc_part,setup_slack_ns,0.03265
+bfc_part,power_mw,35.1798
+bfc_part,setup_slack_ns,0.035755
 bfc_part,synth_cells,24983
 bfc_part,timed_endpoints,17582
-bfc_part,wire_length_um,152613
+bfc_part,wire_length_um,152625
 bfc_top,bench_idle_end_ns,179952
 bfc_top,bench_idle_start_ns,169032
 bfc_top,bench_load_end_ns,210894
