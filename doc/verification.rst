@@ -328,7 +328,7 @@ The sign-off bench must see the design at its ports alone, and it also runs
 on netlists in which these names are gone. The check is therefore compiled
 by ``make bench``, which runs all twelve runs with it,
 and not by the sign-off's own bench build. Each run prints how many closings
-it checked, from 10 in ``short_group_muted`` to 148 in ``workload``. To see
+it checked, from 10 in ``short_group_muted`` to 155 in ``workload``. To see
 it fire, we forced ``root_enable_q[0]`` low for three cycles, two cycles
 after the 5,000th beat to partition 0 of ``workload``, in a copy of the
 bench. The run stopped at the first closing with this message::
