@@ -390,6 +390,16 @@ is the detailed router's count. Records with the tool's lines are beside this ta
      - part 0; top 0
      - part 29,722; top 47,405
      - :doc:`37-rtl-mend` (3f5cd31 for the partition, 29be421)
+   * - 38
+     - top
+     - run 37's top, final step again with the parasitics read before the SDC: still running when recorded, no sign-off
+     - +13.1 (final step's own timing)
+     - n/a
+     - -2.4 ps (final step's own timing)
+     - 0, 0
+     - n/a
+     - n/a
+     - :doc:`38-final-parasitics-first` (2ac4236)
 
 Runs 02 and 05 are the flow of the landing that added this table; the
 partition is the same in both, since the Booth setting applies to the top

@@ -35,9 +35,12 @@ The partition is unchanged and signs off again (**SIGNOFF PASS**, setup
 input port registers (`srs_data[31]` the worst). The flow's final step had
 read +6.1 ps there, because it sourced the SDC before the parasitics and so
 counted the port delays from another clock pin than sign-off (run 37's
-record has the probe). Commit 2ac4236 reads the parasitics first; run 38
-repeats the final step with it. The ECO revision was not rebuilt on this
-top, and release 1.0 is not declared.
+record has the probe). Commit 2ac4236 reads the parasitics first. Run 38
+repeats the final step with it: the step then starts at the true input hold
+(-16.3 ps) and reaches setup +13.1 ps, but its clock threshold swaps had
+only brought hold to -2.4 ps when it was recorded, with no sign-off yet.
+The ECO revision was not rebuilt on this top, and release 1.0 is not
+declared.
 
 The design is not signed off in full:
 
@@ -174,7 +177,10 @@ Open:
 - The top of the current RTL fails sign-off on hold at FF at eight input
   port registers (-12.1 ps), and flat timing fails on the same paths (run
   37). The final step now reads the parasitics before the SDC (2ac4236),
-  so that it judges those paths as sign-off does; run 38 repeats the step.
+  so that it judges those paths as sign-off does, but its threshold swaps
+  gain one or two ps of hold a move there (run 38, -2.4 ps when recorded).
+  A delay cell on each failing input path, in the ECO rounds with their
+  sessions reading the parasitics first too, is the repair; not built.
 - The ECO revision, its DTX record and the hand-off views are not built on
   the current RTL's top. The ECO layout has no timing or slew repair after
   its route (run 35 failed on setup and slew).
@@ -242,10 +248,10 @@ pinned in the `Makefile`, so it sets the time of CI. Every step runs even
 when an earlier one has failed, each writes its log to `build/ci`, and the
 output ends with the logs and a table of each step's start and time.
 
-A dry run on a clean clone of commit 29be421 passed all 16 steps in 713 s
-(11.9 minutes) at low priority, beside run 37's top synthesis and placement
-and the partition's sign-off on the same machine. A quiet machine has not
-been measured.
+A dry run on a clean clone of commit 0be9086 passed all 16 steps in 703 s
+(11.7 minutes) at low priority, beside run 38's final step; one of 29be421
+passed in 713 s beside run 37's top placement and the partition's sign-off.
+A quiet machine has not been measured.
 
 ## Where things are
 
