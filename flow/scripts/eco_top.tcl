@@ -38,17 +38,26 @@ if { ![file exists $eco_spef] } {
 # slow, typical and fast corners. The parasitics come from extract_top.tcl,
 # since extraction here would drop the router's patches from the wires that
 # the round keeps (run 16).
+# The parasitics are read as sign-off reads them: before the SDC, whose port
+# delays count from the clock pin nearest the mean extracted arrival, and
+# again after it, since once the SDC has asked for an arrival the timer
+# keeps each net's reduced model, which its later set_load does not reach.
+# Each read is once for each corner, since the others would otherwise keep
+# no parasitics. With the SDC first, the rounds counted the port delays from
+# the pin that the estimate at the tree had chosen, and passed input port
+# registers that sign-off failed by 12.1 ps of hold at FF (run 37).
+proc eco_read_spef {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::eco_spef
+  }
+}
 proc eco_time {} {
+  eco_read_spef
   set ::clock_tree_built 1
   source $::env(TOP_SDC_FILE)
   sta::set_analysis_type_cmd on_chip_variation
   sta::set_gated_clk_checks_enabled 1
-  # The SPEF is read after the SDC, since an SDC that asks for clock
-  # arrivals leaves each net's reduced model behind, and once for each
-  # corner, since the others would otherwise keep no parasitics.
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::eco_spef
-  }
+  eco_read_spef
 }
 
 proc eco_summary { label } {

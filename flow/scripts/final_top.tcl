@@ -39,14 +39,21 @@ if { ![file exists $spef] } {
 # The parasitics go in ahead of the SDC, whose port delays count from the
 # clock pin nearest the mean arrival: ranked on unextracted arrivals, that
 # pin was another than sign-off's, and run 37's input port registers read
-# +6.1 ps of hold here and -12.1 ps in sign-off.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+# +6.1 ps of hold here and -12.1 ps in sign-off. They are read again after
+# it, as sign-off does, since once the SDC has asked for an arrival the
+# timer keeps each net's reduced model, which its later set_load does not
+# reach.
+proc final_read_spef { spef } {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 }
+final_read_spef $spef
 set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_gated_clk_checks_enabled 1
+final_read_spef $spef
 
 # scan_en and test_mode are held constant in both sign-off modes. Their
 # paths stay out of the search, and are timed again after it.
