@@ -5,7 +5,8 @@
 # another pass. Delays are the fast corner's for a scan link's load and slew
 # (Liberty, 1 fF and 20 ps) less 3 ps for the wire and slew that the cell
 # changes. A pin is left, and listed, when its setup slack would not keep
-# about 2.5 times that delay at the slow corner and 30 ps for the new wires.
+# 3.0 times that delay, for the cell at the slow corner, and 30 ps for the
+# new wires.
 # Macro inputs get a larger margin, since the global route's estimate of
 # their long M4 wires missed by up to 19 ps where other inputs missed by 12
 # (run 25). Called inside global_route -start_incremental, which it leaves
