@@ -83,13 +83,23 @@ eco-patch: eco-synth
 
 # Layout
 # eco_layout.tcl edits, places, hangs the clocks and chains, and routes the
-# touched nets, all in one session on the base's 6_final.odb. The final
-# views come from the stock final report and GDS steps of the ECO variant,
-# which extract in a session of their own and merge the partition's GDS.
-# The base's threshold swaps (final_top.tcl) are already in that database.
+# touched nets, all in one session on the base's 6_final.odb. The base's
+# threshold swaps are already in that database. The ECO's routed database
+# is then extracted in a session of its own and timed as the base's is
+# (final_top.tcl): threshold swaps of data cells by timing and data slew,
+# with the clock tree left as the base's, which the ECO's sign-off holds
+# frozen. Run 35's ECO revision, which had no repair after its route,
+# failed sign-off on 6.2 ps of setup at the SRS store's clock gate enable
+# and on 335 ps of slew at scan enable pins. The final views come from the
+# stock final report and GDS steps of the ECO variant, which merge the
+# partition's GDS.
+ECO_TIMING_ORFS = $(ECO_ORFS) NUM_CORES=$(ECO_THREADS) DONT_USE_CELLS="$(DONT_USE_BASE)" CORNERS="slow typ fast" \
+  TYP_LIB_FILES="$(TOP_TYP_LIBS)"
 eco-layout: eco-patch
 	@$(call STAMP,top) $(STAMPS)/eco-layout.stamp --in $(STAMPS)/eco-patch.stamp $(STAMPS)/top-final.stamp \
 	  $(ECO_OBJECTS)/eco_patch.tcl flow/scripts/eco_layout.tcl $(TOP_SETTINGS) $(TOP_PART_GDS) \
+	  flow/scripts/extract_top.tcl flow/scripts/final_top.tcl flow/scripts/clock_report_top.tcl \
+	  $(WORK)/results/asap7/bfc_part/base/bfc_part_typ.lib \
 	  --text "$(DONT_USE_BASE)" "$(TOP_ROUTE_PASSES)" --out $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds -- \
 	  bash -c 'set -e; \
 	  $(ECO_ORFS) NUM_CORES=$(ECO_THREADS) DONT_USE_CELLS="$(DONT_USE_BASE)" $(TOP_ROUTE_PASSES) \
@@ -97,7 +107,9 @@ eco-layout: eco-patch
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_layout.tcl RUN_LOG_NAME_STEM=5_4_eco run; \
 	  cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc; \
 	  cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
-	  $(ECO_ORFS) NUM_CORES=$(ECO_THREADS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-6_final.sdc do-6_report do-gds'
+	  $(ECO_ORFS) NUM_CORES=$(ECO_THREADS) TOP_EXTRACT_ODB=6_1_fill.odb TOP_EXTRACT_SPEF=6_1_fill.spef \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_top.tcl RUN_LOG_NAME_STEM=6_0_extract run; \
+	  $(ECO_TIMING_ORFS) $(TOP_FINAL_HOOK) TOP_FINAL_KEEP_CLOCKS=1 do-6_final.sdc do-6_report do-gds'
 
 # Reports of the routed ECO revision, one corner a session, as for the base,
 # and the slack at the ECO's own pins

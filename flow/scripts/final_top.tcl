@@ -22,6 +22,15 @@ set ::final_aim_count 0
 set ::final_port_limit 45.0
 set ::final_clock_slew_limit 55.0
 set ::final_data_slew_limit 288.0
+# Data pins over 305 ps of slew at any corner, 15 ps short of sign-off's
+# 320, are repaired by a faster flavor of their driver or of a cell in front
+# of it. Run 35's ECO revision gave the scan enable nets new loads and read
+# 335 ps at u_srs_store/_4979_/SE at FF, where the base had read 285 ps.
+set ::final_slew_repair 305.0
+# The ECO revision keeps the base's clock tree, which its sign-off holds
+# frozen: with TOP_FINAL_KEEP_CLOCKS set, only data cells swap, and port
+# register offsets are reported, not repaired.
+set ::final_keep_clocks [expr { [info exists ::env(TOP_FINAL_KEEP_CLOCKS)] && $::env(TOP_FINAL_KEEP_CLOCKS) }]
 set ::final_min_gain 0.1
 set ::final_max_swaps 40
 
@@ -95,6 +104,32 @@ proc final_clock_slew {} {
     }
   }
   return $worst
+}
+
+# The standard cell data pin with the worst slew over the corners, as
+# {slew pin}, with the slew in ps. Pins of the partitions and memories are
+# left out: on run 37's top a partition's weight input read 338.7 ps here,
+# and sign-off's slew check read 278.6 ps as the worst, so sign-off does not
+# hold those pins to 320 ps.
+proc final_worst_data_slew {} {
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [get_pins -hierarchical *] {
+    set slew [get_property $pin slew_max]
+    if { $slew eq "" || $slew <= $worst || [get_property $pin is_clock] } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm == "NULL" || [[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} } {
+      set worst $slew
+      set worst_pin $pin
+    }
+  }
+  return [list $worst $worst_pin]
 }
 
 # Worst slew at the pins that the cells of a move drive (ps)
@@ -257,7 +292,7 @@ proc final_moves { kind target } {
   set clock {}
   if { $kind eq "port" } {
     set clock [final_clock_path [final_clock_iterm [sta::sta_to_db_inst [sta::find_instance $target]]]]
-  } else {
+  } elseif { $kind ne "slew" } {
     set side [expr { $kind eq "setup" ? "max" : "min" }]
     set path [lindex [find_timing_paths -to $target -path_delay $side] 0]
     set start [sta::sta_to_db_pin [get_property $path startpoint]]
@@ -281,10 +316,30 @@ proc final_moves { kind target } {
     set clock [final_branch_cells $launch $capture]
   }
 
+  if { $kind eq "slew" } {
+    # The driver of the pin's net, and the drivers of that cell's inputs
+    set driver [[[sta::sta_to_db_pin $target] getNet] getFirstOutput]
+    if { $driver != "NULL" } {
+      set inst [$driver getInst]
+      lappend data $inst
+      foreach input [$inst getITerms] {
+        if { [$input isInputSignal] && [$input getNet] != "NULL" && [[$input getNet] getFirstOutput] != "NULL" } {
+          set before [[[$input getNet] getFirstOutput] getInst]
+          if { ![[$before getMaster] isBlock] && $before ni $data } {
+            lappend data $before
+          }
+        }
+      }
+    }
+  }
+  if { $::final_keep_clocks } {
+    set clock {}
+  }
+
   set moves {}
   foreach inst $data {
     if { [final_is_clock_cell $inst] } {
-      if { $inst ni $clock } {
+      if { $inst ni $clock && !$::final_keep_clocks } {
         lappend clock $inst
       }
       continue
@@ -292,7 +347,7 @@ proc final_moves { kind target } {
     set speed [final_speed $inst]
     foreach flavor [final_flavors $inst] {
       lassign $flavor master other
-      if { ($kind eq "setup" && $other > $speed) || ($kind eq "hold" && $other < $speed) } {
+      if { ($kind in {setup slew} && $other > $speed) || ($kind eq "hold" && $other < $speed) } {
         lappend moves [list [list $inst $master]]
       }
     }
@@ -353,6 +408,7 @@ proc final_target_value { kind target } {
     setup { return [get_property $target slack_max] }
     hold { return [get_property $target slack_min] }
     port { return [expr { -[final_register_offset $target] }] }
+    slew { return [expr { -[get_property $target slew_max] }] }
   }
 }
 
@@ -408,7 +464,11 @@ proc final_repair { kind target label before } {
     if { !$fits } {
       continue
     }
-    set worst [expr { $kind eq "port" ? -$new_port : [dict get $after $kind] }]
+    switch $kind {
+      port { set worst [expr { -$new_port }] }
+      slew { set worst $target_after }
+      default { set worst [dict get $after $kind] }
+    }
     if { $best eq "" || $worst > [lindex $best 0] || ($worst == [lindex $best 0] && $target_after > [lindex $best 1]) } {
       set best [list $worst $target_after $move $after]
     }
@@ -445,18 +505,33 @@ proc final_misses { state { aim 1 } } {
   if { [lindex [dict get $state port] 0] > $::final_port_limit } {
     lappend misses port
   }
+  if { [dict exists $state slew] && [lindex [dict get $state slew] 0] > $::final_slew_repair } {
+    lappend misses slew
+  }
   return $misses
 }
 
 proc final_format { state } {
-  format "setup %.1f ps, hold %.1f ps, port register %s %.1f ps from the mean, clock pin slew at TT %.1f ps" \
+  set text [format "setup %.1f ps, hold %.1f ps, port register %s %.1f ps from the mean, clock pin slew at TT %.1f ps" \
     [dict get $state setup] [dict get $state hold] [lindex [dict get $state port] 1] [lindex [dict get $state port] 0] \
-    [dict get $state clock_slew]
+    [dict get $state clock_slew]]
+  if { [dict exists $state slew] } {
+    lassign [dict get $state slew] slew pin
+    append text [format ", data slew %.1f ps at %s" $slew [expr { $pin eq "" ? "no pin" : [get_full_name $pin] }]]
+  }
+  return $text
+}
+
+# The search's state: the checks of final_state and the worst data slew
+proc final_search_state {} {
+  set state [final_state]
+  dict set state slew [final_worst_data_slew]
+  return $state
 }
 
 # Search: the worst miss of setup, then of hold, then of the port registers
 set ::final_swaps {}
-set start [final_state]
+set start [final_search_state]
 utl::info FLW 994 "Threshold swaps, start: [final_format $start]."
 set stuck {}
 set state $start
@@ -487,11 +562,15 @@ for { set count 0 } { $count < $::final_max_swaps } { incr count } {
       set target [lindex [dict get $state port] 1]
       set label $target
     }
+    slew {
+      set target [lindex [dict get $state slew] 1]
+      set label [get_full_name $target]
+    }
   }
   if { ![final_repair $kind $target $label $state] } {
     lappend stuck $kind
   }
-  set state [final_state]
+  set state [final_search_state]
 }
 
 if { [llength $::final_swaps] == 0 } {
