@@ -188,58 +188,56 @@ File                                           Content
 Figures for the chip
 --------------------
 
-From run 35's sign-off (``make signoff`` from a clean clone, commit
-2d1fdc9), for the base revision; the ECO revision, whose sign-off on that
-base failed (setup -6.2 ps, slew 335 ps; see the run records), read the
-same figures within 0.1 mW and 1 ps on run 33's route (run 36). That RTL
-is older than the freeze at 0229782, whose top has not yet signed off
-(run 37), so these figures stand until it does.
+From run 39's sign-off (``make signoff`` at commit 49b801f, the RTL of the
+freeze at 0229782), for the base revision; the partition is run 37's
+database, built from a clean clone. The ECO revision's sign-off, on the
+same base, read the same figures within 1.3 ps and 0.03 mW (run 39).
 
 =====================================  ======================  ======================
 Figure                                 Top (``bfc_top``)       Partition (``bfc_part``)
 =====================================  ======================  ======================
-``clk`` mean arrival at the port       725.4, 530.2, 421.9 ps  338.3, 239.8, 185.8 ps
+``clk`` mean arrival at the port       683.7, 498.2, 395.9 ps  338.3, 239.9, 185.8 ps
 registers from the clock pin, SS, TT,
 FF
-``cfg_clk`` mean arrival, SS, TT, FF   205.2, 142.8, 108.2 ps  (no ``cfg_clk``)
-Port registers from that mean, worst   41.0 ps (limit 45.45)   10.4 ps
-Static IR drop at TT, VDD and VSS      0.86%, 0.70% at its M7  0.23%, 0.20% at its
+``cfg_clk`` mean arrival, SS, TT, FF   219.2, 153.2, 116.6 ps  (no ``cfg_clk``)
+Port registers from that mean, worst   27.9 ps (limit 45.45)   10.3 ps
+Static IR drop at TT, VDD and VSS      0.99%, 0.79% at its M7  0.23%, 0.20% at its
                                        pins                    M6 pins
-Power at TT over the workload          168.3 mW, the four      35.18 mW
+Power at TT over the workload          168.0 mW, the four      35.18 mW
                                        partitions and the
                                        SRAMs included
-Idle standard-cell power               9.4% of the load        (not measured alone)
+Idle standard-cell power               8.9% of the load        (not measured alone)
                                        figure
 =====================================  ======================  ======================
 
 The top's IR figure is its own grid's, with each partition counted at its
 pins; a partition's own drop (0.23%) comes on top of it inside the
-partition, 1.1% in all against the 3% that the chip may plan for. Every
+partition, 1.2% in all against the 3% that the chip may plan for. Every
 view is rebuilt from a clean checkout by ``make signoff``, whose last step
 is ``make handoff``; run alone, ``make handoff`` remakes only what changed.
 
 The partition is the same database in both revisions, and its sign-off
-(run 35, SIGNOFF PASS, and its release run) stands for both. The partition
-views of run 35's hand-off had these SHA-256 checksums
-(``runs/35-handoff.sha256`` lists all 27 files; run 35's ECO views in it
-are of a revision that failed sign-off); a rebuild gives others where the
-route differs (runs 31 and 35)::
+(run 39, SIGNOFF PASS) stands for both. The partition views of run 39's
+hand-off had these SHA-256 checksums (``runs/39-handoff.sha256``, written by
+``make handoff``, lists all 27 files); a rebuild gives others where the
+route differs (runs 31, 35 and 37)::
 
-    f05211aea4c0bcfea71044453ba3c7f43065d382fc62128942d0bccf5ca9168e  bfc_part/bfc_part.gds
+    06ed15b2b53bd41214e603eb39e45cfc19eda374dfd0d7a9fdbf4fd0d892c40b  bfc_part/bfc_part.gds
     fa8da2d847900fe2f193f56482447b6693c318a49e92c212e2ce94f63f174bef  bfc_part/bfc_part.lef
-    820a788a9eed5d7dbf2a4cdac4e30abe900f4b597de169bd54c472005ac0caf2  bfc_part/bfc_part_slow.lib
-    fc276fedab3e8018f2b20a56359cfc6135748655149eae98a7d73e7190427b59  bfc_part/bfc_part_typ.lib
-    b552d5c6b66ff415e9efab04e339f86552875a1277f2e6a8b652169c9a1bbfe9  bfc_part/bfc_part_fast.lib
-    6be0d689c483a899f00b814771aab4f0286ff96f51dae8596d0de2e955df55b3  bfc_part/bfc_part.v
-    d1d5bd0b52d66a9815db098fe483d70136adefead46425ef8c169ec6aa833462  bfc_part/bfc_part.spef
-    5952b20195f4c49d0113b81187321dd1b84c94b9c4e792c0444a530baaf82101  bfc_part/bfc_part_func.sdc
-    5c990bd3e6c01b32651f30b780f2442f6df81ccdaa32f59072509c3c7b9afe57  bfc_part/bfc_part_shift.sdc
+    3ae09a2a1e91a09c89f2110381d2edcea8664ec1f8c9d847ffc400544718b7a5  bfc_part/bfc_part_slow.lib
+    86009acc0862b12d623867a2a2b885fc500f238075fd3143cbf44af3a8da0790  bfc_part/bfc_part_typ.lib
+    7318dc85481e28f73bfcf9eefa8b873baaf3800c9e329fc87833909a3a2ddc50  bfc_part/bfc_part_fast.lib
+    fb50abf8b017d3f87e1a2c078c11335262654ab2e90a74ddda242421c6e9f254  bfc_part/bfc_part.v
+    11eb28f8338bb77f3636b7c620c0761e7bf6643579ea9f59d50e5618800c6fdf  bfc_part/bfc_part.spef
+    f4ac6b28801cc8301193288f8e6530ae81a2f8121b92d4e2136d9e3838571ee7  bfc_part/bfc_part_func.sdc
+    49d08651f66324a064f3171a16143e2a367b28786c63ad04bfafac600a682f71  bfc_part/bfc_part_shift.sdc
 
 Each Liberty view is written with its corner alone loaded and without the
 driving cells of the block's own constraints, so the chip's drivers and wires
 come on top of its arcs. The arcs count from the block's clock pins, and the
-built tree inside adds about 400 ps at SS, so the hold times at the inputs
-are large and positive (441 ps at SS for ``s_axis_ant_tvalid``). Timing
+built tree inside adds about 340 ps (partition) and 680 ps (top) at SS, so
+the hold times at the inputs are large and positive (498 ps at SS for the
+top's ``s_axis_ant_tvalid``, run 39). Timing
 through a macro rests on the SRAMs' typical-only views with a 10% derate, so
 those arcs are estimates. The kit's extraction rules have one corner, and
 sign-off read the same parasitics at SS, TT and FF (run 19). In the two SDC

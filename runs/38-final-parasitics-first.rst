@@ -5,7 +5,9 @@ Run 37's build folder, pulled to 2ac4236, whose final step reads the
 parasitics before the SDC. Only ``top-final`` is redone (its script
 changed), from the ECO stage's database of run 37, then ``top-final-report``
 and the top's sign-off. Started at 02:22 UTC. This record was written at
-03:35 while the final step was still running, so it has no sign-off result.
+03:35 while the final step was still running; the step was stopped
+unfinished at about 03:46, so the run has no sign-off result. Run 39 took
+the top again from its ECO rounds instead.
 
 With the parasitics read first, the step sees sign-off's reference pin, and
 its start differs from run 37's on both checks::

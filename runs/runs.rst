@@ -392,7 +392,7 @@ is the detailed router's count. Records with the tool's lines are beside this ta
      - :doc:`37-rtl-mend` (3f5cd31 for the partition, 29be421)
    * - 38
      - top
-     - run 37's top, final step again with the parasitics read before the SDC: still running when recorded, no sign-off
+     - run 37's top, final step again with the parasitics read before the SDC: stopped unfinished, no sign-off
      - +13.1 (final step's own timing)
      - n/a
      - -2.4 ps (final step's own timing)
@@ -400,6 +400,16 @@ is the detailed router's count. Records with the tool's lines are beside this ta
      - n/a
      - n/a
      - :doc:`38-final-parasitics-first` (2ac4236)
+   * - 39
+     - part, top, ECO
+     - ``make signoff`` in run 37's build folder, the top from its ECO rounds with the parasitics read first: partition, top and ECO revision SIGNOFF PASS
+     - part +35.8; top +4.5; ECO +6.2 (sign-off, ``func`` SS)
+     - 0
+     - part +12.9 ps; top +8.2 ps; ECO +9.5 ps (FF, sign-off)
+     - 0, 0
+     - part 0; top 0
+     - part 29,722; top 47,418
+     - :doc:`39-eco-parasitics-first` (49b801f)
 
 Runs 02 and 05 are the flow of the landing that added this table; the
 partition is the same in both, since the Booth setting applies to the top

@@ -27,19 +27,19 @@ bfc_top,bench_ready_low_max,595
 bfc_top,bench_refresh_cycles,2065
 bfc_top,bench_source_backlog_max,398
 bfc_top,bench_symbol_cycles,27648
-bfc_top,cell_area_um2,7144.39
-bfc_top,core_area_um2,101350
-bfc_top,die_area_um2,102763
-bfc_top,excepted_endpoints,960
+bfc_top,cell_area_um2,7187.15
+bfc_top,core_area_um2,101521
+bfc_top,die_area_um2,102936
+bfc_top,excepted_endpoints,956
 bfc_top,exceptions,9
-bfc_top,hold_slack_ns,0.005633
+bfc_top,hold_slack_ns,0.00817
 bfc_top,max_delays_ns,0.909
 bfc_top,period_ns,0.909
-bfc_top,power_mw,168.319
-bfc_top,setup_slack_ns,0.00851
-bfc_top,synth_cells,34090
-bfc_top,timed_endpoints,37326
-bfc_top,wire_length_um,417623
+bfc_top,power_mw,167.994
+bfc_top,setup_slack_ns,0.004485
+bfc_top,synth_cells,35026
+bfc_top,timed_endpoints,37360
+bfc_top,wire_length_um,422414
 bfc_top_eco,bench_idle_end_ns,179952
 bfc_top_eco,bench_idle_start_ns,169032
 bfc_top_eco,bench_load_end_ns,210894
@@ -48,16 +48,16 @@ bfc_top_eco,bench_ready_low_max,595
 bfc_top_eco,bench_refresh_cycles,2065
 bfc_top_eco,bench_source_backlog_max,398
 bfc_top_eco,bench_symbol_cycles,27648
-bfc_top_eco,cell_area_um2,7099.26
-bfc_top_eco,core_area_um2,101350
-bfc_top_eco,die_area_um2,102763
-bfc_top_eco,excepted_endpoints,962
+bfc_top_eco,cell_area_um2,7193.25
+bfc_top_eco,core_area_um2,101521
+bfc_top_eco,die_area_um2,102936
+bfc_top_eco,excepted_endpoints,958
 bfc_top_eco,exceptions,9
-bfc_top_eco,hold_slack_ns,0.007451
+bfc_top_eco,hold_slack_ns,0.009523
 bfc_top_eco,max_delays_ns,0.909
 bfc_top_eco,period_ns,0.909
-bfc_top_eco,power_mw,167.981
-bfc_top_eco,setup_slack_ns,0.008311
-bfc_top_eco,synth_cells,34134
-bfc_top_eco,timed_endpoints,37342
-bfc_top_eco,wire_length_um,420233
+bfc_top_eco,power_mw,168.017
+bfc_top_eco,setup_slack_ns,0.006236
+bfc_top_eco,synth_cells,35068
+bfc_top_eco,timed_endpoints,37376
+bfc_top_eco,wire_length_um,424472

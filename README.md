@@ -17,63 +17,62 @@ edge, which faces the spine.*
 
 ## Status
 
-**The top's RTL changed after run 35 and its new layout does not sign
-off.** Commits 265d2ac and 0229782 mend three defects of `bfc_top`: the
-Gram-Schmidt unit's back substitution now keeps Y at 2^-b of Q's scale
-(b = t_max - t_min + 1, held to 1 to 4), so groups with two correlated
-layers get weights within about 1% of the pseudo-inverse instead of 20 to
-50% off; the ingress, SRS and egress ports close in the second cycle after
-`rst_n` falls; a slot strobe held through a reset no longer counts when it
-ends. Each has a test that fails on the RTL before it (model tests, the
-`correlated` case set in `test=srs_reset`, and checks in `test=reset_clk`
-and `test=strobe_cases`).
+**Both levels of the current RTL sign off (run 39).** Commits 265d2ac and
+0229782 mended three defects of `bfc_top`: the Gram-Schmidt unit's back
+substitution keeps Y at 2^-b of Q's scale (b = t_max - t_min + 1, held to
+1 to 4), so groups with two correlated layers get weights within about 1%
+of the pseudo-inverse instead of 20 to 50% off; the ingress, SRS and egress
+ports close in the second cycle after `rst_n` falls; a slot strobe held
+through a reset no longer counts when it ends. Each has a test that fails
+on the RTL before it (model tests, the `correlated` case set in
+`test=srs_reset`, and checks in `test=reset_clk` and `test=strobe_cases`).
 
-Run 37 is `make signoff` from a clean clone on that RTL (commit 29be421).
-The partition is unchanged and signs off again (**SIGNOFF PASS**, setup
-+35.8 ps at SS, hold +12.9 ps at FF, 54.7% routed). The top ends
-**SIGNOFF FAIL**: setup +5.7 ps at SS, but hold -12.1 ps at FF at eight
-input port registers (`srs_data[31]` the worst). The flow's final step had
-read +6.1 ps there, because it sourced the SDC before the parasitics and so
-counted the port delays from another clock pin than sign-off (run 37's
-record has the probe). Commit 2ac4236 reads the parasitics first. Run 38
-repeats the final step with it: the step then starts at the true input hold
-(-16.3 ps) and reaches setup +13.1 ps, but its clock threshold swaps had
-only brought hold to -2.4 ps when it was recorded, with no sign-off yet.
-The ECO revision was not rebuilt on this top, and release 1.0 is not
-declared.
+Run 39 is `make signoff` in run 37's clean-clone build folder, pulled to
+49b801f (with `flow/scripts/hold_repair.tcl` at its content before
+c448c63, a comment-only change, so that the partition and the top's
+global route stay taken by content). The top was redone from its ECO
+rounds. The partition signs off again (**SIGNOFF PASS**, setup +35.8 ps at
+SS, hold +12.9 ps at FF, 54.7% routed), the top **SIGNOFF PASS** (setup
++4.5 ps at SS, hold +8.2 ps at FF), and flat timing passes. The ECO
+revision, laid out on that base, signs off as well (**SIGNOFF PASS**, setup
++6.2 ps, hold +9.5 ps, 78 cells changed).
 
-The design is not signed off in full:
+What made the difference: the ECO rounds and the final step now read the
+parasitics as sign-off does, before the SDC and again after it (b5283d8).
+The SDC's port delays count from the clock pin nearest the mean extracted
+arrival; with the SDC read first, the rounds counted from the pin that the
+placement estimate had chosen at the tree, and left input port registers
+that run 37's sign-off failed by 12.1 ps of hold. In run 39 the first round
+gave eleven antenna port registers a delay cell each, and the SRS port
+registers were above its margin. The ECO revision now goes through
+the base's final step after its route, with its clock tree kept (49b801f).
 
-- The top of the current RTL fails sign-off on hold at input port
-  registers (run 37), and flat timing fails on the same paths (-17.5 ps at
-  FF, counted from a partition's clock pin, the flat mean).
-- The ECO revision has not been built on the current base. On run 35's
-  base (the RTL before the mends) it failed sign-off (setup -6.2 ps, slew
-  335 ps at scan enable pins); on run 33's route (run 36) it signed off.
-  The ECO layout has no timing or slew repair after its route.
-- The own floorplan check fails `macro_pins` on the top: the gap between
-  each facing pair of SRS memories, their shared pin channel, holds the
-  top's logic. A placement blockage over the gaps (ecda2ec) left the spine
-  too full for the tree stage (run 35), so it was taken out (2d1fdc9).
-- The top's setup margin follows the route: +16.5 ps on run 33's route (run
-  36), +8.5 ps on run 35's, +5.7 ps on run 37's, against the aim of +10 ps.
+The design is not signed off in full: the own floorplan check fails
+`macro_pins` on the top, the top's +10 ps setup aim is missed (+4.5 ps),
+and release 1.0 is not declared (`make release` has not been run on this
+state). The open list below has each with its reasons.
 
 What the runs of this state show, newest first (each figure names its run;
 the run table in `runs/` gives each run's commit):
 
-- **Run 37** (clean clone, partition at 3f5cd31 and the top at 29be421,
-  the partition taken by content): partition 54 minutes; top synthesis to
-  sign-off 3 h 9 min (tree 11 minutes, global route 12, detailed route 24,
-  ECO two rounds 45, final step 47, sign-off 37). The top synthesizes to
-  35,026 cells (32,532 without buffers and ties) and places 47,405. The
-  final step started at -73.9 ps on the merge's clock gate enable and
-  ended at +2.2 ps after ten swaps. Own checks: flat timing and the
-  floorplan check fail as above, the rest pass. The ECO part was stopped.
+- **Run 39** (run 37's build folder at 49b801f): ECO rounds 50 minutes,
+  final step 22.5 minutes (three moves, from -28.7 ps of setup to +12.1 ps
+  in its own timing; hold +8.2 ps throughout), top sign-off 51 minutes
+  beside the own checks. 47,418 placed cells. ECO layout with its final
+  step 23 minutes (no swap needed), its sign-off 58 minutes beside run
+  40's top; 65 cells added and 13 removed, 230 nets rerouted.
+- **Run 37** (clean clone, partition at 3f5cd31 and the top at 29be421):
+  partition 54 minutes; top synthesis to sign-off 3 h 9 min. The top
+  synthesizes to 35,026 cells (32,532 without buffers and ties). SIGNOFF
+  FAIL on hold at eight input port registers (-12.1 ps at FF); the ECO
+  part was stopped.
 - **Run 36** (2d1fdc9, run 33's build folder, the RTL before the mends):
   the final step's setup aim took sign-off's setup to +16.5 ps, and both
   revisions signed off.
 - **Run 35** (clean clone, the RTL before the mends): both levels SIGNOFF
-  PASS (top setup +8.5 ps, hold +5.6 ps), the ECO revision failed as above.
+  PASS (top setup +8.5 ps, hold +5.6 ps); the ECO revision, with no repair
+  after its route, failed sign-off (setup -6.2 ps, slew 335 ps at scan
+  enable pins).
 
 Repeatability (runs 24, 31, 35 and 37): the router repeats on one database,
 and clean builds of the partition give DEF-equal databases through global
@@ -97,7 +96,14 @@ The flow:
   keeps every other wire (runs 29 to 35). It takes delay back from hold
   cells on failing setup paths, and repairs slew where sizing cannot (runs
   32, 33). Its final step swaps threshold flavors by timing, to 2 ps of
-  setup and on to 12 ps for at most four swaps (runs 35, 36).
+  setup and on to 12 ps for at most four swaps (runs 35, 36), and repairs
+  data slew over 305 ps the same way. Both read the parasitics before the
+  SDC and again after it, as sign-off does, so that port paths count from
+  a clock pin ranked on extracted arrivals (run 39).
+- The ECO revision is laid out on the base's final database by a script
+  that edits, places, clocks, stitches and routes only what the ECO
+  touches, and then goes through the base's final step with the clock tree
+  kept as the base's (run 39).
 
 The ECO revision (early gate close for cell DTX) has its RTL patch
 (`eco/rtl.patch`) and bench runs (`eco/tb.patch`, all 14 runs pass on the
@@ -109,54 +115,53 @@ revision gates partition 2 for 162 more cycles of that stretch's 157,118
 (95,394 against 95,232; the others unchanged): 31 cycles at each of its two
 muted symbols and 25 at the end of each of four weight-row bursts sent to
 partition 2 during the first, by a probe of its gate. Sign-off's power
-check over the stretch read 170.461 mW for the base top and 170.482 mW for
-the ECO revision (run 36; the top's own standard cells 8.515 and 8.536 mW); the
+check over the stretch read 170.512 mW for the base top and 170.534 mW for
+the ECO revision (run 39; the top's own standard cells 8.564 and 8.586 mW); the
 partition's saving is not in that figure, since sign-off counts a partition
 at its own run's power.
 
-![routed top level](runs/img/37-top-final.png)
+![routed top level](runs/img/39-top-final.png)
 
-*The routed top of run 37 (current RTL, SIGNOFF FAIL on input hold): the
-four partitions around the spine, the SRS memories in its south half and
-the Gram-Schmidt memory in the north.*
+*The routed top of run 39 (current RTL, SIGNOFF PASS): the four partitions
+around the spine, the SRS memories in its south half and the Gram-Schmidt
+memory in the north.*
 
-Measured figures come from run 37 (the run table names its commits) unless
-a row names another run, and from the testbench at the commit that last
-changed this table. Rows for run 35 are of the RTL before the mends.
-`runs/signoff.csv` holds run 37's sign-off figures of the partition, run
-35's of the base top (the last top that signed off) and run 34's of the ECO
-revision.
+Measured figures come from run 39 (commit 49b801f; the partition's database
+is run 37's, from a clean clone) unless a row names another run, and from
+the testbench at the commit that last changed this table. Rows for runs 35
+and 36 are of the RTL before the mends. `runs/signoff.csv` holds run 39's
+sign-off figures of all three configurations.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
 | `clk` setup at SS, 5% OCV, 30 ps uncertainty, placed | WNS no worse than -45 ps | partition +76.4 ps (run 02); top -26.6 ps (run 37, ideal clocks) | runs 02, 37 |
-| `clk` setup at SS, routed | WNS 0 (aim +10 ps at the top) | partition +35.8 ps, top +5.7 ps (sign-off); the top of the RTL before the mends +8.5 ps (run 35), +16.5 ps on run 33's route (run 36) | runs 37, 35, 36 |
-| Hold at FF, routed | 0 | partition +12.9 ps; top **-12.1 ps** at eight input port registers (sign-off fails); +5.6 ps in run 35 | runs 37, 35 |
-| Flat timing across the hierarchy | setup and hold met | **fails**: `func` SS setup +5.7 ps, hold -4.4 ps, FF hold -17.5 ps (input port registers); `shift` SS setup +146.9 ps, FF hold +8.0 ps | run 37, flat timing check |
-| Port registers from the mean clock arrival (DR-9) | within 45 ps | 26.2 ps (sign-off's clock check passes) | run 37 |
-| Clock and data slew | 60 ps clock, 320 ps data | clock 46.5 ps at TT; data 278.6 ps worst at SS | run 37 |
+| `clk` setup at SS, routed | WNS 0 (aim +10 ps at the top) | partition +35.8 ps, top +4.5 ps, ECO revision +6.2 ps (sign-off); the top of the RTL before the mends +8.5 ps (run 35), +16.5 ps on run 33's route (run 36) | runs 39, 35, 36 |
+| Hold at FF, routed | 0 | partition +12.9 ps, top +8.2 ps, ECO revision +9.5 ps | run 39 |
+| Flat timing across the hierarchy | setup and hold met | `func` SS setup +12.1 ps, hold +21.4 ps, FF hold +6.4 ps; `shift` SS setup +146.3 ps, FF hold +23.6 ps | run 39, flat timing check |
+| Port registers from the mean clock arrival (DR-9) | within 45 ps | 27.9 ps at FF (sign-off's clock check passes) | run 39 |
+| Clock and data slew | 60 ps clock, 320 ps data | clock 46.5 ps at TT; data 294.3 ps worst at FF | run 39 |
 | Sustained throughput, `symbol_cycles` | at most 39,245 | 27,648 | testbench `test=workload` |
 | Longest `tready` low at line rate, `ready_low_max` | stated, plan 631 | 595 (398 beats of source backlog) | testbench `test=workload` |
-| Weight refresh per group, `refresh_cycles` | at most 2,200 | 2,065 | testbench `test=workload` (run 37's sign-off figures) |
+| Weight refresh per group, `refresh_cycles` | at most 2,200 | 2,065 | testbench `test=workload` (run 39's sign-off figures) |
 | Weights against the pseudo-inverse (model) | about 1% up to a condition number of 50 | correlated groups at most 1.25% each, 1% mean, at noise levels 384, 256 and 192 (condition numbers 13 to 59) | `tests/model/test_gs.py` |
-| SLVT share of cells | at most 32% | partition 21.8%, top 12.7%, design 19.2% | run 37, floorplan figures |
-| Partition outline and utilization | 2:1 at 53 +- 2% | 94.608 x 190.080 um core (2.01); 54.7% routed | run 37, floorplan check |
-| Die area (locked goal) | partition at most 18,700 um2, top at most 106,000 um2 | partition 18,603 um2; top 102,936 um2 | run 37 sign-off |
+| SLVT share of cells | at most 32% | partition 21.8%, top 12.7%, design 19.2% | run 39, floorplan figures |
+| Partition outline and utilization | 2:1 at 53 +- 2% | 94.608 x 190.080 um core (2.01); 54.7% routed | runs 37 and 39, floorplan check |
+| Die area (locked goal) | partition at most 18,700 um2, top at most 106,000 um2 | partition 18,603 um2; top 102,936 um2 | run 39 sign-off |
 | Channels between partitions | at most 12 um | 11.88 um | floorplan check |
-| Macro pin channels (floorplan check) | clear of cells | **fails**: the SRS pairs' pin gaps hold the top's logic; a blockage over them stopped the tree stage | runs 35, 37 |
-| Partition size | about 27,000 cells | 24,983 synthesized, 29,722 placed with tree and hold cells | run 37, cell count check |
-| Top size | 31,677 cells (the plan, corrected from 16,000) | 32,532 synthesized without buffers and ties (+2.7%), 47,405 placed | run 37, cell count check |
-| Design size | 139,677 cells (4 x 27,000 + 31,677) | 166,293 placed (+19.1%, tree, hold and repair cells); the check passes | run 37, cell count check |
-| Line and branch coverage | 90% | partition 100% and 99.5%; top 99.6% and 98.5% | run 37 sign-off |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | partition 93.3%, 95.0%; top 96.7%, 80.0% | run 37 sign-off |
-| Partition DRC, LVS, IR drop | clean, clean, 1% | DRC sample and LVS pass, IR drop 0.23% | run 37 sign-off |
-| Partition power at TT | stated | 35.2 mW | run 37 sign-off |
-| Top DRC, LVS, IR drop, idle power ratio | clean, clean, 2%, 15% | DRC sample and LVS pass, IR drop 0.99%, idle power 8.9% of load | run 37 |
-| Power at TT | stated | 168.0 mW (the four partitions at their own run's power and the SRAMs included) | run 37 sign-off |
-| ECO revision sign-off and comparison | SIGNOFF PASS, at most 300 cells changed | not built on the current RTL's top; run 36 (run 33's route): SIGNOFF PASS, 80 cells changed; run 35: **SIGNOFF FAIL**, setup -6.2 ps, slew 335 ps | runs 36, 35 |
-| Cell-DTX record (ECO revision against base) | a record | RTL: partition 2 gated 162 more cycles of 157,118; sign-off power over the DTX stretch 170.461 mW base, 170.482 mW ECO (partitions at their own run's power) | `make dtx-power`, run 36 |
-| Hand-off views of both revisions | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes | not built for the current RTL; built by `make handoff` in runs 35 and 36 (`runs/35-handoff.sha256`) for the RTL before the mends | runs 35, 36 |
-| `make signoff` wall time | under 5 h (aim) | not measured in one piece: partition 54 minutes, then the top from synthesis to the end of its sign-off 3 h 9 min (23:07 to 02:16 UTC); the ECO part was stopped | run 37 |
+| Macro pin channels (floorplan check) | clear of cells | **fails**: the SRS pairs' pin gaps hold the top's logic; a blockage over them stopped the tree stage | runs 35, 39 |
+| Partition size | about 27,000 cells | 24,983 synthesized, 29,722 placed with tree and hold cells | run 39, cell count check |
+| Top size | 31,677 cells (the plan, corrected from 16,000) | 32,532 synthesized without buffers and ties (+2.7%), 47,418 placed | run 39, cell count check |
+| Design size | 139,677 cells (4 x 27,000 + 31,677) | 166,306 placed (+19.1%, tree, hold and repair cells); the check passes | run 39, cell count check |
+| Line and branch coverage | 90% | partition 100% and 99.5%; top 99.6% and 98.5% | run 39 sign-off |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | partition 93.3%, 95.0%; top 96.7%, 80.0% | run 39 sign-off |
+| Partition DRC, LVS, IR drop | clean, clean, 1% | DRC sample and LVS pass, IR drop 0.23% | run 39 sign-off |
+| Partition power at TT | stated | 35.2 mW | run 39 sign-off |
+| Top DRC, LVS, IR drop, idle power ratio | clean, clean, 2%, 15% | DRC sample and LVS pass, IR drop 0.99%, idle power 8.9% of load | run 39 |
+| Power at TT | stated | 168.0 mW (the four partitions at their own run's power and the SRAMs included) | run 39 sign-off |
+| ECO revision sign-off and comparison | SIGNOFF PASS, at most 300 cells changed | SIGNOFF PASS, 78 cells changed (65 added, 13 removed), 230 nets rerouted, none beyond the window | run 39 |
+| Cell-DTX record (ECO revision against base) | a record | RTL: partition 2 gated 162 more cycles of 157,118; sign-off power over the DTX stretch 170.512 mW base, 170.534 mW ECO (partitions at their own run's power) | `make dtx-power`, run 39 |
+| Hand-off views of both revisions | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes | built by `make handoff` (27 files, `runs/39-handoff.sha256`) | run 39 |
+| `make signoff` wall time | under 5 h (aim) | not measured from a clean checkout in one piece: run 39 took 3 h 33 min with the partition and the top up to its route taken from run 37's folder; run 37's partition took 54 minutes and its top 3 h 9 min from synthesis to sign-off | runs 39, 37 |
 
 ## What is closed and what is open
 
@@ -167,31 +172,31 @@ mutant and coverage bars met, and each remaining survivor explained in
 `doc/verification.rst`, two of them by argument and simulation rather than
 proof), the steering restructure check, constraints for `func` and `shift`
 at both levels, the partition (SIGNOFF PASS from clean clones, runs 31, 35
-and 37, inside its utilization target), the top's plan met (cell count
+and 37, and again in run 39, inside its utilization target), the top of the
+current RTL (SIGNOFF PASS and flat timing, run 39), the ECO revision on it
+(SIGNOFF PASS, 78 cells changed, run 39), the top's plan met (cell count
 check), idle power, the ECO revision's RTL patch and bench runs (14 runs
 pass on the current RTL), the cell-DTX bench stretch with its RTL gated-cycle
 counts, and CI in four lanes.
 
 Open:
 
-- The top of the current RTL fails sign-off on hold at FF at eight input
-  port registers (-12.1 ps), and flat timing fails on the same paths (run
-  37). The final step now reads the parasitics before the SDC (2ac4236),
-  so that it judges those paths as sign-off does, but its threshold swaps
-  gain one or two ps of hold a move there (run 38, -2.4 ps when recorded).
-  A delay cell on each failing input path, in the ECO rounds with their
-  sessions reading the parasitics first too, is the repair; not built.
-- The ECO revision, its DTX record and the hand-off views are not built on
-  the current RTL's top. The ECO layout has no timing or slew repair after
-  its route (run 35 failed on setup and slew).
 - The floorplan check's `macro_pins` fails on the top (above). Two
   attempts: none (runs 31 to 37) and a placement blockage over the gaps
   (run 35's first attempt). A third, a spine with the gaps' area added
   elsewhere, is not built.
-- The top's setup aim of +10 ps is missed on clean builds (+8.5 ps in run
-  35, +5.7 ps in run 37): the ECO stage leaves clock gate enables short
-  (-73.9 ps at the merge's in run 37), and the final step's threshold swaps
-  stop at a few ps.
+- The top's setup aim of +10 ps is missed (+8.5 ps in run 35, +4.5 ps in
+  run 39). In run 39 the final step reached +12.1 ps in its own timing,
+  and sign-off read +4.5 ps on an input port path: a session with three
+  corners loaded sets one reference clock pin for its port delays, and
+  sign-off one a corner. The step does not allow for that gap.
+- The ECO revision's final step (run 39) made no swap, so its slew and
+  setup repairs, written for run 35's misses, have not yet acted on an ECO
+  database.
+- The flow's final summaries (`final_summary_*.txt`) time the SDC that
+  the flow wrote at the tree, whose reference clock pins were ranked on
+  the placement estimate, so their port path slack differs from
+  sign-off's; the run records quote sign-off for those paths.
 - The top's global route stage's per-pin hold repair gives memory inputs a
   37 ps margin that, with HB4 cells three to four times slower at SS than at
   FF, cost the Gram-Schmidt memory's write data up to 280 ps of setup; the
