@@ -534,6 +534,8 @@ set ::final_swaps {}
 set start [final_search_state]
 utl::info FLW 994 "Threshold swaps, start: [final_format $start]."
 set stuck {}
+set given_up {}
+set failures [dict create]
 set state $start
 for { set count 0 } { $count < $::final_max_swaps } { incr count } {
   set kind ""
@@ -567,8 +569,20 @@ for { set count 0 } { $count < $::final_max_swaps } { incr count } {
       set label [get_full_name $target]
     }
   }
-  if { ![final_repair $kind $target $label $state] } {
+  # A kind with no helping move is tried once more after a move of another
+  # kind, which changes the timing that its moves are judged by. Run 40's
+  # search gave up on setup at the merge's gate enable (-4.1 ps) before its
+  # three port register moves and did not look again, and sign-off read
+  # -0.8 ps there. A second search without a move ends that kind, since
+  # each search times the top some 40 to 80 times.
+  if { [final_repair $kind $target $label $state] } {
+    set stuck $given_up
+  } else {
     lappend stuck $kind
+    if { [dict exists $failures $kind] } {
+      lappend given_up $kind
+    }
+    dict incr failures $kind
   }
   set state [final_search_state]
 }
