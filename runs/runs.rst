@@ -410,6 +410,16 @@ is the detailed router's count. Records with the tool's lines are beside this ta
      - part 0; top 0
      - part 29,722; top 47,418
      - :doc:`39-eco-parasitics-first` (49b801f)
+   * - 40
+     - part, top
+     - ``make signoff`` from a clean clone of 49b801f: partition SIGNOFF PASS, top SIGNOFF FAIL by 0.8 ps of setup at the merge's gate enable
+     - part +31.4; top -0.8 (sign-off, ``func`` SS)
+     - part 0; top 0.001
+     - part +12.5 ps; top +7.7 ps (FF, sign-off)
+     - 0, 0
+     - part 0; top 0
+     - part 29,722; top 47,541
+     - :doc:`40-clean-signoff` (c448c63, pulled to 49b801f)
 
 Runs 02 and 05 are the flow of the landing that added this table; the
 partition is the same in both, since the Booth setting applies to the top

@@ -37,6 +37,17 @@ SS, hold +12.9 ps at FF, 54.7% routed), the top **SIGNOFF PASS** (setup
 revision, laid out on that base, signs off as well (**SIGNOFF PASS**, setup
 +6.2 ps, hold +9.5 ps, 78 cells changed).
 
+A clean build of the same flow does not yet repeat that. Run 40, `make
+signoff` from a clean clone of 49b801f, rebuilt the partition (SIGNOFF
+PASS, setup +31.4 ps, hold +12.5 ps) and the top on its views, and the top
+missed sign-off by 0.8 ps of setup at one endpoint, the path from the
+`m_axis_lyr_tready` input to the merge's clock gate enable, which is also
+run 39's worst path and the final step's first target in runs 37 to 40. Its final step had given up on setup
+before it moved a late port register, and did not look again; 2d81e62
+searches again after such a move.
+Run 41 repeats run 40's final step with it, in a copy of run 40's folder;
+its result is in its record.
+
 What made the difference: the ECO rounds and the final step now read the
 parasitics as sign-off does, before the SDC and again after it (b5283d8).
 The SDC's port delays count from the clock pin nearest the mean extracted
@@ -47,14 +58,21 @@ gave eleven antenna port registers a delay cell each, and the SRS port
 registers were above its margin. The ECO revision now goes through
 the base's final step after its route, with its clock tree kept (49b801f).
 
-The design is not signed off in full: the own floorplan check fails
-`macro_pins` on the top, the top's +10 ps setup aim is missed (+4.5 ps),
-and release 1.0 is not declared (`make release` has not been run on this
+The design is not signed off in full: a clean build misses the top's setup
+by 0.8 ps (run 40), the own floorplan check fails `macro_pins` on the top,
+the top's +10 ps setup aim is missed (+4.5 ps in run 39), and release 1.0
+is not declared (`make release` has not been run on this
 state). The open list below has each with its reasons.
 
 What the runs of this state show, newest first (each figure names its run;
 the run table in `runs/` gives each run's commit):
 
+- **Run 40** (clean clone of 49b801f, beside run 39): partition 73
+  minutes, top synthesis to the end of its final step 2 h 31 min. Top
+  SIGNOFF FAIL, setup -0.8 ps at SS at the merge's gate enable, hold and
+  every other check that had ended passed; flat timing passes (setup +10.6
+  ps, FF hold +8.3 ps).Its ECO part was still running when this
+  table was written, and is not recorded.
 - **Run 39** (run 37's build folder at 49b801f): ECO rounds 50 minutes,
   final step 22.5 minutes (three moves, from -28.7 ps of setup to +12.1 ps
   in its own timing; hold +8.2 ps throughout), top sign-off 51 minutes
@@ -181,6 +199,13 @@ counts, and CI in four lanes.
 
 Open:
 
+- A clean build (run 40) misses the top's setup by 0.8 ps on the path from
+  `m_axis_lyr_tready` to the merge's clock gate enable: the specification's
+  410 ps input budget, four cells and the port wire (about 170 ps), and a
+  gate clocked about 260 ps ahead of the mean register arrival leave no
+  room. The final step's repeated search (2d81e62) is one answer; cloning
+  the gate lower in its tree, so that it is clocked later, is the lasting
+  one, and is not built.
 - The floorplan check's `macro_pins` fails on the top (above). Two
   attempts: none (runs 31 to 37) and a placement blockage over the gaps
   (run 35's first attempt). A third, a spine with the gaps' area added
@@ -253,10 +278,10 @@ pinned in the `Makefile`, so it sets the time of CI. Every step runs even
 when an earlier one has failed, each writes its log to `build/ci`, and the
 output ends with the logs and a table of each step's start and time.
 
-A dry run on a clean clone of commit 0be9086 passed all 16 steps in 703 s
-(11.7 minutes) at low priority, beside run 38's final step; one of 29be421
-passed in 713 s beside run 37's top placement and the partition's sign-off.
-A quiet machine has not been measured.
+A dry run on a clean clone of commit 492a828 passed all 16 steps in 631 s
+(10.5 minutes) at low priority, beside run 40's final step; one of 0be9086
+passed in 703 s beside run 38's final step. A quiet machine has not been
+measured.
 
 ## Where things are
 
