@@ -52,7 +52,8 @@ setup before it repaired that register::
 
 Three clock buffer moves then took the port register from 49.8 to 44.5 ps,
 but the search did not look at setup again. Commit 2d81e62 has it search a
-kind once more after a move of another kind (run 41).
+kind once more after a move of another kind; in run 41 that second search
+found no helping move either.
 
 Top sign-off
 ------------

@@ -420,6 +420,16 @@ is the detailed router's count. Records with the tool's lines are beside this ta
      - part 0; top 0
      - part 29,722; top 47,541
      - :doc:`40-clean-signoff` (c448c63, pulled to 49b801f)
+   * - 41
+     - top
+     - run 40's top, final step again with the repeated search: no move helps setup at the merge's gate enable; stopped, no sign-off
+     - -4.1 (final step's own timing)
+     - n/a
+     - +8.3 ps (final step's own timing)
+     - 0, 0
+     - n/a
+     - n/a
+     - :doc:`41-final-retry` (2d81e62)
 
 Runs 02 and 05 are the flow of the landing that added this table; the
 partition is the same in both, since the Booth setting applies to the top

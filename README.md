@@ -17,7 +17,8 @@ edge, which faces the spine.*
 
 ## Status
 
-**Both levels of the current RTL sign off (run 39).** Commits 265d2ac and
+**The current RTL signs off at both levels on run 39's databases; a clean
+build (run 40) misses the top's setup by 0.8 ps.** Commits 265d2ac and
 0229782 mended three defects of `bfc_top`: the Gram-Schmidt unit's back
 substitution keeps Y at 2^-b of Q's scale (b = t_max - t_min + 1, held to
 1 to 4), so groups with two correlated layers get weights within about 1%
@@ -42,11 +43,11 @@ signoff` from a clean clone of 49b801f, rebuilt the partition (SIGNOFF
 PASS, setup +31.4 ps, hold +12.5 ps) and the top on its views, and the top
 missed sign-off by 0.8 ps of setup at one endpoint, the path from the
 `m_axis_lyr_tready` input to the merge's clock gate enable, which is also
-run 39's worst path and the final step's first target in runs 37 to 40. Its final step had given up on setup
-before it moved a late port register, and did not look again; 2d81e62
-searches again after such a move.
-Run 41 repeats run 40's final step with it, in a copy of run 40's folder;
-its result is in its record.
+run 39's worst path and the final step's first target in runs 37 to 40.
+Its final step had given up on setup before it moved a late port register,
+and did not look again. 2d81e62 searches again after such a move, but run
+41, run 40's final step again with it, found no helping move there either,
+so run 40's miss stands.
 
 What made the difference: the ECO rounds and the final step now read the
 parasitics as sign-off does, before the SDC and again after it (b5283d8).
@@ -55,24 +56,24 @@ arrival; with the SDC read first, the rounds counted from the pin that the
 placement estimate had chosen at the tree, and left input port registers
 that run 37's sign-off failed by 12.1 ps of hold. In run 39 the first round
 gave eleven antenna port registers a delay cell each, and the SRS port
-registers were above its margin. The ECO revision now goes through
-the base's final step after its route, with its clock tree kept (49b801f).
+registers were above its margin. The ECO revision now goes through the
+base's final step after its route, with its clock tree kept (49b801f).
 
 The design is not signed off in full: a clean build misses the top's setup
 by 0.8 ps (run 40), the own floorplan check fails `macro_pins` on the top,
 the top's +10 ps setup aim is missed (+4.5 ps in run 39), and release 1.0
-is not declared (`make release` has not been run on this
-state). The open list below has each with its reasons.
+is not declared (`make release` has not been run on this state). The open
+list below has each with its reasons.
 
 What the runs of this state show, newest first (each figure names its run;
 the run table in `runs/` gives each run's commit):
 
 - **Run 40** (clean clone of 49b801f, beside run 39): partition 73
   minutes, top synthesis to the end of its final step 2 h 31 min. Top
-  SIGNOFF FAIL, setup -0.8 ps at SS at the merge's gate enable, hold and
-  every other check that had ended passed; flat timing passes (setup +10.6
-  ps, FF hold +8.3 ps).Its ECO part was still running when this
-  table was written, and is not recorded.
+  SIGNOFF FAIL, setup -0.8 ps at SS at the merge's gate enable; hold
+  (+7.7 ps) and every other check passed, and flat timing passes (setup
+  +10.6 ps, FF hold +8.3 ps). Its ECO part was still running when this
+  list was written, and is not recorded.
 - **Run 39** (run 37's build folder at 49b801f): ECO rounds 50 minutes,
   final step 22.5 minutes (three moves, from -28.7 ps of setup to +12.1 ps
   in its own timing; hold +8.2 ps throughout), top sign-off 51 minutes
@@ -203,9 +204,10 @@ Open:
   `m_axis_lyr_tready` to the merge's clock gate enable: the specification's
   410 ps input budget, four cells and the port wire (about 170 ps), and a
   gate clocked about 260 ps ahead of the mean register arrival leave no
-  room. The final step's repeated search (2d81e62) is one answer; cloning
-  the gate lower in its tree, so that it is clocked later, is the lasting
-  one, and is not built.
+  room. The final step finds no threshold swap that helps there (runs 40
+  and 41; which of its rules rejects each move was not traced). A clone of
+  the gate lower in its tree, clocked later, would give the path room; it
+  is not built.
 - The floorplan check's `macro_pins` fails on the top (above). Two
   attempts: none (runs 31 to 37) and a placement blockage over the gaps
   (run 35's first attempt). A third, a spine with the gaps' area added
