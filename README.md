@@ -93,10 +93,12 @@ the run table in `runs/` gives each run's commit):
   after its route, failed sign-off (setup -6.2 ps, slew 335 ps at scan
   enable pins).
 
-Repeatability (runs 24, 31, 35 and 37): the router repeats on one database,
-and clean builds of the partition give DEF-equal databases through global
-route but differing routes, with the same cell count (29,722) and sign-off
-slack within 3.1 ps (setup +32.7, +33.2 and +35.8 ps). Their databases
+Repeatability (runs 24, 31, 35, 37 and 40): the router repeats on one
+database, and clean builds of the partition give DEF-equal databases
+through global route but differing routes, with the same cell count
+(29,722) and sign-off slack within 4.4 ps (setup +31.4, +32.7, +33.2 and
++35.8 ps). A top built on another partition route then differs too (runs
+39 and 40 above). Their databases
 differ in some thousand bytes from the first floorplan step on, outside
 everything that a dump compared; what those bytes hold was not found.
 
