@@ -93,14 +93,14 @@ the run table in `runs/` gives each run's commit):
   after its route, failed sign-off (setup -6.2 ps, slew 335 ps at scan
   enable pins).
 
-Repeatability (runs 24, 31, 35, 37 and 40): the router repeats on one
-database, and clean builds of the partition give DEF-equal databases
-through global route but differing routes, with the same cell count
-(29,722) and sign-off slack within 4.4 ps (setup +31.4, +32.7, +33.2 and
-+35.8 ps). A top built on another partition route then differs too (runs
-39 and 40 above). Their databases
+Repeatability: the router repeats on one database, and clean builds of the
+partition gave DEF-equal databases through global route but differing
+routes (runs 24, 31, 35 and 37; run 40's was not compared). Those databases
 differ in some thousand bytes from the first floorplan step on, outside
-everything that a dump compared; what those bytes hold was not found.
+everything that a dump compared; what those bytes hold was not found. Four
+clean builds have the same cell count (29,722) and sign-off setup within
+4.4 ps (+31.4 ps in run 40; +32.7, +33.2 and +35.8 ps before). A top built
+on another partition route differs too (runs 39 and 40 above).
 
 The RTL is frozen at commit 0229782 (`signoff/rtl_freeze.sha256`, and CI
 fails on any change under `rtl/`); later changes go into `eco/` as patches.
