@@ -282,9 +282,9 @@ pinned in the `Makefile`, so it sets the time of CI. Every step runs even
 when an earlier one has failed, each writes its log to `build/ci`, and the
 output ends with the logs and a table of each step's start and time.
 
-A dry run on a clean clone of commit 492a828 passed all 16 steps in 631 s
-(10.5 minutes) at low priority, beside run 40's final step; one of 0be9086
-passed in 703 s beside run 38's final step. A quiet machine has not been
+A dry run on a clean clone of commit fab98ec passed all 16 steps in 603 s
+(10.1 minutes) at low priority, beside run 40's ECO part; one of 492a828
+passed in 631 s beside run 40's final step. A quiet machine has not been
 measured.
 
 ## Where things are
