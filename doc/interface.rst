@@ -52,7 +52,8 @@ Reset of ``cfg_clk`` alone (``cfg_rst_n``). A request is passed to ``clk``
 at the first ``cfg_clk`` edge that sees ``reg_req`` high. ``cfg_rst_n`` acts
 two ``cfg_clk`` cycles after it falls.
 
-* ``reg_ack`` goes low and the handshake returns to idle;
+* ``reg_ack`` is low from the second ``cfg_clk`` cycle after ``cfg_rst_n``
+  falls until the reset has ended, and the handshake returns to idle;
 * a request already passed to ``clk`` completes there exactly once (a write
   takes effect), but its acknowledge is dropped;
 * the data path is not disturbed.

@@ -55,6 +55,12 @@ module reg_if (
   // A new request waits until the clk side's acknowledge of the previous one has
   // fallen, so an access dropped by cfg_rst_n finishes on the clk side first.
   // No register takes write data above bit 3, so only those bits are captured.
+  // reg_ack closes on the synchronized reset itself, in the edge at which the
+  // handshake's flops see it: an acknowledge that meets the reset's first edge
+  // is set there and cleared only at the next, and must not reach the port.
+  // The AND takes the synchronizer without the test bypass, so cfg_rst_n does
+  // not reach the port through the reset tree.
+  logic        ack_q;
   logic        ack_level_q;
   logic        ack_sync;
   logic        req_level_q;
@@ -72,12 +78,13 @@ module reg_if (
     .q   (ack_sync)
   );
 
-  assign start = ~req_level_q & ~reg_ack & reg_req & ~ack_sync;
+  assign start   = ~req_level_q & ~ack_q & reg_req & ~ack_sync;
+  assign reg_ack = ack_q & cfg_rst_sync;
 
   always_ff @(posedge cfg_clk) begin
     if (!cfg_reset_n) begin
       req_level_q <= 1'b0;
-      reg_ack     <= 1'b0;
+      ack_q       <= 1'b0;
       reg_rdata   <= 32'd0;
     end else begin
       if (start) begin
@@ -86,10 +93,10 @@ module reg_if (
         req_level_q <= 1'b0;
       end
       if (req_level_q & ack_sync) begin
-        reg_ack   <= 1'b1;
+        ack_q     <= 1'b1;
         reg_rdata <= read_data_q;
       end else if (!reg_req) begin
-        reg_ack <= 1'b0;
+        ack_q <= 1'b0;
       end
     end
     if (start) begin
