@@ -223,7 +223,15 @@ Run                     What it does and checks                                 
                         in the first ``cfg_clk`` cycle after it. Again during a write
                         with the carrier idle, where the write may land once or not
                         at all. ``reg_ack`` stays low during the reset, and the data
-                        path, ``CTRL`` and the SRS state are undisturbed.
+                        path, ``CTRL`` and the SRS state are undisturbed. Then a
+                        ``cfg_rst_n`` of exactly two cycles cuts a read of ``ID`` at
+                        every cycle from its request to three cycles past its
+                        acknowledge, 64 cuts in all at spread ``clk`` phases, and a
+                        read of ``CTRL`` starts in the first cycle after each.
+                        ``reg_ack`` must be low in the second cycle after the fall
+                        and in the new read's first two cycles, the new read must
+                        return ``CTRL``, and ``reg_ack`` must stay high until
+                        ``reg_req`` falls (also ``+test=cfg_reset_phases`` alone).
 ``srs_reset``           ``rst_n`` after beat 1,000 of a set. The source then offers      DR-5
                         beat 0 of ``fullscale``, which must wait for ``START``. That
                         set is checked through the outputs after its swap. Then
@@ -376,7 +384,20 @@ Run                    RTL                          First message
 ``srs_restart``        ``srs_store`` before the     ``group 0 not written 4400 cycles after group 1
                        fix of the lost read         came in with a pause of 11 cycles``, and the
                                                     same with pauses of 17, 18 and 24
+``reset_cfg``          ``reg_if`` of 0229782,       ``cfg_rst_n 2 cycles into an ID read, pass 2:
+                       before ``reg_ack`` took the  reg_ack high in the second cycle after
+                       reset synchronizer's output  cfg_rst_n fell, the CTRL read's first, with
+                                                    reg_rdata 42464301``, at the cut two cycles
+                                                    after the request in each of the 8 sweeps
 =====================  ===========================  ==============================================
+
+The two-cycle ``cfg_rst_n`` sweep in ``reset_cfg`` cannot see the guard in
+the register port that holds a new request until the previous acknowledge
+has fallen (``~ack_sync`` in ``start``). With ``cfg_rst_n`` alone, the old
+acknowledge has already cleared before the new request can start, so a copy
+without that term passes the run. The guard matters only where ``clk`` is
+stopped or far slower than ``cfg_clk`` when ``cfg_rst_n`` ends, which no
+run produces.
 
 The last row is a fault that the bench first missed. In ``srs_store`` a read
 of the Gram-Schmidt unit's group load that waited behind the last two rows of

@@ -978,7 +978,11 @@ module bfc_tb;
         test_reset_clk();
         test_reset_ports();
       end
-      "reset_cfg": test_reset_cfg();
+      "reset_cfg": begin
+        test_reset_cfg();
+        test_cfg_reset_phases();
+      end
+      "cfg_reset_phases": test_cfg_reset_phases();
       "srs_reset": begin
         test_srs_reset();
         test_correlated_set();

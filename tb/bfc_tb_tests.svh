@@ -924,6 +924,107 @@ task automatic test_reg_reset_ack();
   expect_reg(ADDR_SRS_STATUS, '1, 32'h0, "SRS after the second reset");
 endtask
 
+// Read of ID cut by a cfg_rst_n of exactly two cycles
+// cfg_rst_n falls `fall` cycles after reg_req rises, and the requester drops
+// reg_req as it falls, though not before an edge has seen the request. A read
+// of CTRL is raised as cfg_rst_n rises. Levels are sampled at falling edges of
+// cfg_clk, so each is the one that the next rising edge sees.
+task automatic cut_id_read(input int fall, input logic [31:0] shift, input string where);
+  int waited;
+
+  while (reg_busy) @(negedge cfg_clk);
+  reg_busy = 1'b1;
+  @(negedge cfg_clk);
+
+  // ID read up to the reset
+  reg_req = 1'b1;
+  reg_we = 1'b0;
+  reg_addr = ADDR_ID;
+  reg_wdata = '0;
+  for (int k = 0; k <= fall + 1; k++) begin
+    if (k > 0) @(negedge cfg_clk);
+    if (reg_req && reg_ack) begin
+      if (reg_rdata != ID_VALUE) fail($sformatf("%s: ID read before the reset gives %h", where, reg_rdata));
+      reg_req = 1'b0;
+    end
+    if (k == fall) cfg_rst_n = 1'b0;
+    if (k >= fall && k > 0) reg_req = 1'b0;
+  end
+  @(negedge cfg_clk);
+
+  // CTRL read from the first cycle after the reset
+  cfg_rst_n = 1'b1;
+  reg_req = 1'b1;
+  reg_addr = ADDR_CTRL;
+  if (reg_ack) begin
+    fail($sformatf("%s: reg_ack high in the second cycle after cfg_rst_n fell, the CTRL read's first, with reg_rdata %h",
+                   where, reg_rdata));
+  end
+  @(negedge cfg_clk);
+  if (reg_ack) begin
+    fail($sformatf("%s: reg_ack high in the CTRL read's second cycle, before it could be served, with reg_rdata %h",
+                   where, reg_rdata));
+  end
+  waited = 1;
+  while (!reg_ack && waited < 400) begin
+    @(negedge cfg_clk);
+    waited++;
+  end
+  if (!reg_ack) fail($sformatf("%s: no reg_ack for the CTRL read", where));
+  else if (reg_rdata != shift) fail($sformatf("%s: CTRL read after the reset gives %h, not %h", where, reg_rdata, shift));
+
+  // acknowledge held while reg_req is
+  for (int k = 0; k < 3 && reg_ack; k++) begin
+    @(negedge cfg_clk);
+    if (!reg_ack || reg_rdata != shift) begin
+      fail($sformatf("%s: reg_ack %b with reg_rdata %h while reg_req is still high", where, reg_ack, reg_rdata));
+    end
+  end
+  release_request(where);
+endtask
+
+task automatic test_cfg_reset_phases();
+  int latency;
+  int passes;
+  realtime start;
+
+  write_reg(ADDR_CTRL, 32'h6);
+  egress_mode = EGRESS_RANDOM;
+  queue_symbol(0, SOURCE_FULL);
+
+  // cycles from raising a read to its reg_ack
+  while (reg_busy) @(negedge cfg_clk);
+  reg_busy = 1'b1;
+  @(negedge cfg_clk);
+  reg_req = 1'b1;
+  reg_we = 1'b0;
+  reg_addr = ADDR_ID;
+  latency = 0;
+  do begin
+    @(negedge cfg_clk);
+    latency++;
+  end while (!reg_ack && latency < 400);
+  if (!reg_ack) fail("no reg_ack for the ID read before the cuts");
+  release_request("ID read before the cuts");
+
+  // Every cut point from the raise to past the acknowledge. clk, rounded to
+  // 0.910 ns here, slips against cfg_clk by only 10 ps a cycle, so the sweep
+  // repeats for 10 us to meet clk at phases spread over its period.
+  start = $realtime;
+  passes = 0;
+  while ($realtime - start < 10000.0) begin
+    for (int fall = 0; fall <= latency + 3; fall++) begin
+      cut_id_read(fall, 32'h6, $sformatf("cfg_rst_n %0d cycles into an ID read, pass %0d", fall, passes));
+      passes++;
+    end
+  end
+  $display("%0d reads of ID cut by a two-cycle cfg_rst_n, falling 0 to %0d cycles after the request", passes,
+           latency + 3);
+
+  expect_reg(ADDR_CTRL, '1, 32'h6, "after the cut reads");
+  run_symbols(2 * SYMBOL_LIMIT);
+endtask
+
 // START and a REFRESH_MAX clear while the Gram-Schmidt unit is gated
 // The old set stops after group 4, so the unit finishes what it has and its gate
 // closes while it waits for group 5. Both register writes are single-cycle pulses
