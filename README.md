@@ -17,16 +17,24 @@ edge, which faces the spine.*
 
 ## Status
 
-**The current RTL signs off at both levels on run 39's databases; a clean
-build (run 40) misses the top's setup by 0.8 ps.** Commits 265d2ac and
-0229782 mended three defects of `bfc_top`: the Gram-Schmidt unit's back
-substitution keeps Y at 2^-b of Q's scale (b = t_max - t_min + 1, held to
-1 to 4), so groups with two correlated layers get weights within about 1%
-of the pseudo-inverse instead of 20 to 50% off; the ingress, SRS and egress
-ports close in the second cycle after `rst_n` falls; a slot strobe held
-through a reset no longer counts when it ends. Each has a test that fails
-on the RTL before it (model tests, the `correlated` case set in
-`test=srs_reset`, and checks in `test=reset_clk` and `test=strobe_cases`).
+**The current RTL (frozen at c671310) is not yet signed off: its top is
+being laid out again in run 42. The RTL before it signs off at both levels
+on run 39's databases, and a clean build of that RTL (run 40) misses the
+top's setup by 0.8 ps.** Commit c671310 changes the register port alone:
+`reg_ack` is the acknowledge flop ANDed with the `cfg_clk` reset
+synchronizer's output, so that an acknowledge meeting the first edge of a
+two-cycle `cfg_rst_n` no longer reaches the port as a one-cycle pulse with
+the cut access's data. The partition is unchanged, and run 42 signs it off
+again (SIGNOFF PASS, setup +31.4 ps, hold +12.5 ps, run 40's database).
+Commits 265d2ac and 0229782 mended three defects of `bfc_top` before that:
+the Gram-Schmidt unit's back substitution keeps Y at 2^-b of Q's scale
+(b = t_max - t_min + 1, held to 1 to 4), so groups with two correlated
+layers get weights within about 1% of the pseudo-inverse instead of 20 to
+50% off; the ingress, SRS and egress ports close in the second cycle after
+`rst_n` falls; a slot strobe held through a reset no longer counts when it
+ends. Each mend has a test that fails on the RTL before it (model tests,
+the `correlated` case set in `test=srs_reset`, and checks in
+`test=reset_clk`, `test=strobe_cases` and `test=reset_cfg`).
 
 Run 39 is `make signoff` in run 37's clean-clone build folder, pulled to
 49b801f (with `flow/scripts/hold_repair.tcl` at its content before
@@ -102,10 +110,10 @@ clean builds have the same cell count (29,722) and sign-off setup within
 4.4 ps (+31.4 ps in run 40; +32.7, +33.2 and +35.8 ps before). A top built
 on another partition route differs too (runs 39 and 40 above).
 
-The RTL is frozen at commit 0229782 (`signoff/rtl_freeze.sha256`, and CI
+The RTL is frozen at commit c671310 (`signoff/rtl_freeze.sha256`, and CI
 fails on any change under `rtl/`); later changes go into `eco/` as patches.
-Against the previous freeze (401d3bb) it changes the top only, with the
-three mends above. `refresh_cycles` stays 2,065 (limit 2,200).
+Against the previous freeze (0229782) it changes `reg_if.sv` only, and
+against 401d3bb the top only, with the mends above. `refresh_cycles` stays 2,065 (limit 2,200).
 
 The flow:
 
@@ -143,14 +151,15 @@ at its own run's power.
 
 ![routed top level](runs/img/39-top-final.png)
 
-*The routed top of run 39 (current RTL, SIGNOFF PASS): the four partitions
+*The routed top of run 39 (the RTL of 0229782, SIGNOFF PASS): the four partitions
 around the spine, the SRS memories in its south half and the Gram-Schmidt
 memory in the north.*
 
 Measured figures come from run 39 (commit 49b801f; the partition's database
 is run 37's, from a clean clone) unless a row names another run, and from
-the testbench at the commit that last changed this table. Rows for runs 35
-and 36 are of the RTL before the mends. `runs/signoff.csv` holds run 39's
+the testbench at the commit that last changed this table. Run 39's layout
+is of the RTL of 0229782, before the register port mend of c671310, and
+rows for runs 35 and 36 are of the RTL before the earlier mends. `runs/signoff.csv` holds run 39's
 sign-off figures of all three configurations.
 
 | Target (the specification's) | Limit | Measured | Source |
@@ -188,20 +197,23 @@ sign-off figures of all three configurations.
 
 Closed in this state: the specification and interface documents, the review
 table (DR-1 to DR-18), the bit-exact model and its vectors, the RTL of both
-levels, frozen at 0229782, the self-checking testbench (twelve runs pass,
+levels, frozen at c671310, the self-checking testbench (twelve runs pass,
 mutant and coverage bars met, and each remaining survivor explained in
 `doc/verification.rst`, two of them by argument and simulation rather than
 proof), the steering restructure check, constraints for `func` and `shift`
-at both levels, the partition (SIGNOFF PASS from clean clones, runs 31, 35
-and 37, and again in run 39, inside its utilization target), the top of the
-current RTL (SIGNOFF PASS and flat timing, run 39), the ECO revision on it
-(SIGNOFF PASS, 78 cells changed, run 39), the top's plan met (cell count
-check), idle power, the ECO revision's RTL patch and bench runs (14 runs
-pass on the current RTL), the cell-DTX bench stretch with its RTL gated-cycle
-counts, and CI in four lanes.
+at both levels, the partition (SIGNOFF PASS from clean clones, runs 31, 35,
+37 and 40, and again in runs 39 and 42, inside its utilization target), the
+top of the RTL of 0229782 (SIGNOFF PASS and flat timing, run 39) and the ECO
+revision on it (SIGNOFF PASS, 78 cells changed, run 39), the top's plan met
+(cell count check), idle power, the ECO revision's RTL patch and bench runs
+(14 runs pass on the current RTL), the cell-DTX bench stretch with its RTL
+gated-cycle counts, and CI in four lanes.
 
 Open:
 
+- The top of the current RTL (c671310) and the ECO revision on it are not
+  yet signed off. Run 42 lays them out again from synthesis on the
+  partition of run 40.
 - A clean build (run 40) misses the top's setup by 0.8 ps on the path from
   `m_axis_lyr_tready` to the merge's clock gate enable: the specification's
   410 ps input budget, four cells and the port wire (about 170 ps), and a
@@ -282,10 +294,10 @@ pinned in the `Makefile`, so it sets the time of CI. Every step runs even
 when an earlier one has failed, each writes its log to `build/ci`, and the
 output ends with the logs and a table of each step's start and time.
 
-A dry run on a clean clone of commit fab98ec passed all 16 steps in 603 s
-(10.1 minutes) at low priority, beside run 40's ECO part; one of 492a828
-passed in 631 s beside run 40's final step. A quiet machine has not been
-measured.
+A dry run on a clean clone of commit d1f02d8 passed all 16 steps in 752 s
+(12.5 minutes) at the lowest priority, beside run 42's top flow; one of
+fab98ec passed in 603 s beside run 40's ECO part. A quiet machine has not
+been measured.
 
 ## Where things are
 
