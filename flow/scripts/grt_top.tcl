@@ -24,15 +24,15 @@ repair_timing_helper -setup -skip_buffering -skip_gate_cloning
 source [file join [file dirname [info script]] hold_repair.tcl]
 repair_hold_inputs $::env(HOLD_SLACK_MARGIN) $::env(HOLD_MACRO_MARGIN) hold_grt
 
-# Late port registers on their own clock buffer
+# Late port registers on clock buffers of their own
 # After run 15's tree the tail of scan chain 17, u_clk_ctrl/stretch_q[3],
 # which drives scan_out[17], stood 50 to 62 ps late on a leaf in the south
 # of the spine with no on-time leaf of its tree within 25 um (run 14: 72 ps
 # at sign-off). A port register over 30 ps late on the global route's
-# parasitics gets a clock buffer of its own, a copy of the nearest leaf
-# buffer within 50 um that clocks registers within 10 ps of the mean below
-# the same clock gate or free tree, beside that buffer and fed from the same
-# net, so that it is clocked about as early as that leaf. With no such leaf,
+# parasitics moves to a copy of the nearest leaf buffer within 50 um that
+# clocks registers within 10 ps of the mean below the same clock gate or
+# free tree, placed beside that buffer and fed from the same net, so that it
+# is clocked about as early as that leaf. With no such leaf,
 # the copy is of the first buffer up its own branch whose input leads the
 # mean by 30 ps or more. This comes last: after cells made by odb, the
 # resizer stops on the parasitics (EST-0104), as it did in the second try.
@@ -72,7 +72,7 @@ foreach inst [all_registers -cells] {
     dict set on_time $leaf_buffer [grt_clock_source $net]
   }
 }
-set own_buffers 0
+set late_registers {}
 dict for {name inst} [top_port_registers] {
   set pin [top_clock_pin $inst]
   set times [top_arrival $pin]
@@ -117,21 +117,38 @@ dict for {name inst} [top_port_registers] {
     utl::warn FLW 960 [format "Port register %s is %.1f ps late, with no earlier buffer of its tree to copy." $name $late]
     continue
   }
-  set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_port_$own_buffers]
-  set output [odb::dbNet_create $block clknet_port_$own_buffers]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  [$buffer findITerm Y] connect $output
-  lassign [$nearest getLocation] leaf_x leaf_y
-  $buffer setLocation $leaf_x $leaf_y
-  $buffer setPlacementStatus PLACED
-  $iterm disconnect
-  $iterm connect $output
-  incr own_buffers
-  utl::info FLW 961 [format "Port register %s, %.1f ps late, clocked beside %s, %.1f um away." $name $late \
-    [$nearest getName] [expr { $nearest_distance / double($units) }]]
+  dict lappend late_registers [$nearest getName] [list $x $y $name $iterm $late $nearest_distance]
 }
-utl::info FLW 962 "Late port registers: $own_buffers on clock buffers of their own."
+
+# Registers that copy one buffer share copies, neighbours together, at most
+# 12 to a copy. With a copy each, run 42's first global route hung 83 buffers
+# on the egress merge's clock gate, the whole gated tree came some 700 ps
+# late, and setup and hold read -713 and -820 ps.
+set own_buffers 0
+dict for {nearest_name entries} $late_registers {
+  set nearest [$block findInst $nearest_name]
+  lassign [$nearest getLocation] leaf_x leaf_y
+  set count 0
+  foreach entry [lsort -real -index 1 [lsort -real -index 0 $entries]] {
+    lassign $entry x y name iterm late distance
+    if { $count % 12 == 0 } {
+      set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_port_$own_buffers]
+      set output [odb::dbNet_create $block clknet_port_$own_buffers]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation $leaf_x $leaf_y
+      $buffer setPlacementStatus PLACED
+      incr own_buffers
+    }
+    incr count
+    $iterm disconnect
+    $iterm connect $output
+    utl::info FLW 961 [format "Port register %s, %.1f ps late, clocked by %s beside %s, %.1f um away." $name $late \
+      [$buffer getName] $nearest_name [expr { $distance / double($units) }]]
+  }
+}
+utl::info FLW 962 "Late port registers: [llength [concat {*}[dict values $late_registers]]] on $own_buffers clock buffers of their own."
 
 
 detailed_placement
