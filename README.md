@@ -18,7 +18,7 @@ edge, which faces the spine.*
 ## Status
 
 **The current RTL (frozen at c671310) is not yet signed off: its top is
-being laid out again in run 42. The RTL before it signs off at both levels
+being laid out again in run 42, whose results are not in this state. The RTL before it signs off at both levels
 on run 39's databases, and a clean build of that RTL (run 40) misses the
 top's setup by 0.8 ps.** Commit c671310 changes the register port alone:
 `reg_ack` is the acknowledge flop ANDed with the `cfg_clk` reset
@@ -76,6 +76,10 @@ list below has each with its reasons.
 What the runs of this state show, newest first (each figure names its run;
 the run table in `runs/` gives each run's commit):
 
+- **Run 42** (run 41's folder at c671310, then 001d107): partition SIGNOFF
+  PASS again (+31.4 ps, +12.5 ps); the top from synthesis to global route
+  in 39 minutes, stopped and restarted at global route as the open list
+  says. Not finished in this state.
 - **Run 40** (clean clone of 49b801f, beside run 39): partition 73
   minutes, top synthesis to the end of its final step 2 h 31 min. Top
   SIGNOFF FAIL, setup -0.8 ps at SS at the merge's gate enable; hold
@@ -120,6 +124,9 @@ The flow:
 - The partition repairs hold at global route with the smallest delay cell
   that covers each shortfall (run 25) and sits at 54.7% routed utilization,
   inside its target of 53 +- 2 (runs 31, 35).
+- At the top's global route, a port register over 30 ps late moves to a
+  copy of an earlier clock buffer of its own tree; registers that copy the
+  same buffer share copies, at most 12 to one (run 42).
 - The top's post-route ECO stage finds every edit by timing, slew and
   location in the database at hand, routes only the nets it touched and
   keeps every other wire (runs 29 to 35). It takes delay back from hold
@@ -213,7 +220,11 @@ Open:
 
 - The top of the current RTL (c671310) and the ECO revision on it are not
   yet signed off. Run 42 lays them out again from synthesis on the
-  partition of run 40.
+  partition of run 40. Its first global route left the merge's clock gate
+  driving 84 buffer inputs (one clock buffer copy for each of 83 late
+  egress port registers) and was stopped; with 001d107 the same tree
+  reaches global route at setup -40.1 ps and hold +2.1 ps in the flow's
+  timing, and the run goes on from there.
 - A clean build (run 40) misses the top's setup by 0.8 ps on the path from
   `m_axis_lyr_tready` to the merge's clock gate enable: the specification's
   410 ps input budget, four cells and the port wire (about 170 ps), and a
