@@ -305,10 +305,10 @@ pinned in the `Makefile`, so it sets the time of CI. Every step runs even
 when an earlier one has failed, each writes its log to `build/ci`, and the
 output ends with the logs and a table of each step's start and time.
 
-A dry run on a clean clone of commit d1f02d8 passed all 16 steps in 752 s
-(12.5 minutes) at the lowest priority, beside run 42's top flow; one of
-fab98ec passed in 603 s beside run 40's ECO part. A quiet machine has not
-been measured.
+A dry run on a clean clone of commit 51baef4 passed all 16 steps in 1,847 s
+(30.8 minutes) at the lowest priority, beside run 42's detailed route on 12
+threads; one of d1f02d8 passed in 752 s beside run 42's top placement and
+tree. A quiet machine has not been measured.
 
 ## Where things are
 
