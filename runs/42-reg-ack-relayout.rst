@@ -7,9 +7,9 @@ empty HOME, at ``nice -n 5``. The partition's inputs are unchanged, so its
 stages were taken by content and only its sign-off ran again. The top was
 built from synthesis, since ``reg_if.sv`` changed.
 
-This record is written while the run goes on: the top's detailed route,
-ECO rounds and final step, its sign-off, the own checks and the ECO
-revision have not ended, and nothing below says how they end.
+This record is written while the run goes on: the top's layout has reached
+the end of its final step, and its sign-off, the own checks and the ECO
+revision have not ended. Nothing below says how they end.
 
 Partition
 ---------
@@ -67,6 +67,34 @@ Global route has no overflow (20.3% of the resources used; M3 36.3%, the
 highest). ``make signoff`` was started again at 15:38 on 001d107, from the
 detailed route on.
 
+=================  ===========  ==========================================
+Stage              Ended (UTC)  Notes
+=================  ===========  ==========================================
+detailed route     16:05        28 minutes, 0 violations
+ECO, two rounds    16:46        12 and 4 delay cells, routed clean
+final step         17:22        four moves, six cells
+=================  ===========  ==========================================
+
+ECO rounds (flow timing, with ``scan_en`` free)::
+
+    [INFO FLW-0970] ECO round 1, start: worst setup -42.9 ps, worst hold 2.0 ps, 329 pins over 288 ps of slew.
+    [INFO FLW-0979] ECO, after hold: worst setup 6.4 ps, worst hold 8.2 ps.
+    [INFO FLW-0970] ECO round 2, start: worst setup 7.8 ps, worst hold 7.1 ps, 24 pins over 288 ps of slew.
+    [INFO FLW-0979] ECO, after hold: worst setup 7.8 ps, worst hold 8.6 ps.
+
+The final step (extracted parasitics, three corners)::
+
+    [INFO FLW-0994] Threshold swaps, start: setup 8.0 ps, hold 8.9 ps, port register u_egr_merge/main_q[62]$_DFFE_PP_ 52.3 ps from the mean, clock pin slew at TT 58.9 ps, data slew 302.8 ps at hold15315/A.
+    [WARNING FLW-0996] Threshold swaps: none of 33 helps setup at u_egr_merge/_8644_/ENA (8.0 ps).
+    [INFO FLW-0998] Threshold swaps: 6 cells. End: setup 8.0 ps, hold 5.5 ps, port register u_egr_merge/main_q[62]$_DFFE_PP_ 44.5 ps from the mean, clock pin slew at TT 58.9 ps, data slew 302.8 ps at hold15315/A.
+
+Two setup moves took the step's setup to +12.8 ps, and the port move that
+brought ``main_q[62]`` from 52.3 to 44.5 ps from the mean took it back to
++8.0 ps. So the egress port registers on their shared copies end 0.5 ps
+inside the specification's 45 ps in the flow's timing, and hold at +5.5 ps,
+both with little room for the gap to sign-off's timing that runs 39 and 40
+showed on port paths.
+
 ============================  ==============  ==============
 After the global route hook   First attempt   001d107
 ============================  ==============  ==============
@@ -75,6 +103,13 @@ Setup, flow timing (ps)       -713.0          -40.1
 Hold, flow timing (ps)        -820.4          +2.1
 ============================  ==============  ==============
 
-Not checked yet: whether the 83 registers on their copies are within the
-specification's 45 ps of the mean clock arrival, which the tree, ECO and
-final steps and sign-off's clock check will show.
+.. image:: img/42-top-final.png
+   :width: 400
+
+The routed top after the final step: the four partitions around the spine,
+with the SRS memories in its south half and the Gram-Schmidt memory in the
+north, as in run 39.
+
+Not known at the time of writing: the top's sign-off, flat timing, the own
+checks, the ECO revision and its sign-off, the DTX record and the hand-off
+views of this run.

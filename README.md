@@ -79,7 +79,8 @@ the run table in `runs/` gives each run's commit):
 - **Run 42** (run 41's folder at c671310, then 001d107): partition SIGNOFF
   PASS again (+31.4 ps, +12.5 ps); the top from synthesis to global route
   in 39 minutes, stopped and restarted at global route as the open list
-  says. Not finished in this state.
+  says, then detailed route 28 minutes (0 violations), ECO rounds 41
+  minutes, final step 35 minutes. Not finished in this state.
 - **Run 40** (clean clone of 49b801f, beside run 39): partition 73
   minutes, top synthesis to the end of its final step 2 h 31 min. Top
   SIGNOFF FAIL, setup -0.8 ps at SS at the merge's gate enable; hold
@@ -224,7 +225,10 @@ Open:
   driving 84 buffer inputs (one clock buffer copy for each of 83 late
   egress port registers) and was stopped; with 001d107 the same tree
   reaches global route at setup -40.1 ps and hold +2.1 ps in the flow's
-  timing, and the run goes on from there.
+  timing. The top then routed clean and ended its final step at setup
+  +8.0 ps and hold +5.5 ps in the flow's timing, with an egress port
+  register 44.5 ps from the mean clock arrival (limit 45). Its sign-off
+  and the ECO revision had not ended in this state.
 - A clean build (run 40) misses the top's setup by 0.8 ps on the path from
   `m_axis_lyr_tready` to the merge's clock gate enable: the specification's
   410 ps input budget, four cells and the port wire (about 170 ps), and a
