@@ -16,6 +16,13 @@ set units [$block getDbUnitsPerMicron]
 # that an edit makes before they are routed.
 set eco_setup_margin 5.0
 set eco_hold_margin 8.0
+# Input port paths keep more hold. Sign-off counts the top's port delays
+# from the mean clock arrival at the top's own registers; flat timing, with
+# the partitions' registers counted too, finds that mean 9.4 ps earlier at FF
+# (run 42: s_axis_ant_tdata[24] -> u_ing_steer/in_beat_q[24], +7.6 ps of hold
+# in sign-off, -1.8 ps flat). 12 ps more keeps both readings positive. These
+# paths have over 300 ps of setup slack.
+set eco_port_hold_margin 20.0
 # A delay cell must leave this much setup slack at its pin, estimated before
 # its new net is routed. Run 17 took a second HB1xp67 in front of
 # u_gs_unit/_10832_/B at 17.1 ps by this estimate, and sign-off read -3.1 ps
@@ -241,6 +248,28 @@ proc eco_port_clock_slew {} {
 # cell on the worst setup paths goes one size down at a time while every
 # load's hold slack, read after the swap, keeps the margin; a swap that
 # breaks it is undone.
+# The hold margin that an endpoint's worst path must keep: more where that
+# path starts at an input port.
+proc eco_hold_margin_at { pin } {
+  set path [lindex [find_timing_paths -to $pin -path_delay min] 0]
+  if { $path ne "" } {
+    set start [get_property $path startpoint]
+    if { [get_property $start is_port] && [get_full_name $start] ni {scan_en test_mode} } {
+      return $::eco_port_hold_margin
+    }
+  }
+  return $::eco_hold_margin
+}
+
+# The largest margin among a cell's loads
+proc eco_loads_hold_margin { loads } {
+  set margin $::eco_hold_margin
+  foreach load $loads {
+    set margin [expr { max($margin, [eco_hold_margin_at [get_pins $load]]) }]
+  }
+  return $margin
+}
+
 proc eco_trim_hold {} {
   if { [sta::time_sta_ui [sta::worst_slack_cmd max]] >= $::eco_setup_margin } {
     return 0
@@ -287,7 +316,7 @@ proc eco_trim_hold {} {
             set worst $slack
           }
         }
-        if { $worst ne "INF" && $worst < $::eco_hold_margin } {
+        if { $worst ne "INF" && $worst < [eco_loads_hold_margin $loads] } {
           $inst swapMaster $master
           incr undone
           break
@@ -313,7 +342,7 @@ proc eco_trim_hold {} {
             set delay [expr { $to - $from }]
           }
         }
-        if { $worst ne "INF" && $delay ne "" && $worst - $delay >= $::eco_hold_margin + 5.0 } {
+        if { $worst ne "INF" && $delay ne "" && $worst - $delay >= [eco_loads_hold_margin $loads] + 5.0 } {
           foreach load $loads {
             eco_touch [[sta::sta_to_db_pin [get_pins $load]] getInst]
           }
@@ -551,7 +580,7 @@ proc eco_unbuffer { buffer } {
 
 proc eco_hold {} {
   set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max $::eco_hold_margin]
+    -slack_max $::eco_port_hold_margin]
   # scan_en and test_mode are static in both sign-off modes; the flow times
   # them only to keep their fanout trees in shape.
   set endpoints {}
@@ -559,7 +588,11 @@ proc eco_hold {} {
     if { [get_full_name [get_property $path startpoint]] in {scan_en test_mode} } {
       continue
     }
-    lappend endpoints [get_property $path endpoint]
+    set start [get_property $path startpoint]
+    set margin [expr { [get_property $start is_port] ? $::eco_port_hold_margin : $::eco_hold_margin }]
+    if { [get_property $path slack] < $margin } {
+      lappend endpoints [get_property $path endpoint]
+    }
   }
   set cells 0
   set left 0
@@ -567,11 +600,12 @@ proc eco_hold {} {
     for { set step 0 } { $step < $::eco_hold_steps } { incr step } {
       set path [lindex [find_timing_paths -to $endpoint -path_delay min] 0]
       set slack [get_property $path slack]
-      if { $slack >= $::eco_hold_margin
-           || [get_full_name [get_property $path startpoint]] in {scan_en test_mode} } {
+      set start [get_property $path startpoint]
+      set margin [expr { [get_property $start is_port] ? $::eco_port_hold_margin : $::eco_hold_margin }]
+      if { $slack >= $margin || [get_full_name $start] in {scan_en test_mode} } {
         break
       }
-      set need [expr { $::eco_hold_margin - $slack }]
+      set need [expr { $margin - $slack }]
       set choice {}
       foreach {cell gain cost} $::eco_hold_cells {
         set choice [list $cell $cost]
@@ -627,7 +661,7 @@ proc eco_hold {} {
       }
     }
   }
-  utl::info FLW 977 "Hold: [llength $endpoints] endpoints under $::eco_hold_margin ps, $cells delay cells, $left left."
+  utl::info FLW 977 "Hold: [llength $endpoints] endpoints under $::eco_hold_margin ps (input port paths $::eco_port_hold_margin ps), $cells delay cells, $left left."
   return $cells
 }
 
