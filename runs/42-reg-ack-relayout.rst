@@ -7,9 +7,10 @@ empty HOME, at ``nice -n 5``. The partition's inputs are unchanged, so its
 stages were taken by content and only its sign-off ran again. The top was
 built from synthesis, since ``reg_if.sv`` changed.
 
-This record is written while the run goes on: the top's layout has reached
-the end of its final step, and its sign-off, the own checks and the ECO
-revision have not ended. Nothing below says how they end.
+The top signed off, and flat timing failed by 1.8 ps of hold at FF on
+three antenna ingress ports. The ECO revision's layout was still running
+when the session ended, and was stopped with it, so this run has no ECO
+revision, DTX record or hand-off. Run 43 continues from this folder.
 
 Partition
 ---------
@@ -110,6 +111,65 @@ The routed top after the final step: the four partitions around the spine,
 with the SRS memories in its south half and the Gram-Schmidt memory in the
 north, as in run 39.
 
-Not known at the time of writing: the top's sign-off, flat timing, the own
-checks, the ECO revision and its sign-off, the DTX record and the hand-off
-views of this run.
+Top sign-off
+------------
+
+``signoff run signoff/bfc_top.toml --record -j 4``::
+
+    SIGNOFF PASS bfc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=========================  ==============================
+Figure                     Sign-off
+=========================  ==============================
+Setup (worst, all modes)   +7.9 ps
+Hold (worst, all modes)    +5.5 ps, ``u_gs_unit/u_work/u_macro/wd_in[189]`` at FF
+Power                      168.04 mW
+Synthesized cells          34,918
+Wire length                422,820 um
+=========================  ==============================
+
+The worst hold paths at FF, functional mode, from sign-off's table::
+
+    +5.5 ps  u_gs_unit/u_load/slot_q[335] -> u_gs_unit/u_work/u_macro/wd_in[189]
+    +5.8 ps  u_egr_merge/main_q[33] -> u_egr_merge/g_receiver[3].rx_word_q[72]/SI
+    +7.6 ps  s_axis_ant_tdata[24] -> u_ing_steer/in_beat_q[24]
+    +8.0 ps  s_axis_ant_tdata[27] -> u_ing_steer/in_beat_q[27]
+    +8.2 ps  s_axis_ant_tdata[2] -> u_ing_steer/in_beat_q[2]
+
+Own checks
+----------
+
+==================  ======  ==============================================
+Check               Result  Figures
+==================  ======  ==============================================
+flat_timing         FAIL    func FF hold -1.8 ps (TNS -4.3 ps); func SS
+                            setup +14.1, hold +6.6; func FF setup +198.2;
+                            shift SS +103.4 / +35.0; shift FF +424.5 /
+                            +14.0 ps
+floorplan_figures   FAIL    macro_pins only, as in earlier runs; SLVT
+                            share 19.4%
+cell_counts         PASS
+idle_power          PASS    idle power 9.0% of the workload's
+reset_x             PASS    RTL and netlist
+rtl_freeze          PASS    31 files
+scan_shift          PASS    partition 4 chains, top 21 chains
+==================  ======  ==============================================
+
+The three flat-timing misses are antenna ingress ports::
+
+    -1.8 ps  s_axis_ant_tdata[24] -> u_ing_steer/in_beat_q[24]
+    -1.4 ps  s_axis_ant_tdata[27] -> u_ing_steer/in_beat_q[27]
+    -1.2 ps  s_axis_ant_tdata[2]  -> u_ing_steer/in_beat_q[2]
+
+They are the paths that sign-off passes at +7.6, +8.0 and +8.2 ps. Both
+runs read the same constraints, whose port delays count from the register
+clock pin nearest the mean clock arrival. Sign-off takes the mean over the
+top's own registers; flat timing, with the partitions as netlists, takes
+it over both levels' registers and picks
+``u_part0/u_wgt_rd/row[106]``, whose clock arrives 9.4 ps earlier at FF
+than the reference that sign-off chose. So every clock-domain input port
+loses 9.4 ps of hold in the flat reading and every output gains it. The
+architecture counts the port budgets from the level's registers, as
+sign-off does; the flat check is kept as it is and its miss stands for
+this run. Commit 592060f makes the top's ECO rounds hold input port
+paths to 20 ps instead of 8 (run 43).

@@ -432,13 +432,13 @@ is the detailed router's count. Records with the tool's lines are beside this ta
      - :doc:`41-final-retry` (2d81e62)
    * - 42
      - part, top
-     - ``make signoff`` of c671310 in run 41's folder: partition SIGNOFF PASS; the top's first global route broke the merge's gated tree (83 clock buffers on its gate), stopped; again from global route on 001d107, through the final step, sign-off running
-     - part +31.4; top -40.1 at global route, +8.0 after the final step (flow timing, 001d107)
-     - n/a
-     - part +12.5 ps; top +2.1 ps at global route, +5.5 ps after the final step (flow timing)
+     - ``make signoff`` of c671310 in run 41's folder: partition SIGNOFF PASS; the top's first global route broke the merge's gated tree (83 clock buffers on its gate), stopped; again from global route on 001d107: top SIGNOFF PASS, flat timing FAIL (FF hold -1.8 ps at three ingress ports); ECO revision stopped by the session's end
+     - part +31.4; top +7.9 (sign-off, ``func`` SS)
+     - 0
+     - part +12.5 ps; top +5.5 ps (FF, sign-off); flat -1.8 ps
      - 0, 0
-     - part 0; top 0 (detailed route)
-     - part 29,722
+     - part 0; top 0
+     - part 29,722; top 47,129
      - :doc:`42-reg-ack-relayout` (c671310, 001d107)
 
 Runs 02 and 05 are the flow of the landing that added this table; the
