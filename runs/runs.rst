@@ -440,6 +440,16 @@ is the detailed router's count. Records with the tool's lines are beside this ta
      - part 0; top 0
      - part 29,722; top 47,129
      - :doc:`42-reg-ack-relayout` (c671310, 001d107)
+   * - 43
+     - part, top
+     - ``make signoff`` at 592060f in run 42's folder, the top from its ECO rounds with 20 ps of hold on input port paths: partition and top SIGNOFF PASS, flat timing passes; the ECO revision SIGNOFF PASS (86 cells changed); hand-off built
+     - part +31.4; top +7.8; ECO +5.7 (sign-off, ``func`` SS)
+     - 0
+     - part +12.5 ps; top +5.1 ps; ECO +5.3 ps (FF, sign-off); flat +5.1 ps
+     - 0, 0
+     - part 0; top 0
+     - part 29,722; top 47,158
+     - :doc:`43-port-hold-margin` (592060f)
 
 Runs 02 and 05 are the flow of the landing that added this table; the
 partition is the same in both, since the Booth setting applies to the top
