@@ -188,25 +188,25 @@ File                                           Content
 Figures for the chip
 --------------------
 
-From run 39's sign-off (``make signoff`` at commit 49b801f, the RTL of the
-freeze at 0229782), for the base revision; the partition is run 37's
+From run 43's sign-off (``make signoff`` at commit 592060f, the RTL of the
+freeze at c671310), for the base revision; the partition is run 40's
 database, built from a clean clone. The ECO revision's sign-off, on the
-same base, read the same figures within 1.3 ps and 0.03 mW (run 39).
+same base, read setup +5.7 ps, hold +5.3 ps and 168.08 mW (run 43).
 
 =====================================  ======================  ======================
 Figure                                 Top (``bfc_top``)       Partition (``bfc_part``)
 =====================================  ======================  ======================
-``clk`` mean arrival at the port       683.7, 498.2, 395.9 ps  338.3, 239.9, 185.8 ps
+``clk`` mean arrival at the port       637.8, 467.9, 374.5 ps  337.7, 239.3, 185.4 ps
 registers from the clock pin, SS, TT,
 FF
-``cfg_clk`` mean arrival, SS, TT, FF   219.2, 153.2, 116.6 ps  (no ``cfg_clk``)
-Port registers from that mean, worst   27.9 ps (limit 45.45)   10.3 ps
-Static IR drop at TT, VDD and VSS      0.99%, 0.79% at its M7  0.23%, 0.20% at its
+``cfg_clk`` mean arrival, SS, TT, FF   225.2, 156.8, 119.2 ps  (no ``cfg_clk``)
+Port registers from that mean, worst   43.4 ps (limit 45.45)   10.6 ps
+Static IR drop at TT, VDD and VSS      1.00%, 0.62% at its M7  0.23%, 0.20% at its
                                        pins                    M6 pins
-Power at TT over the workload          168.0 mW, the four      35.18 mW
+Power at TT over the workload          168.05 mW, the four     35.18 mW
                                        partitions and the
                                        SRAMs included
-Idle standard-cell power               8.9% of the load        (not measured alone)
+Idle standard-cell power               9.1% of the load        (not measured alone)
                                        figure
 =====================================  ======================  ======================
 
@@ -217,27 +217,27 @@ view is rebuilt from a clean checkout by ``make signoff``, whose last step
 is ``make handoff``; run alone, ``make handoff`` remakes only what changed.
 
 The partition is the same database in both revisions, and its sign-off
-(run 39, SIGNOFF PASS) stands for both. The partition views of run 39's
-hand-off had these SHA-256 checksums (``runs/39-handoff.sha256``, written by
+(run 43, SIGNOFF PASS) stands for both. The partition views of run 43's
+hand-off had these SHA-256 checksums (``runs/43-handoff.sha256``, written by
 ``make handoff``, lists all 27 files); a rebuild gives others where the
-route differs (runs 31, 35 and 37)::
+route differs (runs 31, 35, 37 and 40)::
 
-    06ed15b2b53bd41214e603eb39e45cfc19eda374dfd0d7a9fdbf4fd0d892c40b  bfc_part/bfc_part.gds
+    4f433ce6d29c2e753b5257e6f2f23634cedda5ee36a47f78f14fd4e3d5231ba1  bfc_part/bfc_part.gds
     fa8da2d847900fe2f193f56482447b6693c318a49e92c212e2ce94f63f174bef  bfc_part/bfc_part.lef
-    3ae09a2a1e91a09c89f2110381d2edcea8664ec1f8c9d847ffc400544718b7a5  bfc_part/bfc_part_slow.lib
-    86009acc0862b12d623867a2a2b885fc500f238075fd3143cbf44af3a8da0790  bfc_part/bfc_part_typ.lib
-    7318dc85481e28f73bfcf9eefa8b873baaf3800c9e329fc87833909a3a2ddc50  bfc_part/bfc_part_fast.lib
-    fb50abf8b017d3f87e1a2c078c11335262654ab2e90a74ddda242421c6e9f254  bfc_part/bfc_part.v
-    11eb28f8338bb77f3636b7c620c0761e7bf6643579ea9f59d50e5618800c6fdf  bfc_part/bfc_part.spef
-    f4ac6b28801cc8301193288f8e6530ae81a2f8121b92d4e2136d9e3838571ee7  bfc_part/bfc_part_func.sdc
-    49d08651f66324a064f3171a16143e2a367b28786c63ad04bfafac600a682f71  bfc_part/bfc_part_shift.sdc
+    98c79136882b0bfa1f96b80c0434cb345979855c6857f5c94257af913962e20d  bfc_part/bfc_part_slow.lib
+    567bf16b7d760bc4bc25e85898d4df9dc86a88fd1529ed7a5b888c1534ace02c  bfc_part/bfc_part_typ.lib
+    d6251d7fd089b759df702191fce780ea457b66796135b2e2ee100df7b5ca305e  bfc_part/bfc_part_fast.lib
+    2b9bfb40aa70574fc090b6038f8d24f499072fc631001221a7d83d49aec52fd5  bfc_part/bfc_part.v
+    62d0a2245d753bb489b05f47bbec69f61d4bcbdcb9af439cb968f2030db6d46a  bfc_part/bfc_part.spef
+    1e8768a6ef878ae628b6c18e5517a961083cd347151b507cbf2e60eb897b68ef  bfc_part/bfc_part_func.sdc
+    3f1348c258c6d19b7c7ae654da706bde234bc8cdb4a67be8af5de76ece771549  bfc_part/bfc_part_shift.sdc
 
 Each Liberty view is written with its corner alone loaded and without the
 driving cells of the block's own constraints, so the chip's drivers and wires
 come on top of its arcs. The arcs count from the block's clock pins, and the
-built tree inside adds about 340 ps (partition) and 680 ps (top) at SS, so
-the hold times at the inputs are large and positive (498 ps at SS for the
-top's ``s_axis_ant_tvalid``, run 39). Timing
+built tree inside adds about 340 ps (partition) and 640 ps (top) at SS, so
+the hold times at the inputs are large and positive (492 ps at SS for the
+top's ``s_axis_ant_tvalid``, run 43). Timing
 through a macro rests on the SRAMs' typical-only views with a 10% derate, so
 those arcs are estimates. The kit's extraction rules have one corner, and
 sign-off read the same parasitics at SS, TT and FF (run 19). In the two SDC

@@ -470,9 +470,9 @@ Gram-Schmidt macro and datapath are in the north half, so the weight-write
 bus runs the spine's length with a register stage for each partition pair.
 
 The top's plan is 31,677 cells, its synthesis without buffers and ties at
-commit 401d3bb. At commit 0229782 it synthesizes to 35,026 cells, 32,532 of
-them without buffers and ties (2.7% over the plan, inside the 20% that the
-cell count check allows). The first plan, 16,000 cells, counted
+commit 401d3bb. At commit c671310 it synthesizes to 34,918 cells, 32,441 of
+them without buffers and ties (2.4% over the plan, inside the 20% that the
+cell count check allows; run 42). The first plan, 16,000 cells, counted
 the Gram-Schmidt unit as one complex MAC and one reciprocal square root. The
 unit also holds its operand rows, the back substitution's control, the
 weight pack and the SRS load, and the merge keeps its packets in flops. The
