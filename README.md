@@ -287,10 +287,10 @@ pinned in the `Makefile`, so it sets the time of CI. Every step runs even
 when an earlier one has failed, each writes its log to `build/ci`, and the
 output ends with the logs and a table of each step's start and time.
 
-A dry run on a clean clone of commit 0862900 passed all 16 steps in 1,260 s
-(21 minutes) at the lowest priority, beside run 43's ECO rounds and final
-step; one of 51baef4 passed in 1,847 s beside run 42's detailed route on 12
-threads. A quiet machine has not been measured.
+A dry run on a clean clone of commit bc701f1 passed all 16 steps in 721 s
+(12 minutes) at `nice -n 10` with no other run on the machine; one of
+0862900 passed in 1,260 s at the lowest priority beside run 43's ECO
+rounds and final step.
 
 ## Where things are
 
