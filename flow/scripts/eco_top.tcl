@@ -71,8 +71,22 @@ proc eco_summary { label } {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set slews [llength [eco_slew_pins]]
-  utl::info FLW 970 [format "ECO %s: worst setup %.1f ps, worst hold %.1f ps, %d pins over %.0f ps of slew." \
-    $label $setup $hold $slews $::eco_slew_limit]
+  set clock_over 0
+  set clock_worst 0.0
+  foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm == "NULL" || [[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
+    set slew [eco_clock_pin_slew $pin]
+    set clock_worst [expr { max($clock_worst, $slew) }]
+    if { $slew > $::eco_clock_pin_limit } {
+      incr clock_over
+    }
+  }
+  utl::info FLW 970 [format "ECO %s: worst setup %.1f ps, worst hold %.1f ps, %d pins over %.0f ps of slew;\
+ clock pins at TT up to %.1f ps, %d over %.0f ps." $label $setup $hold $slews $::eco_slew_limit $clock_worst $clock_over \
+    $::eco_clock_pin_limit]
   return [list $setup $hold $slews]
 }
 
@@ -132,10 +146,73 @@ proc eco_stronger { inst } {
   return [lmap entry [lsort -real -index 0 $sizes] { lindex $entry 1 }]
 }
 
-# 1. Port registers' own clock buffers stand beside the leaf they copy, which
-# left u_clk_ctrl/stretch_q[3] at the end of a 118 um clock wire (clock slew
-# 82.5 ps at TT against 60, run 15). Such a buffer moves to the midpoint
-# between its driver and its register, which halves each wire.
+# Register clock pins: sign-off holds each flop and latch clock pin to 60 ps
+# of slew at TT. The rounds aim at 54 ps there (90%).
+set eco_clock_pin_limit 54.0
+proc eco_clock_pin_slew { pin } {
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set worst [expr { max($worst, [$vertex slew_scenes_string $edge $::eco_typical max false 3]) }]
+    }
+  }
+  return $worst
+}
+
+# The register clock pins (partitions and memories aside) on a net, as
+# {pin slew-at-TT} pairs
+proc eco_clock_sinks { net } {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] ne "INPUT" || [[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if { [get_property $pin is_clock] && [get_property $pin is_register_clock] } {
+      lappend sinks [list $pin [eco_clock_pin_slew $pin]]
+    }
+  }
+  return $sinks
+}
+
+proc eco_worst_clock_sink { net } {
+  set worst 0.0
+  foreach sink [eco_clock_sinks $net] {
+    set worst [expr { max($worst, [lindex $sink 1]) }]
+  }
+  return $worst
+}
+
+# Sizes of a cell up from its own, one step at a time within its kind and
+# threshold, judged by a measure of its net (a command given the net): the
+# size with the least, as {master value}. The search stops at the first
+# size within the limit, and leaves the cell at the last size tried.
+proc eco_best_size { inst measure net limit } {
+  set best [[$inst getMaster] getName]
+  set best_value [{*}$measure $net]
+  foreach master [eco_stronger $inst] {
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
+    set value [{*}$measure $net]
+    if { $value < $best_value } {
+      set best $master
+      set best_value $value
+    }
+    if { $value <= $limit } {
+      break
+    }
+  }
+  return [list $best $best_value]
+}
+
+# 1. Port registers' own clock buffers stand beside the buffer they copy,
+# which can be over 100 um from their registers when no on-time leaf is
+# near them (grt_top.tcl). A buffer with one register moves to the midpoint
+# between its driver and that register when it stands over 40 um from it,
+# which halves each wire. A buffer with several registers, which stands
+# beside the egress merge's gated trees for most of them, moves so only
+# where one of its clock pins is over the limit at TT; it then goes to the
+# midpoint between its driver and its registers' centre, and only where no
+# larger size in place meets the limit.
 proc eco_port_clocks {} {
   set moved 0
   foreach inst [$::block getInsts] {
@@ -146,22 +223,53 @@ proc eco_port_clocks {} {
     set input [[$inst findITerm A] getNet]
     set sinks [lmap iterm [$output getITerms] { expr { [$iterm getIoType] eq "INPUT" ? $iterm : [continue] } }]
     set driver [$input getFirstOutput]
-    if { [llength $sinks] != 1 || $driver == "NULL" } {
+    if { [llength $sinks] == 0 || $driver == "NULL" } {
       continue
     }
-    lassign [[[lindex $sinks 0] getInst] getLocation] sink_x sink_y
+    set sink_x 0
+    set sink_y 0
+    foreach sink $sinks {
+      lassign [[$sink getInst] getLocation] one_x one_y
+      incr sink_x $one_x
+      incr sink_y $one_y
+    }
+    set sink_x [expr { $sink_x / [llength $sinks] }]
+    set sink_y [expr { $sink_y / [llength $sinks] }]
     lassign [[$driver getInst] getLocation] driver_x driver_y
     lassign [$inst getLocation] x y
     set distance [expr { (abs($sink_x - $x) + abs($sink_y - $y)) / double($::units) }]
     if { $distance <= 40.0 } {
       continue
     }
+    if { [llength $sinks] > 1 } {
+      set slew [eco_worst_clock_sink $output]
+      if { $slew <= $::eco_clock_pin_limit } {
+        continue
+      }
+      # Where a larger size meets the limit in place, eco_clock_slew gives
+      # it that size, and the registers keep their clock wire.
+      set from [[$inst getMaster] getName]
+      set fits 0
+      foreach master [eco_stronger $inst] {
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
+        if { [eco_worst_clock_sink $output] <= $::eco_clock_pin_limit } {
+          set fits 1
+          break
+        }
+      }
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$from] 0]
+      if { $fits } {
+        continue
+      }
+      utl::info FLW 1040 [format "Clock buffer %s drives %d registers, %.1f um from their centre, %.1f ps at TT." \
+        [$inst getName] [llength $sinks] $distance $slew]
+    }
     set mid_x [expr { ($sink_x + $driver_x) / 2 }]
     set mid_y [expr { ($sink_y + $driver_y) / 2 }]
     $inst setLocation $mid_x $mid_y
     eco_touch $inst
     incr moved
-    utl::info FLW 971 [format "Clock buffer %s, %.1f um from its register, moved to %.1f %.1f." [$inst getName] \
+    utl::info FLW 971 [format "Clock buffer %s, %.1f um from its registers' centre, moved to %.1f %.1f." [$inst getName] \
       $distance [expr { $mid_x / double($::units) }] [expr { $mid_y / double($::units) }]]
   }
   return $moved
@@ -227,6 +335,92 @@ proc eco_port_clock_slew {} {
     }
   }
   return $resized
+}
+
+# 1c. Any register clock pin still over the limit at TT: the clock buffer
+# that drives it goes up in size, one step at a time, while that lowers the
+# worst clock pin on its net. Where the wire, not the buffer, makes the
+# slew, the buffer keeps its size and a copy of it at the centre of the pins
+# over the limit drives them. A net whose driver moved in this round waits
+# for the next, whose extraction has the new wires.
+set eco_clock_copy_count 0
+proc eco_clock_slew {} {
+  set nets {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm == "NULL" || [[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    if { [eco_clock_pin_slew $pin] > $::eco_clock_pin_limit } {
+      dict set nets [$iterm getNet] 1
+    }
+  }
+  set edited 0
+  foreach net [dict keys $nets] {
+    # An edit on a net above may have brought this one within the limit.
+    set before [eco_worst_clock_sink $net]
+    if { $before <= $::eco_clock_pin_limit } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || ![regexp {^BUFx} [[[$driver getInst] getMaster] getName]] } {
+      utl::warn FLW 1042 [format "Clock net %s: %.1f ps at TT, and its driver is no buffer." [$net getName] $before]
+      continue
+    }
+    set inst [$driver getInst]
+    if { [dict exists $::eco_touched $inst] } {
+      utl::info FLW 1043 [format "Clock net %s: %.1f ps at TT; %s moved in this round, so the next one judges it." \
+        [$net getName] $before [$inst getName]]
+      continue
+    }
+    set from [[$inst getMaster] getName]
+    lassign [eco_best_size $inst eco_worst_clock_sink $net $::eco_clock_pin_limit] best best_slew
+    if { $best_slew > $::eco_clock_pin_limit } {
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$from] 0]
+      set over {}
+      set sum_x 0
+      set sum_y 0
+      foreach sink [eco_clock_sinks $net] {
+        lassign $sink pin slew
+        if { $slew > $::eco_clock_pin_limit } {
+          set iterm [sta::sta_to_db_pin $pin]
+          lappend over $iterm
+          lassign [[$iterm getInst] getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+        }
+      }
+      set name eco_clkcopy_${::eco_round}_[incr ::eco_clock_copy_count]
+      set copy [odb::dbInst_create $::block [$inst getMaster] $name]
+      set copy_net [odb::dbNet_create $::block ${name}_net]
+      $copy_net setSigType CLOCK
+      foreach iterm $over {
+        $iterm disconnect
+        $iterm connect $copy_net
+        eco_touch [$iterm getInst]
+      }
+      [$copy findITerm A] connect $net
+      [$copy findITerm Y] connect $copy_net
+      $copy setLocation [expr { $sum_x / [llength $over] }] [expr { $sum_y / [llength $over] }]
+      $copy setPlacementStatus PLACED
+      eco_touch $copy
+      dict set ::eco_touched_nets $net 1
+      utl::info FLW 1041 [format "Clock net %s: %.1f ps at TT; a copy %s of %s now drives its %d pins over %.0f ps." \
+        [$net getName] $before $name [$inst getName] [llength $over] $::eco_clock_pin_limit]
+      incr edited
+      continue
+    }
+    if { [[$inst getMaster] getName] ne $best } {
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$best] 0]
+    }
+    if { $best ne $from } {
+      eco_touch $inst
+      incr edited
+      utl::info FLW 1041 [format "Clock net %s: %.1f ps at TT; %s %s -> %s, %.1f ps." [$net getName] $before \
+        [$inst getName] $from $best $best_slew]
+    }
+  }
+  return $edited
 }
 
 # Run 18's route also moved one launch register, u_gs_unit/local_rst_n, to
@@ -503,6 +697,99 @@ proc eco_split { inst dnet } {
   return 1
 }
 
+# 3a. Input ports. The SDC drives each input through a BUFx2, which over
+# some 100 um of wire leaves about 300 to 330 ps of slew at SS (limit 320):
+# the west and east ports reach the spine through the channels between the
+# partitions, and placement puts each port's buffer beside its loads in the
+# spine, at the far end of that wire. Such a net has no driver in the design
+# to size, so eco_slew passes it by. A port net with a pin over the ECO's
+# limit whose one load is a buffer has that buffer moved to the port's pin
+# and made two sizes larger, so that it drives the long wire instead; a port
+# net with other loads gets a new buffer at its pin. Either way the port
+# paths get faster, and the hold step after this one keeps their margin.
+set eco_port_buffer_count 0
+proc eco_port_slew_nets {} {
+  set nets {}
+  foreach pin [eco_slew_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if { [$net getFirstOutput] != "NULL" } {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "INPUT" } {
+        dict set nets $net [list $bterm $pin]
+      }
+    }
+  }
+  return $nets
+}
+
+# A legal-ish point for a cell at a port's pin: the pin's centre, inside
+# the core; detailed placement takes it to the nearest free site.
+proc eco_point_at_port { bterm master } {
+  set box [$bterm getBBox]
+  set core [$::block getCoreArea]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set x [expr { min(max($x, [$core xMin]), [$core xMax] - [$master getWidth]) }]
+  set y [expr { min(max($y, [$core yMin]), [$core yMax] - [$master getHeight]) }]
+  return [list $x $y]
+}
+
+proc eco_port_slew {} {
+  set edited 0
+  dict for {net entry} [eco_port_slew_nets] {
+    lassign $entry bterm pin
+    set port [$bterm getName]
+    set slew [get_property $pin slew_max]
+    set loads [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+    set buffer [[lindex $loads 0] getInst]
+    if { [llength $loads] == 1 && [regexp {^BUFx} [[$buffer getMaster] getName]] } {
+      set from [[$buffer getMaster] getName]
+      # The libraries of all three corners name each size, once each.
+      set sizes {}
+      foreach size [eco_stronger $buffer] {
+        if { $size ni $sizes } {
+          lappend sizes $size
+        }
+      }
+      if { [llength $sizes] > 0 } {
+        set to [lindex $sizes [expr { min(1, [llength $sizes] - 1) }]]
+        replace_cell [get_cells [$buffer getName]] [lindex [get_lib_cells */$to] 0]
+      }
+      lassign [$buffer getLocation] old_x old_y
+      $buffer setLocation {*}[eco_point_at_port $bterm [$buffer getMaster]]
+      eco_touch $buffer
+      dict set ::eco_touched_nets $net 1
+      utl::info FLW 1038 [format "Port %s: %.1f ps at %s; %s %s -> %s moved %.1f um to its pin." $port $slew \
+        [get_full_name $pin] [$buffer getName] $from [[$buffer getMaster] getName] \
+        [expr { (abs([lindex [$buffer getLocation] 0] - $old_x) + abs([lindex [$buffer getLocation] 1] - $old_y)) / double($::units) }]]
+    } else {
+      set name eco_port_buf_${::eco_round}_[incr ::eco_port_buffer_count]
+      set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -buffer_name $name -net_name ${name}_net
+      set added [[[lindex $loads 0] getNet] getFirstOutput]
+      if { $added == "NULL" } {
+        utl::warn FLW 1039 [format "Port %s: %.1f ps at %s, and no buffer could be put at its pin." $port $slew \
+          [get_full_name $pin]]
+        continue
+      }
+      set buffer [$added getInst]
+      $buffer setLocation {*}[eco_point_at_port $bterm $master]
+      $buffer setPlacementStatus PLACED
+      eco_touch $buffer
+      foreach load $loads {
+        eco_touch [$load getInst]
+      }
+      dict set ::eco_touched_nets $net 1
+      utl::info FLW 1038 [format "Port %s: %.1f ps at %s; new %s at its pin drives its %d loads." $port $slew \
+        [get_full_name $pin] [$buffer getName] [llength $loads]]
+    }
+    incr edited
+  }
+  return $edited
+}
+
 proc eco_slew {} {
   set drivers {}
   foreach pin [eco_slew_pins] {
@@ -515,19 +802,7 @@ proc eco_slew {} {
   set resized 0
   dict for {inst dnet} $drivers {
     set from [[$inst getMaster] getName]
-    set best $from
-    set best_slew [eco_net_slew $dnet]
-    foreach master [eco_stronger $inst] {
-      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
-      set worst [eco_net_slew $dnet]
-      if { $worst < $best_slew } {
-        set best $master
-        set best_slew $worst
-      }
-      if { $worst <= $::eco_slew_limit } {
-        break
-      }
-    }
+    lassign [eco_best_size $inst eco_net_slew $dnet $::eco_slew_limit] best best_slew
     # With no size within the limit, the one with the least slew stays.
     if { [[$inst getMaster] getName] ne $best } {
       replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$best] 0]
@@ -718,6 +993,10 @@ proc eco_note { label } {
 }
 
 eco_time
+if { "typ" ni $::env(CORNERS) } {
+  utl::error FLW 1044 "ECO: the typical corner, where sign-off judges clock slew, is not loaded (CORNERS is $::env(CORNERS))."
+}
+set eco_typical [sta::find_scene typ]
 eco_summary "round $eco_round, start"
 set eco_touched {}
 set eco_touched_nets {}
@@ -732,6 +1011,8 @@ eco_note "after hold cell trim"
 incr edits [eco_setup]
 eco_note "after setup"
 incr edits [eco_port_clock_slew]
+incr edits [eco_clock_slew]
+incr edits [eco_port_slew]
 incr edits [eco_slew]
 eco_note "after slew"
 incr edits [eco_hold]
