@@ -450,6 +450,16 @@ is the detailed router's count. Records with the tool's lines are beside this ta
      - part 0; top 0
      - part 29,722; top 47,158
      - :doc:`43-port-hold-margin` (592060f)
+   * - 44
+     - part, top
+     - ``make signoff`` from a clean clone, 02125ce pulled to 2b55444 before the top's ECO rounds: the rounds repaired a shared port clock buffer 126 um from its registers (105.5 ps at TT) and five antenna port nets (316 to 341 ps at SS); partition and top SIGNOFF PASS, flat timing passes; the ECO revision SIGNOFF PASS (76 cells changed); hand-off built; the ECO routes ended with 1,257 and 1,131 router violations, which sign-off's routing and LVS checks did not see
+     - part +32.2; top +16.4; ECO +16.1 (sign-off, ``func`` SS)
+     - 0
+     - part +12.2 ps; top +7.1 ps; ECO +6.8 ps (FF, sign-off); flat +7.1 ps
+     - 0, 0
+     - part 0; top 0 after the main route, 1,131 after the ECO rounds (router)
+     - part 29,722; top 46,926
+     - :doc:`44-clean-slew` (2b55444)
 
 Runs 02 and 05 are the flow of the landing that added this table; the
 partition is the same in both, since the Booth setting applies to the top
