@@ -188,56 +188,56 @@ File                                           Content
 Figures for the chip
 --------------------
 
-From run 43's sign-off (``make signoff`` at commit 592060f, the RTL of the
-freeze at c671310), for the base revision; the partition is run 40's
-database, built from a clean clone. The ECO revision's sign-off, on the
-same base, read setup +5.7 ps, hold +5.3 ps and 168.08 mW (run 43).
+From run 44's sign-off (``make signoff`` from a clean clone of commit
+2b55444, the RTL of the freeze at c671310), for the base revision. The ECO
+revision's sign-off, on the same base, read setup +16.1 ps, hold
++6.8 ps and 168.02 mW (run 44).
 
 =====================================  ======================  ======================
 Figure                                 Top (``bfc_top``)       Partition (``bfc_part``)
 =====================================  ======================  ======================
-``clk`` mean arrival at the port       637.8, 467.9, 374.5 ps  337.7, 239.3, 185.4 ps
+``clk`` mean arrival at the port       645.8, 472.4, 376.7 ps  338.6, 240.0, 186.0 ps
 registers from the clock pin, SS, TT,
 FF
-``cfg_clk`` mean arrival, SS, TT, FF   225.2, 156.8, 119.2 ps  (no ``cfg_clk``)
-Port registers from that mean, worst   43.4 ps (limit 45.45)   10.6 ps
-Static IR drop at TT, VDD and VSS      1.00%, 0.62% at its M7  0.23%, 0.20% at its
+``cfg_clk`` mean arrival, SS, TT, FF   231.5, 160.7, 122.0 ps  (no ``cfg_clk``)
+Port registers from that mean, worst   36.9 ps (limit 45.45)   10.6 ps
+Static IR drop at TT, VDD and VSS      0.62%, 0.62% at its M7  0.23%, 0.20% at its
                                        pins                    M6 pins
-Power at TT over the workload          168.05 mW, the four     35.18 mW
+Power at TT over the workload          168.00 mW, the four     35.18 mW
                                        partitions and the
                                        SRAMs included
-Idle standard-cell power               9.1% of the load        (not measured alone)
+Idle standard-cell power               9.0% of the load        (not measured alone)
                                        figure
 =====================================  ======================  ======================
 
 The top's IR figure is its own grid's, with each partition counted at its
 pins; a partition's own drop (0.23%) comes on top of it inside the
-partition, 1.2% in all against the 3% that the chip may plan for. Every
+partition, 0.9% in all against the 3% that the chip may plan for. Every
 view is rebuilt from a clean checkout by ``make signoff``, whose last step
 is ``make handoff``; run alone, ``make handoff`` remakes only what changed.
 
 The partition is the same database in both revisions, and its sign-off
-(run 43, SIGNOFF PASS) stands for both. The partition views of run 43's
-hand-off had these SHA-256 checksums (``runs/43-handoff.sha256``, written by
+(run 44, SIGNOFF PASS) stands for both. The partition views of run 44's
+hand-off had these SHA-256 checksums (``runs/44-handoff.sha256``, written by
 ``make handoff``, lists all 27 files); a rebuild gives others where the
-route differs (runs 31, 35, 37 and 40)::
+route differs (runs 31, 35, 37, 40 and 44)::
 
-    4f433ce6d29c2e753b5257e6f2f23634cedda5ee36a47f78f14fd4e3d5231ba1  bfc_part/bfc_part.gds
+    d2d684d586cad12700cf5b8096cd35cf09e7b64f956dc578411025cbf7916ecb  bfc_part/bfc_part.gds
     fa8da2d847900fe2f193f56482447b6693c318a49e92c212e2ce94f63f174bef  bfc_part/bfc_part.lef
-    98c79136882b0bfa1f96b80c0434cb345979855c6857f5c94257af913962e20d  bfc_part/bfc_part_slow.lib
-    567bf16b7d760bc4bc25e85898d4df9dc86a88fd1529ed7a5b888c1534ace02c  bfc_part/bfc_part_typ.lib
-    d6251d7fd089b759df702191fce780ea457b66796135b2e2ee100df7b5ca305e  bfc_part/bfc_part_fast.lib
-    2b9bfb40aa70574fc090b6038f8d24f499072fc631001221a7d83d49aec52fd5  bfc_part/bfc_part.v
-    62d0a2245d753bb489b05f47bbec69f61d4bcbdcb9af439cb968f2030db6d46a  bfc_part/bfc_part.spef
-    1e8768a6ef878ae628b6c18e5517a961083cd347151b507cbf2e60eb897b68ef  bfc_part/bfc_part_func.sdc
-    3f1348c258c6d19b7c7ae654da706bde234bc8cdb4a67be8af5de76ece771549  bfc_part/bfc_part_shift.sdc
+    d9fbd1928dcd894c335ce4c2cc7f9763c4c99f4fea84ebc5be9224e7c42cb962  bfc_part/bfc_part_slow.lib
+    382520c820e2a0aebc112a44f1fa6f48cb2adb374d29752465cf7b7c239a0384  bfc_part/bfc_part_typ.lib
+    dcc0c7a6017f5287e4667154cef1830a725765b4936c3062055c64fa97e63b76  bfc_part/bfc_part_fast.lib
+    8da23944da0e219115ca1fadcff875af157ee4899464db1fe231fdfc775688a4  bfc_part/bfc_part.v
+    d4af76674d30f5ee4f03e6ecfa3457966c6018320ca2cf7d6f7ad477440f0019  bfc_part/bfc_part.spef
+    03b85d29c5a4df4618957fe0664f88dce37edcc7fb41554d3caacb971a23d712  bfc_part/bfc_part_func.sdc
+    6b89773b10e9f8699bf1bc597b37c95c89d59c056e6efd619aadece020e2834c  bfc_part/bfc_part_shift.sdc
 
 Each Liberty view is written with its corner alone loaded and without the
 driving cells of the block's own constraints, so the chip's drivers and wires
 come on top of its arcs. The arcs count from the block's clock pins, and the
 built tree inside adds about 340 ps (partition) and 640 ps (top) at SS, so
-the hold times at the inputs are large and positive (492 ps at SS for the
-top's ``s_axis_ant_tvalid``, run 43). Timing
+the hold times at the inputs are large and positive (494 ps at SS for the
+top's ``s_axis_ant_tvalid``, run 44). Timing
 through a macro rests on the SRAMs' typical-only views with a 10% derate, so
 those arcs are estimates. The kit's extraction rules have one corner, and
 sign-off read the same parasitics at SS, TT and FF (run 19). In the two SDC

@@ -17,15 +17,17 @@ edge, which faces the spine.*
 
 ## Status
 
-**The current RTL (frozen at c671310) signs off at both levels in run 43:
-the partition SIGNOFF PASS (setup +31.4 ps, hold +12.5 ps), the top
-SIGNOFF PASS (setup +7.8 ps, hold +5.1 ps), and flat timing across both
-levels passes. The ECO revision (early gate close for cell DTX), laid out
-on that base, signs off as well (SIGNOFF PASS, setup +5.7 ps, hold
-+5.3 ps, 86 cells changed).** The design is not complete in every respect:
-the own floorplan check fails `macro_pins` on the top, the top's +10 ps
-setup aim is missed, and release 1.0 is not declared; the open list below
-has each with its reasons.
+**The current RTL (frozen at c671310) signs off at both levels in run 44,
+a `make signoff` from a clean clone in one piece: the partition SIGNOFF
+PASS (setup +32.2 ps, hold +12.2 ps), the top SIGNOFF PASS (setup
++16.4 ps, hold +7.1 ps, clock pin slew 52.3 ps at TT, data slew 286.6 ps
+at SS), and flat timing across both levels passes. The ECO revision (early
+gate close for cell DTX), laid out on that base, signs off as well
+(SIGNOFF PASS, setup +16.1 ps, hold +6.8 ps, 76 cells changed).** The design is not complete in every respect: the own floorplan
+check fails `macro_pins` on the top, the top's ECO routes end with about
+1,200 router violations that sign-off's routing and LVS checks do not
+find, and release 1.0 is not declared;
+the open list below has each with its reasons.
 
 Commit c671310 changes the register port alone: `reg_ack` is the
 acknowledge flop ANDed with the `cfg_clk` reset synchronizer's output, so
@@ -41,23 +43,30 @@ ends. Each mend has a test that fails on the RTL before it (model tests,
 the `correlated` case set in `test=srs_reset`, and checks in
 `test=reset_clk`, `test=strobe_cases` and `test=reset_cfg`).
 
-Run 43 is `make signoff` at commit 592060f in run 42's build folder, so the
-partition (run 40's database, from a clean clone) and the top up to its
-detailed route (run 42's, from synthesis of c671310) were taken by content,
-and the top was redone from its post-route ECO rounds. Run 42 had signed
-the same top off (+7.9 ps, +5.5 ps) but failed flat timing by 1.8 ps of hold
-at FF on three antenna ingress ports. Sign-off counts a port's delays from
-the register clock pin nearest the mean clock arrival over the top's own
-registers; flat timing, reading both levels as netlists, takes that mean
-over the partitions' registers too, and its reference came 9.4 ps earlier
-at FF. 592060f has the ECO rounds keep 20 ps of hold on input port paths
-instead of 8; they put 35 delay cells on ingress registers, whose paths
-have over 150 ps of setup slack, and flat timing then passed (FF hold
-+5.1 ps, now inside the top).
+Run 44 is `make signoff` from a clean clone, pulled from 02125ce to
+2b55444 while the top was in detailed route; 2b55444 changes only the top's
+post-route ECO rounds, which had not started, so the run builds 2b55444
+from an empty folder. The ECO rounds repair slew that sizing a driver
+cannot: a flop or latch clock pin over 54 ps at TT gets a larger clock
+buffer, a moved one or a copy near it, and an input port net over 288 ps,
+which the SDC drives through a `BUFx2`, gets its buffer moved to the pin,
+two sizes up. On run 44's route, before the rounds, the two port registers
+of `clk_ctrl` shared a clock buffer copy about 126 um from them (105.5 ps
+at TT), and five antenna port nets crossed some 110 um of the channel
+between the partitions (316 to 341 ps at SS); after the first round
+neither was left.
 
 What the runs of this state show, newest first (each figure names its run;
 the run table in `runs/` gives each run's commit):
 
+- **Run 44** (clean clone, 02125ce pulled to 2b55444): partition 57
+  minutes to its final report, top synthesis to the end of its final step
+  1 h 47 min (ECO rounds 42 minutes, final step 14 minutes), top sign-off
+  40 minutes beside the own checks; the whole `make signoff` took 5 h 11
+  min. 46,926 placed cells. The ECO rounds' routes ended with 1,257 and
+  1,131 router violations (see the open list). ECO layout 28 minutes (62
+  cells added, 14 removed; its final step made no swap), its sign-off 61
+  minutes.
 - **Run 43** (run 42's folder at 592060f): ECO rounds 40 minutes, final
   step 46 minutes (six cells; setup +5.1 ps, hold +5.1 ps in its own
   timing), top sign-off 46 minutes beside the own checks. 47,158 placed
@@ -89,12 +98,13 @@ Repeatability: the router repeats on one database, and clean builds of the
 partition gave DEF-equal databases through global route but differing
 routes (runs 24, 31, 35 and 37; run 40's was not compared). Those databases
 differ in some thousand bytes from the first floorplan step on, outside
-everything that a dump compared; what those bytes hold was not found. Four
+everything that a dump compared; what those bytes hold was not found. Five
 clean builds have the same cell count (29,722) and sign-off setup within
-4.4 ps (+31.4 ps in run 40; +32.7, +33.2 and +35.8 ps before). A top built
-on another partition route differs too (runs 39 and 40). A clean build of
-the top of c671310 in one piece has not been run: run 42 built it from
-synthesis in a kept folder, and run 43 from its ECO rounds.
+4.4 ps (+32.2 ps in run 44, +31.4 ps in run 40; +32.7, +33.2 and +35.8 ps
+before). A top built on another partition route differs too (runs 39, 40
+and 44): on run 44's, five antenna port nets and one shared port clock
+buffer broke the slew limits before the ECO rounds, which the rounds of
+02125ce did not repair.
 
 The RTL is frozen at commit c671310 (`signoff/rtl_freeze.sha256`, and CI
 fails on any change under `rtl/`); later changes go into `eco/` as patches.
@@ -113,8 +123,10 @@ The flow:
   location in the database at hand, routes only the nets it touched and
   keeps every other wire (runs 29 to 35). It takes delay back from hold
   cells on failing setup paths, and repairs slew where sizing cannot (runs
-  32, 33). It holds input port paths to 20 ps of hold and others to 8 ps
-  (run 43). Its final step swaps threshold flavors by timing, to 2 ps of
+  32, 33): clock pins over 54 ps at TT by a larger, moved or copied clock
+  buffer, and input port nets over 288 ps by moving the port's buffer to
+  its pin (run 44). It holds input port paths to 20 ps of hold and others
+  to 8 ps (run 43). Its final step swaps threshold flavors by timing, to 2 ps of
   setup and on to 12 ps for at most four swaps (runs 35, 36), and repairs
   data slew over 305 ps the same way. Both read the parasitics before the
   SDC and again after it, as sign-off does, so that port paths count from
@@ -134,53 +146,51 @@ revision gates partition 2 for 162 more cycles of that stretch's 157,118
 (95,394 against 95,232; the others unchanged): 31 cycles at each of its two
 muted symbols and 25 at the end of each of four weight-row bursts sent to
 partition 2 during the first, by a probe of its gate. Sign-off's power check over the stretch read
-170.571 mW for the base top and 170.594 mW for the ECO revision (run 43;
-the top's own standard cells 8.627 and 8.650 mW). The partition's saving is not in that figure, since sign-off counts a
+170.517 mW for the base top and 170.539 mW for the ECO revision (run 44;
+the top's own standard cells 8.565 and 8.588 mW). The partition's saving is not in that figure, since sign-off counts a
 partition at its own run's power.
 
-![routed top level](runs/img/43-top-final.png)
+![routed top level](runs/img/44-top-final.png)
 
-*The routed top of run 43 (the RTL of c671310, SIGNOFF PASS): the four
+*The routed top of run 44 (the RTL of c671310, SIGNOFF PASS): the four
 partitions around the spine, the SRS memories in its south half and the
 Gram-Schmidt memory in the north.*
 
-Measured figures come from run 43 (commit 592060f; the partition's database
-is run 40's, from a clean clone of 49b801f, and the top's up to its
-detailed route run 42's, at c671310 and 001d107) unless a row names another
-run, and from the testbench at the commit that last changed this table.
-`runs/signoff.csv` holds run 43's sign-off figures of all three
-configurations.
+Measured figures come from run 44 (`make signoff` from a clean clone of
+2b55444) unless a row names another run, and from the testbench at the
+commit that last changed this table. `runs/signoff.csv` holds run 44's
+sign-off figures of all three configurations.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
 | `clk` setup at SS, 5% OCV, 30 ps uncertainty, placed | WNS no worse than -45 ps | partition +76.4 ps (run 02); top -26.6 ps (run 37, ideal clocks) | runs 02, 37 |
-| `clk` setup at SS, routed | WNS 0 (aim +10 ps at the top) | partition +31.4 ps, top +7.8 ps, ECO revision +5.7 ps (sign-off) | run 43 |
-| Hold at FF, routed | 0 | partition +12.5 ps, top +5.1 ps, ECO revision +5.3 ps | run 43 |
-| Flat timing across the hierarchy | setup and hold met | `func` SS setup +8.5 ps, hold +19.8 ps, FF hold +5.1 ps; `shift` SS setup +103.4 ps, FF hold +13.9 ps | run 43, flat timing check |
-| Port registers from the mean clock arrival (DR-9) | within 45 ps | 43.4 ps at SS, 17.8 ps at FF (sign-off's clock check passes) | run 43 |
-| Clock and data slew | 60 ps clock, 320 ps data | clock 58.3 ps at TT; data 302.8 ps worst at SS | run 43 |
+| `clk` setup at SS, routed | WNS 0 (aim +10 ps at the top) | partition +32.2 ps, top +16.4 ps, ECO revision +16.1 ps (sign-off) | run 44 |
+| Hold at FF, routed | 0 | partition +12.2 ps, top +7.1 ps, ECO revision +6.8 ps | run 44 |
+| Flat timing across the hierarchy | setup and hold met | `func` SS setup +21.9 ps, hold +10.4 ps, FF hold +7.1 ps; `shift` SS setup +166.0 ps, FF hold +7.1 ps | run 44, flat timing check |
+| Port registers from the mean clock arrival (DR-9) | within 45 ps | 36.9 ps at SS, 18.6 ps at FF (sign-off's clock check passes) | run 44 |
+| Clock and data slew | 60 ps clock, 320 ps data | clock 52.3 ps at TT; data 286.6 ps worst at SS | run 44 |
 | Sustained throughput, `symbol_cycles` | at most 39,245 | 27,648 | testbench `test=workload` |
 | Longest `tready` low at line rate, `ready_low_max` | stated, plan 631 | 595 (398 beats of source backlog) | testbench `test=workload` |
-| Weight refresh per group, `refresh_cycles` | at most 2,200 | 2,065 | testbench `test=workload` (run 43's sign-off figures) |
+| Weight refresh per group, `refresh_cycles` | at most 2,200 | 2,065 | testbench `test=workload` (run 44's sign-off figures) |
 | Weights against the pseudo-inverse (model) | about 1% up to a condition number of 50 | correlated groups at most 1.25% each, 1% mean, at noise levels 384, 256 and 192 (condition numbers 13 to 59) | `tests/model/test_gs.py` |
-| SLVT share of cells | at most 32% | partition 21.8%, top 13.2%, design 19.4% | run 43, floorplan figures |
-| Partition outline and utilization | 2:1 at 53 +- 2% | 94.608 x 190.080 um core (2.01); 54.7% routed | run 43, floorplan check |
-| Die area (locked goal) | partition at most 18,700 um2, top at most 106,000 um2 | partition 18,603 um2; top 102,936 um2 | run 43 sign-off |
+| SLVT share of cells | at most 32% | partition 21.8%, top 13.1%, design 19.4% | run 44, floorplan figures |
+| Partition outline and utilization | 2:1 at 53 +- 2% | 94.608 x 190.080 um core (2.01); 54.7% routed | run 44, floorplan check |
+| Die area (locked goal) | partition at most 18,700 um2, top at most 106,000 um2 | partition 18,603 um2; top 102,936 um2 | run 44 sign-off |
 | Channels between partitions | at most 12 um | 11.88 um | floorplan check |
-| Macro pin channels (floorplan check) | clear of cells | **fails**: the SRS pairs' pin gaps hold the top's logic; a blockage over them stopped the tree stage | runs 35, 43 |
-| Partition size | about 27,000 cells | 24,983 synthesized, 29,722 placed with tree and hold cells | run 43, cell count check |
-| Top size | 31,677 cells (the plan, corrected from 16,000) | 32,441 synthesized without buffers and ties (+2.4%), 47,158 placed | run 43, cell count check |
-| Design size | 139,677 cells (4 x 27,000 + 31,677) | 166,046 placed (+18.9%, tree, hold and repair cells); the check passes | run 43, cell count check |
-| Line and branch coverage | 90% | partition 100% and 99.5%; top 99.6% and 98.5% | run 43 sign-off |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | partition 93.3%, 95.0%; top 96.7%, 80.0% | run 43 sign-off |
-| Partition DRC, LVS, IR drop | clean, clean, 1% | DRC sample and LVS pass, IR drop 0.23% | run 43 sign-off |
-| Partition power at TT | stated | 35.2 mW | run 43 sign-off |
-| Top DRC, LVS, IR drop, idle power ratio | clean, clean, 2%, 15% | DRC sample and LVS pass, IR drop 1.00%, idle power 9.1% of load | run 43 |
-| Power at TT | stated | 168.05 mW (the four partitions at their own run's power and the SRAMs included) | run 43 sign-off |
-| ECO revision sign-off and comparison | SIGNOFF PASS, at most 300 cells changed | SIGNOFF PASS, 86 cells changed (66 added, 19 removed, 1 resized), 208 nets rerouted, none beyond the window | run 43 |
-| Cell-DTX record (ECO revision against base) | a record | RTL: partition 2 gated 162 more cycles of 157,118; sign-off power over the DTX stretch 170.571 mW base, 170.594 mW ECO (partitions at their own run's power) | `make dtx-power`, run 43 |
-| Hand-off views of both revisions | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes | built by `make handoff` (27 files, `runs/43-handoff.sha256`) | run 43 |
-| `make signoff` wall time | under 5 h (aim) | not measured from a clean checkout in one piece: run 43 took 3 h 53 min with the partition and the top up to its route taken from run 42's folder; run 42's top took 39 minutes from synthesis to global route, and its detailed route, ECO rounds and final step 28, 41 and 36 minutes | runs 43, 42 |
+| Macro pin channels (floorplan check) | clear of cells | **fails**: the SRS pairs' pin gaps hold the top's logic; a blockage over them stopped the tree stage | runs 35, 44 |
+| Partition size | about 27,000 cells | 24,983 synthesized, 29,722 placed with tree and hold cells | run 44, cell count check |
+| Top size | 31,677 cells (the plan, corrected from 16,000) | 32,441 synthesized without buffers and ties (+2.4%), 46,926 placed | run 44, cell count check |
+| Design size | 139,677 cells (4 x 27,000 + 31,677) | 165,814 placed (+18.7%, tree, hold and repair cells); the check passes | run 44, cell count check |
+| Line and branch coverage | 90% | partition 100% and 99.5%; top 99.6% and 98.5% | run 44 sign-off |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | partition 93.3%, 95.0%; top 96.7%, 80.0% | run 44 sign-off |
+| Partition DRC, LVS, IR drop | clean, clean, 1% | DRC sample and LVS pass, IR drop 0.23% | run 44 sign-off |
+| Partition power at TT | stated | 35.2 mW | run 44 sign-off |
+| Top DRC, LVS, IR drop, idle power ratio | clean, clean, 2%, 15% | DRC sample and LVS pass (the ECO routes' own router counts are open, below), IR drop 0.62%, idle power 9.0% of load | run 44 |
+| Power at TT | stated | 168.00 mW (the four partitions at their own run's power and the SRAMs included) | run 44 sign-off |
+| ECO revision sign-off and comparison | SIGNOFF PASS, at most 300 cells changed | SIGNOFF PASS, 76 cells changed (62 added, 14 removed), 191 nets rerouted, none beyond the window | run 44 |
+| Cell-DTX record (ECO revision against base) | a record | RTL: partition 2 gated 162 more cycles of 157,118; sign-off power over the DTX stretch 170.517 mW base, 170.539 mW ECO (partitions at their own run's power) | `make dtx-power`, run 44 |
+| Hand-off views of both revisions | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes | built by `make handoff` (27 files, `runs/44-handoff.sha256`) | run 44 |
+| `make signoff` wall time | under 5 h (aim) | 5 h 11 min from a clean clone in one piece (07:31 to 12:42 UTC), with a CI dry run and two router experiments on the machine beside it for part of that time; over the aim by 11 minutes | run 44 |
 
 ## What is closed and what is open
 
@@ -191,38 +201,55 @@ mutant and coverage bars met, and each remaining survivor explained in
 `doc/verification.rst`, two of them by argument and simulation rather than
 proof), the steering restructure check, constraints for `func` and `shift`
 at both levels, the partition (SIGNOFF PASS from clean clones, runs 31, 35,
-37 and 40, and again in runs 39, 42 and 43, inside its utilization target),
-the top of the current RTL (SIGNOFF PASS and flat timing, run 43) and the ECO revision on it
-(SIGNOFF PASS, 86 cells changed, run 43),
-the top's plan met (cell count check), idle power, the ECO revision's RTL
+37, 40 and 44, and again in runs 39, 42 and 43, inside its utilization
+target), the top of the current RTL (SIGNOFF PASS and flat timing, run 44,
+from a clean clone) and the ECO revision on it (SIGNOFF PASS, 76
+cells changed, run 44), the top's plan met (cell count check), idle power, the ECO revision's RTL
 patch and bench runs (14 runs pass on the current RTL), the cell-DTX bench
 stretch with its RTL gated-cycle counts, and CI in four lanes.
 
 Open:
 
-- The top's setup aim of +10 ps is missed (+7.8 ps in run 43, +4.5 ps in
-  run 39). The worst path is from `m_axis_lyr_tready` to the merge's clock
-  gate enable: the specification's 410 ps input budget, four cells and the
-  port wire (about 170 ps), and a gate clocked about 260 ps ahead of the
-  mean register arrival leave little room. The final step finds no
-  threshold swap that helps there (runs 40 to 43; which of its rules
-  rejects each move was not traced). A clone of the gate lower in its
-  tree, clocked later, would give the path room; it is not built. A clean
-  build of the RTL of 0229782 (run 40) missed sign-off by 0.8 ps on this
-  path.
-- The port registers sit close to the specification's 45 ps from the mean
-  clock arrival: 43.4 ps at SS for `u_egr_merge/main_q[5]` (run 43), after
-  the final step moved them from 52.2 ps. The egress `main_q` registers
-  hang on shared clock buffer copies under the merge's gate.
+- The top's ECO routes are not judged by their router violation count.
+  In run 44 they ended with 1,257 (round 1) and 1,131 (round 2) router
+  violations, 572 of them shorts, in the spine's middle and most on the
+  weight nets whose drivers the slew step sized up; the main detailed
+  route had ended with 0. Sign-off's routing check (0 shorts, 0 rule
+  violations) and LVS (0 shorts) passed on the final database, and at two
+  of the short markers the database's wires stand 0.1 and 0.23 um apart.
+  A repeat of round 1 with the rounds of 02125ce, which lack the clock
+  pin and port net repairs, ended at 1,200, so the count comes from the
+  rounds' other edits. Which reading is right, and why the router's count
+  stays flat over its last 25 passes, was not found. The ECO revision's
+  route ended with 533. Earlier runs' ECO route counts were not recorded.
+- The top's setup aim of +10 ps is met on run 44's build (+16.4 ps), after
+  the final step swapped the merge's clock gate to SLVT and a delay buffer
+  above it to RVT; runs 39 to 43 missed it (+4.5 to +7.8 ps), and run 40
+  missed sign-off by 0.8 ps, on the same path from `m_axis_lyr_tready` to
+  the gate's enable: the specification's 410 ps input budget, four cells
+  and the port wire (about 170 ps), and a gate clocked about 260 ps ahead
+  of the mean register arrival leave little room, and whether the final
+  step finds a swap depends on the build. A clone of the gate lower in its
+  tree, clocked later, would give the path room; it is not built.
+- Port nets that stay under the ECO rounds' 288 ps keep their buffer
+  beside the register: in run 44 the worst data pin is such a port
+  buffer's input, `input238/A` (`s_axis_ant_tdata[42]`), at 286.6 ps at SS
+  against sign-off's 320 ps. The port buffers are not placed at their pins
+  before routing.
+- The port registers sit 36.9 ps from the mean clock arrival at SS in run
+  44 (the specification's limit 45.45 ps; 43.4 ps in run 43). The egress
+  `main_q` registers hang on shared clock buffer copies under the merge's
+  gate.
 - The floorplan check's `macro_pins` fails on the top (above). Two
-  attempts: none (runs 31 to 43) and a placement blockage over the gaps
+  attempts: none (runs 31 to 44) and a placement blockage over the gaps
   (run 35's first attempt). A third, a spine with the gaps' area added
   elsewhere, is not built.
 - Flat timing and sign-off count port delays from different reference
   pins (the mean over both levels' registers against the top's own), 9.4
   ps apart at FF in run 42. The ECO rounds' 20 ps on input port paths
   covers that gap on this build; nothing in the flow measures it.
-- The ECO revision's final step made one hold swap in run 43; its slew and
+- The ECO revision's final step made one hold swap in run 43 and none in
+  run 44; its slew and
   setup repairs, written for run 35's misses, have not yet acted on an ECO
   database.
 - The flow's final summaries (`final_summary_*.txt`) time the SDC that
@@ -240,8 +267,8 @@ Open:
   record shows the partitions' gating as gated cycles (RTL simulation), not
   as power.
 - Clean builds route the partition differently (above); the cause was not
-  found, and the current top has not been built from a clean clone in one
-  run.
+  found. Each top built on a new partition route has so far needed a flow
+  change before it signed off (runs 37, 40, 44).
 - Release 1.0 is not declared (`make release` has not been run on this
   state).
 
@@ -287,10 +314,10 @@ pinned in the `Makefile`, so it sets the time of CI. Every step runs even
 when an earlier one has failed, each writes its log to `build/ci`, and the
 output ends with the logs and a table of each step's start and time.
 
-A dry run on a clean clone of commit bc701f1 passed all 16 steps in 721 s
-(12 minutes) at `nice -n 10` with no other run on the machine; one of
-0862900 passed in 1,260 s at the lowest priority beside run 43's ECO
-rounds and final step.
+A dry run on a clean clone of commit 2b55444 passed all 16 steps in 916 s
+at `nice -n 19` beside run 44's ECO revision sign-off; one of bc701f1
+passed in 721 s (12 minutes) at `nice -n 10` with no other run on the
+machine.
 
 ## Where things are
 
