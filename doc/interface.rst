@@ -157,8 +157,12 @@ One subcarrier leaves as a packet of 4 beats, layer pairs 0 to 3 in order,
 with no gap and ``tlast`` on the fourth. Packets of one partition keep
 subcarrier order. Packets of different partitions are interleaved whole, in
 round-robin order among those that are ready, so the order between partitions
-depends on timing and ``tuser`` names every beat. ``tvalid`` stays high and
-``tdata`` stable until a beat is taken.
+depends on timing and ``tuser`` names every beat. The merge chooses the next
+packet when the last beat of the one before enters its two-beat output
+register, or, if no packet is complete then, when the first one completes,
+also while ``m_axis_lyr_tready`` is low; so the first two packets after
+``tready`` rises may come from partitions chosen before it rose. ``tvalid``
+stays high and ``tdata`` stable until a beat is taken.
 
 For layer l of subcarrier s in group g, the output is
 

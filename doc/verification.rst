@@ -104,9 +104,10 @@ egress beats of symbol 0, with the generator loaded with that seed at the
 first beat of the symbol and the weights of the set active. Only PRBs 0 to 31
 are listed, which are the first two windows of every partition (groups 0 to
 3). They are in PRB order, then subcarrier, then layer pair, which is the
-order in which each partition sends them. The merge may interleave the four
-partitions in any order of whole packets, so a check against this file
-compares each partition's own sequence, or looks beats up by ``tuser``.
+order in which each partition sends them. The merge interleaves whole
+packets of the four partitions (:doc:`interface`, Layer egress), so a check
+against this file compares each partition's own sequence, or looks beats up
+by ``tuser``.
 
 The files are regenerated with ``python3 model/gen_cases.py`` from the
 repository root (``make cases``), and the output must be identical to the
