@@ -78,7 +78,10 @@ after() {
 (
     ci_step part-flow make part-place NUM_CORES=8
     ci_step top-flow top_flow
-    ci_step top-targets $floorplan_check $top_results/2_floorplan.odb &
+    # At the floorplan only the taps are placed, so no miss may stand
+    # for it: the top's macro_pins row in signoff/pending is for placed cells
+    # in the SRS pairs' gaps, and would read as a stale row here.
+    ci_step top-targets $floorplan_check $top_results/2_floorplan.odb --pending "" &
     ci_step top-early signoff run signoff/bfc_top.toml --early $top_results/2_floorplan.odb -j 6
     wait
 ) &

@@ -23,11 +23,15 @@ PASS (setup +32.2 ps, hold +12.2 ps), the top SIGNOFF PASS (setup
 +16.4 ps, hold +7.1 ps, clock pin slew 52.3 ps at TT, data slew 286.6 ps
 at SS), and flat timing across both levels passes. The ECO revision (early
 gate close for cell DTX), laid out on that base, signs off as well
-(SIGNOFF PASS, setup +16.1 ps, hold +6.8 ps, 76 cells changed).** The design is not complete in every respect: the own floorplan
-check fails `macro_pins` on the top, the top's ECO routes end with about
-1,200 router violations that sign-off's routing and LVS checks do not
-find, and release 1.0 is not declared;
-the open list below has each with its reasons.
+(SIGNOFF PASS, setup +16.1 ps, hold +6.8 ps, 76 cells changed).** The
+design is not signed off as a whole, since one own check misses: the
+floorplan check's `macro_pins` fails on the top, and stands in
+`signoff/pending` with its figure, so the `floorplan_figures` step of
+`make signoff` reads OPEN (`floorplan_figures.py` on run 44's databases).
+Beside it, the top's ECO routes end with about 1,200 router
+violations that sign-off's routing and LVS checks do not find, and
+release 1.0 is not declared; the open list below has each with its
+reasons.
 
 Commit c671310 changes the register port alone: `reg_ack` is the
 acknowledge flop ANDed with the `cfg_clk` reset synchronizer's output, so
@@ -177,7 +181,7 @@ sign-off figures of all three configurations.
 | Partition outline and utilization | 2:1 at 53 +- 2% | 94.608 x 190.080 um core (2.01); 54.7% routed | run 44, floorplan check |
 | Die area (locked goal) | partition at most 18,700 um2, top at most 106,000 um2 | partition 18,603 um2; top 102,936 um2 | run 44 sign-off |
 | Channels between partitions | at most 12 um | 11.88 um | floorplan check |
-| Macro pin channels (floorplan check) | clear of cells | **fails**: the SRS pairs' pin gaps hold the top's logic; a blockage over them stopped the tree stage | runs 35, 44 |
+| Macro pin channels (floorplan check) | clear of cells | **fails**, listed in `signoff/pending`: 5,732 cells stand in the SRS pairs' two 18.27 x 84 um pin gaps; a blockage over them stopped the tree stage | runs 35, 44 |
 | Partition size | about 27,000 cells | 24,983 synthesized, 29,722 placed with tree and hold cells | run 44, cell count check |
 | Top size | 31,677 cells (the plan, corrected from 16,000) | 32,441 synthesized without buffers and ties (+2.4%), 46,926 placed | run 44, cell count check |
 | Design size | 139,677 cells (4 x 27,000 + 31,677) | 165,814 placed (+18.7%, tree, hold and repair cells); the check passes | run 44, cell count check |
@@ -240,10 +244,12 @@ Open:
   44 (the specification's limit 45.45 ps; 43.4 ps in run 43). The egress
   `main_q` registers hang on shared clock buffer copies under the merge's
   gate.
-- The floorplan check's `macro_pins` fails on the top (above). Two
+- The floorplan check's `macro_pins` fails on the top (above), and its
+  row in `signoff/pending` gives the cells in the gaps by kind. Two
   attempts: none (runs 31 to 44) and a placement blockage over the gaps
   (run 35's first attempt). A third, a spine with the gaps' area added
-  elsewhere, is not built.
+  elsewhere, is not built. CI checks the top's floorplan with no pending
+  rows, since only the taps are placed there.
 - Flat timing and sign-off count port delays from different reference
   pins (the mean over both levels' registers against the top's own), 9.4
   ps apart at FF in run 42. The ECO rounds' 20 ps on input port paths
