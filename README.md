@@ -320,10 +320,8 @@ pinned in the `Makefile`, so it sets the time of CI. Every step runs even
 when an earlier one has failed, each writes its log to `build/ci`, and the
 output ends with the logs and a table of each step's start and time.
 
-A dry run on a clean clone of commit 2b55444 passed all 16 steps in 916 s
-at `nice -n 19` beside run 44's ECO revision sign-off; one of bc701f1
-passed in 721 s (12 minutes) at `nice -n 10` with no other run on the
-machine.
+A dry run on a clean clone of commit dcd0d92 passed all 16 steps in 699 s
+(12 minutes) at `nice -n 19` with no other run on the machine.
 
 ## Where things are
 
